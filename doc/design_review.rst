@@ -1,0 +1,139 @@
+============================
+Sanfordite-MTE design review
+============================
+
+The plan was reviewed by readers who had no part in writing it, and who worked concrete cases
+through it step by step. The plan was then fixed as the table shows, and the fixes are part of
+the Sanfordite-MTE specification and the Sanfordite-MTE interface. Findings DR1 to DR12 come
+from the review of the plan, and R1 to R5 from a second review. Test
+names are runs of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - A mask write made while checking is stopped finds every root clock gate off. The write
+       is lost and the next record is checked against the old mask.
+     - high
+     - The root gate enable is raised no later than the edge that launches any configuration
+       or readout request, and held until the request completes.
+     - ``test=apb`` (mask write and read-back with the gate off, then a record with an edge
+       that the word forbids). Assertion: no ``cfg_`` or ``rdo_`` request while the gate
+       enable is low.
+   * - DR2
+     - The end rule cut column 1,023 short at C = 0.5, and at C = 2.5 or 3 an edge past it
+       wrapped to mask word 0 and to column 0's count.
+     - high
+     - A record ends after the cycle whose end reaches column 1,024, and positions at column
+       1,024 and beyond are discarded everywhere.
+     - ``test=timebase``. Assertion: mask and accumulator addresses stay in range.
+   * - DR3
+     - At C = 1.5 a column shared by two cycles was counted twice, and gathering it made a
+       restart commit columns 16 and 0 to one 1R1W bank in one cycle.
+     - high
+     - Every shared column is gathered and committed once. A restart drops the gathered
+       column, so each cycle commits only consecutive columns and each bank at most one.
+     - ``test=timebase``, ``test=restart``. Assertion: at most one read per bank per cycle.
+   * - DR4
+     - A channel resting high through reset, or changing while disabled, started its first
+       record at level 0 and failed every column of an expected-high mask.
+     - high
+     - All 16 levels are tracked in every cycle. Reset makes them unknown, and unknown levels
+       are not checked.
+     - ``test=levels``
+   * - DR5
+     - A ``clk`` reset one cycle after the acknowledge rose cut it to one ``clk`` cycle, which
+       the ``pclk`` side missed at times, so the access completed during reset or ran twice.
+     - high
+     - The ``clk`` reset state is synchronized into ``pclk``, an access open at or issued
+       during that reset ends with an error and no effect, and the ``clk`` side serves a
+       request only after seeing it low.
+     - ``test=reset_clk``
+   * - DR6
+     - A two-stage base multiply could not give B(1) one cycle after a start, so a record's
+       second cycle used a stale base.
+     - medium
+     - While the multiply fills, the first bases come from 0 and small multiples of C.
+     - ``test=restart`` (starts in each of a record's first four cycles)
+   * - DR7
+     - ``rdo_ready`` takes about three cycles to stop the bank reads, so a single skid buffer
+       dropped words, and with clear after read their counts were lost.
+     - medium
+     - Bank reads are issued against credits for an output FIFO as deep as the round trip.
+     - ``test=readout``
+   * - DR8
+     - The top reached a partition's M6 supply pins only under its M8 straps, every 50 um,
+       and the drop along M6 over the accumulator banks was counted at neither level.
+     - high
+     - The top lays M7 straps at 10 um pitch or less over every partition, joined to each M6
+       pin crossing, and the partition's drop analysis starts at those landing points.
+     - sign-off drop check of ``mte_part`` from the landing points, and the script that adds
+       both levels' drops at 1.25 times full load
+   * - DR9
+     - Power and drop were left at the typical corner, though every target is set at SS,
+       where the fixed SRAM power draws 11% more current than at the typical voltage.
+     - high
+     - Both levels' sign-off configurations analyse power and drop at SS, and so do the idle
+       and partial-load ratio scripts.
+     - sign-off power and drop checks, and the ratio script, at SS
+   * - DR10
+     - In idle the 512 distribution registers stayed clocked, and the 256 long nets to the
+       eastern partitions kept toggling, enough to take idle past 15% of full load.
+     - medium
+     - The distribution registers stand in the west channel behind per-partition gates that
+       open only for a record of a partition with an enabled channel.
+     - ``test=idle`` power per instance, and the idle ratio script
+   * - DR11
+     - A record goal of 256 cycles failed the 2 and 3 columns-per-cycle builds that the
+       requirements accept.
+     - medium
+     - The testbench prints ``columns_per_cycle``. Its value is bounded to 2 to 4, and the
+       product with the record cycles to 1,026.
+     - ``test=workload`` figures and the sign-off goals
+   * - DR12
+     - The locked cell ceilings, twice the estimates, let a netlist of up to three times the
+       estimate pass the size check.
+     - low
+     - Not changed. The counts are estimates, synthesis settings alone move them by half, and
+       the ceiling only stops a runaway netlist. The outline is sized from the real count.
+     - the first synthesis's count, and the floorplan check
+   * - R1
+     - An edge exactly on a column boundary (C = 4, fine time 16, at exactly 1.0 column) had
+       no rule for its column, so the model and the RTL could check it in different columns.
+     - medium
+     - Zero-length segments are not checked, and an edge on a boundary belongs to the column
+       that starts there.
+     - ``test=timebase``
+   * - R2
+     - A change of timebase or channel enables during a record counted columns twice.
+     - medium
+     - Writes to ``TIMEBASE`` and ``CHAN_EN`` are refused with ``apb_slverr`` while run is set
+       or the block is busy.
+     - ``test=apb``
+   * - R3
+     - Checking started while a readout or a count clear still used the accumulator banks.
+     - high
+     - Setting ``CTRL.run`` is refused while ``STATUS.busy`` is set, and so is a second
+       command.
+     - ``test=apb``, ``test=readout``
+   * - R4
+     - A reset asserted asynchronously into flops with only synchronous resets let a partition
+       take a mask write before its own reset, while the top had already forgotten it.
+     - high
+     - Each reset synchronizer is followed by two plain flops, so assertion is synchronous
+       too, and every ``clk`` flop of the top and the partitions sees reset on the same edge.
+       The added stages count in the minimum reset length.
+     - ``test=reset_clk``
+   * - R5
+     - A ``clk`` reset during an APB read returned cleared data without an error.
+     - high
+     - The acknowledge flop and the read-data holding register have no reset and hold until
+       the request is seen low. An access whose acknowledge arrives completes normally with
+       its data.
+     - ``test=reset_clk``

@@ -1,0 +1,648 @@
+============================
+Sanfordite-MTE specification
+============================
+
+Sanfordite-MTE checks the 16 logic channels of the oscilloscope's acquisition ASIC against a
+display mask. In every clock cycle the front end delivers up to four timestamped edges per
+channel. The block places each edge on a display grid of 1,024 columns, compares the channel's
+levels and edges with the mask of those columns, and raises a fail flag per channel for the
+trigger block, which stops acquisition on a mask failure. It also counts failures per column
+and channel in 16-bit saturating counters, which you read out as a raster over a 64-bit
+valid/ready stream, and it logs every failing cycle in an event log that you read over APB.
+
+The top level, ``mte_top``, holds four instances (``u_part0`` to ``u_part3``) of one hardened
+partition, ``mte_part``, and partition p checks channels 4p to 4p+3. The block is built in the
+ASAP7 PDK. Figures are at the SS corner (0.63 V, 100 C) with 5% OCV unless stated otherwise.
+Cell counts and areas are estimates until the first synthesis, and figures that rest on the
+typical-only SRAM timing model are estimates too. The ports, formats, rules and registers are
+specified in the Sanfordite-MTE interface.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 0.8889 ns (1.125 GHz)
+     - everything except the APB slave
+   * - ``pclk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - the APB slave (``mte_apb_slave``)
+
+The two domains meet only in the APB handshake and in the ``clk`` domain's reset state, which
+is synchronized into the ``pclk`` domain. The block has two modes. In ``func``, ``scan_en`` is
+held at 0 and the clocks run as above. In ``shift``, ``scan_en`` is held at 1, both clocks run
+at 10 ns and both resets are held inactive. Both modes are timed with a setup uncertainty of
+27 ps, a hold uncertainty of 8 ps and 5% OCV, and the SRAMs take a further 10% derate because
+their timing view is typical only.
+
+Reset structure
+---------------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each passes through a
+reset synchronizer of its own domain (``mte_reset_sync``): two flops that are asserted
+asynchronously and released on the clock, followed by two plain flops. The plain flops make
+the assertion synchronous too, which matters because no ASAP7 scan flop has an asynchronous
+reset, so every other flop has a synchronous reset or none. Without them a reset would reach
+some flops one edge before others, and a partition could, for example, accept a mask write that
+the top had already forgotten.
+
+In the ``clk`` domain one more register stage distributes the reset. Each partition takes
+``rst`` from a top flop of that stage, and the top's own ``clk`` logic is reset from flops of
+the same stage, so every ``clk`` flop in the top and in the partitions sees reset at the same
+edge. That is the fourth ``clk`` edge after ``rst_n`` falls, and the last edge under reset is
+the fifth after ``rst_n`` rises (one later when the release meets the first flop's sampling
+window). ``rst`` also holds the partition's root clock gate open, so a partition whose clock
+was stopped is reset with the rest. The ``pclk`` flops take the synchronizer's output
+directly. They see reset at the third ``pclk`` edge after ``presetn`` falls and leave it after
+the fourth edge after ``presetn`` rises.
+
+Minimum reset lengths
+---------------------
+
+Every ``clk`` pipeline is cleared by a single edge of its synchronous reset, because the valid
+and control flops of each stage are reset and the root gates are held open. The length of
+``rst_n`` is therefore set by the APB crossing. The ``pclk`` side must see the ``clk`` reset,
+and a request that it raised just before seeing it must still find the ``clk`` side in reset,
+or that access could be performed and also refused.
+
+.. list-table:: ``rst_n``
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ``clk`` cycles
+   * - ``rst_n`` to every ``clk`` flop (two plain flops and the distribution register)
+     - 4
+   * - reset state to the ``pclk`` side through a two-flop synchronizer whose first sample can
+       miss (three ``pclk`` edges, 30 ns)
+     - 34
+   * - a request raised at that edge, through the ``clk`` side's request synchronizer
+     - 3
+   * - needed
+     - 41 (36.4 ns)
+
+``rst_n`` must be low for at least 64 ``clk`` cycles (56.9 ns). The 23 cycles above the need
+cover the ``pclk`` side's registered decision and the sampling of the release.
+
+The ``pclk`` side must not leave reset while the acknowledge of an interrupted access is still
+high, or it could mistake that acknowledge for the answer to its next request.
+
+.. list-table:: ``presetn``
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ``pclk`` edges after ``presetn`` falls
+   * - the ``pclk`` flops are reset and the request drops
+     - 3
+   * - the ``clk`` side finishes an access in progress (at most 16 ``clk`` cycles) and drops
+       its acknowledge after seeing the request low
+     - 5
+   * - the low acknowledge reaches the ``pclk`` side (three edges, first sample can miss)
+     - 8
+
+The ``pclk`` flops stay in reset through the fourth edge after ``presetn`` rises, so a low time
+of 4 ``pclk`` cycles (40 ns) keeps them in reset through the eighth edge.
+
+A reset of one domain alone
+---------------------------
+
+A ``clk`` reset alone returns the registers to their reset values, which clears ``CTRL.run``
+and ends any record. Levels become unknown, the pipelines empty, ``trig_fail`` goes low, the
+event log is emptied, and a readout or count clear stops. The SRAM contents are kept: masks,
+counts and log entries (the log reads as empty). Commits still in flight and a gathered column
+are lost, so an interrupted record can miss counts in its last columns, and a clear or a
+readout with clear that is cut short leaves the counts partly cleared. The ``pclk`` domain runs
+on, and accesses during the reset end as the Sanfordite-MTE interface (Resets) gives. The
+``clk`` side's acknowledge flop and read-data holding register have no reset, so an access
+acknowledged just before the reset still completes with its data.
+
+A ``pclk`` reset alone resets the APB slave and drops its request. The ``clk`` domain goes on
+checking, counting and reading out, and its registers keep their values. An access that was
+open may or may not have taken effect.
+
+Data flow
+=========
+
+Timebase
+--------
+
+You program the column increment C, the number of display columns that one clock cycle spans,
+as an unsigned fixed-point value with 3 integer and 13 fraction bits. The fastest timebase is
+C equal to ``COLUMNS_PER_CYCLE``, the sizing parameter in ``mte_pkg`` (planned 4, and legal
+from 2 to 4 after trial synthesis). Every other legal value is at most
+``COLUMNS_PER_CYCLE`` - 1, so that one cycle never touches more than ``COLUMNS_PER_CYCLE``
+columns even when it starts part way through a column. At the fastest timebase a record takes
+1,024 / ``COLUMNS_PER_CYCLE`` cycles.
+
+Record framing
+--------------
+
+``mte_framer`` counts record cycles n from the start and forms the base column B(n) = n x C
+with a pipelined multiply of a 23-bit count by the 16-bit increment, so B(n) never depends on
+the previous cycle's value. A start cannot be predicted, so while the multiply of latency L
+fills after a start, B(0) to B(L-1) are formed from 0 and small multiples of C by a shift and
+at most one addition, which holds for L up to 6. B(n) and the record flags reach every
+partition in the same cycle as cycle n's edges. The framer ends a record after its last cycle,
+the one in which the next base would reach column 1,024, so the tail of column 1,023 is always
+checked, and positions at column 1,024 and beyond are discarded. A new start ends the current
+record at once and starts the next at column 0 in the same cycle. The framer also tells each
+partition which cycle is the first and which the last, and it drives the partition clock
+enables.
+
+Levels
+------
+
+``mte_edge_in`` tracks all 16 channels' levels in every cycle, whatever the channel enables
+and whether or not a record runs, and sends each partition the level at the start of the cycle
+and a known flag beside the edges. A partition therefore holds no level across a period with
+its clock stopped. Reset marks every level unknown, and a level becomes known with the
+channel's first valid edge.
+
+Checks
+------
+
+In a partition, ``mte_col_map`` forms the 16 products f x C and adds B(n), giving each edge's
+exact position. ``mte_mask_fetch`` reads the two mask words that cover the cycle's columns,
+one from the even bank and one from the odd bank, and selects from those eight columns the
+expected state and edge permissions of each touched column. ``mte_checker`` derives each
+channel's level segments inside each touched column, compares every segment of positive
+length with the expected state, checks every edge against its own column's permissions, and
+registers one fail flag per channel. The exact rules are in the Sanfordite-MTE interface
+(Checks).
+
+Counting
+--------
+
+A count increases by one for each record in which its channel failed in its column. A column
+touched by more than one cycle (any C that is not an integer) gathers its failures over those
+cycles and is committed once, when the span leaves it or the record ends. A record cut short
+by a restart or a stop leaves its gathered column uncounted, although its failures were
+flagged and logged. Each cycle therefore commits only consecutive columns, at most
+``COLUMNS_PER_CYCLE`` of them, and because bank = column mod 8, every accumulator bank takes at
+most one commit per cycle. ``mte_fail_acc`` reads the bank, passes the read data through a
+forwarding multiplexer, registers it, and increments and writes in the next stage. A read of
+an address whose write is still in flight takes the in-flight value. At the fastest timebase
+each bank is revisited every two cycles, and a restart brings the same addresses back within
+one to three cycles.
+
+Event log
+---------
+
+``mte_event_log`` merges the four partitions' flags into one 64-bit entry for each record
+cycle with a failure and writes it into two banks, entry k into bank k mod 2. The writer adds
+at most one entry per cycle and consecutive entries alternate banks, so an APB read that meets
+the writer on its bank waits at most one cycle. When the log is full, further entries are
+counted as lost.
+
+Readout
+-------
+
+An APB command starts ``mte_readout``, which streams the raster out of ``rdo_data``, one word
+per column and partition, partitions in order. It can clear each word after reading it. The
+sequencer issues bank reads only against credits for its output FIFO, which is at least as
+deep as the round trip (see Sizes and margins), so back-pressure on ``rdo_ready`` never drops
+or repeats a word. A skid buffer at the east pins lets ``rdo_ready`` be registered. Readout,
+mask access and the count clear are accepted only while checking is stopped and the block is
+not busy.
+
+Pipeline and fail-flag latency
+==============================
+
+Latency is counted in ``clk`` cycles from the edge-stream pins. Because the trigger block stops
+acquisition on the flag, pipelining cannot absorb this path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Stage
+     - Level
+     - Work
+   * - 1
+     - top, west channel
+     - edge and record-start input registers, level tracking
+   * - 2
+     - top, west channel
+     - distribution registers, gated per partition, and base column and record flags from the
+       framer
+   * - 3
+     - partition
+     - input registers, mask addresses from the base column
+   * - 4
+     - partition
+     - 16 products f x C, mask SRAMs read
+   * - 5
+     - partition
+     - sum with B(n), mask read data registered
+   * - 6
+     - partition
+     - mask select: edge permissions and expected states of each touched column
+   * - 7
+     - partition
+     - segment and edge checks
+   * - 8
+     - partition
+     - fail flags registered at the south pins, column fail bits to the accumulator
+   * - 9
+     - top
+     - flag register in the spine band
+   * - 10
+     - top
+     - ``trig_fail`` output register at the north pins
+
+The flag reaches the trigger port in 10 cycles, against the requirements' limit of 12. The two
+spare cycles are kept for a register that layout may need on a long top route. The partition
+itself takes exactly 6 cycles from its input pins to ``fail_flags``. The accumulator's
+read-increment-write follows stage 8 and has no latency limit.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 14 10 38
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Count
+     - Organisation
+   * - mask banks
+     - ``fakeram7_128x64`` (single port)
+     - 16.72 x 21.60
+     - 2 per partition
+     - even and odd 64-bit mask words
+   * - accumulator banks
+     - ``fakeregfile_128x64`` (1R1W)
+     - 8.36 x 33.60
+     - 8 per partition
+     - bank = column mod 8, address = column / 8, one column's four counts per word
+   * - event log banks
+     - ``fakeram_256x64`` (single port)
+     - 16.72 x 42.00
+     - 2 at the top
+     - entry k in bank k mod 2
+
+That makes 42 SRAMs. Each sits behind a wrapper (``mte_mask_ram``, ``mte_acc_ram``,
+``mte_log_ram``) that holds the macro and wiring only. The PDK ships no usable simulation model
+for them, so the project writes its own from the LEF pins in ``models/``. A single-port macro
+leaves its read data unchanged in a write cycle, and the 1R1W macro returns the old word when
+it reads and writes one address at the same edge. All signal pins lie on the macro's west edge
+on M4, so a macro mirrored about the y axis faces east.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Level
+     - Unit
+     - Job
+   * - top
+     - ``mte_apb_slave``
+     - APB on ``pclk``, handshake to the ``clk`` domain
+   * - top
+     - ``mte_regs``
+     - register file, commands, status
+   * - top
+     - ``mte_edge_in``
+     - input registers, level tracking, distribution
+   * - top
+     - ``mte_framer``
+     - record framing, base-column multiply, partition clock enables
+   * - top
+     - ``mte_event_log``
+     - entry merge from four partitions, log banks, APB reads
+   * - top
+     - ``mte_readout``
+     - raster readout sequencer, FIFO and valid/ready output
+   * - top
+     - ``mte_trigger``
+     - fail-flag registers
+   * - partition
+     - ``mte_col_map``
+     - edge positions and columns
+   * - partition
+     - ``mte_mask_fetch``
+     - mask banks, fetch addresses, wide selects, mask access path
+   * - partition
+     - ``mte_checker``
+     - segment and edge checks, gathering of column fail bits into commits
+   * - partition
+     - ``mte_fail_acc``
+     - accumulator banks, read-increment-write with forwarding, readout and clear ports
+   * - partition
+     - ``mte_part_ctl``
+     - root clock gate, readout and clear sequencing
+
+Clock gates, synchronizers and SRAMs sit behind wrappers (``mte_clock_gate``, ``mte_sync``,
+``mte_reset_sync`` and the three RAM wrappers). The hardest units are ``mte_fail_acc``, then
+``mte_col_map`` with ``mte_checker``.
+
+Floorplan
+=========
+
+.. code-block:: text
+
+                    north: apb_*, pclk, presetn, trig_fail
+       +---+------------------+----+------------------+---+
+       |   |  u_part0  (R0)   |    |  u_part1  (R0)   |   |
+       | W |  channels 0-3    | ch |  channels 4-7    | E |
+       |   +------------------+    +------------------+   |
+     W |   spine band: framer, registers, log RAMs, readout  | E
+       |   +------------------+    +------------------+   |
+       |   |  u_part2  (MX)   | ch |  u_part3  (MX)   |   |
+       |   |  channels 8-11   |    |  channels 12-15  |   |
+       +---+------------------+----+------------------+---+
+                    south: clk, rst_n, scan_*
+
+The edge stream enters on the west, the readout leaves on the east, and APB and the trigger
+flags sit on the north. Partitions route on M1 to M6 and the top on M1 to M7, with M8 and M9
+for power.
+
+Partition outline
+-----------------
+
+Each partition is a rectangle of width to height 3:2 whose standard cells, taps and SRAMs fill
+53% of its core at the floorplan stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Content
+     - Area (um2)
+   * - 22,000 cells with taps (estimate)
+     - 3,300
+   * - 2 mask banks of 16.72 x 21.60 um
+     - 722
+   * - 8 accumulator banks of 8.36 x 33.60 um
+     - 2,247
+   * - total
+     - 6,269
+   * - core at 53%
+     - 11,829
+
+A 3:2 core of 11,829 um2 is 133 um wide (the square root of 1.5 x 11,829) and 89 um high. The
+outline is an estimate, and it is re-derived from the first synthesis's cell area at the same
+utilization. The eight accumulator banks stand along the north edge in four facing pairs (one
+of each pair mirrored), each pair around its own read-increment-write logic. The two mask
+banks stand in the west half, mirrored to face east towards the checkers. The column mapper
+sits along the west edge by the edge pins, and the spine interface along the south edge.
+
+The south side carries 288 pins (clock, reset, framer control, configuration access,
+readout, fail flags and scan), one per 0.46 um of its 133 um. The west side carries 136 edge
+and level pins on its southern half, one per 0.33 um of 44.5 um. Both leave ample room on
+M4 to M6.
+
+Die
+---
+
+The south row is mirrored about the x axis, so every partition's south side faces the spine
+band and its west side faces west. Channels between partitions and along the die edges are at
+most 10 um wide. The band's height of about 48 um is set by the 42 um log SRAMs, which stand
+side by side near its centre. That gives a die of 296 um (three channels of 10 um and two
+partitions of 133 um) by 246 um (two edge channels, two partitions of 89 um and the band),
+fixed at RTL freeze.
+
+The 512 input registers, the level trackers and the distribution registers stand in the west
+channel beside the pins. The eastern partitions' 256 edge bits run from their distribution
+registers across the west end of the band and turn into the middle channel, about 200 um in
+one cycle, and stay still whenever those registers are gated. The band holds the rest of the
+top. Of the die's 72,816 um2, the partitions take 47,348 um2, which leaves about 25,500 um2 of
+band and channels for an estimated 2,100 um2 of top cells (14,000 cells) and 1,405 um2 of log
+SRAM.
+
+Clock and power structure
+=========================
+
+Clock distribution
+------------------
+
+``clk`` enters at the south end of the middle channel. A trunk runs up that channel to the
+centre of the band, and a balanced tree in the band feeds the top's registers and the four
+partitions' clock pins. Skew must stay within 80 ps inside a partition and 100 ps flat across
+the hierarchy. ``pclk`` feeds only the APB slave at the north edge.
+
+Root clock gates
+----------------
+
+Each partition has a clock gate (``mte_clock_gate``) at its clock pin, at the root of its
+tree, with enable ``ctl_gate_en | rst`` and test enable ``scan_en``. ``ctl_gate_en`` comes from
+a top flop beside that pin. The mask banks and all partition control sit behind the gate, so
+the top opens it for every use of the partition:
+
+* For a record, when the partition has an enabled channel, the flop is set at edge 2 from the
+  stage 1 record-start register. The gate then passes edge 3, at which the partition takes the
+  record's first edges. It stays open through the record and the accumulator drain.
+* For a mask access, a count clear or a readout, the flop is set no later than the edge that
+  launches the request and stays set until the request completes (``cfg_busy`` low and every
+  readout return back).
+
+The enable path loses the partition's insertion delay from its cycle. Its budget is derived
+in Sizes and margins.
+
+Distribution gating
+-------------------
+
+A per-partition clock gate in the west channel gates that partition's stage 2 distribution
+registers. Its enable is high while the partition has an enabled channel and a record is
+starting or running, and comes from the stage 1 record-start register and the framer's
+record state. It opens for edge 2, at which the record's first cycle is distributed, and
+closes after the record's last cycle has passed stage 2. The gated subtree is small (about
+140 flops), so the enable loses little of its cycle. The long nets to the eastern partitions
+are driven from these registers and stay still while they are gated.
+
+Workloads
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Workload
+     - Definition
+     - Standard-cell power limit
+   * - full load
+     - all 16 channels enabled and toggling at four edges per cycle, fastest timebase, records
+       back to back
+     - reference
+   * - idle
+     - armed (``CTRL.run`` set), full-rate edges on all 16 channels, no record start
+     - 15% of full load
+   * - partial load
+     - one partition's four channels enabled, full-rate edges on all 16, records back to back
+     - 40% of full load
+
+Armed probes still see signals, so idle and partial load carry full-rate edges. In idle the
+four root gates and the four distribution gates are off, and the top runs only its input
+registers, level trackers, framer, register file and APB crossing. In partial load one root
+gate and one distribution gate are open. Power and the two ratios are judged at SS, like every
+other target.
+
+Power grid
+----------
+
+Supply enters from bumps on a 50 um array, VDD and VSS alternating in a checkerboard, which
+gives about 30 bump sites over the die. Each bump row carries a pair of M8 straps and each bump
+column a pair of M9 straps, one strap of each net. M8 and the partitions' M6 both run
+horizontally, so the top also lays M7 straps of each net across every partition at a pitch of
+10 um or less, joined to M8 and to every crossing of the partition's M6 supply pins. Partitions
+use M1 rails and M5 and M6 straps, with M5 crossing the SRAMs' M4 supply stripes. A
+partition's drop analysis takes its sources at the M7 landing points, so the drop along its M6
+counts in its own share.
+
+The requirements allow a static drop of 3% per rail at 1.25 times full-load power. Because the
+drops of the two levels add, the limit is split as 2.5% at the top and 0.5% in a partition.
+The top takes the larger share because its M9, M8 and M7 carry the whole die's current from
+the bumps to every landing point, while a partition's current travels at most about 5 um from
+a landing point. The sign-off tool measures the drop at the workload's own power, and static
+drop scales with current, so its bars are 2.5% / 1.25 = 2.0% at the top and
+0.5% / 1.25 = 0.4% in a partition (12.6 mV and 2.5 mV of the 0.63 V supply). A project script
+adds the drops of both levels at 1.25 times full load.
+
+The SRAMs' fake Liberty views carry their own internal and leakage power, about 3 mW per macro
+at this clock. The requirements fix SRAM power instead at 1.0 mW per mask bank, 1.5 mW per
+accumulator bank and 1.4 mW per log bank when active (14 mW per partition). Power analysis
+therefore reads a run-time copy of each SRAM Liberty without its power groups, and the
+sign-off configuration adds those figures per instance.
+
+Test
+====
+
+Full scan uses ASAP7's SDFH scan flops. They have a QN output only, so every chain inverts.
+Chains hold at most 500 flops and are separate for each level and each clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Chains
+     - Clock
+   * - ``mte_part``
+     - 8
+     - ``clk`` (gated clock, with the root gate forced on by ``scan_en``)
+   * - ``mte_top``
+     - 7
+     - ``clk``
+   * - ``mte_top``
+     - 1
+     - ``pclk``
+
+A partition stitches its chains to its own south-side scan pins after placement, and the top
+wires them to its own scan ports. Every clock gate takes ``scan_en`` on its test enable, so
+every flop shifts. The two asynchronously asserted flops of each reset synchronizer and the
+SRAMs are not on chains, and no chain ends on a synchronizer's first stage. In ``shift`` mode
+both resets are held inactive. A scan shift simulation through every chain and a four-state
+reset simulation, in which no control output is unknown after reset, are part of the project's
+own checks. Every flop uses LVT or RVT, and SLVT cells make up at most 25% of the cells.
+
+The testbench runs ``workload``, ``idle`` and ``partial`` give the activity for the three
+workloads above.
+
+Sizes and margins
+=================
+
+SRAM read path
+--------------
+
+The accumulator's read data passes the forwarding multiplexer within the read cycle, and the
+mask read data is registered straight away. The worst case is the accumulator path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - ``clk`` period
+     - 888.9
+   * - setup uncertainty
+     - -27
+   * - SRAM read, 218 ps with the 10% derate
+     - -240
+   * - skew between the SRAM clock pin and the capture flop, at the partition's limit
+     - -80
+   * - left for the forwarding multiplexer, the wires from the bank pins and the capture
+       flop's setup
+     - 542
+
+The macro's input setup of 50 ps (55 ps with derate) bounds the other side, where the mask
+addresses are formed from the stage 3 registers.
+
+Root gate enable
+----------------
+
+The top's tree balances the top's flops with the partitions' flops, so the enable flop beside
+a partition's pin is clocked at the common leaf time, while the gate at the pin is clocked one
+partition insertion delay earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - ``clk`` period
+     - 888.9
+   * - setup uncertainty
+     - -27
+   * - partition insertion delay, by which the gate's clock leads the enable flop's
+       (estimate 250 to 300)
+     - -300
+   * - OCV on about 600 ps of clock path (estimate)
+     - -30
+   * - gate enable setup (estimate)
+     - -30
+   * - left for the enable flop's clock-to-output and its wire to the gate
+     - about 500
+
+The flop stands beside the pin and its logic lies before it, so the path is a flop and a short
+wire. The figures are re-derived from the clock tree once it is built.
+
+Accumulator drain
+-----------------
+
+After a record's last cycle or a stop leaves stage 2, the root gate stays open and the block
+stays busy for 16 cycles. The partition takes 6 of them to its commits, which leaves 10 for
+the read-increment-write of the last commit and for the top's flag register and log write.
+The accumulator must therefore finish each commit's write within 10 cycles of receiving it.
+
+Readout FIFO depth
+------------------
+
+The sequencer takes a credit for every bank read it issues and gets it back when the word
+leaves the FIFO. For a word per cycle the FIFO must hold as many words as that loop is long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - sequencer request register to the partition's input register
+     - 1
+   * - partition readout latency, at most
+     - 6
+   * - partition output to the band's return register
+     - 1
+   * - return register into the FIFO
+     - 1
+   * - credit back to the sequencer as the word leaves the FIFO
+     - 1
+   * - round trip
+     - 10
+
+The FIFO holds 10 words, and its depth is re-derived from the RTL's register count if the
+partition's readout latency changes. ``rdo_ready`` then only decides when words leave, and a
+stall of any length drops nothing.
