@@ -1,0 +1,30 @@
+# mte_part sign-off configuration
+include = "signoff/mte_part.limits.toml"
+design = "designs/mte_part.json"
+
+[files]
+synth = "build/mte_part/synth/mte_part.v"
+def = "build/mte_part/final/mte_part.def"
+gds = "build/mte_part/final/mte_part.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mte_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mte_part.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
