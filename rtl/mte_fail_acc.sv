@@ -318,30 +318,30 @@ module mte_fail_acc
   // Protocol checks
   // An unknown column makes a range check fail in four-state simulation.
   for (genvar first = 0; first < COLUMNS_PER_CYCLE; first++) begin : g_commit_checks
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !commit_valid[first] || (int'(commit_col[first]) < COLUMNS))
       else $error("commit column out of range");
 
     for (genvar second = first + 1; second < COLUMNS_PER_CYCLE; second++) begin : g_pair
-      assert property (@(posedge clk) disable iff (rst)
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(commit_valid[first] && commit_valid[second]) || (commit_col[first][2:0] != commit_col[second][2:0]))
         else $error("two commits to one bank in a cycle");
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !rd_valid || (int'(rd_col) < COLUMNS))
     else $error("readout column out of range");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !clr_valid || (int'(clr_addr) < COLUMNS / BANKS))
     else $error("clear address out of range");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !rd_valid || !commit_take[rd_col[2:0]])
     else $error("readout meets a commit in its bank");
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !clr_valid || ((commit_take == '0) && !rd_valid))
     else $error("clear meets a commit or a readout");
 

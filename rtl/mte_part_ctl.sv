@@ -133,7 +133,7 @@ module mte_part_ctl
   end
 
   // Protocol checks
-  assert property (@(posedge gated_clk) disable iff (rst)
+  assert property (@(posedge gated_clk) disable iff (rst !== 1'b0)
     !cfg_clear || (!clear_active && !rd_valid && !rdo_valid))
     else $error("count clear during a clear or a readout");
 
