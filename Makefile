@@ -1,0 +1,149 @@
+# Sanfordite-MTE build
+
+include tools/tools.mk
+include tools/checks.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT RVT SLVT
+VT_TAGS := L R SL
+slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+LIB_FILES := $(foreach vt,$(VTS),$(call slow_libs,$(vt)))
+MACRO_LIBS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEFS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SITE := asap7sc7p5t
+TAP_CELL := TAPCELL_ASAP7_75t_R
+
+# Cells kept out
+# The fractional drives (xp33 to x1p5) crowd the pins, as the kit's own flow finds, clock
+# gates are placed by hand, and every flop needs a scan twin (SDFH for DFFHQN) in LVT or
+# RVT. Synthesis also leaves the scan flops to the swap after the floorplan.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* \
+                  DFFHQNx*_ASAP7_75t_SL SDFL* SDFHx*_ASAP7_75t_SL
+SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF*
+
+export PLATFORM_DIR LIB_FILES MACRO_LIBS TECH_LEF SC_LEFS MACRO_LEFS SITE TAP_CELL THREADS
+
+# Partition
+PART := mte_part
+PART_BUILD := build/$(PART)
+PART_RTL := $(addprefix rtl/,mte_pkg.sv mte_clock_gate.sv mte_mask_ram.sv mte_acc_ram.sv \
+              mte_col_map.sv mte_mask_fetch.sv mte_checker.sv mte_fail_acc.sv \
+              mte_part_ctl.sv mte_part.sv)
+PART_SDC := constraints/mte_part.sdc
+PART_FLOW := flow/part
+PART_NETLIST := $(PART_BUILD)/synth/$(PART).v
+
+.PHONY: synth-part floorplan-part place-part equiv-part ci-part picture-part check-floorplan-part check-floorplan-fault FORCE
+FORCE:
+
+synth-part: $(PART_NETLIST)
+floorplan-part: $(PART_BUILD)/floorplan.odb
+place-part: $(PART_BUILD)/repair.odb
+
+# Stage inputs by content
+# A stamp is rewritten only when the hash of its inputs and settings changes, so a
+# stage runs again only where what it reads has changed, whatever the file dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+# Synthesis
+$(PART_BUILD)/stamps/synth: $(PART_RTL) $(PART_SDC) $(SYNTH_SCRIPT) FORCE
+	$(call stamp,$(SYNTH_VERSION) $(LIB_FILES) $(MACRO_LIBS) $(SYNTH_DONT_USE))
+
+$(PART_NETLIST): $(PART_BUILD)/stamps/synth
+	@mkdir -p $(PART_BUILD)/synth $(PART_BUILD)/logs
+	printf '%s\n' $(PART_RTL) > $(PART_BUILD)/synth/rtl.f
+	DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(synthesize) $(PART) $(PART_BUILD)/synth/rtl.f $(PART_SDC) \
+	  $(PART_BUILD)/synth > $(PART_BUILD)/logs/synth.log 2>&1 || { tail -40 $(PART_BUILD)/logs/synth.log; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^worst" $(PART_BUILD)/synth/results.rpt
+
+# Layout stages
+PART_LAYOUT := $(PART_BUILD)/floorplan.odb $(PART_BUILD)/place.odb $(PART_BUILD)/repair.odb ci-part
+$(PART_LAYOUT): export DESIGN := $(PART)
+$(PART_LAYOUT): export SDC_FILE := $(PART_SDC)
+$(PART_LAYOUT): export BUILD_DIR := $(PART_BUILD)
+$(PART_LAYOUT): export DONT_USE_CELLS := $(DONT_USE_CELLS)
+
+FLOORPLAN_SCRIPTS := $(addprefix $(PART_FLOW)/,setup.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
+PLACE_SCRIPTS := $(addprefix $(PART_FLOW)/,setup.tcl place.tcl scan_stitch.tcl)
+REPAIR_SCRIPTS := $(addprefix $(PART_FLOW)/,setup.tcl repair.tcl)
+
+$(PART_BUILD)/stamps/floorplan: $(PART_NETLIST) $(PART_SDC) $(FLOORPLAN_SCRIPTS) FORCE
+	$(call stamp,$(PNR_VERSION) $(LIB_FILES) $(MACRO_LIBS) $(SC_LEFS) $(MACRO_LEFS) $(DONT_USE_CELLS) $(TAP_CELL))
+
+$(PART_BUILD)/floorplan.odb: $(PART_BUILD)/stamps/floorplan
+	NETLIST=$(PART_NETLIST) $(call run_layout,$(PART_FLOW)/floorplan.tcl,$(PART_BUILD)/logs/floorplan.log)
+	@grep "^floorplan:\|^macros: acc\|^scan swap" $(PART_BUILD)/logs/floorplan.log
+
+$(PART_BUILD)/stamps/place: $(PART_BUILD)/floorplan.odb $(PART_SDC) $(PLACE_SCRIPTS) FORCE
+	$(call stamp,$(PNR_VERSION) $(LIB_FILES) $(MACRO_LIBS) $(DONT_USE_CELLS))
+
+$(PART_BUILD)/place.odb: $(PART_BUILD)/stamps/place
+	$(call run_layout,$(PART_FLOW)/place.tcl,$(PART_BUILD)/logs/place.log)
+	@grep "^place:\|^scan stitch" $(PART_BUILD)/logs/place.log
+
+$(PART_BUILD)/stamps/repair: $(PART_BUILD)/place.odb $(PART_SDC) $(REPAIR_SCRIPTS) FORCE
+	$(call stamp,$(PNR_VERSION) $(LIB_FILES) $(MACRO_LIBS) $(DONT_USE_CELLS))
+
+$(PART_BUILD)/repair.odb: $(PART_BUILD)/stamps/repair
+	$(call run_layout,$(PART_FLOW)/repair.tcl,$(PART_BUILD)/logs/repair.log)
+	@grep "^repair:" $(PART_BUILD)/logs/repair.log
+
+# Pictures of the floorplan and the placement
+picture-part: $(PART_BUILD)/reports/floorplan.png $(PART_BUILD)/reports/repair.png
+
+$(PART_BUILD)/reports/%.png: $(PART_BUILD)/%.odb $(PART_FLOW)/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_DEF=$(PART_BUILD)/$*.def IMAGE_PNG=$@ $(call run_viewer,$(PART_FLOW)/image.tcl,$(PART_BUILD)/logs/picture_$*.log)
+
+# Equivalence of the synthesized and placed netlists with the RTL
+equiv-part: $(PART_BUILD)/equiv/synth.pass $(PART_BUILD)/equiv/repair.pass
+
+$(PART_BUILD)/equiv/synth.pass: $(PART_NETLIST)
+	$(check_equivalence) $(PART) $< $(PART_BUILD)/synth/stages $(PART_BUILD)/synth/rtl.f \
+	  $(PART_BUILD)/equiv/synth plain
+	@touch $@
+
+$(PART_BUILD)/equiv/%.pass: $(PART_BUILD)/%.odb
+	$(check_equivalence) $(PART) $(PART_BUILD)/$*.v $(PART_BUILD)/synth/stages $(PART_BUILD)/synth/rtl.f \
+	  $(PART_BUILD)/equiv/$* scan
+	@touch $@
+
+# Continuous integration through global placement
+ci-part: $(PART_BUILD)/place.odb $(PART_BUILD)/equiv/place.pass
+	$(call run_layout,$(PART_FLOW)/checks.tcl,$(PART_BUILD)/logs/checks.log)
+	$(layout_log_check) $(PART_BUILD)/logs/synth.log $(PART_BUILD)/logs/floorplan.log $(PART_BUILD)/logs/place.log $(PART_BUILD)/logs/checks.log
+	@grep "^check" $(PART_BUILD)/logs/checks.log
+
+# Floorplan and scan targets
+floorplan_check = LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" FLOW_SCRIPTS="$(wildcard $(PART_FLOW)/*.tcl)" \
+  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-part: $(PART_BUILD)/place.odb
+	LEVEL=$(PART) STAGE=floorplan DEF=$(PART_BUILD)/floorplan.def $(floorplan_check) > $(PART_BUILD)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep "^check_floorplan" $(PART_BUILD)/logs/check_floorplan.log; exit $$status
+	LEVEL=$(PART) STAGE=placed DEF=$(PART_BUILD)/place.def $(floorplan_check) > $(PART_BUILD)/logs/check_placed.log 2>&1; \
+	  status=$$?; grep "^check_floorplan" $(PART_BUILD)/logs/check_placed.log; exit $$status
+
+# The same check on a floorplan with a planted fault must fail
+check-floorplan-fault: $(PART_BUILD)/place.odb
+	sed -f tests/cases/floorplan_bad_partition.sed $(PART_BUILD)/place.def > $(PART_BUILD)/place_bad.def
+	if LEVEL=$(PART) STAGE=placed DEF=$(PART_BUILD)/place_bad.def $(floorplan_check) > $(PART_BUILD)/logs/floorplan_fault.log 2>&1; then \
+	  echo "check-floorplan-fault: the check passed a mask bank turned west"; exit 1; \
+	else \
+	  grep "FAIL" $(PART_BUILD)/logs/floorplan_fault.log; echo "check-floorplan-fault: the planted fault was caught"; \
+	fi
