@@ -32,7 +32,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Port budgets, derived from the top's floorplan in the partition's SDC
 [[timing.port]]
 name = ["*"]
-modes = ["func"]
 input_ns = [-0.005, 0.17]
 output_ns = [-0.04, 0.135]
 driver = "BUFx4_ASAP7_75t_R"
@@ -40,5 +39,4 @@ load_ff = 18.0
 
 [[timing.port]]
 name = ["edge_*"]
-modes = ["func"]
 input_ns = [-0.005, 0.25]
