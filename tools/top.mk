@@ -1,0 +1,104 @@
+# Top level: partition views, synthesis, floorplan and placement
+
+TOP_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+TOP_LIB_DIR := $(TOP_PLATFORM_DIR)/lib/NLDM
+TOP_BUILD := build/mte_top
+TOP_THREADS := 4
+TOP_SDC := constraints/mte_top.sdc
+TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mte_top.json"))["files"]))')
+TOP_NETLIST ?= $(TOP_BUILD)/synth/mte_top.v
+LAYPNR_TOP := laypnr -threads $(TOP_THREADS) -no_init -no_splash -exit
+
+# Libraries by corner
+top_libs = $(foreach vt,$(2), \
+  $(TOP_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(TOP_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+TOP_SYNTH_LIBS := $(call top_libs,SS,LVT RVT)
+TOP_LAYOUT_LIBS := $(call top_libs,SS,LVT RVT SLVT)
+
+# Cells kept out
+# Flops stay LVT or RVT with a scan twin; the reset synchronizers alone take the
+# asynchronous DFFASRHQN. Synthesis also leaves the scan flops to the swap.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL* \
+  DFFHQNx*_ASAP7_75t_SL SDFL* SDFHx*_ASAP7_75t_SL
+TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) SDF*
+TOP_SCAN_EXCLUDE := *.meta$$*
+
+# Partition views
+# The abstract and one timing model per corner are written from the partition's latest
+# placed database, each model in a session of its own. The model's SDC leaves out the
+# driving cell, which would be counted into every arc.
+TOP_PART_ODB := build/mte_part/repair.odb
+TOP_PART_VIEWS := $(TOP_BUILD)/partition
+TOP_PART_LEF ?= $(TOP_PART_VIEWS)/mte_part.lef
+TOP_PART_SLOW_LIB ?= $(TOP_PART_VIEWS)/mte_part_slow.lib
+TOP_PART_TYPICAL_LIB ?= $(TOP_PART_VIEWS)/mte_part_typical.lib
+TOP_PART_FAST_LIB ?= $(TOP_PART_VIEWS)/mte_part_fast.lib
+TOP_PART_SRAM_LIBS := $(TOP_LIB_DIR)/fakeram7_128x64.lib $(TOP_LIB_DIR)/fakeregfile_128x64.lib
+TOP_MACRO_LIBS = $(TOP_LIB_DIR)/fakeram_256x64.lib $(TOP_PART_SLOW_LIB)
+
+.PHONY: part-views synth-top floorplan-top place-top images-top
+
+part_model = PART_ODB=$(TOP_PART_ODB) PART_VIEWS=$(TOP_PART_VIEWS) PART_CORNER=$(1) \
+  PART_MODEL_SDC=$(TOP_PART_VIEWS)/model.sdc PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
+  PART_LIBS="$(call top_libs,$(2),LVT RVT SLVT) $(TOP_PART_SRAM_LIBS)" \
+  $(LAYPNR_TOP) -log $(TOP_PART_VIEWS)/model_$(1).log flow/top/timing_model.tcl > /dev/null
+
+part-views: $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB)
+
+# Take the views from the partition's database
+$(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) &: $(TOP_PART_ODB) constraints/mte_part.sdc flow/top/abstract.tcl flow/top/timing_model.tcl
+	@mkdir -p $(TOP_PART_VIEWS)
+	@echo "part-views: from $(TOP_PART_ODB)"
+	@grep -v '^ *set_driving_cell' constraints/mte_part.sdc > $(TOP_PART_VIEWS)/model.sdc
+	@PART_ODB=$(TOP_PART_ODB) PART_VIEWS=$(TOP_PART_VIEWS) \
+	  $(LAYPNR_TOP) -log $(TOP_PART_VIEWS)/abstract.log flow/top/abstract.tcl > /dev/null
+	@$(call part_model,slow,SS)
+	@$(call part_model,typical,TT)
+	@$(call part_model,fast,FF)
+	@grep -h "^abstract:\|^timing model:" $(TOP_PART_VIEWS)/*.log
+
+# Synthesis, with every partition a black box timed by its model
+synth-top: $(TOP_BUILD)/synth/mte_top.v
+
+$(TOP_BUILD)/synth/mte_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(TOP_PART_SLOW_LIB)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TOP_RTL) > $(@D)/files.f
+	@echo "synth-top: $(@D)"
+	@THREADS=$(TOP_THREADS) LIB_FILES="$(TOP_SYNTH_LIBS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	  DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" \
+	  gatesyn tools/synth_top.tcl $(@D)/files.f $(TOP_SDC) $(@D) > $(@D)/synth.log 2>&1 \
+	  || { tail -40 $(@D)/synth.log; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|^worst" $(@D)/results.rpt
+
+# Layout stages
+TOP_LAYOUT_ENV = PLATFORM_DIR=$(TOP_PLATFORM_DIR) PART_LEF=$(TOP_PART_LEF) \
+  TOP_LIBS="$(TOP_LAYOUT_LIBS) $(TOP_MACRO_LIBS)" TOP_DONT_USE="$(TOP_DONT_USE)" \
+  TOP_SDC=$(TOP_SDC) TOP_NETLIST=$(TOP_NETLIST) TOP_RESULTS=$(TOP_BUILD) \
+  SCAN_EXCLUDE='$(TOP_SCAN_EXCLUDE)'
+
+floorplan-top: $(TOP_BUILD)/floorplan.odb
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) \
+  $(addprefix flow/top/,load.tcl floorplan.tcl power.tcl) flow/part/scan_swap.tcl
+	@$(TOP_LAYOUT_ENV) $(LAYPNR_TOP) -log $(TOP_BUILD)/floorplan.log flow/top/floorplan.tcl > /dev/null \
+	  || { tail -40 $(TOP_BUILD)/floorplan.log; exit 1; }
+	@grep "^floorplan:\|^scan swap" $(TOP_BUILD)/floorplan.log
+
+place-top: $(TOP_BUILD)/place.odb
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb $(addprefix flow/top/,load.tcl place.tcl scan_stitch.tcl)
+	@$(TOP_LAYOUT_ENV) $(LAYPNR_TOP) -log $(TOP_BUILD)/place.log flow/top/place.tcl > /dev/null \
+	  || { tail -40 $(TOP_BUILD)/place.log; exit 1; }
+	@grep "^place:\|^scan stitch\|^Design area" $(TOP_BUILD)/place.log
+
+# Pictures of the floorplan and the placement
+images-top: $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/place.png
+
+$(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb flow/top/image.tcl
+	@PLATFORM_DIR=$(TOP_PLATFORM_DIR) PART_LEF=$(TOP_PART_LEF) IMAGE_DEF=$(TOP_BUILD)/$*.def \
+	  IMAGE_PNG=$@ IMAGE_GRID_PNG=$(TOP_BUILD)/$*_grid.png QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/top/image.tcl > $(TOP_BUILD)/$*_image.log 2>&1
