@@ -147,3 +147,4 @@ check-floorplan-fault: $(PART_BUILD)/place.odb
 	else \
 	  grep "FAIL" $(PART_BUILD)/logs/floorplan_fault.log; echo "check-floorplan-fault: the planted fault was caught"; \
 	fi
+include tools/top.mk
