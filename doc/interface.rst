@@ -94,8 +94,8 @@ Partition ports
 ===============
 
 Apart from ``clk``, ``scan_en`` and the root gate's enables (``rst`` and ``ctl_gate_en``),
-every partition input is captured by a flop and every output is driven by one, so each path
-between the levels takes one cycle.
+every partition input reaches its first flops through at most a few gates and every output is
+driven by a flop, so each path between the levels takes one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +149,8 @@ between the levels takes one cycle.
      - one-cycle pulse that zeroes all the partition's counts
    * - ``cfg_rvalid``, ``cfg_rdata[63:0]``
      - out
-     - mask read data, valid for one cycle
+     - mask read data. ``cfg_rvalid`` is high for one cycle, and ``cfg_rdata`` holds the word
+       until the next read returns.
    * - ``cfg_busy``
      - out
      - count clear in progress
@@ -181,17 +182,28 @@ same cycle. Its timing is fixed as follows:
    * - ``cfg_valid`` with ``cfg_write``
      - the mask SRAM is written at the edge that ends cycle k+1
    * - ``cfg_valid`` without ``cfg_write``
-     - ``cfg_rvalid`` in one fixed cycle, at most k+4
+     - ``cfg_rvalid`` in cycle k+4
    * - ``cfg_clear``
-     - ``cfg_busy`` high from cycle k+1 until every count is zero (about 130 cycles)
+     - ``cfg_busy`` high in cycles k+1 to k+131. The last zero is written at the edge that
+       ends cycle k+131.
    * - ``rdo_valid``
-     - ``rdo_rvalid`` in one fixed cycle, at most k+6, in request order
+     - ``rdo_rvalid`` in cycle k+5, in request order
 
-Readout requests may come in every cycle. ``ctl_gate_en`` is high in every cycle whose ending
-edge the partition must see, so it is high in cycle k for any ``cfg_`` or ``rdo_`` request of
-cycle k and in every later cycle until the request completes. ``ctl_step`` and
-``ctl_chan_en`` do not change while a record runs or drains. Readout and clear requests never
-meet commits in flight, but the accumulator gives commits priority and never loses one.
+Readout requests may come in every cycle. The clear sweep waits in any cycle with a readout
+request, and a ``cfg_clear`` during a clear starts it again from the first address.
+``ctl_gate_en`` is high in every cycle whose ending edge the partition must see:
+
+* For a record, it is high from the cycle before the record's first cycle reaches the pins,
+  because the partition loads C and 3C at that edge, until the last commit is written, 9
+  cycles after the record's last cycle reaches the pins.
+* For a ``cfg_`` or ``rdo_`` request of cycle k, it is high from cycle k until the request
+  completes.
+
+The top raises it one cycle before any request and holds it for the drain after every use.
+``ctl_step`` and ``ctl_chan_en`` do not change while a record runs or drains. Readout and clear
+requests never meet commits in flight, but the accumulator gives commits priority and never
+loses one. A readout that loses its bank to a commit still answers on time, with a zero word,
+and clears nothing.
 
 Edge stream
 ===========
@@ -532,7 +544,7 @@ effect.
    * - write to ``CHAN_EN``, ``TIMEBASE``, ``COMMAND`` or ``MASK_CMD`` while ``CTRL.run`` is 1
        or ``STATUS.busy`` is 1
      - ``apb_slverr``
-   * - write to ``CTRL`` with bit 0 set while ``STATUS.busy`` is 1
+   * - write to ``CTRL`` with bit 0 set while ``CTRL.run`` is 0 and ``STATUS.busy`` is 1
      - ``apb_slverr``
    * - write of an illegal value to ``TIMEBASE``
      - ``apb_slverr``
@@ -544,6 +556,8 @@ effect.
      - OKAY, data 0
    * - write to ``CTRL`` with bit 0 clear
      - always OKAY
+   * - write to ``CTRL`` with bit 0 set while ``CTRL.run`` is 1
+     - OKAY, no effect (``RECORD_NUMBER`` is kept)
    * - write to ``COMMAND`` of 0
      - OKAY, no effect
 
@@ -554,8 +568,9 @@ The APB port follows APB3. An access has a setup phase (``apb_sel`` high, ``apb_
 and an access phase (``apb_sel`` and ``apb_enable`` high) that is held until ``apb_ready``
 rises. ``apb_rdata`` and ``apb_slverr`` are valid with ``apb_ready``. Every register lives in
 the ``clk`` domain, so each access crosses a four-phase request and acknowledge handshake and
-takes wait states. Outside resets an access completes within 16 ``pclk`` cycles of its setup
-phase.
+takes wait states. The slave takes an access at the ``pclk`` edge that samples its setup
+phase (the edge of the setup phase under Resets) and does not look at ``apb_enable``. Outside
+resets an access completes within 16 ``pclk`` cycles of its setup phase.
 
 Resets
 ======
@@ -566,12 +581,14 @@ cycles. Both are asserted asynchronously. Resets do not clear the mask, count or
 ``clk`` reset
 -------------
 
-From the fourth ``clk`` edge after ``rst_n`` falls, ``trig_fail`` and ``rdo_valid`` are low,
-``edge_record_start`` is ignored, every register holds its reset value, the log is empty and
-every level is unknown. A readout or count clear in progress stops, and after a readout with
-clear or a count clear is cut short, the counts are partly cleared. Commits in flight are
-lost. Inputs presented in the first 8 cycles after ``rst_n`` rises may be ignored, and from the
-ninth cycle on every input is seen.
+From the fourth ``clk`` edge after ``rst_n`` falls (the fifth when it falls close to an edge),
+``trig_fail`` and ``rdo_valid`` are low, ``edge_record_start`` is ignored, every register holds
+its reset value, the log is empty and every level is unknown. A readout or count clear in
+progress stops, and after a readout with clear or a count clear is cut short, the counts are
+partly cleared. Such a command is acknowledged when it starts, so one acknowledged in the last
+cycles before the reset may have cleared no count at all. Commits in flight are lost. Inputs
+sampled at the first 6 ``clk`` edges after ``rst_n`` rises may be ignored, and every input
+sampled from the seventh edge on is seen.
 
 The APB slave runs on. The ``clk`` side's acknowledge flop and read-data holding register have
 no reset and hold until the request is seen low, and after its reset the ``clk`` side serves a
@@ -586,15 +603,16 @@ reset at the same edge.
 
    * - Access
      - Outcome
-   * - open when ``rst_n`` falls, or with its setup phase on the first ``pclk`` edge after
+   * - open when ``rst_n`` falls
      - OKAY with its full effect (a read returns data from before the reset), or
        ``apb_slverr`` with no effect. Never OKAY without effect, and never an error with
        effect.
-   * - setup phase from the second ``pclk`` edge after ``rst_n`` falls while ``rst_n`` is low
+   * - setup phase from the first ``pclk`` edge after ``rst_n`` falls through the second edge
+       after it rises
      - ``apb_slverr``, no effect
-   * - setup phase on the first to fourth ``pclk`` edge after ``rst_n`` rises
+   * - setup phase on the third ``pclk`` edge after ``rst_n`` rises
      - ``apb_slverr`` with no effect, or served normally
-   * - setup phase from the fifth ``pclk`` edge after ``rst_n`` rises
+   * - setup phase from the fourth ``pclk`` edge after ``rst_n`` rises
      - served normally
 
 A testbench tells the outcomes of an open access apart by its response. After a mask write
@@ -605,8 +623,8 @@ that ended OKAY, the word reads back as written, and after one that ended with
 --------------
 
 ``apb_ready`` and ``apb_slverr`` are low while the ``pclk`` domain is in reset, from the third
-``pclk`` edge after ``presetn`` falls through the fourth edge after it rises. The ``clk``
-domain goes on unchanged.
+``pclk`` edge after ``presetn`` falls through the fourth edge after it rises, each one edge
+later when ``presetn`` changes close to an edge. The ``clk`` domain goes on unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -614,14 +632,14 @@ domain goes on unchanged.
 
    * - Access
      - Outcome
-   * - open when ``presetn`` falls
-     - no response. The access may or may not have taken effect. An APB master is reset with
-       ``presetn`` and must end the access. One held open through the reset is served afresh
-       when the slave leaves reset.
-   * - setup phase while ``presetn`` is low or on the first to fourth ``pclk`` edge after it
-       rises
+   * - open when the ``pclk`` domain enters reset, including one with its setup phase on an
+       edge after ``presetn`` falls but before the domain is in reset
+     - no response once the slave is in reset. The access may or may not have taken effect.
+       An APB master is reset with ``presetn`` and must end the access. One held open through
+       the reset is served afresh when the slave leaves reset, so it can take effect twice.
+   * - setup phase while the ``pclk`` domain is in reset
      - held with ``apb_ready`` low, then served normally once the slave leaves reset
-   * - setup phase from the fifth ``pclk`` edge after ``presetn`` rises
+   * - setup phase after the ``pclk`` domain leaves reset
      - served normally
 
 When both resets are asserted, each rule applies to its own domain. While the slave is in

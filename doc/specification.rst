@@ -56,20 +56,28 @@ In the ``clk`` domain one more register stage distributes the reset. Each partit
 ``rst`` from a top flop of that stage, and the top's own ``clk`` logic is reset from flops of
 the same stage, so every ``clk`` flop in the top and in the partitions sees reset at the same
 edge. That is the fourth ``clk`` edge after ``rst_n`` falls, and the last edge under reset is
-the fifth after ``rst_n`` rises (one later when the release meets the first flop's sampling
-window). ``rst`` also holds the partition's root clock gate open, so a partition whose clock
-was stopped is reset with the rest. The ``pclk`` flops take the synchronizer's output
-directly. They see reset at the third ``pclk`` edge after ``presetn`` falls and leave it after
-the fourth edge after ``presetn`` rises.
+the fifth after ``rst_n`` rises. Either edge is one later when the change of ``rst_n`` meets a
+synchronizer flop's sampling window. ``rst`` also holds the partition's root clock gate open,
+so a partition whose clock was stopped is reset with the rest, and the distribution gates are
+open in reset too. The ``pclk`` flops take the synchronizer's output directly.
+They see reset at the third ``pclk`` edge after ``presetn`` falls and leave it after the fourth
+edge after ``presetn`` rises, again one edge later when the change meets the sampling window.
+
+The ``clk`` domain's reset state is sent to the ``pclk`` side from a register one stage behind
+the distribution register. It therefore rises no earlier than any acknowledge that the ``clk``
+side raises before the reset, or at its first edge for a mask write. Either signal can miss its
+first ``pclk`` sample, so after the ``pclk`` side sees the reset state it waits one more
+``pclk`` cycle for an acknowledge before it ends the access with ``apb_slverr``.
 
 Minimum reset lengths
 ---------------------
 
 Every ``clk`` pipeline is cleared by a single edge of its synchronous reset, because the valid
-and control flops of each stage are reset and the root gates are held open. The length of
+and control flops of each stage are reset and the clock gates are held open. The length of
 ``rst_n`` is therefore set by the APB crossing. The ``pclk`` side must see the ``clk`` reset,
 and a request that it raised just before seeing it must still find the ``clk`` side in reset,
-or that access could be performed and also refused.
+or that access could be performed and also refused. A request that the ``clk`` side sees
+during its reset is never served, because after the reset it waits to see the request low.
 
 .. list-table:: ``rst_n``
    :header-rows: 1
@@ -79,19 +87,23 @@ or that access could be performed and also refused.
      - ``clk`` cycles
    * - ``rst_n`` to every ``clk`` flop (two plain flops and the distribution register)
      - 4
+   * - reset state register
+     - 1
    * - reset state to the ``pclk`` side through a two-flop synchronizer whose first sample can
        miss (three ``pclk`` edges, 30 ns)
      - 34
    * - a request raised at that edge, through the ``clk`` side's request synchronizer
      - 3
    * - needed
-     - 41 (36.4 ns)
+     - 42 (37.3 ns)
 
-``rst_n`` must be low for at least 64 ``clk`` cycles (56.9 ns). The 23 cycles above the need
-cover the ``pclk`` side's registered decision and the sampling of the release.
+``rst_n`` must be low for at least 64 ``clk`` cycles (56.9 ns). The 22 cycles above the need
+are margin, and they also cover an assertion that is taken one edge late.
 
-The ``pclk`` side must not leave reset while the acknowledge of an interrupted access is still
-high, or it could mistake that acknowledge for the answer to its next request.
+The ``pclk`` side must not take a new access while the acknowledge of an interrupted access is
+still high, or it could mistake that acknowledge for the answer to its next request. After its
+reset the slave therefore waits until it sees the acknowledge low, and the minimum length of
+``presetn`` lets that wait end inside the reset.
 
 .. list-table:: ``presetn``
    :header-rows: 1
@@ -101,14 +113,15 @@ high, or it could mistake that acknowledge for the answer to its next request.
      - ``pclk`` edges after ``presetn`` falls
    * - the ``pclk`` flops are reset and the request drops
      - 3
-   * - the ``clk`` side finishes an access in progress (at most 16 ``clk`` cycles) and drops
-       its acknowledge after seeing the request low
-     - 5
-   * - the low acknowledge reaches the ``pclk`` side (three edges, first sample can miss)
-     - 8
+   * - the ``clk`` side sees the request low and drops its acknowledge, within 4 ``clk``
+       cycles (3.6 ns). An access in service then gets no acknowledge.
+     - 4
+   * - the low acknowledge reaches the ``pclk`` side (first sample can miss)
+     - 6
 
 The ``pclk`` flops stay in reset through the fourth edge after ``presetn`` rises, so a low time
-of 4 ``pclk`` cycles (40 ns) keeps them in reset through the eighth edge.
+of 4 ``pclk`` cycles (40 ns) keeps them in reset through the eighth edge. That is still after
+the acknowledge is seen low when the assertion is taken one edge late.
 
 A reset of one domain alone
 ---------------------------
@@ -144,17 +157,18 @@ columns even when it starts part way through a column. At the fastest timebase a
 Record framing
 --------------
 
-``mte_framer`` counts record cycles n from the start and forms the base column B(n) = n x C
-with a pipelined multiply of a 23-bit count by the 16-bit increment, so B(n) never depends on
-the previous cycle's value. A start cannot be predicted, so while the multiply of latency L
-fills after a start, B(0) to B(L-1) are formed from 0 and small multiples of C by a shift and
-at most one addition, which holds for L up to 6. B(n) and the record flags reach every
-partition in the same cycle as cycle n's edges. The framer ends a record after its last cycle,
-the one in which the next base would reach column 1,024, so the tail of column 1,023 is always
-checked, and positions at column 1,024 and beyond are discarded. A new start ends the current
-record at once and starts the next at column 0 in the same cycle. The framer also tells each
-partition which cycle is the first and which the last, and it drives the partition clock
-enables.
+``mte_framer`` counts record cycles n from the start and forms the end of each cycle,
+E(n) = (n+1) x C, with a multiply of the 23-bit count by the 16-bit increment in two pipelined
+stages. The base B(n) is a register copy of E(n-1), so no base is an accumulated sum and none
+needs arithmetic of its own. A start cannot be predicted and a product is used three cycles
+after its count is loaded, so the ends of a record's first three cycles (C, 2C and
+3C) come from the increment, a shift of it and a register that holds 3C. B(n) and the record
+flags reach every partition in the same cycle as cycle n's edges. The framer ends a record
+after its last cycle, the one in which the next base would reach column 1,024, so the tail of
+column 1,023 is always checked, and positions at column 1,024 and beyond are discarded. A new
+start ends the current record at once and starts the next at column 0 in the same cycle. The
+framer also tells each partition which cycle is the first and which the last, and it drives the
+partition clock enables.
 
 Levels
 ------
@@ -168,14 +182,14 @@ channel's first valid edge.
 Checks
 ------
 
-In a partition, ``mte_col_map`` forms the 16 products f x C and adds B(n), giving each edge's
-exact position. ``mte_mask_fetch`` reads the two mask words that cover the cycle's columns,
-one from the even bank and one from the odd bank, and selects from those eight columns the
-expected state and edge permissions of each touched column. ``mte_checker`` derives each
-channel's level segments inside each touched column, compares every segment of positive
-length with the expected state, checks every edge against its own column's permissions, and
-registers one fail flag per channel. The exact rules are in the Sanfordite-MTE interface
-(Checks).
+In a partition, ``mte_col_map`` forms the 16 products f x C from the radix-4 digits of f, with
+a register that holds 3C, and adds the fraction of B(n), giving each edge's exact position from
+the cycle's first column. ``mte_mask_fetch`` reads the two mask words that cover the cycle's
+columns, one from the even bank and one from the odd bank, and selects from those eight columns
+the expected state and edge permissions of each touched column. ``mte_checker`` derives each
+channel's level segments inside each touched column, compares every segment of positive length
+with the expected state, checks every edge against its own column's permissions, and registers
+one fail flag per channel. The exact rules are in the Sanfordite-MTE interface (Checks).
 
 Counting
 --------
@@ -196,21 +210,25 @@ Event log
 ---------
 
 ``mte_event_log`` merges the four partitions' flags into one 64-bit entry for each record
-cycle with a failure and writes it into two banks, entry k into bank k mod 2. The writer adds
-at most one entry per cycle and consecutive entries alternate banks, so an APB read that meets
-the writer on its bank waits at most one cycle. When the log is full, further entries are
-counted as lost.
+cycle with a failure and writes it into two banks, entry k into bank k mod 2. An entry is
+counted in ``LOG_COUNT`` as it enters the write register, and it reaches its bank at the next
+edge. The writer adds at most one entry per cycle and consecutive entries alternate banks, so
+an APB read that meets the writer on its bank waits at most one cycle, and it then returns the
+new entry. When the log is full, further entries are counted as lost.
 
 Readout
 -------
 
 An APB command starts ``mte_readout``, which streams the raster out of ``rdo_data``, one word
 per column and partition, partitions in order. It can clear each word after reading it. The
-sequencer issues bank reads only against credits for its output FIFO, which is at least as
-deep as the round trip (see Sizes and margins), so back-pressure on ``rdo_ready`` never drops
-or repeats a word. A skid buffer at the east pins lets ``rdo_ready`` be registered. Readout,
-mask access and the count clear are accepted only while checking is stopped and the block is
-not busy.
+sequencer issues bank reads only against credits for its output FIFO, which is deeper than the
+round trip (see Sizes and margins), so back-pressure on ``rdo_ready`` never drops or repeats a
+word. An output register and a one-word skid register stand between the FIFO and the east
+pins. The FIFO feeds them only while the skid register is empty, so ``rdo_ready`` only decides
+whether they hold or load and never reaches the FIFO. The sequencer reads one partition at a
+time and can wait a cycle at each partition boundary while the next partition's root gate
+opens. Readout, mask access and the count clear are accepted only while checking is stopped
+and the block is not busy.
 
 Pipeline and fail-flag latency
 ==============================
@@ -240,16 +258,18 @@ acquisition on the flag, pipelining cannot absorb this path.
      - 16 products f x C, mask SRAMs read
    * - 5
      - partition
-     - sum with B(n), mask read data registered
+     - edge positions (sum with the fraction of B(n)), mask read data registered
    * - 6
      - partition
-     - mask select: edge permissions and expected states of each touched column
+     - mask select (the fields of each touched column), and the levels and edge directions
+       present in each column
    * - 7
      - partition
-     - segment and edge checks
+     - comparison with the mask, column fail bits
    * - 8
      - partition
-     - fail flags registered at the south pins, column fail bits to the accumulator
+     - fail flags registered at the south pins, gathering, commits of finished columns to the
+       accumulator
    * - 9
      - top
      - flag register in the spine band
@@ -441,26 +461,30 @@ tree, with enable ``ctl_gate_en | rst`` and test enable ``scan_en``. ``ctl_gate_
 a top flop beside that pin. The mask banks and all partition control sit behind the gate, so
 the top opens it for every use of the partition:
 
-* For a record, when the partition has an enabled channel, the flop is set at edge 2 from the
-  stage 1 record-start register. The gate then passes edge 3, at which the partition takes the
-  record's first edges. It stays open through the record and the accumulator drain.
-* For a mask access, a count clear or a readout, the flop is set no later than the edge that
-  launches the request and stays set until the request completes (``cfg_busy`` low and every
-  readout return back).
+* For a record, when the partition has an enabled channel, the flop is set at edge 1 from
+  ``edge_record_start`` at the pin, while ``CTRL.run`` is 1. The gate then passes edge 2, at
+  which the partition loads C and the column mapper's 3C register, and edge 3, at which it
+  takes the record's first edges. It stays open through the record and the accumulator drain.
+* For a mask access, a count clear or a readout, the flop is set at least one cycle before the
+  request reaches the partition and stays set until the request completes (``cfg_busy`` low
+  and every readout return back).
 
-The enable path loses the partition's insertion delay from its cycle. Its budget is derived
-in Sizes and margins.
+Every use holds the gate open for the length of the drain after it ends. The record term is
+taken from the pin, so the ``edge_record_start`` input path ends at the enable flops beside the
+four partitions' clock pins. The enable path from those flops loses the partition's insertion
+delay from its cycle. Its budget is derived in Sizes and margins.
 
 Distribution gating
 -------------------
 
 A per-partition clock gate in the west channel gates that partition's stage 2 distribution
 registers. Its enable is high while the partition has an enabled channel and a record is
-starting or running, and comes from the stage 1 record-start register and the framer's
-record state. It opens for edge 2, at which the record's first cycle is distributed, and
-closes after the record's last cycle has passed stage 2. The gated subtree is small (about
-140 flops), so the enable loses little of its cycle. The long nets to the eastern partitions
-are driven from these registers and stay still while they are gated.
+starting or running, and comes from the stage 1 record-start register and the framer's record
+state. It opens for edge 2, at which the record's first cycle is distributed, and closes after
+the record's last cycle has passed stage 2. It is also open while the ``clk`` domain is in
+reset, like the root gates, so the registers are clocked through the reset. The gated subtree
+is small (about 140 flops), so the enable loses little of its cycle. The long nets to the
+eastern partitions are driven from these registers and stay still while they are gated.
 
 Workloads
 ---------
@@ -613,16 +637,18 @@ wire. The figures are re-derived from the clock tree once it is built.
 Accumulator drain
 -----------------
 
-After a record's last cycle or a stop leaves stage 2, the root gate stays open and the block
-stays busy for 16 cycles. The partition takes 6 of them to its commits, which leaves 10 for
-the read-increment-write of the last commit and for the top's flag register and log write.
-The accumulator must therefore finish each commit's write within 10 cycles of receiving it.
+Let the record's last cycle, or the last cycle before a stop, enter stage 2 at edge L. The
+partition sends its commits at edge L+6 and the accumulator writes them at edge L+10. The
+flags reach ``trig_fail`` at edge L+8 and the log entry is written at edge L+9. The framer
+keeps the block busy for 16 cycles after edge L and the root gate open through edge L+17, so
+the drain leaves 6 cycles of margin over the last write.
 
 Readout FIFO depth
 ------------------
 
 The sequencer takes a credit for every bank read it issues and gets it back when the word
-leaves the FIFO. For a word per cycle the FIFO must hold as many words as that loop is long.
+leaves the FIFO for the output or skid register. For a word per cycle the FIFO must hold as
+many words as that loop is long.
 
 .. list-table::
    :header-rows: 1
@@ -630,19 +656,19 @@ leaves the FIFO. For a word per cycle the FIFO must hold as many words as that l
 
    * - Step
      - Cycles
-   * - sequencer request register to the partition's input register
-     - 1
-   * - partition readout latency, at most
-     - 6
+   * - sequencer request register to the partition's return (partition readout latency)
+     - 5
    * - partition output to the band's return register
      - 1
    * - return register into the FIFO
      - 1
-   * - credit back to the sequencer as the word leaves the FIFO
+   * - word leaves the FIFO, credit back to the sequencer
+     - 1
+   * - credit used for the next bank read
      - 1
    * - round trip
-     - 10
+     - 9
 
-The FIFO holds 10 words, and its depth is re-derived from the RTL's register count if the
-partition's readout latency changes. ``rdo_ready`` then only decides when words leave, and a
-stall of any length drops nothing.
+The FIFO holds 16 words, which leaves 7 for a longer partition latency or an added register on
+the return path. ``rdo_ready`` then only decides when words leave, and a stall of any length
+drops nothing.
