@@ -36,3 +36,14 @@ xcheck-fault: $(SIM_BUILD)/seq_lvt_cells.v
 	else \
 	  grep -m3 "X on\|XCHECK" $(SIM_BUILD)/xcheck-fault/xcheck.log; echo "xcheck-fault: the planted fault was caught"; \
 	fi
+
+# Tools that the build and CI need
+CI_COMMANDS := gatesyn laypnr poppy eqcheck openroad verilator yosys klayout signoff python3
+.PHONY: ci-tools
+ci-tools:
+	@for command in $(CI_COMMANDS); do \
+	  path=$$(command -v $$command) || { echo "ci-tools: $$command is not installed"; exit 1; }; \
+	  echo "ci-tools: $$command at $$path"; \
+	done
+	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "ci-tools: no ASAP7 platform under FLOW_HOME"; exit 1; }
+	@echo "ci-tools: ASAP7 platform at $(FLOW_HOME)/platforms/asap7"
