@@ -28,7 +28,8 @@ module mte_apb_slave (
   typedef enum logic [1:0] {
     RELEASE,
     IDLE,
-    WAIT
+    WAIT,
+    REFUSE
   } state_t;
 
   state_t state;
@@ -36,6 +37,7 @@ module mte_apb_slave (
   logic   clk_in_reset;
   logic   reset_noticed;
   logic   start;
+  logic   access_phase;
 
   // Synchronize acknowledge and the clk reset state
   mte_sync u_acknowledge_sync (
@@ -50,8 +52,9 @@ module mte_apb_slave (
     .q  (clk_in_reset)
   );
 
-  // Take a transfer from its setup phase on
+  // Take a transfer from its setup phase on, and complete it only in its access phase
   assign start = apb_sel && !apb_ready && state == IDLE;
+  assign access_phase = apb_sel && apb_enable;
 
   // Hold address and data from the request to the acknowledge
   always_ff @(posedge pclk) begin
@@ -65,7 +68,9 @@ module mte_apb_slave (
   // Handshake and completion
   // An acknowledge raised before a clk reset reaches this side at most one cycle after the
   // reset state does, so a transfer still unacknowledged one cycle after the reset state was
-  // seen is ended with an error; the clk side will not serve it after its reset.
+  // seen is ended with an error; the clk side will not serve it after its reset. A transfer
+  // refused at its setup phase waits in REFUSE for its access phase. Response data and
+  // error are driven only with the ready pulse.
   always_ff @(posedge pclk) begin
     if (rst) begin
       state <= RELEASE;
@@ -76,6 +81,8 @@ module mte_apb_slave (
       apb_rdata <= '0;
     end else begin
       apb_ready <= 1'b0;
+      apb_slverr <= 1'b0;
+      apb_rdata <= '0;
       reset_noticed <= state == WAIT && clk_in_reset;
       case (state)
         RELEASE: begin
@@ -85,27 +92,34 @@ module mte_apb_slave (
         end
         IDLE: begin
           if (start) begin
-            if (clk_in_reset) begin
-              apb_ready <= 1'b1;
-              apb_slverr <= 1'b1;
-              apb_rdata <= '0;
-            end else begin
+            if (!clk_in_reset) begin
               request <= 1'b1;
               state <= WAIT;
+            end else if (access_phase) begin
+              apb_ready <= 1'b1;
+              apb_slverr <= 1'b1;
+            end else begin
+              state <= REFUSE;
             end
           end
         end
+        REFUSE: begin
+          if (access_phase) begin
+            apb_ready <= 1'b1;
+            apb_slverr <= 1'b1;
+            state <= IDLE;
+          end
+        end
         WAIT: begin
-          if (acknowledge_seen) begin
+          if (access_phase && acknowledge_seen) begin
             apb_ready <= 1'b1;
             apb_slverr <= acknowledge_slverr;
             apb_rdata <= acknowledge_rdata;
             request <= 1'b0;
             state <= RELEASE;
-          end else if (reset_noticed) begin
+          end else if (access_phase && reset_noticed) begin
             apb_ready <= 1'b1;
             apb_slverr <= 1'b1;
-            apb_rdata <= '0;
             request <= 1'b0;
             state <= RELEASE;
           end
@@ -119,6 +133,13 @@ module mte_apb_slave (
 
   // Check that an access phase keeps its select
   access_selected: assert property (@(posedge pclk) disable iff (rst !== 1'b0) !apb_enable || apb_sel);
+
+  // Check that a response comes only in an access phase
+  ready_in_access: assert property (@(posedge pclk) disable iff (rst !== 1'b0)
+    !apb_ready || $past(apb_sel && apb_enable));
+
+  response_with_ready: assert property (@(posedge pclk) disable iff (rst !== 1'b0)
+    apb_ready || (!apb_slverr && apb_rdata == '0));
 
   // Check that request data stay still while the request is up
   request_held: assert property (@(posedge pclk) disable iff (rst !== 1'b0)

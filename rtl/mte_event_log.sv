@@ -8,6 +8,7 @@ module mte_event_log
 
   // Stage 9 flags and stage 2 record control
   input  logic [15:0] flags,
+  input  logic [3:0]  any_fail,
   input  logic        first,
   input  logic [9:0]  first_column,
 
@@ -71,18 +72,21 @@ module mte_event_log
   end
 
   // Entry write register, entry k to bank k mod 2
-  assign entry_hit = flags != '0;
-  assign full = count == 10'(ENTRIES);
+  // The write enable drives every entry and address register, so it is formed from the
+  // registered failure bits and a registered full flag with no more than one OR gate.
+  assign entry_hit = any_fail != '0;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       write_valid <= 1'b0;
       count <= '0;
+      full <= 1'b0;
       lost <= '0;
     end else begin
       write_valid <= entry_hit && !full;
       if (entry_hit && !full) begin
         count <= count + 1'b1;
+        full <= count == 10'(ENTRIES - 1);
       end else if (entry_hit && lost != '1) begin
         lost <= lost + 1'b1;
       end
@@ -165,8 +169,14 @@ module mte_event_log
     .read_data (bank_rdata[1])
   );
 
+  // Check the registered failure bits against the flags
+  any_fail_agrees: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (any_fail != '0) == (flags != '0));
+
   // Check the log never holds more than its size
   count_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0) count <= 10'(ENTRIES));
+
+  full_agrees: assert property (@(posedge clk) disable iff (rst !== 1'b0) full == (count == 10'(ENTRIES)));
 
   // Check a read never meets a write in one bank
   read_write_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)

@@ -33,29 +33,34 @@ module mte_framer
   output logic [31:0] record_number
 );
 
-  // The multiply takes three edges from its count register to its product register, so the
-  // first three ends of a record come from small multiples of the step instead.
-  localparam int MULTIPLY_LATENCY = 3;
+  // The multiply takes four edges from its count register to its product register, so the
+  // first four ends of a record come from small multiples of the step instead.
+  localparam int MULTIPLY_LATENCY = 4;
+  localparam int MULTIPLY_W = 24;
+  localparam int SLICE_W = 4;
+  localparam int SLICES = MULTIPLY_W / SLICE_W;
+  localparam int DIGITS = MULTIPLY_W / 2;
   localparam int DRAIN_CYCLES = 16;
 
-  logic [3:0]        partition_enabled;
-  logic              start_now;
-  logic              active_next;
-  logic              continuing;
-  logic [BASE_W-1:0] count;
-  logic [1:0]        early;
-  logic [23:0]       end_position;
-  logic [23:0]       end_next;
-  logic [17:0]       step_triple;
-  logic [BASE_W-1:0] multiply_count;
-  logic [21:0]       partial_low;
-  logic [21:0]       partial_middle_low;
-  logic [21:0]       partial_middle_high;
-  logic [20:0]       partial_high;
-  logic [23:0]       product;
-  logic [4:0]        drain_count;
-  logic [3:0]        demand;
-  logic [3:0][4:0]   hold_count;
+  logic [3:0]                         partition_enabled;
+  logic                               start_now;
+  logic                               active_next;
+  logic                               continuing;
+  logic [BASE_W-1:0]                  count;
+  logic [1:0]                         early;
+  logic [23:0]                        end_position;
+  logic [23:0]                        end_next;
+  logic [STEP_W-1:0]                  step;
+  logic [17:0]                        step_triple;
+  logic [MULTIPLY_W-1:0]              multiply_next;
+  logic [DIGITS-1:0][2:0]             digit_select;
+  logic [SLICES-1:0][MULTIPLY_W-1:0]  slice_aligned;
+  logic [MULTIPLY_W-1:0]              low_sum;
+  logic [MULTIPLY_W/2-1:0]            high_sum;
+  logic [MULTIPLY_W-1:0]              product;
+  logic [4:0]                         drain_count;
+  logic [3:0]                         demand;
+  logic [3:0][4:0]                    hold_count;
 
   genvar p;
 
@@ -68,37 +73,71 @@ module mte_framer
   assign start_now = run && record_start;
   assign active_next = run && (record_start || continuing);
 
-  // Keep three times the step ready
+  // Keep a local copy of the step and three times it
+  // The step is static while a record runs or drains, because the register file refuses
+  // TIMEBASE writes then, so the copies settle long before a record can start.
   always_ff @(posedge clk) begin
-    step_triple <= 18'(timebase) + {1'b0, timebase, 1'b0};
+    step <= timebase;
+    step_triple <= 18'(step) + {1'b0, step, 1'b0};
   end
 
-  // Multiply stage 1: slices of the count times the step
-  always_ff @(posedge clk) begin
-    partial_low <= multiply_count[5:0] * timebase;
-    partial_middle_low <= multiply_count[11:6] * timebase;
-    partial_middle_high <= multiply_count[17:12] * timebase;
-    partial_high <= multiply_count[22:18] * timebase;
+  // Multiple of the step for one radix-4 digit, from its one-hot select
+  function automatic logic [17:0] digit_times_step(input logic [2:0] select,
+                                                   input logic [STEP_W-1:0] value,
+                                                   input logic [17:0] triple);
+    return ({18{select[0]}} & 18'(value)) | ({18{select[1]}} & {1'b0, value, 1'b0}) |
+      ({18{select[2]}} & triple);
+  endfunction
+
+  // Multiply stage 1: each 4-bit slice of the count times the step
+  // A slice is two radix-4 digits, each choosing 0, C, 2C or 3C. A slice keeps only the bits
+  // that land below bit 24 once shifted into place.
+  for (genvar k = 0; k < SLICES; k++) begin : gen_slice
+    localparam int WIDTH = (MULTIPLY_W - SLICE_W*k < 20) ? MULTIPLY_W - SLICE_W*k : 20;
+
+    logic [WIDTH-1:0] slice_product;
+
+    always_ff @(posedge clk) begin
+      slice_product <= WIDTH'(20'(digit_times_step(digit_select[2*k], step, step_triple)) +
+        {digit_times_step(digit_select[2*k + 1], step, step_triple), 2'b00});
+    end
+
+    assign slice_aligned[k] = MULTIPLY_W'(slice_product) << (SLICE_W*k);
   end
 
-  // Multiply stage 2: (n + 1) x C, the end of cycle n
+  // Multiply stage 2: the low and high halves of the count times the step
+  // The high half only adds into bits 12 and up.
   always_ff @(posedge clk) begin
-    product <= 24'(partial_low) + 24'({partial_middle_low, 6'd0}) +
-      24'({partial_middle_high, 12'd0}) + 24'({partial_high, 18'd0}) + 24'(timebase);
+    low_sum <= slice_aligned[0] + slice_aligned[1] + slice_aligned[2];
+    high_sum <= 12'((slice_aligned[3] + slice_aligned[4] + slice_aligned[5]) >> 12);
+  end
+
+  // Multiply stage 3: (n + 2) x C, the end of cycle n + 1
+  // The sum is taken modulo 2^24. Every end that a record uses lies below 2^24, because
+  // the cycle before it ended below 2^23.
+  always_ff @(posedge clk) begin
+    product <= low_sum + {high_sum, 12'd0};
   end
 
   // Pick the end of the next cycle
   always_comb begin
     if (start_now) begin
-      end_next = 24'(timebase);
+      end_next = 24'(step);
     end else begin
       case (early)
-        2'd0: end_next = 24'({timebase, 1'b0});
+        2'd0: end_next = 24'({step, 1'b0});
         2'd1: end_next = 24'(step_triple);
+        2'd2: end_next = 24'({step, 2'b00});
         default: end_next = product;
       endcase
     end
   end
+
+  // Multiplier, one-hot by radix-4 digit
+  // The product register holds (n + 2) x C in the cycle of count n and lies three edges
+  // behind the digit registers, so the multiplier leads the count by five.
+  assign multiply_next = start_now ? MULTIPLY_W'(MULTIPLY_LATENCY + 1) :
+    MULTIPLY_W'(count) + MULTIPLY_W'(MULTIPLY_LATENCY + 2);
 
   // Stage 2 record registers
   // The base of a cycle is the end of the one before, a register copy with no arithmetic.
@@ -112,7 +151,7 @@ module mte_framer
       end_position <= '0;
       count <= '0;
       early <= '0;
-      multiply_count <= '0;
+      digit_select <= '0;
     end else begin
       ctl_active <= active_next;
       ctl_first <= start_now;
@@ -124,12 +163,14 @@ module mte_framer
           ctl_base <= '0;
           count <= '0;
           early <= 2'd0;
-          multiply_count <= BASE_W'(MULTIPLY_LATENCY);
         end else begin
           ctl_base <= end_position[22:0];
           count <= count + 1'b1;
-          early <= early + {1'b0, early != 2'd2};
-          multiply_count <= count + BASE_W'(MULTIPLY_LATENCY + 1);
+          early <= early + {1'b0, early != 2'd3};
+        end
+        for (int digit = 0; digit < DIGITS; digit++) begin
+          digit_select[digit] <= {multiply_next[2*digit +: 2] == 2'd3, multiply_next[2*digit +: 2] == 2'd2,
+            multiply_next[2*digit +: 2] == 2'd1};
         end
       end
     end
@@ -165,10 +206,11 @@ module mte_framer
 
   // Partition root gate enables
   // The pin term opens a gate in the cycle before the record's first edges reach the
-  // partition's pins. Every demand holds the gate open for the drain after it.
+  // partition's pins. A start in the cycle that sets run is honoured, so that write opens
+  // the gate too. Every demand holds the gate open for the drain after it.
   for (p = 0; p < PARTITIONS; p++) begin : gen_gate
     assign demand[p] = access_request[p] ||
-      (partition_enabled[p] && (active_next || (run && edge_record_start)));
+      (partition_enabled[p] && (active_next || ((run || run_set) && edge_record_start)));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -184,6 +226,10 @@ module mte_framer
       end
     end
   end
+
+  // Check that the step copies are settled while a record runs or drains
+  step_settled: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(run || record_busy) || (step == timebase && 18'(step_triple) == 18'(3 * 18'(timebase))));
 
   // Check the base and end against a plain multiply
   base_product: assert property (@(posedge clk) disable iff (rst !== 1'b0)

@@ -29,9 +29,10 @@ module mte_readout
   input  logic             rdo_ready
 );
 
-  // A credit comes back to the sequencer at the edge after its word leaves the FIFO. Its next
-  // word can leave no sooner than the partition's read latency (at most 6) plus 5 cycles later,
-  // so 16 credits and FIFO words keep the stream at one word per cycle.
+  // A credit is taken at the edge after its request is issued and comes back at the edge
+  // after its word leaves the FIFO. With the partition's read latency of 5 (at most 6), the
+  // band register and the FIFO write, that is 8 cycles (at most 9) when nothing stalls, so
+  // 16 credits and FIFO words keep the stream at one word per cycle.
   localparam int FIFO_DEPTH = 16;
   localparam int WORDS = PARTITIONS * COLUMNS;
 
@@ -46,8 +47,7 @@ module mte_readout
   logic        output_open;
   logic        any_response;
   logic [63:0] response_word;
-  logic        returned_valid;
-  logic [63:0] returned_data;
+  logic        fifo_write;
   logic [11:0] returned_count;
   logic [64:0] fifo [FIFO_DEPTH];
   logic [3:0]  write_pointer;
@@ -104,9 +104,10 @@ module mte_readout
   // The framer holds the gate through the drain, which covers the last responses.
   assign gate_request = (active && !issue_done) ? 4'b0001 << issue_part : 4'b0000;
 
-  // Register the returned word
+  // Take the returned word from the band registers
   // Every partition has the same fixed latency and one request goes out per cycle, so at
-  // most one response arrives in a cycle.
+  // most one partition answers in a cycle. A band data register holds its last word, so
+  // each is masked by its own valid.
   always_comb begin
     any_response = 1'b0;
     response_word = '0;
@@ -118,28 +119,22 @@ module mte_readout
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      returned_valid <= 1'b0;
-      returned_count <= '0;
-    end else begin
-      returned_valid <= active && any_response;
-      if (start) begin
-        returned_count <= '0;
-      end else if (returned_valid) begin
-        returned_count <= returned_count + 1'b1;
-      end
-    end
-  end
+  assign fifo_write = active && any_response;
 
   always_ff @(posedge clk) begin
-    returned_data <= response_word;
+    if (rst) begin
+      returned_count <= '0;
+    end else if (start) begin
+      returned_count <= '0;
+    end else if (fifo_write) begin
+      returned_count <= returned_count + 1'b1;
+    end
   end
 
   // Output FIFO
   always_ff @(posedge clk) begin
-    if (returned_valid) begin
-      fifo[write_pointer] <= {returned_count == 12'(WORDS - 1), returned_data};
+    if (fifo_write) begin
+      fifo[write_pointer] <= {returned_count == 12'(WORDS - 1), response_word};
     end
   end
 
@@ -155,8 +150,8 @@ module mte_readout
       read_pointer <= '0;
       fifo_count <= '0;
     end else begin
-      fifo_count <= fifo_count + 5'(returned_valid) - 5'(fifo_pop);
-      if (returned_valid) begin
+      fifo_count <= fifo_count + 5'(fifo_write) - 5'(fifo_pop);
+      if (fifo_write) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (fifo_pop) begin

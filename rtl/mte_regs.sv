@@ -101,9 +101,10 @@ module mte_regs
     ACCESS_LOG_WAIT
   } access_state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     CLEAR_IDLE,
     CLEAR_OPEN,
+    CLEAR_SENT,
     CLEAR_SETTLE,
     CLEAR_WAIT
   } clear_state_t;
@@ -335,6 +336,7 @@ module mte_regs
 
   // Mask access to one partition
   // The request goes out only in a cycle after the partition's gate enable was seen high.
+  // A read returns through the partition's band registers, five cycles after the request.
   assign mask_active = state == ACCESS_MASK_OPEN || state == ACCESS_MASK_WAIT;
 
   always_ff @(posedge clk) begin
@@ -369,6 +371,9 @@ module mte_regs
   assign mask_write_finish = mask_write_pending;
 
   // Count clear in every partition
+  // Busy rises at the partition pins one edge after the pulse and reaches this file through
+  // the band register one edge later, so the wait for its fall starts two edges after the
+  // pulse.
   assign clear_active = clear_state != CLEAR_IDLE;
 
   always_ff @(posedge clk) begin
@@ -386,8 +391,11 @@ module mte_regs
         CLEAR_OPEN: begin
           if (gate_enable == 4'b1111) begin
             cfg_clear <= 4'b1111;
-            clear_state <= CLEAR_SETTLE;
+            clear_state <= CLEAR_SENT;
           end
+        end
+        CLEAR_SENT: begin
+          clear_state <= CLEAR_SETTLE;
         end
         CLEAR_SETTLE: begin
           clear_state <= CLEAR_WAIT;

@@ -95,8 +95,16 @@ module mte_top
   logic [3:0][3:0] part_fail_flags;
   logic [3:0][7:0] part_scan_out;
 
+  // Band registers on partition outputs
+  logic [3:0] band_cfg_rvalid;
+  logic [3:0][63:0] band_cfg_rdata;
+  logic [3:0] band_cfg_busy;
+  logic [3:0] band_rdo_rvalid;
+  logic [3:0][63:0] band_rdo_rdata;
+
   // Flags, log and readout
   logic [15:0] stage9_flags;
+  logic [3:0] stage9_any_fail;
   logic readout_start;
   logic readout_clear;
   logic readout_active;
@@ -178,9 +186,9 @@ module mte_top
     .cfg_addr          (part_cfg_addr),
     .cfg_wdata         (part_cfg_wdata),
     .cfg_clear         (part_cfg_clear),
-    .cfg_rvalid        (part_cfg_rvalid),
-    .cfg_rdata         (part_cfg_rdata),
-    .cfg_busy          (part_cfg_busy),
+    .cfg_rvalid        (band_cfg_rvalid),
+    .cfg_rdata         (band_cfg_rdata),
+    .cfg_busy          (band_cfg_busy),
     .readout_start     (readout_start),
     .readout_clear     (readout_clear),
     .readout_active    (readout_active),
@@ -359,6 +367,56 @@ module mte_top
     .scan_out   (part_scan_out[3])
   );
 
+  // Register partition returns in the spine band
+  // The partition's output budget leaves room for band wiring and a register only, so
+  // every use of a return takes it from these registers. The data registers sit behind
+  // clock gates opened by their valid, which saves their clock power and keeps the valid
+  // pin's load to a gate enable instead of a multiplexer select on every data bit.
+  for (p = 0; p < PARTITIONS; p++) begin : gen_band
+    logic        cfg_data_clk;
+    logic        rdo_data_clk;
+    logic [63:0] cfg_rdata;
+    logic [63:0] rdo_rdata;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        band_cfg_rvalid[p] <= 1'b0;
+        band_cfg_busy[p] <= 1'b0;
+        band_rdo_rvalid[p] <= 1'b0;
+      end else begin
+        band_cfg_rvalid[p] <= part_cfg_rvalid[p];
+        band_cfg_busy[p] <= part_cfg_busy[p];
+        band_rdo_rvalid[p] <= part_rdo_rvalid[p];
+      end
+    end
+
+    mte_clock_gate u_cfg_data_gate (
+      .clk        (clk),
+      .enable     (part_cfg_rvalid[p]),
+      .test_enable(scan_en),
+      .gated_clk  (cfg_data_clk)
+    );
+
+    always_ff @(posedge cfg_data_clk) begin
+      cfg_rdata <= part_cfg_rdata[p];
+    end
+
+    assign band_cfg_rdata[p] = cfg_rdata;
+
+    mte_clock_gate u_rdo_data_gate (
+      .clk        (clk),
+      .enable     (part_rdo_rvalid[p]),
+      .test_enable(scan_en),
+      .gated_clk  (rdo_data_clk)
+    );
+
+    always_ff @(posedge rdo_data_clk) begin
+      rdo_rdata <= part_rdo_rdata[p];
+    end
+
+    assign band_rdo_rdata[p] = rdo_rdata;
+  end
+
   // Scan outputs
   // The top's own chains are stitched after placement, so their outputs are tied off here.
   assign scan_out[7:0] = '0;
@@ -372,6 +430,7 @@ module mte_top
     .rst       (rst),
     .part_flags(part_fail_flags),
     .flags     (stage9_flags),
+    .any_fail  (stage9_any_fail),
     .trig_fail (trig_fail)
   );
 
@@ -380,6 +439,7 @@ module mte_top
     .clk         (clk),
     .rst         (rst),
     .flags       (stage9_flags),
+    .any_fail    (stage9_any_fail),
     .first       (ctl_first),
     .first_column(ctl_base[22:13]),
     .run_set     (run_set),
@@ -405,8 +465,8 @@ module mte_top
     .request_valid   (part_rdo_valid),
     .request_column  (part_rdo_col),
     .request_clear   (part_rdo_clear),
-    .response_valid  (part_rdo_rvalid),
-    .response_data   (part_rdo_rdata),
+    .response_valid  (band_rdo_rvalid),
+    .response_data   (band_rdo_rdata),
     .rdo_data        (rdo_data),
     .rdo_valid       (rdo_valid),
     .rdo_last        (rdo_last),
@@ -414,9 +474,15 @@ module mte_top
   );
 
   // Check that every partition request finds its clock enabled a cycle ahead
+  // A partition whose clock was stopped at the last edge must show idle returns and flags,
+  // because the band registers sample them in every cycle.
   for (p = 0; p < PARTITIONS; p++) begin : gen_gate_check
     request_gated: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(part_cfg_valid[p] || part_cfg_clear[p] || part_rdo_valid[p]) || $past(ctl_gate_en[p]));
+
+    stopped_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      $past(ctl_gate_en[p] || part_rst[p]) ||
+      !(part_cfg_rvalid[p] || part_cfg_busy[p] || part_rdo_rvalid[p] || part_fail_flags[p] != '0));
   end
 
 endmodule

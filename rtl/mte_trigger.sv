@@ -1,10 +1,13 @@
 // Fail-flag registers
 
-module mte_trigger (
+module mte_trigger
+  import mte_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
   input  logic [15:0] part_flags,
   output logic [15:0] flags,
+  output logic [3:0]  any_fail,
   output logic [15:0] trig_fail
 );
 
@@ -16,6 +19,19 @@ module mte_trigger (
     end else begin
       flags <= part_flags;
       trig_fail <= flags;
+    end
+  end
+
+  // Any failure of each partition, beside its stage 9 flags
+  // The event log takes its write enable from these, so that the flags feed no wide OR on
+  // the way to the log's entry registers.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      any_fail <= '0;
+    end else begin
+      for (int part = 0; part < PARTITIONS; part++) begin
+        any_fail[part] <= part_flags[4*part +: 4] != '0;
+      end
     end
   end
 
