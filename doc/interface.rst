@@ -504,8 +504,8 @@ are ignored on write. RW registers read back what was written to their fields.
      - a record runs
    * - 2
      - busy
-     - the accumulator drains after a record or a stop, or a readout, count clear or mask
-       access is in progress
+     - a record runs or the accumulator drains after a record or a stop, or a readout,
+       count clear or mask access is in progress
    * - 3
      - readout active
      - a readout runs, until its last word transfers
@@ -568,9 +568,11 @@ The APB port follows APB3. An access has a setup phase (``apb_sel`` high, ``apb_
 and an access phase (``apb_sel`` and ``apb_enable`` high) that is held until ``apb_ready``
 rises. ``apb_rdata`` and ``apb_slverr`` are valid with ``apb_ready``. Every register lives in
 the ``clk`` domain, so each access crosses a four-phase request and acknowledge handshake and
-takes wait states. The slave takes an access at the ``pclk`` edge that samples its setup
-phase (the edge of the setup phase under Resets) and does not look at ``apb_enable``. Outside
-resets an access completes within 16 ``pclk`` cycles of its setup phase.
+takes wait states. The slave starts the crossing at the ``pclk`` edge that samples the setup
+phase (the edge of the setup phase under Resets), and raises ``apb_ready`` only at an edge
+that samples the access phase, so every access has at least one wait state.
+``apb_rdata`` and ``apb_slverr`` are 0 outside the cycle in which ``apb_ready`` is high.
+Outside resets an access completes within 16 ``pclk`` cycles of its setup phase.
 
 Resets
 ======

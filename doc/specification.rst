@@ -282,6 +282,11 @@ spare cycles are kept for a register that layout may need on a long top route. T
 itself takes exactly 6 cycles from its input pins to ``fail_flags``. The accumulator's
 read-increment-write follows stage 8 and has no latency limit.
 
+Every partition output is captured by a register in the spine band before any logic, and every
+partition input is driven straight from a top register, because the partition's port budgets
+assume both. The any-fail bit that enables a log write is registered beside stage 9 from the
+partitions' flags, so the 80 log write registers do not hang on the stage 9 flags.
+
 Memories
 ========
 
