@@ -86,13 +86,13 @@ if {$mode eq "shift"} {
 }
 set_input_delay {*}$clk_outside -max [expr {$scan_enable_share * $clk_period}] [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
-set pclk_scan_inputs [get_ports {scan_in[7]}]
-set pclk_scan_outputs [get_ports {scan_out[7]}]
+set pclk_scan_inputs [get_ports {scan_in[9]}]
+set pclk_scan_outputs [get_ports {scan_out[9]}]
 set clk_scan_inputs {}
 set clk_scan_outputs {}
 foreach port [get_ports {scan_in* scan_out*}] {
   set name [get_full_name $port]
-  if {$name in {scan_in[7] scan_out[7]}} {
+  if {$name in {scan_in[9] scan_out[9]}} {
     continue
   }
   if {[string match scan_in* $name]} {

@@ -78,7 +78,8 @@
   "macros": [
     "fakeram7_128x64",
     "fakeregfile_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "mte_part"
   ],
   "platform": "asap7",
   "flow": {

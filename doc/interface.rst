@@ -80,11 +80,11 @@ Top-level ports
      -
      -
      - 1 in ``shift`` mode, 0 in ``func``
-   * - ``scan_in[39:0]``, ``scan_out[39:0]``
+   * - ``scan_in[41:0]``, ``scan_out[41:0]``
      - in, out
      -
      -
-     - bits 0 to 6: the top's ``clk`` chains, bit 7: its ``pclk`` chain, bit 8+8p+k:
+     - bits 0 to 8: the top's ``clk`` chains, bit 9: its ``pclk`` chain, bit 10+8p+k:
        chain k of partition p
 
 Budgets are external delays relative to the port's clock. Inputs are driven by

@@ -562,7 +562,7 @@ Chains hold at most 500 flops and are separate for each level and each clock.
      - 8
      - ``clk`` (gated clock, with the root gate forced on by ``scan_en``)
    * - ``mte_top``
-     - 7
+     - 9
      - ``clk``
    * - ``mte_top``
      - 1

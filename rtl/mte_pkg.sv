@@ -19,7 +19,7 @@ package mte_pkg;
 
   // Scan chains
   localparam int PART_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int TOP_SCAN_CHAINS = 10;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + PARTITIONS * PART_SCAN_CHAINS;
 
 endpackage

@@ -33,8 +33,8 @@ module mte_top
 
   // Scan
   input  logic         scan_en,
-  input  logic [39:0]  scan_in,
-  output logic [39:0]  scan_out
+  input  logic [41:0]  scan_in,
+  output logic [41:0]  scan_out
 );
 
   genvar p;
@@ -267,7 +267,7 @@ module mte_top
     .rdo_rdata  (part_rdo_rdata[0]),
     .fail_flags (part_fail_flags[0]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[15:8]),
+    .scan_in    (scan_in[17:10]),
     .scan_out   (part_scan_out[0])
   );
 
@@ -299,7 +299,7 @@ module mte_top
     .rdo_rdata  (part_rdo_rdata[1]),
     .fail_flags (part_fail_flags[1]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[23:16]),
+    .scan_in    (scan_in[25:18]),
     .scan_out   (part_scan_out[1])
   );
 
@@ -331,7 +331,7 @@ module mte_top
     .rdo_rdata  (part_rdo_rdata[2]),
     .fail_flags (part_fail_flags[2]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[31:24]),
+    .scan_in    (scan_in[33:26]),
     .scan_out   (part_scan_out[2])
   );
 
@@ -363,7 +363,7 @@ module mte_top
     .rdo_rdata  (part_rdo_rdata[3]),
     .fail_flags (part_fail_flags[3]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[39:32]),
+    .scan_in    (scan_in[41:34]),
     .scan_out   (part_scan_out[3])
   );
 
@@ -419,9 +419,9 @@ module mte_top
 
   // Scan outputs
   // The top's own chains are stitched after placement, so their outputs are tied off here.
-  assign scan_out[7:0] = '0;
+  assign scan_out[9:0] = '0;
   for (p = 0; p < PARTITIONS; p++) begin : gen_scan
-    assign scan_out[8 + 8*p +: 8] = part_scan_out[p];
+    assign scan_out[10 + 8*p +: 8] = part_scan_out[p];
   end
 
   // Fail flags to the trigger

@@ -24,8 +24,8 @@ proc pass {text} {
 
 # Targets by level
 set targets [dict create \
-  mte_part [dict create aspect 1.5 utilization 53.0 util_tolerance 1.5 halo 1.0 top_layer M6 chains 8 chain_max 500] \
-  mte_top  [dict create aspect {} utilization {} util_tolerance {} halo 1.0 top_layer M7 chains 8 chain_max 500]]
+  mte_part [dict create aspect 1.5 utilization 53.0 util_tolerance 1.5 halo_x 1.0 halo_y 1.0 top_layer M6 chains 8 chain_max 500] \
+  mte_top  [dict create aspect {} utilization {} util_tolerance {} halo_x 1.08 halo_y 0.54 top_layer M7 chains 10 chain_max 500]]
 set target [dict get $targets $level]
 
 proc finish {} {
@@ -205,8 +205,41 @@ if {$level eq "mte_part"} {
   }
 }
 
+# Channels between partitions and along the die edges
+if {$level eq "mte_top"} {
+  set boxes [dict create]
+  foreach inst $macros {
+    if {[string match u_part* [$inst getName]]} {
+      dict set boxes [$inst getName] [$inst getBBox]
+    }
+  }
+  if {[dict size $boxes] == 4} {
+    set b0 [dict get $boxes u_part0]
+    set b1 [dict get $boxes u_part1]
+    set b2 [dict get $boxes u_part2]
+    set b3 [dict get $boxes u_part3]
+    set channels [dict create \
+      west [expr {[$b0 xMin] - [$die xMin]}] \
+      middle [expr {[$b1 xMin] - [$b0 xMax]}] \
+      east [expr {[$die xMax] - [$b1 xMax]}] \
+      north [expr {[$die yMax] - [$b0 yMax]}] \
+      south [expr {[$b2 yMin] - [$die yMin]}]]
+    dict for {name width} $channels {
+      set width_um [expr {double($width) / $dbu}]
+      if {$width_um > 10.0} {
+        fault [format "%s channel is %.3f um wide, over 10 um" $name $width_um]
+      } else {
+        pass [format "%s channel %.3f um" $name $width_um]
+      }
+    }
+  } else {
+    fault "expected four partitions, found [dict size $boxes]"
+  }
+}
+
 # Keep-outs round macros
-set halo [expr {round([dict get $target halo] * $dbu)}]
+set halo_x [expr {round([dict get $target halo_x] * $dbu)}]
+set halo_y [expr {round([dict get $target halo_y] * $dbu)}]
 set intrusions 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -216,8 +249,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   foreach macro $macros {
     set mbox [$macro getBBox]
-    if {[$box xMax] > [$mbox xMin] - $halo + 1 && [$box xMin] < [$mbox xMax] + $halo - 1 &&
-        [$box yMax] > [$mbox yMin] - $halo + 1 && [$box yMin] < [$mbox yMax] + $halo - 1} {
+    if {[$box xMax] > [$mbox xMin] - $halo_x + 1 && [$box xMin] < [$mbox xMax] + $halo_x - 1 &&
+        [$box yMax] > [$mbox yMin] - $halo_y + 1 && [$box yMin] < [$mbox yMax] + $halo_y - 1} {
       if {[$master getType] in {CORE_WELLTAP ENDCAP}} {
         continue
       }
@@ -229,7 +262,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$intrusions == 0} {
-  pass "no cell inside a macro keep-out of [dict get $target halo] um"
+  pass "no cell inside a macro keep-out of [dict get $target halo_x] x [dict get $target halo_y] um"
 }
 
 # Scan chains

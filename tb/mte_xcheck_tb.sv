@@ -24,8 +24,8 @@ module mte_xcheck_tb;
   logic         rdo_last;
   logic         rdo_ready;
   logic         scan_en;
-  logic [39:0]  scan_in;
-  logic [39:0]  scan_out;
+  logic [41:0]  scan_in;
+  logic [41:0]  scan_out;
 
   int errors = 0;
   bit checking = 1'b0;

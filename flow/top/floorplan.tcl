@@ -185,11 +185,17 @@ set_io_pin_constraint -region "top:[expr {$middle_x + 6}]-[expr {$middle_x + 45}
   -group -order -pin_names $apb_out_pins
 
 # Clock, reset and scan on the south side, where the clock trunk starts up the middle channel
+set scan_chains 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match "scan_in*" [$bterm getName]]} {
+    incr scan_chains
+  }
+}
 set_io_pin_constraint -region "bottom:[expr {$middle_x - 1}]-[expr {$middle_x + 1}]" -pin_names {clk rst_n}
 set_io_pin_constraint -region "bottom:[expr {$middle_x - 40}]-[expr {$middle_x - 3}]" \
-  -group -order -pin_names [concat scan_en [bus_bits scan_in 0 40]]
+  -group -order -pin_names [concat scan_en [bus_bits scan_in 0 $scan_chains]]
 set_io_pin_constraint -region "bottom:[expr {$middle_x + 3}]-[expr {$middle_x + 40}]" \
-  -group -order -pin_names [bus_bits scan_out 0 40]
+  -group -order -pin_names [bus_bits scan_out 0 $scan_chains]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 # Cut the rows and insert taps

@@ -66,10 +66,10 @@ proc stitch {chain flops} {
 }
 
 # Cut the clk flops into strips of equal count, west to east
-# Chains 0 to 6 take clk and chain 7 takes pclk. Each strip is walked north along its west
+# Chains 0 to 8 take clk and chain 9 takes pclk. Each strip is walked north along its west
 # half and back south along its east half, so that a chain starts and ends on the south
 # side, where its pins are.
-set clk_chains 7
+set clk_chains 9
 set clk_flops [lsort -integer -index 1 [dict get $domains clk]]
 set length [expr {int(ceil(double([llength $clk_flops]) / $clk_chains))}]
 if {$length > 500 || [llength [dict get $domains pclk]] > 500} {
