@@ -1,0 +1,2475 @@
+// Sanfordite-MTE top-level testbench
+
+module mte_tb;
+
+  import mte_model_pkg::*;
+
+  // Register offsets
+  localparam bit [11:0] REG_ID            = 12'h000;
+  localparam bit [11:0] REG_CTRL          = 12'h004;
+  localparam bit [11:0] REG_CHAN_EN       = 12'h008;
+  localparam bit [11:0] REG_TIMEBASE      = 12'h00c;
+  localparam bit [11:0] REG_STATUS        = 12'h010;
+  localparam bit [11:0] REG_COMMAND       = 12'h014;
+  localparam bit [11:0] REG_RECORD_NUMBER = 12'h018;
+  localparam bit [11:0] REG_MASK_ADDR     = 12'h020;
+  localparam bit [11:0] REG_MASK_WDATA_LO = 12'h024;
+  localparam bit [11:0] REG_MASK_WDATA_HI = 12'h028;
+  localparam bit [11:0] REG_MASK_CMD      = 12'h02c;
+  localparam bit [11:0] REG_MASK_RDATA_LO = 12'h030;
+  localparam bit [11:0] REG_MASK_RDATA_HI = 12'h034;
+  localparam bit [11:0] REG_LOG_COUNT     = 12'h040;
+  localparam bit [11:0] REG_LOG_LOST      = 12'h044;
+  localparam bit [11:0] REG_LOG_INDEX     = 12'h048;
+  localparam bit [11:0] REG_LOG_DATA_LO   = 12'h04c;
+  localparam bit [11:0] REG_LOG_DATA_HI   = 12'h050;
+
+  // STATUS bits
+  localparam int ST_RUN     = 0;
+  localparam int ST_RECORD  = 1;
+  localparam int ST_BUSY    = 2;
+  localparam int ST_READOUT = 3;
+  localparam int ST_CLEAR   = 4;
+  localparam int ST_FULL    = 5;
+  localparam int ST_LOST    = 6;
+
+  localparam int LATENCY = 10;
+  localparam int RASTER_WORDS = 4096;
+  localparam int PCLK_PS = 10000;
+  localparam int HISTORY = 16384;
+
+  typedef enum int {APB_OKAY, APB_ERROR, APB_ABORTED} apb_result_t;
+  typedef enum int {PIN_NORMAL, PIN_CUT, PIN_RESET} pin_mode_t;
+  typedef enum int {TRAFFIC_NONE, TRAFFIC_FULL, TRAFFIC_SPARSE} traffic_t;
+  typedef enum int {STARTS_OFF, STARTS_BACK_TO_BACK, STARTS_RANDOM} starts_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_DROPS, READY_LOW} ready_t;
+
+  typedef struct {
+    longint    index;
+    int        channel;
+    bit [31:0] slots;
+  } injection_t;
+
+  // Ports
+  logic         clk = 0;
+  logic         pclk = 0;
+  logic         rst_n = 1;
+  logic         presetn = 1;
+  logic [511:0] edge_data = '0;
+  logic         edge_record_start = 0;
+  logic [15:0]  trig_fail;
+  logic [11:0]  apb_addr = '0;
+  logic         apb_sel = 0;
+  logic         apb_enable = 0;
+  logic         apb_write = 0;
+  logic [31:0]  apb_wdata = '0;
+  logic [31:0]  apb_rdata;
+  logic         apb_ready;
+  logic         apb_slverr;
+  logic [63:0]  rdo_data;
+  logic         rdo_valid;
+  logic         rdo_last;
+  logic         rdo_ready = 0;
+  logic         scan_en = 0;
+  logic [41:0]  scan_in = '0;
+  logic [41:0]  scan_out;
+
+  mte_top dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .pclk              (pclk),
+    .presetn           (presetn),
+    .edge_data         (edge_data),
+    .edge_record_start (edge_record_start),
+    .trig_fail         (trig_fail),
+    .apb_addr          (apb_addr),
+    .apb_sel           (apb_sel),
+    .apb_enable        (apb_enable),
+    .apb_write         (apb_write),
+    .apb_wdata         (apb_wdata),
+    .apb_rdata         (apb_rdata),
+    .apb_ready         (apb_ready),
+    .apb_slverr        (apb_slverr),
+    .rdo_data          (rdo_data),
+    .rdo_valid         (rdo_valid),
+    .rdo_last          (rdo_last),
+    .rdo_ready         (rdo_ready),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // Run settings
+  string    test_name;
+  int       seed;
+  int       clk_period_ps;
+  int       clk_low_ps;
+  int       pclk_phase_ps;
+  int       columns_per_cycle = 4;
+  mte_model model;
+
+  // Random numbers, one xorshift stream per process
+  class random_stream;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed | 64'h1;
+    endfunction
+
+    function int unsigned word();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[63:32];
+    endfunction
+
+    function int below(int limit);
+      return int'(word() % limit);
+    endfunction
+
+    function bit [63:0] long_word();
+      return {word(), word()};
+    endfunction
+
+    // One channel's slots: sorted fine times with ties and boundary positions
+    function bit [31:0] slots(inout bit level, input bit full, input int boundary [$]);
+      int        fine [4];
+      bit [31:0] result;
+      for (int i = 0; i < 4; i++) begin
+        fine[i] = below(64);
+        if (boundary.size() > 0 && below(4) == 0) begin
+          fine[i] = boundary[below(boundary.size())];
+        end
+      end
+      for (int i = 1; i < 4; i++) begin
+        if (below(8) == 0) begin
+          fine[i] = fine[i - 1];
+        end
+      end
+      for (int i = 1; i < 4; i++) begin
+        for (int j = i; j > 0 && fine[j - 1] > fine[j]; j--) begin
+          int swap;
+          swap = fine[j];
+          fine[j] = fine[j - 1];
+          fine[j - 1] = swap;
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (full || below(2) == 0) begin
+          if (below(8) != 0) begin
+            level = !level;
+          end
+          result[8 * i +: 8] = {1'b1, level, 6'(fine[i])};
+        end else begin
+          result[8 * i +: 8] = {1'b0, 7'(word())};
+        end
+      end
+      return result;
+    endfunction
+  endclass
+
+  random_stream test_random;
+  random_stream driver_random;
+  random_stream sink_random;
+
+  function automatic longint unsigned mix(longint unsigned value);
+    value = value + 64'h9e3779b97f4a7c15;
+    value = (value ^ (value >> 30)) * 64'hbf58476d1ce4e5b9;
+    value = (value ^ (value >> 27)) * 64'h94d049bb133111eb;
+    return value ^ (value >> 31);
+  endfunction
+
+  // Reporting
+  int errors = 0;
+  longint posedges = 0;
+  longint pclk_edges = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 30) begin
+      $display("ERROR at %0.3f ns, clk edge %0d: %s", $realtime, posedges, text);
+    end
+    if (errors == 30) begin
+      $display("ERROR further errors are counted but not shown");
+    end
+  endfunction
+
+  function automatic string choose(bit condition, string yes, string no);
+    if (condition) begin
+      return yes;
+    end
+    return no;
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0.1f ns] %s: %s", $realtime, test_name, text);
+  endfunction
+
+  // Clocks and reset bookkeeping
+  always @(posedge clk) begin
+    posedges = posedges + 1;
+  end
+
+  always @(posedge pclk) begin
+    pclk_edges = pclk_edges + 1;
+  end
+
+  longint reset_fall_pin = 0;
+  longint reset_fall_pclk = 0;
+  longint reset_rise_pin = 0;
+  longint reset_rise_pclk = 0;
+  bit     clk_reset_released = 0;
+  longint preset_fall_pclk = 0;
+  longint preset_rise_pclk = 0;
+  bit     apb_reset_released = 0;
+  int     reset_events = 0;
+
+  // Driver and sink state touched by the reset monitors
+  bit         quiet_force = 1;
+  longint     quiet_until = 0;
+  bit         drv_run = 0;
+  bit         drv_active = 0;
+  bit         drv_stop_pending = 0;
+  longint     drv_next = 0;
+  int         drv_step = 4 * 8192;
+  longint     restart_plan [$];
+  bit         start_now = 0;
+  bit         start_ignored = 0;
+  bit         rdo_expect = 0;
+  bit         rdo_clear_mode = 0;
+  longint     rdo_cut_at = -1;
+  bit         count_clear_running = 0;
+
+  always @(negedge rst_n) begin
+    reset_fall_pin = posedges;
+    reset_fall_pclk = pclk_edges;
+    clk_reset_released = 0;
+    reset_events++;
+    drv_run = 0;
+    drv_active = 0;
+    drv_stop_pending = 0;
+    restart_plan.delete();
+    start_now = 0;
+    drv_step = columns_per_cycle * 8192;
+    if (rdo_expect) begin
+      rdo_cut_at = posedges + 4;
+    end
+    if ((rdo_expect && rdo_clear_mode) || count_clear_running) begin
+      model.partial_clear();
+    end
+  end
+
+  always @(posedge rst_n) begin
+    reset_rise_pin = posedges;
+    reset_rise_pclk = pclk_edges;
+    clk_reset_released = 1;
+    reset_events++;
+    quiet_until = posedges + 8;
+  end
+
+  always @(negedge presetn) begin
+    preset_fall_pclk = pclk_edges;
+    apb_reset_released = 0;
+    reset_events++;
+  end
+
+  always @(posedge presetn) begin
+    preset_rise_pclk = pclk_edges;
+    apb_reset_released = 1;
+    reset_events++;
+  end
+
+  // Check the APB response outputs while the slave is in reset
+  always @(negedge pclk) begin
+    if (pclk_edges >= preset_fall_pclk + 3 && (!apb_reset_released || pclk_edges <= preset_rise_pclk + 4)) begin
+      if (apb_ready !== 1'b0 || apb_slverr !== 1'b0) begin
+        fail("apb_ready or apb_slverr not low while the pclk domain is in reset");
+      end
+    end
+  end
+
+  // Edge-stream driver, model and trigger scoreboard (clk falling edge)
+  traffic_t   traffic = TRAFFIC_NONE;
+  bit [15:0]  traffic_mask = 16'hffff;
+  bit         boundary_bias = 0;
+  starts_t    starts_kind = STARTS_OFF;
+  int         starts_left = 0;
+  int         restart_permille = 0;
+  longint     starts_issued = 0;
+  bit         drv_level [16];
+  injection_t injections [$];
+
+  // Coverage of the edge-stream corners
+  longint boundary_edges = 0;
+  longint beyond_edges = 0;
+
+  bit [511:0] pin_edges [64];
+  bit         pin_start [64];
+  int         log_count_after [HISTORY];
+  longint     log_lost_after [HISTORY];
+  int         records_after [HISTORY];
+  pin_mode_t  model_mode = PIN_NORMAL;
+  int         mask_faults_seen = 0;
+
+  longint first_flag_cycle = -1;
+  longint first_predicted_pin = -1;
+  longint observed_flags [16];
+  longint records_finished = 0;
+  longint record_cycles_seen = 0;
+  bit     count_sentinel = 0;
+  longint sentinel_flag_cycles = 0;
+
+  always @(negedge clk) begin
+    clock_step();
+  end
+
+  function automatic void clock_step();
+    longint      now;
+    logic [15:0] observed;
+    now = posedges;
+    observed = trig_fail;
+    if (first_flag_cycle < 0 && !$isunknown(observed) && observed != 16'h0) begin
+      first_flag_cycle = now;
+    end
+    if (now >= LATENCY) begin
+      check_pin(now - LATENCY, observed);
+    end
+    sink_step(now);
+    drive_pin(now);
+  endfunction
+
+  // Which rules apply to a pin cycle around the last clk reset
+  function automatic pin_mode_t pin_mode(longint pin);
+    if (pin < reset_fall_pin - 6) begin
+      return PIN_NORMAL;
+    end
+    if (pin <= reset_fall_pin + 2) begin
+      return PIN_CUT;
+    end
+    if (clk_reset_released && pin >= reset_rise_pin + 8) begin
+      return PIN_NORMAL;
+    end
+    return PIN_RESET;
+  endfunction
+
+  function automatic void check_pin(longint pin, logic [15:0] observed);
+    pin_mode_t mode;
+    int        slot;
+    slot = int'(pin % 64);
+    mode = pin_mode(pin);
+    case (mode)
+      PIN_NORMAL: begin
+        if (model_mode == PIN_RESET) begin
+          model.end_uncertain();
+        end
+        model.cycle(pin_edges[slot], pin_start[slot], pin, observed);
+        if (observed !== model.flags) begin
+          fail($sformatf("trig_fail for the cycle presented at edge %0d (record %0d, cycle %0d, column %0d): seen %04h, expected %04h",
+                         pin + 1, model.records, model.record_index, model.first_column, observed, model.flags));
+        end
+        if (model.flags != 16'h0 && first_predicted_pin < 0) begin
+          first_predicted_pin = pin;
+        end
+      end
+      PIN_CUT: begin
+        if (model_mode == PIN_NORMAL) begin
+          model.begin_uncertain(reset_fall_pin - 16);
+        end
+        model.cycle(pin_edges[slot], pin_start[slot], pin, 16'hffff);
+        if (observed !== 16'h0) begin
+          fail($sformatf("trig_fail %04h from the fourth clk edge of a reset", observed));
+        end
+      end
+      default: begin
+        if (model_mode != PIN_RESET) begin
+          model.enter_reset();
+        end
+        model.cycle_in_reset();
+        if (observed !== 16'h0) begin
+          fail($sformatf("trig_fail %04h during a clk reset", observed));
+        end
+      end
+    endcase
+    model_mode = mode;
+
+    // Bookkeeping for the log and figure checks
+    log_count_after[pin % HISTORY] = model.log_count;
+    log_lost_after[pin % HISTORY] = model.log_lost;
+    records_after[pin % HISTORY] = model.records;
+    if (model.mask_faults != mask_faults_seen) begin
+      mask_faults_seen = model.mask_faults;
+      fail({"testbench: ", model.mask_fault_text});
+    end
+    if (mode == PIN_NORMAL) begin
+      for (int ch = 0; ch < 16; ch++) begin
+        if (observed[ch] === 1'b1) begin
+          observed_flags[ch]++;
+        end
+      end
+      if (model.last_cycle) begin
+        records_finished++;
+      end
+      if (count_sentinel && model.record_cycle) begin
+        record_cycles_seen++;
+        if (observed[model.sentinel] === 1'b1) begin
+          sentinel_flag_cycles++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void drive_pin(longint pin);
+    bit         start;
+    bit         in_record;
+    bit         quiet_now;
+    longint     index;
+    bit [511:0] edges;
+    int         boundary [$];
+
+    quiet_now = quiet_force || pin < quiet_until;
+
+    // Record starts
+    start = 0;
+    if (!quiet_now) begin
+      if (start_ignored) begin
+        start = 1;
+        start_ignored = 0;
+      end else if (drv_run && !drv_stop_pending) begin
+        if (start_now) begin
+          start = 1;
+          start_now = 0;
+        end else if (drv_active && restart_plan.size() > 0 && drv_next == restart_plan[0]) begin
+          start = 1;
+          void'(restart_plan.pop_front());
+        end else begin
+          case (starts_kind)
+            STARTS_BACK_TO_BACK: begin
+              start = !drv_active && starts_left > 0;
+            end
+            STARTS_RANDOM: begin
+              if (starts_left > 0) begin
+                if (!drv_active) begin
+                  start = driver_random.below(8) == 0;
+                end else begin
+                  start = driver_random.below(1000) < restart_permille;
+                end
+              end
+            end
+            default: begin
+              start = 0;
+            end
+          endcase
+          if (start) begin
+            starts_left--;
+          end
+        end
+      end
+    end
+
+    // Driver copy of the framer
+    in_record = 0;
+    index = 0;
+    if (start && drv_run) begin
+      in_record = 1;
+      starts_issued++;
+    end else if (drv_active) begin
+      in_record = 1;
+      index = drv_next;
+    end
+    if (in_record) begin
+      if ((index + 1) * drv_step >= RECORD_SPAN) begin
+        drv_active = 0;
+      end else begin
+        drv_active = 1;
+        drv_next = index + 1;
+      end
+    end
+
+    // Fine times that land exactly on a column boundary
+    if (boundary_bias && in_record) begin
+      for (int f = 0; f < 64; f++) begin
+        if (((64 * index * drv_step + f * drv_step) & 64'h7ffff) == 0) begin
+          boundary.push_back(f);
+        end
+      end
+    end
+
+    // Edges, with directed slots taking precedence
+    for (int ch = 0; ch < 16; ch++) begin
+      bit [31:0] slots;
+      slots = driver_random.word() & 32'h7f7f7f7f;
+      if (!quiet_now && traffic != TRAFFIC_NONE && traffic_mask[ch]) begin
+        slots = driver_random.slots(drv_level[ch], traffic == TRAFFIC_FULL, boundary);
+      end
+      if (!quiet_now) begin
+        foreach (injections[i]) begin
+          if (injections[i].channel == ch && (injections[i].index < 0 || (in_record && injections[i].index == index))) begin
+            slots = injections[i].slots;
+            injections.delete(i);
+            break;
+          end
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (slots[8 * i + 7]) begin
+          drv_level[ch] = slots[8 * i + 6];
+          if (in_record) begin
+            longint position;
+            position = 64 * index * drv_step + longint'(slots[8 * i +: 6]) * drv_step;
+            if ((position & 64'h7ffff) == 0) begin
+              boundary_edges++;
+            end
+            if ((position >> 19) >= 1024) begin
+              beyond_edges++;
+            end
+          end
+        end
+      end
+      edges[32 * ch +: 32] = slots;
+    end
+
+    edge_data = edges;
+    edge_record_start = start;
+    pin_edges[pin % 64] = edges;
+    pin_start[pin % 64] = start;
+  endfunction
+
+  // Readout sink
+  ready_t     ready_kind = READY_ALWAYS;
+  int         ready_low_left = 0;
+  int         rdo_words = 0;
+  bit         rdo_held = 0;
+  logic [63:0] rdo_held_data;
+  logic       rdo_held_last;
+  longint     rdo_stalls = 0;
+  bit         startup_done = 0;
+
+  function automatic void sink_step(longint now);
+    logic valid;
+    bit   ready;
+
+    if (rdo_cut_at >= 0 && now >= rdo_cut_at) begin
+      rdo_expect = 0;
+      rdo_held = 0;
+      rdo_cut_at = -1;
+    end
+    valid = rdo_valid;
+
+    // Stalled word must hold
+    if (rdo_held) begin
+      if (valid !== 1'b1 || rdo_data !== rdo_held_data || rdo_last !== rdo_held_last) begin
+        fail("rdo_valid, rdo_data or rdo_last changed before the word transferred");
+      end
+    end
+
+    // Choose rdo_ready for the next edge
+    case (ready_kind)
+      READY_ALWAYS: begin
+        ready = 1;
+      end
+      READY_RANDOM: begin
+        ready = sink_random.below(10) < 7;
+      end
+      READY_DROPS: begin
+        if (ready_low_left > 0) begin
+          ready_low_left--;
+          ready = 0;
+        end else if (sink_random.below(16) == 0) begin
+          ready_low_left = sink_random.below(10);
+          ready = 0;
+        end else begin
+          ready = 1;
+        end
+      end
+      default: begin
+        ready = 0;
+      end
+    endcase
+    rdo_ready = ready;
+
+    if (startup_done && $isunknown(valid)) begin
+      fail("rdo_valid unknown");
+    end
+    rdo_held = 0;
+    if (valid === 1'b1) begin
+      if (!rdo_expect) begin
+        fail("rdo_valid high outside a readout");
+      end else if (ready) begin
+        take_word();
+      end else begin
+        rdo_held = 1;
+        rdo_held_data = rdo_data;
+        rdo_held_last = rdo_last;
+        rdo_stalls++;
+      end
+    end
+  endfunction
+
+  function automatic void take_word();
+    int partition;
+    int column;
+    partition = rdo_words / 1024;
+    column = rdo_words % 1024;
+    if (!model.word_matches(partition, column, rdo_data)) begin
+      fail($sformatf("readout word %0d (partition %0d, column %0d): seen %016h, expected %016h%s",
+                     rdo_words, partition, column, rdo_data, model.expected_word(partition, column),
+                     choose(model.word_exact(partition, column), "", " or less")));
+    end
+    if (rdo_last !== (rdo_words == RASTER_WORDS - 1)) begin
+      fail($sformatf("rdo_last is %0b with readout word %0d", rdo_last, rdo_words));
+    end
+    if (rdo_clear_mode) begin
+      model.clear_word(partition, column);
+    end
+    rdo_words++;
+    if (rdo_words == RASTER_WORDS) begin
+      rdo_expect = 0;
+    end
+  endfunction
+
+  // APB master (drives and samples on the pclk falling edge)
+  bit     apb_hold_open = 0;
+  bit     apb_start_now = 0;
+  bit     stop_on_setup = 0;
+  longint apb_setup_edge;
+  longint apb_setup_clk;
+  longint apb_done_edge;
+  longint apb_done_clk;
+  longint apb_accesses = 0;
+  int     stops = 0;
+  int     cut_stops = 0;
+
+  task automatic apb_transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                              output logic [31:0] rdata, output apb_result_t result);
+    int waits;
+    int resets_before;
+
+    // Setup phase, at once if pclk is low and that was asked for
+    if (!(apb_start_now && pclk === 1'b0)) begin
+      @(negedge pclk);
+    end
+    apb_start_now = 0;
+    while (!presetn && !apb_hold_open) begin
+      @(negedge pclk);
+    end
+    apb_sel = 1;
+    apb_enable = 0;
+    apb_write = write;
+    apb_addr = addr;
+    apb_wdata = wdata;
+    apb_setup_edge = pclk_edges + 1;
+    resets_before = reset_events;
+    apb_accesses++;
+    @(posedge pclk);
+    apb_setup_clk = posedges;
+    if (stop_on_setup) begin
+      model.request_stop(apb_setup_clk);
+    end
+
+    // Access phase until ready
+    @(negedge pclk);
+    waits = 0;
+    if (presetn || apb_hold_open) begin
+      apb_enable = 1;
+    end
+    forever begin
+      if (!presetn && !apb_hold_open) begin
+        apb_sel = 0;
+        apb_enable = 0;
+        rdata = 'x;
+        result = APB_ABORTED;
+        return;
+      end
+      if (apb_ready === 1'b1) begin
+        break;
+      end
+      @(negedge pclk);
+      waits++;
+      if (waits > 3000) begin
+        fail($sformatf("APB access to %03h never completed", addr));
+        apb_sel = 0;
+        apb_enable = 0;
+        rdata = 'x;
+        result = APB_ABORTED;
+        return;
+      end
+    end
+    rdata = apb_rdata;
+    result = apb_slverr === 1'b1 ? APB_ERROR : APB_OKAY;
+    if ($isunknown(apb_slverr)) begin
+      fail("apb_slverr unknown with apb_ready");
+    end
+    apb_done_edge = apb_setup_edge + 1 + waits;
+    @(posedge pclk);
+    apb_done_clk = posedges;
+    if (stop_on_setup) begin
+      model.close_stop(apb_done_clk - 1);
+      stop_on_setup = 0;
+    end
+
+    // Wait states outside resets
+    if (reset_events == resets_before && rst_n && presetn && apb_done_edge - apb_setup_edge > 16) begin
+      fail($sformatf("APB access to %03h took %0d pclk cycles from its setup phase", addr, apb_done_edge - apb_setup_edge));
+    end
+    @(negedge pclk);
+    apb_sel = 0;
+    apb_enable = 0;
+  endtask
+
+  // One master process; callers queue a single request and wait for it
+  bit          apb_request = 0;
+  bit          apb_request_write;
+  bit [11:0]   apb_request_addr;
+  bit [31:0]   apb_request_wdata;
+  logic [31:0] apb_response_rdata;
+  apb_result_t apb_response;
+  event        apb_done;
+
+  initial begin
+    forever begin
+      wait (apb_request);
+      apb_transfer(apb_request_write, apb_request_addr, apb_request_wdata, apb_response_rdata, apb_response);
+      apb_request = 0;
+      ->apb_done;
+    end
+  end
+
+  task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                            output logic [31:0] rdata, output apb_result_t result);
+    apb_request_write = write;
+    apb_request_addr = addr;
+    apb_request_wdata = wdata;
+    apb_request = 1;
+    @(apb_done);
+    rdata = apb_response_rdata;
+    result = apb_response;
+  endtask
+
+  function automatic string result_name(apb_result_t result);
+    case (result)
+      APB_OKAY: return "OKAY";
+      APB_ERROR: return "SLVERR";
+      default: return "aborted";
+    endcase
+  endfunction
+
+  task automatic write_expect(bit [11:0] addr, bit [31:0] data, apb_result_t expected, string what);
+    logic [31:0] rdata;
+    apb_result_t result;
+    apb_access(1, addr, data, rdata, result);
+    if (result != expected) begin
+      fail($sformatf("%s: write of %08h to %03h ended %s, expected %s", what, data, addr, result_name(result), result_name(expected)));
+    end
+    if (result == APB_ERROR && rdata !== 32'h0) begin
+      fail($sformatf("%s: refused write returned apb_rdata %08h", what, rdata));
+    end
+  endtask
+
+  task automatic read_value(bit [11:0] addr, output logic [31:0] value, input string what);
+    apb_result_t result;
+    apb_access(0, addr, 0, value, result);
+    if (result != APB_OKAY) begin
+      fail($sformatf("%s: read of %03h ended %s", what, addr, result_name(result)));
+    end
+  endtask
+
+  task automatic read_expect(bit [11:0] addr, bit [31:0] expected, string what);
+    logic [31:0] value;
+    read_value(addr, value, what);
+    if (value !== expected) begin
+      fail($sformatf("%s: register %03h read %08h, expected %08h", what, addr, value, expected));
+    end
+  endtask
+
+  task automatic read_refused(bit [11:0] addr, string what);
+    logic [31:0] value;
+    apb_result_t result;
+    apb_access(0, addr, 0, value, result);
+    if (result != APB_ERROR) begin
+      fail($sformatf("%s: read of %03h ended %s, expected SLVERR", what, addr, result_name(result)));
+    end else if (value !== 32'h0) begin
+      fail($sformatf("%s: refused read returned %08h", what, value));
+    end
+  endtask
+
+  // Common steps
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_idle(string what);
+    logic [31:0] status;
+    for (int i = 0; i < 600; i++) begin
+      read_value(REG_STATUS, status, what);
+      if (status[ST_BUSY] === 1'b0) begin
+        return;
+      end
+    end
+    fail({what, ": STATUS.busy never fell"});
+  endtask
+
+  // Release both resets and read the identity
+  task automatic bring_up(bit print_figure);
+    logic [31:0] id;
+    #((70 * clk_period_ps + test_random.below(3000)) / 1000.0);
+    avoid_edges();
+    rst_n = 1;
+    #((PCLK_PS + test_random.below(PCLK_PS)) / 1000.0);
+    avoid_edges();
+    presetn = 1;
+    @(negedge clk);
+    quiet_force = 0;
+    repeat (8) @(negedge pclk);
+    startup_done = 1;
+    read_value(REG_ID, id, "identity");
+    if (id[31:4] !== 28'h4d54451) begin
+      fail($sformatf("ID reads %08h", id));
+    end
+    if (id[3:0] < 2 || id[3:0] > 4) begin
+      fail($sformatf("ID gives %0d columns per cycle", id[3:0]));
+    end else begin
+      columns_per_cycle = id[3:0];
+    end
+    model.set_columns_per_cycle(columns_per_cycle);
+    drv_step = columns_per_cycle * 8192;
+    if (print_figure) begin
+      $display("FIGURE columns_per_cycle %0d", columns_per_cycle);
+    end
+    note($sformatf("out of reset, %0d columns per cycle, clk %0d ps, pclk phase %0d ps", columns_per_cycle, clk_period_ps, pclk_phase_ps));
+  endtask
+
+  task automatic set_timebase(int value);
+    write_expect(REG_TIMEBASE, value, APB_OKAY, "timebase");
+    model.step = value;
+    drv_step = value;
+  endtask
+
+  task automatic set_enables(bit [15:0] value);
+    write_expect(REG_CHAN_EN, value, APB_OKAY, "channel enables");
+    model.chan_en = value;
+  endtask
+
+  task automatic arm();
+    write_expect(REG_CTRL, 1, APB_OKAY, "set run");
+    model.set_run();
+    drv_run = 1;
+  endtask
+
+  // Clear run; the model finds the cut from the sentinel channel
+  task automatic disarm();
+    drv_stop_pending = 1;
+    stop_on_setup = 1;
+    write_expect(REG_CTRL, 0, APB_OKAY, "clear run");
+    stop_on_setup = 0;
+    drv_run = 0;
+    drv_active = 0;
+    drv_stop_pending = 0;
+    restart_plan.delete();
+    starts_kind = STARTS_OFF;
+    wait_cycles(LATENCY + 4);
+    if (model.stop_pending) begin
+      fail("testbench: stop not resolved");
+      model.apply_stop();
+    end
+    stops++;
+    if (model.stop_cut) begin
+      cut_stops++;
+    end
+  endtask
+
+  task automatic clear_counts();
+    count_clear_running = 1;
+    write_expect(REG_COMMAND, 1, APB_OKAY, "count clear");
+    model.clear_counts();
+    wait_idle("count clear");
+    count_clear_running = 0;
+  endtask
+
+  task automatic clear_log();
+    write_expect(REG_COMMAND, 8, APB_OKAY, "log clear");
+    model.clear_log();
+  endtask
+
+  // Random mask word; the sentinel channel fails every known level
+  function automatic bit [63:0] random_mask_word(int partition, int lenient_percent);
+    bit [63:0] word;
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < 4; c++) begin
+        bit [3:0] field;
+        if (test_random.below(100) < lenient_percent) begin
+          field = 4'b1100;
+        end else begin
+          field = 4'(test_random.below(16));
+        end
+        if (4 * partition + c == model.sentinel) begin
+          field[1:0] = 2'b11;
+        end
+        word[16 * k + 4 * c +: 4] = field;
+      end
+    end
+    return word;
+  endfunction
+
+  task automatic write_mask_word(int partition, int word, bit [63:0] value);
+    write_expect(REG_MASK_WDATA_LO, value[31:0], APB_OKAY, "mask data");
+    write_expect(REG_MASK_WDATA_HI, value[63:32], APB_OKAY, "mask data");
+    write_expect(REG_MASK_ADDR, {partition[1:0], word[7:0]}, APB_OKAY, "mask address");
+    write_expect(REG_MASK_CMD, 1, APB_OKAY, "mask write");
+    model.set_mask_word(partition, word, value);
+  endtask
+
+  // Load words 0 to words-1 from eight patterns per partition. A marked channel fails any level in
+  // the first column of every eighth word and nowhere else.
+  task automatic load_masks(bit [3:0] partitions, int words, int lenient_percent, int marked = -1);
+    for (int p = 0; p < 4; p++) begin
+      bit [63:0] pattern [8];
+      int        choice [256];
+      if (!partitions[p]) begin
+        continue;
+      end
+      for (int k = 0; k < 8; k++) begin
+        pattern[k] = random_mask_word(p, lenient_percent);
+        if (marked >= 0 && marked / 4 == p) begin
+          for (int column = 0; column < 4; column++) begin
+            pattern[k][16 * column + 4 * (marked % 4) +: 4] = k < 4 && column == 0 ? 4'b1111 : 4'b1100;
+          end
+        end
+      end
+      for (int w = 0; w < words; w++) begin
+        if (marked >= 0 && marked / 4 == p) begin
+          choice[w] = w % 8 == 0 ? test_random.below(4) : 4 + test_random.below(4);
+        end else begin
+          choice[w] = test_random.below(8);
+        end
+      end
+      for (int k = 0; k < 8; k++) begin
+        write_expect(REG_MASK_WDATA_LO, pattern[k][31:0], APB_OKAY, "mask data");
+        write_expect(REG_MASK_WDATA_HI, pattern[k][63:32], APB_OKAY, "mask data");
+        for (int w = 0; w < words; w++) begin
+          if (choice[w] == k) begin
+            write_expect(REG_MASK_ADDR, {p[1:0], w[7:0]}, APB_OKAY, "mask address");
+            write_expect(REG_MASK_CMD, 1, APB_OKAY, "mask write");
+            model.set_mask_word(p, w, pattern[k]);
+          end
+        end
+      end
+      note($sformatf("mask words 0 to %0d of partition %0d written", words - 1, p));
+    end
+  endtask
+
+  // Stream the raster and check every word against the model
+  task automatic readout(bit clear, ready_t kind);
+    int waited;
+    logic [31:0] rdata;
+    apb_result_t result;
+    rdo_words = 0;
+    rdo_clear_mode = clear;
+    ready_kind = kind;
+    rdo_expect = 1;
+    apb_access(1, REG_COMMAND, clear ? 6 : 2, rdata, result);
+    if (result != APB_OKAY) begin
+      fail($sformatf("readout command ended %s", result_name(result)));
+      rdo_expect = 0;
+      return;
+    end
+    waited = 0;
+    while (rdo_expect && waited < 200000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (rdo_words != RASTER_WORDS) begin
+      fail($sformatf("readout ended after %0d words", rdo_words));
+      rdo_expect = 0;
+    end
+    wait_idle("readout");
+    if (clear) begin
+      note($sformatf("raster read out with clear, %0d stalled cycles so far", rdo_stalls));
+    end else begin
+      note($sformatf("raster read out, %0d stalled cycles so far", rdo_stalls));
+    end
+  endtask
+
+  // Back-to-back records at the current timebase
+  task automatic run_records(int count);
+    int waited;
+    starts_left = count;
+    starts_kind = STARTS_BACK_TO_BACK;
+    waited = 0;
+    while ((starts_left > 0 || drv_active) && waited < 5000000) begin
+      @(negedge clk);
+      waited++;
+    end
+    starts_kind = STARTS_OFF;
+    wait_cycles(LATENCY + 4);
+  endtask
+
+  // One record from its start to its end
+  task automatic run_one_record();
+    int waited;
+    start_now = 1;
+    wait_cycles(2);
+    waited = 0;
+    while (drv_active && waited < 5000000) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(LATENCY + 4);
+  endtask
+
+  // Step off both clocks' edges, so that a reset edge is never ordered against one
+  task automatic avoid_edges();
+    int clk_position;
+    int pclk_position;
+    forever begin
+      clk_position = int'($realtime * 1000.0) % clk_period_ps;
+      pclk_position = (int'($realtime * 1000.0) - pclk_phase_ps) % (PCLK_PS / 2);
+      if (!(clk_position > clk_low_ps - 6 && clk_position < clk_low_ps + 6) && pclk_position > 6 && pclk_position < PCLK_PS / 2 - 6) begin
+        break;
+      end
+      #0.013;
+    end
+  endtask
+
+  // Assert rst_n delay_ps from now for the given clk cycles
+  task automatic clk_reset_after(int delay_ps, int cycles);
+    #(delay_ps / 1000.0);
+    avoid_edges();
+    rst_n = 0;
+    #(((cycles - 3) * clk_period_ps) / 1000.0);
+    quiet_force = 1;
+    #((3 * clk_period_ps) / 1000.0);
+    avoid_edges();
+    rst_n = 1;
+    @(negedge clk);
+    @(negedge clk);
+    quiet_force = 0;
+  endtask
+
+  task automatic clk_reset(int cycles);
+    clk_reset_after(test_random.below(clk_period_ps), cycles);
+  endtask
+
+  // Assert presetn delay_ps from now for the given pclk cycles
+  task automatic apb_reset_after(int delay_ps, int cycles);
+    #(delay_ps / 1000.0);
+    avoid_edges();
+    presetn = 0;
+    if (!apb_hold_open) begin
+      apb_sel = 0;
+      apb_enable = 0;
+    end
+    #(cycles * PCLK_PS / 1000.0);
+    avoid_edges();
+    presetn = 1;
+  endtask
+
+  // Registers back at reset values after a clk reset
+  task automatic check_reset_values(string what);
+    logic [31:0] status;
+    read_expect(REG_CTRL, 0, what);
+    read_expect(REG_CHAN_EN, 32'hffff, what);
+    read_expect(REG_TIMEBASE, columns_per_cycle * 8192, what);
+    read_expect(REG_RECORD_NUMBER, 0, what);
+    read_expect(REG_MASK_ADDR, 0, what);
+    read_expect(REG_MASK_WDATA_HI, 0, what);
+    read_expect(REG_LOG_COUNT, 0, what);
+    read_expect(REG_LOG_LOST, 0, what);
+    read_expect(REG_LOG_INDEX, 0, what);
+    read_value(REG_STATUS, status, what);
+    if (status[ST_RUN] !== 1'b0 || status[ST_RECORD] !== 1'b0 || status[ST_READOUT] !== 1'b0 || status[ST_CLEAR] !== 1'b0 ||
+        status[ST_FULL] !== 1'b0 || status[ST_LOST] !== 1'b0) begin
+      fail($sformatf("%s: STATUS %08h after a clk reset", what, status));
+    end
+  endtask
+
+  // An access whose setup phase falls on the first pclk edge after rst_n rises
+  task automatic access_after_clk_reset(string what);
+    logic [31:0] value;
+    logic [31:0] rdata;
+    apb_result_t first;
+    apb_result_t result;
+    bit [31:0]   marker;
+    longint      edge_after;
+
+    marker = test_random.word() | 32'h1;
+    apb_start_now = 1;
+    apb_access(1, REG_MASK_WDATA_LO, marker, rdata, first);
+    edge_after = apb_setup_edge - reset_rise_pclk;
+    if (first == APB_ERROR && edge_after >= 5) begin
+      fail($sformatf("%s: write with its setup phase on pclk edge %0d after the reset refused", what, edge_after));
+    end
+
+    // Read it back from an access served normally
+    forever begin
+      apb_access(0, REG_MASK_WDATA_LO, 0, value, result);
+      if (result == APB_OKAY) begin
+        break;
+      end
+      if (apb_setup_edge - reset_rise_pclk >= 5) begin
+        fail($sformatf("%s: read with its setup phase on pclk edge %0d after the reset refused", what, apb_setup_edge - reset_rise_pclk));
+        break;
+      end
+    end
+    if (result == APB_OKAY && value !== (first == APB_OKAY ? marker : 32'h0)) begin
+      fail($sformatf("%s: first write after the reset ended %s but MASK_WDATA_LO reads %08h", what, result_name(first), value));
+    end
+    note($sformatf("%s: first access, setup on pclk edge %0d after the release, ended %s", what, edge_after, result_name(first)));
+  endtask
+
+  // RECORD_NUMBER read during records: starts sampled before the setup phase to those before completion
+  task automatic check_record_number(logic [31:0] value, longint setup, longint finish);
+    wait_cycles(LATENCY + 2);
+    if (value < records_after[(setup - 4) % HISTORY] || value > records_after[finish % HISTORY]) begin
+      fail($sformatf("RECORD_NUMBER %0d while the model counted %0d to %0d", value, records_after[(setup - 4) % HISTORY],
+                     records_after[finish % HISTORY]));
+    end
+  endtask
+
+  // Full load at the fastest timebase
+  task automatic test_workload();
+    int records;
+    logic [31:0] value;
+    bring_up(1);
+    model.sentinel = 15;
+    traffic = TRAFFIC_FULL;
+    load_masks(4'hf, 256, 50);
+    clear_counts();
+    clear_log();
+    arm();
+
+    note("back-to-back records");
+    $display("FIGURE power_from_ns %0d", int'($realtime));
+    count_sentinel = 1;
+    sentinel_flag_cycles = 0;
+    record_cycles_seen = 0;
+    records = 8;
+    begin
+      longint finished_before;
+      bit     done;
+      finished_before = records_finished;
+      done = 0;
+      fork
+        begin
+          run_records(records);
+          done = 1;
+        end
+        begin
+          // Status and record number while records run back to back
+          repeat (3) begin
+            read_value(REG_STATUS, value, "STATUS during records");
+            if (!done && (value[ST_RUN] !== 1'b1 || value[ST_RECORD] !== 1'b1)) begin
+              fail($sformatf("STATUS %08h during back-to-back records", value));
+            end
+            read_value(REG_RECORD_NUMBER, value, "RECORD_NUMBER during records");
+            check_record_number(value, apb_setup_clk, apb_done_clk);
+          end
+        end
+      join
+      count_sentinel = 0;
+      $display("FIGURE power_to_ns %0d", int'($realtime));
+      if (records_finished - finished_before != records) begin
+        fail($sformatf("%0d records finished, %0d started", records_finished - finished_before, records));
+      end
+    end
+    if (sentinel_flag_cycles != record_cycles_seen || sentinel_flag_cycles % records != 0) begin
+      fail($sformatf("sentinel flagged %0d cycles over %0d record cycles", sentinel_flag_cycles, record_cycles_seen));
+    end
+    $display("FIGURE record_cycles %0d", sentinel_flag_cycles / records);
+    if (sentinel_flag_cycles / records != model.record_cycles(model.step)) begin
+      fail($sformatf("record took %0d cycles, expected %0d", sentinel_flag_cycles / records, model.record_cycles(model.step)));
+    end
+
+    disarm();
+    wait_idle("workload");
+    read_expect(REG_RECORD_NUMBER, records, "record number");
+
+    // Every column of every record counted on the sentinel
+    for (int column = 0; column < 1024; column++) begin
+      if (model.count_low[column][model.sentinel] != records) begin
+        fail($sformatf("testbench: sentinel column %0d counted %0d times", column, model.count_low[column][model.sentinel]));
+        break;
+      end
+    end
+    readout(0, READY_RANDOM);
+    read_expect(REG_LOG_COUNT, model.log_count, "log count");
+    read_expect(REG_LOG_LOST, 32'(model.log_lost), "log lost");
+    for (int i = 0; i < 8; i++) begin
+      int index;
+      index = i == 0 ? 0 : (i == 7 ? model.log_count - 1 : test_random.below(model.log_count));
+      write_expect(REG_LOG_INDEX, index, APB_OKAY, "log index");
+      read_expect(REG_LOG_DATA_LO, model.log_entry[index][31:0], "log entry");
+      read_expect(REG_LOG_DATA_HI, model.log_entry[index][63:32], "log entry");
+    end
+  endtask
+
+  // Armed, edges at full rate, no record
+  task automatic test_idle();
+    logic [31:0] status;
+    bring_up(0);
+    traffic = TRAFFIC_FULL;
+    arm();
+    note("armed without records");
+    $display("FIGURE power_from_ns %0d", int'($realtime));
+    wait_cycles(4000);
+    $display("FIGURE power_to_ns %0d", int'($realtime));
+    read_value(REG_STATUS, status, "idle status");
+    if (status !== 32'h1) begin
+      fail($sformatf("STATUS %08h while armed and idle", status));
+    end
+    read_expect(REG_RECORD_NUMBER, 0, "idle record number");
+    read_expect(REG_LOG_COUNT, 0, "idle log");
+    disarm();
+    wait_idle("idle");
+    for (int ch = 0; ch < 16; ch++) begin
+      if (observed_flags[ch] != 0) begin
+        fail($sformatf("channel %0d flagged while idle", ch));
+      end
+    end
+  endtask
+
+  // One partition's channels enabled
+  task automatic test_partial();
+    int partition;
+    bring_up(0);
+    partition = test_random.below(4);
+    model.sentinel = 4 * partition + test_random.below(4);
+    traffic = TRAFFIC_FULL;
+    load_masks(4'(1 << partition), 256, 50);
+    set_enables(16'hf << (4 * partition));
+    clear_counts();
+    clear_log();
+    arm();
+    note($sformatf("records with partition %0d enabled", partition));
+    $display("FIGURE power_from_ns %0d", int'($realtime));
+    run_records(6);
+    $display("FIGURE power_to_ns %0d", int'($realtime));
+    disarm();
+    wait_idle("partial");
+    for (int ch = 0; ch < 16; ch++) begin
+      if ((ch / 4 != partition) && observed_flags[ch] != 0) begin
+        fail($sformatf("disabled channel %0d flagged", ch));
+      end
+    end
+    read_expect(REG_RECORD_NUMBER, 6, "record number");
+    readout(1, READY_DROPS);
+  endtask
+
+  // Slow and fractional timebases
+  task automatic test_timebase();
+    int values [8];
+    bring_up(0);
+    values = '{32'h0800, 32'h3000, 32'h5000, 32'h6000, 32'h2000, 32'h5800, columns_per_cycle * 8192, 32'h1000};
+    model.sentinel = test_random.below(16);
+    traffic = TRAFFIC_FULL;
+    boundary_bias = 1;
+    load_masks(4'hf, 256, 50);
+    clear_counts();
+    foreach (values[i]) begin
+      longint boundary_before;
+      longint beyond_before;
+      if (values[i] > (columns_per_cycle - 1) * 8192 && values[i] != columns_per_cycle * 8192) begin
+        continue;
+      end
+      boundary_before = boundary_edges;
+      beyond_before = beyond_edges;
+      traffic = i % 3 == 2 ? TRAFFIC_SPARSE : TRAFFIC_FULL;
+      set_timebase(values[i]);
+      arm();
+      run_one_record();
+      disarm();
+      wait_idle("timebase");
+      note($sformatf("record at C = %04h: %0d cycles, %0d edges on column boundaries, %0d at column 1024 or beyond",
+                     values[i], model.record_cycles(values[i]), boundary_edges - boundary_before, beyond_edges - beyond_before));
+      if (boundary_edges == boundary_before) begin
+        fail($sformatf("testbench: no edge on a column boundary at C = %04h", values[i]));
+      end
+      if ((model.record_cycles(values[i]) * values[i]) > RECORD_SPAN && beyond_edges == beyond_before && traffic == TRAFFIC_FULL) begin
+        fail($sformatf("testbench: no edge beyond column 1023 at C = %04h", values[i]));
+      end
+    end
+
+    // Smallest increment, cut by a restart and a stop
+    traffic = TRAFFIC_FULL;
+    set_timebase(1);
+    arm();
+    start_now = 1;
+    wait_cycles(700);
+    start_now = 1;
+    wait_cycles(300);
+    disarm();
+    wait_idle("timebase");
+    note("C = 0001 restarted and stopped in column 0");
+    readout(1, READY_RANDOM);
+  endtask
+
+  // Restarts and stops
+  task automatic test_restart();
+    int channel;
+    int before_16;
+    int before_0;
+    bit [63:0] word;
+    bring_up(0);
+    model.sentinel = test_random.below(16);
+    channel = (model.sentinel + 1 + test_random.below(15)) % 16;
+    traffic = TRAFFIC_FULL;
+    load_masks(4'hf, 256, 50);
+
+    // Channel under test fails any level in columns 0 and 16
+    word = model.mask_word(channel / 4, 0);
+    word[4 * (channel % 4) +: 4] = 4'b1111;
+    write_mask_word(channel / 4, 0, word);
+    word = model.mask_word(channel / 4, 4);
+    word[4 * (channel % 4) +: 4] = 4'b1111;
+    write_mask_word(channel / 4, 4, word);
+    clear_counts();
+
+    // Start while stopped is ignored
+    start_ignored = 1;
+    wait_cycles(40);
+
+    // Restart after cycle 10 at C = 1.5
+    set_timebase(16'h3000);
+    arm();
+    wait_cycles(LATENCY + 2);
+    before_16 = model.count_low[16][channel];
+    before_0 = model.count_low[0][channel];
+    restart_plan.push_back(11);
+    run_one_record();
+    if (model.count_low[16][channel] - before_16 != 1 || model.count_low[0][channel] - before_0 != 2) begin
+      fail($sformatf("testbench: restart at cycle 11 gave column 16 +%0d and column 0 +%0d on channel %0d",
+                     model.count_low[16][channel] - before_16, model.count_low[0][channel] - before_0, channel));
+    end
+    note($sformatf("C = 3000 restart after cycle 10, channel %0d", channel));
+    disarm();
+    wait_idle("restart");
+
+    // Starts in each of a record's first cycles
+    for (int i = 0; i < 3; i++) begin
+      int value;
+      value = i == 0 ? 32'h2000 : (i == 1 ? 32'h5800 : columns_per_cycle * 8192);
+      if (value > (columns_per_cycle - 1) * 8192 && value != columns_per_cycle * 8192) begin
+        continue;
+      end
+      set_timebase(value);
+      arm();
+      restart_plan = '{1, 2, 3, 4};
+      start_now = 1;
+      wait_cycles(40 + test_random.below(60));
+      disarm();
+      wait_idle("restart");
+      note($sformatf("C = %04h restarts in cycles 1 to 4, then a stop", value));
+    end
+
+    // Restarts every one to five cycles, so commits meet their own addresses in flight
+    for (int i = 0; i < 3; i++) begin
+      int value;
+      value = i == 0 ? columns_per_cycle * 8192 : (i == 1 ? 32'h5800 : 32'h1800);
+      if (value > (columns_per_cycle - 1) * 8192 && value != columns_per_cycle * 8192) begin
+        continue;
+      end
+      traffic = i == 2 ? TRAFFIC_SPARSE : TRAFFIC_FULL;
+      set_timebase(value);
+      arm();
+      restart_permille = 400;
+      starts_left = 1000;
+      starts_kind = STARTS_RANDOM;
+      wait_cycles(400);
+      starts_left = 0;
+      wait_cycles(30 + test_random.below(60));
+      disarm();
+      wait_idle("restart");
+      note($sformatf("C = %04h restart storm, %0d records so far", value, starts_issued));
+    end
+
+    // Random restarts and stops at random legal timebases
+    for (int i = 0; i < 6; i++) begin
+      int value;
+      case (test_random.below(4))
+        0: value = columns_per_cycle * 8192;
+        1: value = 1 + test_random.below(64);
+        default: value = 1 + test_random.below((columns_per_cycle - 1) * 8192);
+      endcase
+      traffic = i % 2 == 1 ? TRAFFIC_SPARSE : TRAFFIC_FULL;
+      set_timebase(value);
+      arm();
+      restart_permille = 2 + test_random.below(20);
+      starts_left = 1000;
+      starts_kind = STARTS_RANDOM;
+      wait_cycles(600 + test_random.below(1200));
+      disarm();
+      wait_idle("restart");
+      note($sformatf("C = %04h random restarts, %0d records so far", value, starts_issued));
+    end
+    readout(1, READY_RANDOM);
+  endtask
+
+  // Registers, responses and a mask word written with every gate off
+  task automatic test_apb();
+    logic [31:0] value;
+    int          partition;
+    int          channel;
+    int          index;
+    bit [63:0]   word;
+    bit [11:0]   unmapped [8];
+    bit [11:0]   read_only [10];
+    bring_up(0);
+
+    // Reset values
+    read_expect(REG_ID, 32'h4d544510 | columns_per_cycle, "ID");
+    read_expect(REG_ID | 12'h1, 32'h4d544510 | columns_per_cycle, "ID, byte 1");
+    read_expect(REG_ID | 12'h3, 32'h4d544510 | columns_per_cycle, "ID, byte 3");
+    read_expect(REG_CTRL, 0, "reset value");
+    read_expect(REG_CHAN_EN, 32'hffff, "reset value");
+    read_expect(REG_TIMEBASE, columns_per_cycle * 8192, "reset value");
+    read_expect(REG_STATUS, 0, "reset value");
+    read_expect(REG_COMMAND, 0, "write-only read");
+    read_expect(REG_RECORD_NUMBER, 0, "reset value");
+    read_expect(REG_MASK_ADDR, 0, "reset value");
+    read_expect(REG_MASK_WDATA_LO, 0, "reset value");
+    read_expect(REG_MASK_WDATA_HI, 0, "reset value");
+    read_expect(REG_MASK_CMD, 0, "write-only read");
+    read_expect(REG_MASK_RDATA_LO, 0, "reset value");
+    read_expect(REG_MASK_RDATA_HI, 0, "reset value");
+    read_expect(REG_LOG_COUNT, 0, "reset value");
+    read_expect(REG_LOG_LOST, 0, "reset value");
+    read_expect(REG_LOG_INDEX, 0, "reset value");
+    read_expect(REG_LOG_DATA_LO, 0, "empty log");
+    read_expect(REG_LOG_DATA_HI, 0, "empty log");
+    note("reset values read");
+
+    // Unmapped offsets
+    unmapped = '{12'h01c, 12'h038, 12'h03c, 12'h054, 12'h058, 12'h100, 12'h800, 12'hffc};
+    foreach (unmapped[i]) begin
+      bit [11:0] offset;
+      offset = unmapped[i] | 12'(test_random.below(4));
+      read_refused(offset, "unmapped offset");
+      write_expect(offset, test_random.word(), APB_ERROR, "unmapped offset");
+    end
+
+    // Writes to read-only registers
+    read_only = '{REG_ID, REG_STATUS, REG_RECORD_NUMBER, REG_MASK_RDATA_LO, REG_MASK_RDATA_HI, REG_LOG_COUNT,
+                  REG_LOG_LOST, REG_LOG_DATA_LO, REG_LOG_DATA_HI, REG_ID | 12'h2};
+    foreach (read_only[i]) begin
+      write_expect(read_only[i], test_random.word() | 32'h1, APB_ERROR, "read-only register");
+    end
+    read_expect(REG_ID, 32'h4d544510 | columns_per_cycle, "ID after refused writes");
+    read_expect(REG_STATUS, 0, "STATUS after refused writes");
+    read_expect(REG_RECORD_NUMBER, 0, "RECORD_NUMBER after refused writes");
+    read_expect(REG_LOG_COUNT, 0, "LOG_COUNT after refused writes");
+    read_expect(REG_MASK_RDATA_LO, 0, "MASK_RDATA_LO after refused writes");
+    note("unmapped and read-only accesses refused");
+
+    // Read-write fields, unlisted bits ignored
+    value = test_random.word();
+    write_expect(REG_CHAN_EN, value, APB_OKAY, "channel enables");
+    read_expect(REG_CHAN_EN, value & 32'hffff, "channel enables");
+    value = test_random.word();
+    write_expect(REG_MASK_ADDR, value, APB_OKAY, "mask address");
+    read_expect(REG_MASK_ADDR, value & 32'h3ff, "mask address");
+    value = test_random.word();
+    write_expect(REG_MASK_WDATA_LO, value, APB_OKAY, "mask data");
+    read_expect(REG_MASK_WDATA_LO, value, "mask data");
+    value = test_random.word();
+    write_expect(REG_MASK_WDATA_HI, value, APB_OKAY, "mask data");
+    read_expect(REG_MASK_WDATA_HI, value, "mask data");
+    value = test_random.word();
+    write_expect(REG_LOG_INDEX, value, APB_OKAY, "log index");
+    read_expect(REG_LOG_INDEX, value & 32'h1ff, "log index");
+    read_expect(REG_LOG_DATA_LO, 0, "log entry above the count");
+    write_expect(REG_CTRL, 32'hfffffffe, APB_OKAY, "CTRL without run");
+    read_expect(REG_CTRL, 0, "CTRL without run");
+    write_expect(REG_CHAN_EN, 32'hffff, APB_OKAY, "channel enables");
+
+    // Timebase legality
+    begin
+      int legal_top;
+      int fastest;
+      int illegal [6];
+      legal_top = (columns_per_cycle - 1) * 8192;
+      fastest = columns_per_cycle * 8192;
+      illegal = '{0, legal_top + 1, fastest - 1, fastest + 1, 32'hffff, legal_top + 1 + test_random.below(fastest - legal_top - 1)};
+      write_expect(REG_TIMEBASE, 1, APB_OKAY, "smallest timebase");
+      read_expect(REG_TIMEBASE, 1, "smallest timebase");
+      foreach (illegal[i]) begin
+        write_expect(REG_TIMEBASE, illegal[i], APB_ERROR, "illegal timebase");
+        read_expect(REG_TIMEBASE, 1, "timebase after a refused write");
+      end
+      write_expect(REG_TIMEBASE, 32'hffff0000 | legal_top, APB_OKAY, "largest slow timebase");
+      read_expect(REG_TIMEBASE, legal_top, "largest slow timebase");
+      write_expect(REG_TIMEBASE, 32'h00010000, APB_ERROR, "zero timebase with high bits");
+      write_expect(REG_TIMEBASE, fastest, APB_OKAY, "fastest timebase");
+      read_expect(REG_TIMEBASE, fastest, "fastest timebase");
+    end
+    note("timebase values checked");
+
+    // Command legality
+    begin
+      int refused [7];
+      refused = '{3, 4, 5, 7, 11, 12, 15};
+      foreach (refused[i]) begin
+        write_expect(REG_COMMAND, refused[i], APB_ERROR, "illegal command");
+      end
+    end
+    read_expect(REG_STATUS, 0, "STATUS after refused commands");
+    write_expect(REG_COMMAND, 0, APB_OKAY, "empty command");
+    write_expect(REG_COMMAND, 32'hfffffff0, APB_OKAY, "command with unlisted bits");
+    read_expect(REG_STATUS, 0, "STATUS after empty commands");
+    // Set run straight after a count clear, well inside its 130 cycles
+    count_clear_running = 1;
+    write_expect(REG_COMMAND, 9, APB_OKAY, "count and log clear");
+    model.clear_counts();
+    model.clear_log();
+    begin
+      longint      issued;
+      logic [31:0] rdata;
+      apb_result_t result;
+      issued = apb_done_clk;
+      read_value(REG_STATUS, value, "STATUS during a count clear");
+      if (apb_setup_clk - issued >= 80) begin
+        fail($sformatf("testbench: STATUS read %0d cycles after the count clear command", apb_setup_clk - issued));
+      end else if (value !== 32'h14) begin
+        fail($sformatf("STATUS %08h %0d cycles after a count clear command", value, apb_setup_clk - issued));
+      end
+      apb_access(1, REG_CTRL, 1, rdata, result);
+      if (apb_setup_clk - issued < 80 && result != APB_ERROR) begin
+        fail($sformatf("set run %0d cycles after a count clear command ended %s", apb_setup_clk - issued, result_name(result)));
+      end
+      if (result == APB_OKAY) begin
+        write_expect(REG_CTRL, 0, APB_OKAY, "clear run");
+      end
+      note($sformatf("set run %0d cycles after the count clear command ended %s", apb_setup_clk - issued, result_name(result)));
+    end
+    wait_idle("count clear");
+    count_clear_running = 0;
+    read_expect(REG_STATUS, 0, "STATUS after the count clear");
+    note("commands checked");
+
+    // Mask word written and read back with every root gate off
+    for (int p = 0; p < 4; p++) begin
+      int        target;
+      bit [63:0] other;
+      target = test_random.below(255);
+      other = test_random.long_word();
+      write_mask_word(p, target, other);
+      write_expect(REG_MASK_CMD, 0, APB_OKAY, "mask read");
+      read_expect(REG_MASK_RDATA_LO, other[31:0], "mask read-back");
+      read_expect(REG_MASK_RDATA_HI, other[63:32], "mask read-back");
+    end
+    partition = test_random.below(4);
+    channel = 4 * partition + test_random.below(4);
+    word = test_random.long_word();
+    for (int k = 0; k < 4; k++) begin
+      word[16 * k + 4 * (channel % 4) +: 4] = k == 0 ? 4'b1010 : 4'b1110;
+    end
+    write_mask_word(partition, 255, word);
+    write_expect(REG_MASK_CMD, 0, APB_OKAY, "mask read");
+    read_expect(REG_MASK_RDATA_LO, word[31:0], "mask read-back");
+    read_expect(REG_MASK_RDATA_HI, word[63:32], "mask read-back");
+    note($sformatf("mask words written and read back with the gates off, word 255 of partition %0d", partition));
+
+    // Record whose only edge is a rising edge that word 255 forbids
+    set_enables(16'(1 << channel));
+    arm();
+    index = 1020 / columns_per_cycle;
+    injections.push_back('{index, channel, 32'h000000c0});
+    begin
+      longint flagged_before;
+      flagged_before = observed_flags[channel];
+      run_one_record();
+      if (observed_flags[channel] - flagged_before != 1) begin
+        fail($sformatf("channel %0d flagged %0d times for one forbidden edge", channel, observed_flags[channel] - flagged_before));
+      end
+    end
+    wait_idle("forbidden edge record");
+    read_expect(REG_RECORD_NUMBER, 1, "record number");
+    read_expect(REG_LOG_COUNT, 1, "log count");
+    write_expect(REG_LOG_INDEX, 0, APB_OKAY, "log index");
+    read_expect(REG_LOG_DATA_LO, model.log_entry[0][31:0], "log entry");
+    read_expect(REG_LOG_DATA_HI, model.log_entry[0][63:32], "log entry");
+    read_expect(REG_STATUS, 1, "STATUS while armed");
+
+    // Writes refused while running
+    write_expect(REG_CHAN_EN, 32'hffff, APB_ERROR, "enables while running");
+    write_expect(REG_TIMEBASE, 32'h2000, APB_ERROR, "timebase while running");
+    write_expect(REG_COMMAND, 8, APB_ERROR, "command while running");
+    write_expect(REG_MASK_CMD, 0, APB_ERROR, "mask access while running");
+    write_expect(REG_CTRL, 1, APB_OKAY, "run set again");
+    read_expect(REG_RECORD_NUMBER, 1, "record number after run set again");
+    read_expect(REG_CHAN_EN, 32'(1 << channel), "enables after a refused write");
+    read_expect(REG_TIMEBASE, columns_per_cycle * 8192, "timebase after a refused write");
+    read_expect(REG_LOG_COUNT, 1, "log after a refused clear");
+    disarm();
+    wait_idle("stop");
+    note("writes refused while running");
+
+    // Writes refused while a stalled readout keeps the block busy
+    ready_kind = READY_LOW;
+    rdo_words = 0;
+    rdo_clear_mode = 0;
+    rdo_expect = 1;
+    write_expect(REG_COMMAND, 2, APB_OKAY, "readout");
+    read_value(REG_STATUS, value, "STATUS during a readout");
+    if (value !== 32'hc) begin
+      fail($sformatf("STATUS %08h during a stalled readout", value));
+    end
+    write_expect(REG_CHAN_EN, 32'hffff, APB_ERROR, "enables while busy");
+    write_expect(REG_TIMEBASE, 32'h2000, APB_ERROR, "timebase while busy");
+    write_expect(REG_COMMAND, 1, APB_ERROR, "count clear while busy");
+    write_expect(REG_COMMAND, 2, APB_ERROR, "second readout while busy");
+    write_expect(REG_MASK_CMD, 0, APB_ERROR, "mask access while busy");
+    write_expect(REG_CTRL, 1, APB_ERROR, "set run while busy");
+    write_expect(REG_CTRL, 0, APB_OKAY, "clear run while busy");
+    read_expect(REG_CTRL, 0, "run after a refused set");
+    ready_kind = READY_RANDOM;
+    begin
+      int waited;
+      waited = 0;
+      while (rdo_expect && waited < 100000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (rdo_words != RASTER_WORDS) begin
+        fail($sformatf("stalled readout ended after %0d words", rdo_words));
+      end
+    end
+    wait_idle("readout");
+    read_expect(REG_STATUS, 0, "STATUS after the readout");
+    note("writes refused while busy, raster checked");
+  endtask
+
+  // Readout with clear under back-pressure, count clear
+  task automatic test_readout();
+    logic [31:0] value;
+    bring_up(0);
+    model.sentinel = test_random.below(16);
+    traffic = TRAFFIC_FULL;
+    load_masks(4'hf, 256, 50);
+    clear_counts();
+    arm();
+    run_records(3);
+    disarm();
+    wait_idle("records");
+
+    // Clear after read, with rdo_ready dropping for 1 to 10 cycles
+    ready_kind = READY_DROPS;
+    rdo_words = 0;
+    rdo_clear_mode = 1;
+    rdo_expect = 1;
+    write_expect(REG_COMMAND, 14, APB_OKAY, "readout with clear and log clear");
+    model.clear_log();
+    write_expect(REG_CTRL, 1, APB_ERROR, "set run during a readout");
+    write_expect(REG_COMMAND, 1, APB_ERROR, "count clear during a readout");
+    read_value(REG_STATUS, value, "STATUS during a readout");
+    if (value[ST_READOUT] !== 1'b1 && rdo_expect) begin
+      fail($sformatf("STATUS %08h during a readout", value));
+    end
+    begin
+      int waited;
+      waited = 0;
+      while (rdo_expect && waited < 200000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (rdo_words != RASTER_WORDS) begin
+        fail($sformatf("readout ended after %0d words", rdo_words));
+      end
+    end
+    wait_idle("readout");
+    read_expect(REG_LOG_COUNT, 0, "log cleared with the readout");
+    read_expect(REG_LOG_LOST, 0, "log cleared with the readout");
+    note($sformatf("raster read out with clear, %0d stalled cycles", rdo_stalls));
+    readout(0, READY_RANDOM);
+
+    // Counts again, read twice, then cleared by command
+    arm();
+    run_records(2);
+    disarm();
+    wait_idle("records");
+    readout(0, READY_DROPS);
+    readout(0, READY_ALWAYS);
+    clear_counts();
+    readout(0, READY_RANDOM);
+  endtask
+
+  // A log register read while the log fills, checked once the model has passed it
+  typedef struct {
+    bit [11:0]   addr;
+    int          index;
+    logic [31:0] value;
+    longint      setup;
+    longint      finish;
+  } log_read_t;
+
+  function automatic void check_log_read(log_read_t read);
+    int        low;
+    int        high;
+    bit [31:0] expected;
+    bit        surely;
+    bit        possibly;
+
+    // Entries written by the cycle of the setup phase, and by completion
+    low = log_count_after[(read.setup - 19) % HISTORY];
+    high = log_count_after[read.finish % HISTORY];
+    case (read.addr)
+      REG_LOG_COUNT: begin
+        if (read.value < low || read.value > high) begin
+          fail($sformatf("LOG_COUNT %0d while the log filled, expected %0d to %0d", read.value, low, high));
+        end
+      end
+      REG_LOG_LOST: begin
+        if (read.value < log_lost_after[(read.setup - 19) % HISTORY] || read.value > log_lost_after[read.finish % HISTORY]) begin
+          fail($sformatf("LOG_LOST %0d while the log filled, expected %0d to %0d", read.value,
+                         log_lost_after[(read.setup - 19) % HISTORY], log_lost_after[read.finish % HISTORY]));
+        end
+      end
+      default: begin
+        expected = read.addr == REG_LOG_DATA_HI ? model.log_entry[read.index][63:32] : model.log_entry[read.index][31:0];
+        surely = read.index < low;
+        possibly = read.index < high;
+        if (!((possibly && read.value === expected) || (!surely && read.value === 32'h0))) begin
+          fail($sformatf("LOG_DATA %03h of entry %0d read %08h while the log filled, expected %s%08h", read.addr, read.index,
+                         read.value, choose(surely, "", "0 or "), expected));
+        end
+      end
+    endcase
+  endfunction
+
+  // Log fill, overflow, reads while entries are written, clear
+  task automatic test_log();
+    int partition;
+    bit done;
+    logic [31:0] value;
+    bring_up(0);
+    partition = test_random.below(4);
+    model.sentinel = 4 * partition + 3;
+    load_masks(4'(1 << partition), 256, 97, 4 * partition + 2);
+    set_enables(16'h7 << (4 * partition));
+    traffic = TRAFFIC_SPARSE;
+    clear_counts();
+    clear_log();
+    arm();
+    done = 0;
+    fork
+      begin
+        run_records(24);
+        done = 1;
+      end
+      begin
+        log_read_t reads [$];
+        int        count;
+        int        index;
+        count = 0;
+        while (!done) begin
+          log_read_t read;
+
+          // Count, then an entry near the write pointer
+          read.addr = test_random.below(4) == 0 ? REG_LOG_LOST : REG_LOG_COUNT;
+          read.index = 0;
+          read_value(read.addr, read.value, "log register while writing");
+          read.setup = apb_setup_clk;
+          read.finish = apb_done_clk;
+          reads.push_back(read);
+          if (read.addr == REG_LOG_COUNT) begin
+            count = read.value;
+          end
+          index = count - 2 + test_random.below(6);
+          index = index < 0 ? 0 : (index > 511 ? 511 : index);
+          write_expect(REG_LOG_INDEX, index, APB_OKAY, "log index");
+          read.addr = test_random.below(2) == 0 ? REG_LOG_DATA_LO : REG_LOG_DATA_HI;
+          read.index = index;
+          read_value(read.addr, read.value, "log entry while writing");
+          read.setup = apb_setup_clk;
+          read.finish = apb_done_clk;
+          reads.push_back(read);
+        end
+        wait_cycles(LATENCY + 2);
+        foreach (reads[i]) begin
+          check_log_read(reads[i]);
+        end
+        note($sformatf("%0d log reads while the log filled", reads.size()));
+      end
+    join
+    disarm();
+    wait_idle("log fill");
+
+    // Full log
+    read_expect(REG_LOG_COUNT, 512, "full log");
+    read_expect(REG_LOG_LOST, 32'(model.log_lost), "lost entries");
+    read_value(REG_STATUS, value, "STATUS with a full log");
+    if (value[ST_FULL] !== 1'b1 || value[ST_LOST] !== 1'b1) begin
+      fail($sformatf("STATUS %08h with a full log and lost entries", value));
+    end
+    for (int i = 0; i < 24; i++) begin
+      int index;
+      index = i == 0 ? 0 : (i == 1 ? 511 : test_random.below(512));
+      write_expect(REG_LOG_INDEX, index, APB_OKAY, "log index");
+      read_expect(REG_LOG_DATA_LO, model.log_entry[index][31:0], "log entry");
+      read_expect(REG_LOG_DATA_HI, model.log_entry[index][63:32], "log entry");
+    end
+    note($sformatf("log full, %0d entries lost", model.log_lost));
+
+    // Clear and refill partly
+    clear_log();
+    read_expect(REG_LOG_COUNT, 0, "cleared log");
+    read_expect(REG_LOG_LOST, 0, "cleared log");
+    read_expect(REG_STATUS, 0, "STATUS after the log clear");
+    write_expect(REG_LOG_INDEX, 0, APB_OKAY, "log index");
+    read_expect(REG_LOG_DATA_LO, 0, "cleared log entry");
+    set_enables(16'h7 << (4 * partition));
+    traffic = TRAFFIC_SPARSE;
+    arm();
+    run_one_record();
+    disarm();
+    wait_idle("second record");
+    read_expect(REG_LOG_COUNT, model.log_count, "log count");
+    read_expect(REG_LOG_LOST, 0, "log lost");
+    for (int i = 0; i < 12 && model.log_count > 0; i++) begin
+      int index;
+      index = i == 0 ? model.log_count - 1 : test_random.below(model.log_count);
+      write_expect(REG_LOG_INDEX, index, APB_OKAY, "log index");
+      read_expect(REG_LOG_DATA_LO, model.log_entry[index][31:0], "log entry");
+      read_expect(REG_LOG_DATA_HI, model.log_entry[index][63:32], "log entry");
+    end
+    if (model.log_count < 512) begin
+      write_expect(REG_LOG_INDEX, model.log_count, APB_OKAY, "log index");
+      read_expect(REG_LOG_DATA_LO, 0, "entry at the count");
+      read_expect(REG_LOG_DATA_HI, 0, "entry at the count");
+    end
+    note($sformatf("second record logged %0d entries", model.log_count));
+    readout(1, READY_RANDOM);
+  endtask
+
+  // Levels across reset and while disabled
+  task automatic test_levels();
+    int        held;
+    int        changed;
+    bit [63:0] held_word;
+    bit [63:0] changed_word;
+    bit [15:0] quiet_channels;
+    bit [15:0] failing_channels;
+    longint    flagged [16];
+    bring_up(0);
+    held = test_random.below(4);
+    changed = (held + 1 + test_random.below(3)) % 4;
+
+    // Hold levels through the reset: high, high, low and low
+    injections.push_back('{-1, 4 * held + 0, 32'h000000c5});
+    injections.push_back('{-1, 4 * held + 1, 32'h000000e0});
+    injections.push_back('{-1, 4 * held + 2, 32'h00000088});
+    injections.push_back('{-1, 4 * held + 3, 32'h00000081});
+    wait_cycles(30);
+    note("levels set, clk reset");
+    clk_reset(64 + test_random.below(16));
+    access_after_clk_reset("levels");
+
+    // Change levels while disabled: rise, rise then fall, rise, fall
+    set_enables(~(16'hf << (4 * changed)));
+    injections.push_back('{-1, 4 * changed + 0, 32'h000000c3});
+    injections.push_back('{-1, 4 * changed + 1, 32'h000090c0});
+    injections.push_back('{-1, 4 * changed + 2, 32'h000000ff});
+    injections.push_back('{-1, 4 * changed + 3, 32'h00000085});
+    wait_cycles(20);
+
+    // Expected high on most channels, expected low where a known high must fail
+    held_word = '0;
+    changed_word = '0;
+    for (int k = 0; k < 4; k++) begin
+      held_word[16 * k +: 16] = {4'b1110, 4'b1110, 4'b1101, 4'b1110};
+      changed_word[16 * k +: 16] = {4'b1101, 4'b1101, 4'b1110, 4'b1110};
+    end
+    model.sentinel = 4 * changed + 1;
+    write_expect(REG_MASK_WDATA_LO, held_word[31:0], APB_OKAY, "mask data");
+    write_expect(REG_MASK_WDATA_HI, held_word[63:32], APB_OKAY, "mask data");
+    for (int w = 0; w < 32; w++) begin
+      write_expect(REG_MASK_ADDR, {held[1:0], w[7:0]}, APB_OKAY, "mask address");
+      write_expect(REG_MASK_CMD, 1, APB_OKAY, "mask write");
+      model.set_mask_word(held, w, held_word);
+    end
+    write_expect(REG_MASK_WDATA_LO, changed_word[31:0], APB_OKAY, "mask data");
+    write_expect(REG_MASK_WDATA_HI, changed_word[63:32], APB_OKAY, "mask data");
+    for (int w = 0; w < 32; w++) begin
+      write_expect(REG_MASK_ADDR, {changed[1:0], w[7:0]}, APB_OKAY, "mask address");
+      write_expect(REG_MASK_CMD, 1, APB_OKAY, "mask write");
+      model.set_mask_word(changed, w, changed_word);
+    end
+    set_enables(16'((16'hf << (4 * held)) | (16'hf << (4 * changed))));
+    set_timebase(32'h0800);
+    clear_counts();
+    foreach (flagged[ch]) begin
+      flagged[ch] = observed_flags[ch];
+    end
+
+    // Record with only two single edges, both inside the written words
+    injections.push_back('{40, 4 * held + 3, 32'h00000090});
+    injections.push_back('{60, 4 * held + 2, 32'h000000d0});
+    arm();
+    start_now = 1;
+    wait_cycles(300);
+    disarm();
+    wait_idle("levels record");
+
+    quiet_channels = 16'(4'b0111 << (4 * held)) | 16'(4'b1001 << (4 * changed));
+    failing_channels = 16'(4'b1000 << (4 * held)) | 16'(4'b0110 << (4 * changed));
+    for (int ch = 0; ch < 16; ch++) begin
+      if (quiet_channels[ch] && observed_flags[ch] != flagged[ch]) begin
+        fail($sformatf("channel %0d flagged %0d times with an unknown or expected level", ch, observed_flags[ch] - flagged[ch]));
+      end
+      if (failing_channels[ch] && observed_flags[ch] == flagged[ch]) begin
+        fail($sformatf("channel %0d never flagged with a known level against its mask", ch));
+      end
+    end
+    note($sformatf("held partition %0d, changed partition %0d", held, changed));
+    readout(0, READY_RANDOM);
+  endtask
+
+  // One handshake cut by rst_n at the given clk-cycle offset from its setup phase
+  task automatic handshake_trial(input bit write, input int offset, inout bit [31:0] stored, output apb_result_t result);
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit [31:0]   fresh;
+    longint      after_fall;
+    longint      after_rise;
+    bit          before_reset;
+
+    // Alternate all ones with random data, so every read-data bit is seen high and low
+    fresh = offset % 2 == 0 ? 32'hffffffff : test_random.word() | 32'h1;
+    write_expect(REG_MASK_WDATA_LO, fresh, APB_OKAY, "handshake trial data");
+    @(negedge pclk);
+    fork
+      begin
+        if (write) begin
+          apb_access(1, REG_MASK_CMD, 1, rdata, result);
+        end else begin
+          apb_access(0, REG_MASK_WDATA_LO, 0, rdata, result);
+        end
+      end
+      begin
+        clk_reset_after(PCLK_PS + PCLK_PS / 2 + offset * clk_period_ps + test_random.below(clk_period_ps), 64);
+      end
+    join
+    after_fall = apb_setup_edge - reset_fall_pclk;
+    after_rise = apb_setup_edge - reset_rise_pclk;
+    before_reset = apb_done_edge < reset_fall_pclk;
+    access_after_clk_reset("handshake trial");
+
+    // Outcome against the reset rules
+    if (before_reset && result != APB_OKAY) begin
+      fail($sformatf("access completed before the reset ended %s", result_name(result)));
+    end
+    if (after_fall >= 2 && after_rise <= 0 && result != APB_ERROR) begin
+      fail($sformatf("access with its setup phase %0d pclk edges into a clk reset ended %s", after_fall, result_name(result)));
+    end
+    if (result == APB_ERROR && rdata !== 32'h0) begin
+      fail($sformatf("refused access returned apb_rdata %08h", rdata));
+    end
+    if (write) begin
+      write_expect(REG_MASK_CMD, 0, APB_OKAY, "mask read after the trial");
+      read_value(REG_MASK_RDATA_LO, value, "mask read after the trial");
+      if (result == APB_OKAY && value !== fresh) begin
+        fail($sformatf("mask write ended OKAY at offset %0d but the word holds %08h, not %08h", offset, value, fresh));
+      end
+      if (result == APB_ERROR && value !== stored) begin
+        fail($sformatf("mask write ended SLVERR at offset %0d but the word changed from %08h to %08h", offset, stored, value));
+      end
+      stored = value;
+    end else if (result == APB_OKAY && rdata !== (after_rise > 0 ? 32'h0 : fresh)) begin
+      fail($sformatf("read ended OKAY at offset %0d with %08h, expected %08h", offset, rdata, after_rise > 0 ? 32'h0 : fresh));
+    end
+  endtask
+
+  // rst_n alone in mid-traffic and across every cycle of a handshake
+  task automatic test_reset_clk();
+    int          first;
+    int          second;
+    int          longest;
+    bit [31:0]   stored;
+    logic [31:0] value;
+    int          okay;
+    int          refused;
+    bring_up(0);
+    first = test_random.below(4);
+    second = (first + 1 + test_random.below(3)) % 4;
+    model.sentinel = 4 * first + test_random.below(4);
+    load_masks(4'((1 << first) | (1 << second)), 256, 50);
+
+    // Resets in the middle of records
+    for (int i = 0; i < 3; i++) begin
+      traffic = TRAFFIC_FULL;
+      traffic_mask = 16'hffff;
+      set_enables(16'((16'hf << (4 * first)) | (16'hf << (4 * second))));
+      if (i == 1) begin
+        set_timebase(32'h3000);
+      end
+      if (i == 0) begin
+        clear_counts();
+      end
+      arm();
+      starts_left = 1000;
+      starts_kind = STARTS_BACK_TO_BACK;
+      wait_cycles(100 + test_random.below(500));
+      note("clk reset during records");
+      clk_reset(64 + test_random.below(10));
+      access_after_clk_reset("mid-traffic clk reset");
+      check_reset_values("mid-traffic clk reset");
+      wait_cycles(2);
+    end
+
+    // Ninth-cycle edge check: the watched channel keeps its only edge into a record
+    begin
+      int watched;
+      watched = 4 * second + test_random.below(4);
+      traffic_mask = ~(16'(1 << watched));
+      // Queue the edge while the release is quiet, so it lands on the first cycle seen
+      fork
+        clk_reset(64);
+        begin
+          wait (!rst_n);
+          wait (quiet_force);
+          injections.push_back('{-1, watched, 32'h000000c0 | 32'(test_random.below(64))});
+        end
+      join
+      access_after_clk_reset("clk reset before the ninth-cycle edge");
+      set_enables(16'((16'hf << (4 * first)) | (16'hf << (4 * second))));
+      arm();
+      run_one_record();
+      disarm();
+      wait_idle("ninth-cycle record");
+      traffic_mask = 16'hffff;
+      note($sformatf("record checked with channel %0d known only from the ninth cycle after reset", watched));
+    end
+
+    // Measure the handshakes
+    traffic = TRAFFIC_NONE;
+    longest = 0;
+    for (int i = 0; i < 6; i++) begin
+      apb_result_t result;
+      logic [31:0] rdata;
+      apb_access(i % 2, i % 2 ? REG_MASK_CMD : REG_MASK_WDATA_LO, i % 2, rdata, result);
+      if (apb_done_clk - apb_setup_clk > longest) begin
+        longest = int'(apb_done_clk - apb_setup_clk);
+      end
+    end
+    note($sformatf("longest handshake %0d clk cycles from setup to completion", longest));
+
+    // rst_n in each clk cycle of a mask write and of a register read
+    write_expect(REG_MASK_CMD, 0, APB_OKAY, "mask read");
+    read_value(REG_MASK_RDATA_LO, value, "mask read");
+    stored = value;
+    for (int write = 1; write >= 0; write--) begin
+      okay = 0;
+      refused = 0;
+      for (int offset = -12; offset <= longest + 40; offset++) begin
+        int          errors_before;
+        apb_result_t result;
+        errors_before = errors;
+        handshake_trial(write, offset, stored, result);
+        if (result == APB_OKAY) begin
+          okay++;
+        end else begin
+          refused++;
+        end
+        if (errors != errors_before) begin
+          note($sformatf("%s trial at offset %0d failed", choose(write, "write", "read"), offset));
+        end
+      end
+      note($sformatf("%s handshake cut in each clk cycle from %0d to %0d: %0d OKAY, %0d SLVERR", choose(write, "mask write", "register read"),
+                     -12, longest + 40, okay, refused));
+    end
+
+    // Restore mask word 0 of partition 0, which the trials rewrote
+    if (model.mask_word_known(0, 0)) begin
+      write_mask_word(0, 0, model.mask_word(0, 0));
+    end
+
+    // Counts after resets: clear, one record, exact raster
+    traffic = TRAFFIC_FULL;
+    set_enables(16'((16'hf << (4 * first)) | (16'hf << (4 * second))));
+    clear_counts();
+    arm();
+    run_records(1);
+    disarm();
+    wait_idle("final record");
+    readout(1, READY_RANDOM);
+  endtask
+
+  // presetn alone, with the clk domain checking throughout
+  task automatic test_reset_apb();
+    int          first;
+    int          second;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    apb_result_t result;
+    bit [31:0]   stored_low;
+    bring_up(0);
+    first = test_random.below(4);
+    second = (first + 1 + test_random.below(3)) % 4;
+    model.sentinel = 4 * first + test_random.below(4);
+    traffic = TRAFFIC_FULL;
+    load_masks(4'((1 << first) | (1 << second)), 256, 50);
+    set_enables(16'((16'hf << (4 * first)) | (16'hf << (4 * second))));
+    clear_counts();
+    clear_log();
+    write_expect(REG_MASK_WDATA_LO, 32'h0, APB_OKAY, "mask data");
+    stored_low = 0;
+    arm();
+    starts_left = 1000000;
+    starts_kind = STARTS_BACK_TO_BACK;
+
+    // presetn in each pclk cycle of a write, at a random phase
+    for (int offset = 0; offset <= 18; offset++) begin
+      bit [31:0] fresh;
+      fresh = test_random.word() | 32'h1;
+      @(negedge pclk);
+      fork
+        apb_access(1, REG_MASK_WDATA_LO, fresh, rdata, result);
+        apb_reset_after(PCLK_PS + offset * PCLK_PS + test_random.below(PCLK_PS), 4 + test_random.below(3));
+      join
+
+      // First access right after the release
+      if (result == APB_OKAY) begin
+        stored_low = fresh;
+      end
+      apb_start_now = 1;
+      apb_access(0, REG_MASK_WDATA_LO, 0, value, result);
+      if (result != APB_OKAY) begin
+        fail($sformatf("first read after presetn ended %s", result_name(result)));
+      end else if (value !== stored_low && value !== fresh) begin
+        fail($sformatf("MASK_WDATA_LO reads %08h after presetn, expected %08h or %08h", value, stored_low, fresh));
+      end
+      stored_low = value;
+    end
+    note("presetn cut a write in each pclk cycle");
+
+    // Reads cut, and accesses started while presetn is low
+    for (int offset = 0; offset <= 18; offset++) begin
+      @(negedge pclk);
+      fork
+        apb_access(0, REG_RECORD_NUMBER, 0, rdata, result);
+        apb_reset_after(PCLK_PS + offset * PCLK_PS + test_random.below(PCLK_PS), 4);
+      join
+      if (result == APB_OKAY && rdata > starts_issued) begin
+        fail($sformatf("RECORD_NUMBER %0d with %0d starts issued", rdata, starts_issued));
+      end
+      apb_start_now = 1;
+      read_expect(REG_MASK_WDATA_LO, stored_low, "first read after presetn");
+    end
+    apb_hold_open = 1;
+    for (int i = 0; i < 4; i++) begin
+      bit [31:0] fresh;
+      fresh = test_random.word();
+      @(negedge pclk);
+      fork
+        begin
+          // Started during the reset, or held open through it
+          if (i % 2 == 0) begin
+            wait (!presetn);
+          end
+          write_expect(REG_MASK_WDATA_LO, fresh, APB_OKAY, choose(i % 2 == 0, "write begun in reset", "write held through reset"));
+        end
+        apb_reset_after(PCLK_PS / 2 + test_random.below(2 * PCLK_PS), 4 + test_random.below(4));
+      join
+      read_expect(REG_MASK_WDATA_LO, fresh, "write served after presetn");
+      stored_low = fresh;
+    end
+    apb_hold_open = 0;
+    note("accesses begun in and held through presetn served");
+
+    starts_left = 0;
+    wait_cycles(300);
+    disarm();
+    wait_idle("records");
+    readout(1, READY_RANDOM);
+  endtask
+
+  // Both resets at minimum length from random states
+  task automatic test_reset_both();
+    bring_up(0);
+    model.sentinel = test_random.below(16);
+    traffic = TRAFFIC_FULL;
+    load_masks(4'hf, 256, 50);
+    clear_counts();
+
+    for (int trial = 0; trial < 9; trial++) begin
+      int          kind;
+      int          state;
+      int          gap_ps;
+      logic [31:0] rdata;
+      apb_result_t result;
+      kind = trial % 3;
+      state = test_random.below(4);
+
+      // Random state: records, readout, count clear or idle
+      traffic = test_random.below(2) == 0 ? TRAFFIC_SPARSE : TRAFFIC_FULL;
+      set_enables(16'hffff & ~(16'(test_random.below(2)) << ((model.sentinel + 1 + test_random.below(15)) % 16)));
+      case (state)
+        0: begin
+          arm();
+          starts_left = 1000;
+          starts_kind = test_random.below(2) ? STARTS_BACK_TO_BACK : STARTS_RANDOM;
+          restart_permille = 5;
+        end
+        1: begin
+          rdo_words = 0;
+          rdo_clear_mode = test_random.below(2);
+          ready_kind = READY_RANDOM;
+          rdo_expect = 1;
+          write_expect(REG_COMMAND, rdo_clear_mode ? 6 : 2, APB_OKAY, "readout");
+        end
+        2: begin
+          // Counts are only known to be zero once the clear completes
+          count_clear_running = 1;
+          write_expect(REG_COMMAND, 1, APB_OKAY, "count clear");
+          model.partial_clear();
+        end
+        default: begin
+        end
+      endcase
+      wait_cycles(50 + test_random.below(400));
+
+      // Minimum lengths, alone and together, with a read in flight
+      gap_ps = test_random.below(60000) - 30000;
+      note($sformatf("trial %0d: reset kind %0d (0 rst_n, 1 presetn, 2 both) from state %0d", trial, kind, state));
+      fork
+        apb_access(0, REG_STATUS, 0, rdata, result);
+        begin
+          if (kind != 1) begin
+            clk_reset_after(test_random.below(30000), 64);
+          end
+        end
+        begin
+          if (kind != 0) begin
+            apb_reset_after(test_random.below(30000) + (kind == 2 ? gap_ps + 30000 : 0), 4);
+          end
+        end
+      join
+      if (kind == 1) begin
+        apb_start_now = 1;
+        read_value(REG_STATUS, rdata, "first access after presetn");
+      end else begin
+        access_after_clk_reset("reset trial");
+        check_reset_values("reset trial");
+      end
+
+      // Back to idle, the block in a known state
+      if (kind == 1) begin
+        if (state == 0) begin
+          disarm();
+        end
+        if (state == 1) begin
+          int waited;
+          waited = 0;
+          while (rdo_expect && waited < 100000) begin
+            @(negedge clk);
+            waited++;
+          end
+        end
+        wait_idle("trial end");
+        if (state == 2) begin
+          model.clear_counts();
+        end
+      end
+      count_clear_running = 0;
+      starts_kind = STARTS_OFF;
+      ready_kind = READY_RANDOM;
+    end
+
+    // Exact counts again
+    set_enables(16'hffff);
+    readout(0, READY_RANDOM);
+    clear_counts();
+    arm();
+    run_records(1);
+    disarm();
+    wait_idle("final record");
+    readout(1, READY_DROPS);
+  endtask
+
+  // Main
+  bit run_started = 0;
+  bit run_finished = 0;
+
+  task automatic finish_run();
+    if (first_flag_cycle >= 0 && first_predicted_pin >= 0) begin
+      $display("FIGURE fail_latency_cycles %0d", first_flag_cycle - first_predicted_pin);
+    end
+    note($sformatf("%0d APB accesses, %0d record starts, %0d stops (%0d inside a record), %0d clk cycles", apb_accesses,
+                   starts_issued, stops, cut_stops, posedges));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    real period_ns;
+    longint unsigned base;
+    longint unsigned stream_seed;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.8889;
+    end
+    clk_period_ps = int'(period_ns * 1000.0 + 0.5);
+    clk_low_ps = clk_period_ps - clk_period_ps / 2;
+    // Seed through a variable: Verilator loses a function result passed straight to new()
+    base = mix(longint'(seed));
+    stream_seed = mix(base);
+    test_random = new(stream_seed);
+    stream_seed = mix(base + 1);
+    driver_random = new(stream_seed);
+    stream_seed = mix(base + 2);
+    sink_random = new(stream_seed);
+    pclk_phase_ps = 1 + test_random.below(PCLK_PS - 2);
+    for (int ch = 0; ch < 16; ch++) begin
+      observed_flags[ch] = 0;
+      drv_level[ch] = 0;
+    end
+    model = new(4);
+    $display("mte_tb: test %s, seed %0d", test_name, seed);
+
+    // Power-up: both resets fall before the first clock edge
+    #0.001;
+    rst_n = 0;
+    presetn = 0;
+
+    fork
+      forever begin
+        #(clk_low_ps / 1000.0) clk = 1;
+        #((clk_period_ps - clk_low_ps) / 1000.0) clk = 0;
+      end
+      begin
+        #(pclk_phase_ps / 1000.0);
+        forever begin
+          #(PCLK_PS / 2000.0) pclk = 1;
+          #(PCLK_PS / 2000.0) pclk = 0;
+        end
+      end
+    join_none
+
+    run_started = 1;
+    wait (run_finished);
+    wait_cycles(40);
+    finish_run();
+  end
+
+  // Each run in a process of its own, so that no one procedure holds them all
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      test_workload();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "idle") begin
+      test_idle();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "partial") begin
+      test_partial();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "timebase") begin
+      test_timebase();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "restart") begin
+      test_restart();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "apb") begin
+      test_apb();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "readout") begin
+      test_readout();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "log") begin
+      test_log();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "levels") begin
+      test_levels();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_clk") begin
+      test_reset_clk();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_apb") begin
+      test_reset_apb();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (!(test_name inside {"workload", "idle", "partial", "timebase", "restart", "apb", "readout", "log", "levels", "reset_clk",
+                            "reset_apb", "reset_both"})) begin
+      fail({"no test named ", test_name});
+      run_finished = 1;
+    end
+  end
+
+  // Watchdog on simulated time
+  initial begin
+    #1000000;
+    fail("watchdog: run did not finish in 1 ms of simulated time");
+    finish_run();
+  end
+
+endmodule
