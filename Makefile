@@ -11,18 +11,22 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VTS := LVT RVT SLVT
 VT_TAGS := L R SL
-slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
-LIB_FILES := $(foreach vt,$(VTS),$(call slow_libs,$(vt)))
+corner_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+LIB_FILES := $(foreach vt,$(VTS),$(call corner_libs,$(vt),SS))
+FAST_LIB_FILES := $(foreach vt,$(VTS),$(call corner_libs,$(vt),FF))
+TYPICAL_LIB_FILES := $(foreach vt,$(VTS),$(call corner_libs,$(vt),TT))
 MACRO_LIBS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEFS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CELL_GDS := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 SITE := asap7sc7p5t
 TAP_CELL := TAPCELL_ASAP7_75t_R
+FILL_CELLS := $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 
 # Cells kept out
 # The fractional drives (xp33 to x1p5) crowd the pins, as the kit's own flow finds, clock
@@ -32,7 +36,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* 
                   DFFHQNx*_ASAP7_75t_SL SDFL* SDFHx*_ASAP7_75t_SL
 SYNTH_DONT_USE := $(DONT_USE_CELLS) SDF*
 
-export PLATFORM_DIR LIB_FILES MACRO_LIBS TECH_LEF SC_LEFS MACRO_LEFS SITE TAP_CELL THREADS
+export PLATFORM_DIR LIB_FILES FAST_LIB_FILES MACRO_LIBS FILL_CELLS TECH_LEF SC_LEFS MACRO_LEFS SITE TAP_CELL THREADS
 
 # Partition
 PART := mte_part
@@ -43,8 +47,9 @@ PART_RTL := $(addprefix rtl/,mte_pkg.sv mte_clock_gate.sv mte_mask_ram.sv mte_ac
 PART_SDC := constraints/mte_part.sdc
 PART_FLOW := flow/part
 PART_NETLIST := $(PART_BUILD)/synth/$(PART).v
+PART_FINAL := $(PART_BUILD)/final/$(PART)
 
-.PHONY: synth-part floorplan-part place-part equiv-part ci-part picture-part check-floorplan-part check-floorplan-fault FORCE
+.PHONY: synth-part floorplan-part place-part cts-part route-part views-part equiv-part ci-part picture-part check-floorplan-part check-floorplan-fault FORCE
 FORCE:
 
 synth-part: $(PART_NETLIST)
@@ -72,7 +77,8 @@ $(PART_NETLIST): $(PART_BUILD)/stamps/synth
 	@grep -h "^cells\|^registers\|^area\|^worst" $(PART_BUILD)/synth/results.rpt
 
 # Layout stages
-PART_LAYOUT := $(PART_BUILD)/floorplan.odb $(PART_BUILD)/place.odb $(PART_BUILD)/repair.odb ci-part
+PART_LAYOUT := $(PART_BUILD)/floorplan.odb $(PART_BUILD)/place.odb $(PART_BUILD)/repair.odb \
+  $(PART_BUILD)/cts.odb $(PART_BUILD)/route.odb $(PART_FINAL).gds ci-part
 $(PART_LAYOUT): export DESIGN := $(PART)
 $(PART_LAYOUT): export SDC_FILE := $(PART_SDC)
 $(PART_LAYOUT): export BUILD_DIR := $(PART_BUILD)
@@ -103,8 +109,68 @@ $(PART_BUILD)/repair.odb: $(PART_BUILD)/stamps/repair
 	$(call run_layout,$(PART_FLOW)/repair.tcl,$(PART_BUILD)/logs/repair.log)
 	@grep "^repair:" $(PART_BUILD)/logs/repair.log
 
-# Pictures of the floorplan and the placement
-picture-part: $(PART_BUILD)/reports/floorplan.png $(PART_BUILD)/reports/repair.png
+# Clock tree
+cts-part: $(PART_BUILD)/cts.odb
+
+CTS_SCRIPTS := $(addprefix $(PART_FLOW)/,corners.tcl cts.tcl)
+
+$(PART_BUILD)/stamps/cts: $(PART_BUILD)/repair.odb $(PART_SDC) $(CTS_SCRIPTS) FORCE
+	$(call stamp,$(PNR_VERSION) $(LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIBS) $(DONT_USE_CELLS))
+
+$(PART_BUILD)/cts.odb: $(PART_BUILD)/stamps/cts
+	$(call run_layout,$(PART_FLOW)/cts.tcl,$(PART_BUILD)/logs/cts.log)
+	@grep "^cts:\|CTS-0901" $(PART_BUILD)/logs/cts.log
+
+# Routing, fill and the final views
+route-part: $(PART_FINAL).gds
+
+ROUTE_SCRIPTS := $(addprefix $(PART_FLOW)/,corners.tcl route.tcl)
+
+$(PART_BUILD)/stamps/route: $(PART_BUILD)/cts.odb $(PART_SDC) $(ROUTE_SCRIPTS) FORCE
+	$(call stamp,$(PNR_VERSION) $(LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIBS) $(DONT_USE_CELLS) $(FILL_CELLS))
+
+$(PART_BUILD)/route.odb: $(PART_BUILD)/stamps/route
+	$(call run_layout,$(PART_FLOW)/route.tcl,$(PART_BUILD)/logs/route.log)
+	@grep "^route:\|DRT-9910\|^Design area" $(PART_BUILD)/logs/route.log
+
+# The route stage writes the final database and DEF beside its own
+$(PART_FINAL).odb $(PART_FINAL).def: $(PART_BUILD)/route.odb ;
+
+# Stream the GDS with the kit's cell layouts
+# The SRAMs have no layout in the kit and stay empty cells.
+$(PART_FINAL).gds: $(PART_BUILD)/route.odb $(PART_FLOW)/stream.py
+	STREAM_DEF=$(PART_FINAL).def STREAM_GDS=$@ STREAM_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+	  STREAM_CELL_GDS="$(CELL_GDS)" STREAM_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(call run_stream,$(PART_FLOW)/stream.py,$(PART_BUILD)/logs/stream.log)
+	@grep "^stream:" $(PART_BUILD)/logs/stream.log
+
+# Views for the top
+# The abstract and one timing model for each corner come from the final database, each
+# model in a session with that corner alone.
+PART_VIEWS := $(PART_BUILD)/views
+VIEW_SCRIPTS := $(addprefix $(PART_FLOW)/,abstract.tcl timing_model.tcl)
+VIEW_FILES := $(PART_VIEWS)/$(PART).lef $(foreach corner,slow typical fast,$(PART_VIEWS)/$(PART)_$(corner).lib)
+views-part: $(VIEW_FILES)
+
+$(PART_BUILD)/stamps/views: $(PART_BUILD)/route.odb $(PART_SDC) $(VIEW_SCRIPTS) FORCE
+	$(call stamp,$(PNR_VERSION) $(LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIBS))
+
+view_env = DESIGN=$(PART) VIEW_ODB=$(PART_FINAL).odb VIEW_DIR=$(PART_VIEWS) VIEW_SDC=$(PART_VIEWS)/model.sdc
+
+$(VIEW_FILES) &: $(PART_BUILD)/stamps/views
+	@mkdir -p $(PART_VIEWS)
+	grep -v '^ *set_driving_cell' $(PART_SDC) > $(PART_VIEWS)/model.sdc
+	$(view_env) $(call run_layout,$(PART_FLOW)/abstract.tcl,$(PART_BUILD)/logs/views_abstract.log)
+	$(view_env) VIEW_CORNER=slow VIEW_LIBS="$(LIB_FILES)" \
+	  $(call run_layout,$(PART_FLOW)/timing_model.tcl,$(PART_BUILD)/logs/views_slow.log)
+	$(view_env) VIEW_CORNER=typical VIEW_LIBS="$(TYPICAL_LIB_FILES)" \
+	  $(call run_layout,$(PART_FLOW)/timing_model.tcl,$(PART_BUILD)/logs/views_typical.log)
+	$(view_env) VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIB_FILES)" \
+	  $(call run_layout,$(PART_FLOW)/timing_model.tcl,$(PART_BUILD)/logs/views_fast.log)
+	@grep -h "^views:" $(PART_BUILD)/logs/views_*.log
+
+# Pictures of the floorplan, the placement and the route
+picture-part: $(PART_BUILD)/reports/floorplan.png $(PART_BUILD)/reports/repair.png $(PART_BUILD)/reports/route.png
 
 $(PART_BUILD)/reports/%.png: $(PART_BUILD)/%.odb $(PART_FLOW)/image.tcl
 	@mkdir -p $(@D)
@@ -148,3 +214,12 @@ check-floorplan-fault: $(PART_BUILD)/place.odb
 	  grep "FAIL" $(PART_BUILD)/logs/floorplan_fault.log; echo "check-floorplan-fault: the planted fault was caught"; \
 	fi
 include tools/top.mk
+
+# Floorplan and scan targets of the top
+check-floorplan-top: build/mte_top/place.odb
+	LEVEL=mte_top STAGE=placed DEF=build/mte_top/place.def \
+	  LEFS="$(TECH_LEF) $(SC_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_PART_LEF)" \
+	  FLOW_SCRIPTS="$(wildcard flow/top/*.tcl)" \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/mte_top/check_floorplan.log 2>&1; \
+	  status=$$?; grep "^check_floorplan" build/mte_top/check_floorplan.log; exit $$status
+.PHONY: check-floorplan-top

@@ -37,14 +37,23 @@ set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set pair_gap [expr {($core_right - $core_left - 8 * $bank_width) / 4}]
 set bank_y [snap [expr {$core_top - $bank_height}] 0.048]
+set east_right $core_left
 for {set pair 0} {$pair < 4} {incr pair} {
   set pair_left [expr {$core_left + $pair * (2 * $bank_width + $pair_gap)}]
   set west_x [snap $pair_left $site_width]
+
+  # Keep a site between pairs that stand back to back
+  # Snapped down alone, a west bank came 10 nm from its neighbour, which breaks the spacing
+  # of their M1 to M3 obstructions.
+  if {$pair > 0 && $west_x < $east_right + $site_width} {
+    set west_x [expr {$site_width * ceil(($east_right + $site_width) / $site_width - 1e-6)}]
+  }
   set east_x [snap [expr {$pair_left + $bank_width + $pair_gap}] $site_width]
   place_macro -macro_name [lindex $accumulator_banks [expr {2 * $pair}]] \
     -location [list $west_x $bank_y] -orientation MY -exact
   place_macro -macro_name [lindex $accumulator_banks [expr {2 * $pair + 1}]] \
     -location [list $east_x $bank_y] -orientation R0 -exact
+  set east_right [expr {$east_x + $bank_width}]
 }
 puts [format "macros: accumulator pair gap %.2f um" $pair_gap]
 
@@ -60,8 +69,12 @@ set free_middle [expr {($core_bottom + $bank_y - $macro_halo) / 2}]
 set mask_y [snap [expr {max($free_middle - $mask_height, $core_bottom + 0.048)}] 0.048]
 place_macro -macro_name [lindex $mask_banks 0] \
   -location [list $mask_x $mask_y] -orientation MY -exact
+# Leave five M4 tracks between the mask banks
+# Stacked edge to edge, the lowest pin of the upper bank had no way in clear of the lower
+# bank's obstruction.
+set mask_gap 0.24
 place_macro -macro_name [lindex $mask_banks 1] \
-  -location [list $mask_x [expr {$mask_y + $mask_height}]] -orientation MY -exact
+  -location [list $mask_x [expr {$mask_y + $mask_height + $mask_gap}]] -orientation MY -exact
 
 # Fix every macro
 foreach name [concat $accumulator_banks $mask_banks] {
