@@ -22,6 +22,10 @@ check_equivalence = tools/eqcheck.sh
 VIEWER := openroad
 run_viewer = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
+# GDS streaming, in the KLayout module
+STREAM_PYTHON := $(or $(PYTHON_EXE),python3)
+run_stream = $(STREAM_PYTHON) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
 # Message checks on layout logs
 layout_log_check = tools/layout_log_check.sh
 

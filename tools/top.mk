@@ -28,10 +28,10 @@ TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) SDF*
 TOP_SCAN_EXCLUDE := *.meta$$*
 
 # Partition views
-# The abstract and one timing model per corner are written from the partition's latest
-# placed database, each model in a session of its own. The model's SDC leaves out the
+# The abstract and one timing model per corner are written from the partition's final
+# routed database, each model in a session of its own. The model's SDC leaves out the
 # driving cell, which would be counted into every arc.
-TOP_PART_ODB := build/mte_part/repair.odb
+TOP_PART_ODB := build/mte_part/final/mte_part.odb
 TOP_PART_VIEWS := $(TOP_BUILD)/partition
 TOP_PART_LEF ?= $(TOP_PART_VIEWS)/mte_part.lef
 TOP_PART_SLOW_LIB ?= $(TOP_PART_VIEWS)/mte_part_slow.lib
