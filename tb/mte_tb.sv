@@ -1381,6 +1381,36 @@ module mte_tb;
       note($sformatf("C = %04h restart storm, %0d records so far", value, starts_issued));
     end
 
+    // Records of one to eight cycles over columns that always fail, so every bank sees every distance
+    write_expect(REG_MASK_WDATA_LO, 32'hffffffff, APB_OKAY, "mask data");
+    write_expect(REG_MASK_WDATA_HI, 32'hffffffff, APB_OKAY, "mask data");
+    for (int p = 0; p < 4; p++) begin
+      for (int w = 0; w < 8; w++) begin
+        write_expect(REG_MASK_ADDR, {p[1:0], w[7:0]}, APB_OKAY, "mask address");
+        write_expect(REG_MASK_CMD, 1, APB_OKAY, "mask write");
+        model.set_mask_word(p, w, '1);
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      int value;
+      value = i == 0 ? columns_per_cycle * 8192 : 32'h5800;
+      if (value > (columns_per_cycle - 1) * 8192 && value != columns_per_cycle * 8192) begin
+        continue;
+      end
+      traffic = TRAFFIC_FULL;
+      set_timebase(value);
+      arm();
+      restart_plan = '{1, 1, 2, 2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 7, 8, 8, 1, 2, 3, 4, 5, 6, 7, 8, 7, 6, 5, 4, 3, 2, 1};
+      start_now = 1;
+      while (restart_plan.size() > 0) begin
+        @(negedge clk);
+      end
+      wait_cycles(10 + test_random.below(40));
+      disarm();
+      wait_idle("restart");
+      note($sformatf("C = %04h records of one to eight cycles over failing columns", value));
+    end
+
     // Random restarts and stops at random legal timebases
     for (int i = 0; i < 6; i++) begin
       int value;
