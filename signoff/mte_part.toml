@@ -23,6 +23,11 @@ model = ["models/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["ctl_last"]
+reason = "every column of the last cycle is complete by the column rule, so the partition commits it without the flag; the flag feeds only the assertion that no record ends with an unfinished column"
+
 # The top's log banks, for the bench that tests the partition where it stands
 [[macro]]
 name = "fakeram_256x64"
@@ -53,7 +58,11 @@ input_ns = [-0.005, 0.25]
 # 7.5 + 10k um in the top, so 2.516 + 10k and 7.516 + 10k here, on every M6 pin of the net.
 # u_part1 and u_part3 see the straps at another phase (9.028 + 10k and 4.028 + 10k), which
 # gave a smaller drop on this layout (0.31% against 0.38%), so u_part0's points stand.
+# Power over the workload's steady back-to-back records
 [power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 sources.VDD = [
   ["M6", 2.516, 3.057], ["M6", 12.516, 3.057], ["M6", 22.516, 3.057], ["M6", 32.516, 3.057], ["M6", 42.516, 3.057], ["M6", 52.516, 3.057],
   ["M6", 62.516, 3.057], ["M6", 72.516, 3.057], ["M6", 82.516, 3.057], ["M6", 92.516, 3.057], ["M6", 102.516, 3.057], ["M6", 112.516, 3.057],
