@@ -47,3 +47,95 @@ ci-tools:
 	done
 	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "ci-tools: no ASAP7 platform under FLOW_HOME"; exit 1; }
 	@echo "ci-tools: ASAP7 platform at $(FLOW_HOME)/platforms/asap7"
+
+# Kit cell models at run time
+# The kit ships Verilog for its RVT cells only. The LVT and SLVT cells share their
+# functions, so each copy takes the RVT text under the other names.
+KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS := $(addprefix $(KIT_CELL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+  OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v) $(KIT_CELL_DIR)/empty.v
+SIM_CELLS := $(foreach tag,R L SL,$(SIM_BUILD)/cells/cells_$(tag).v)
+CHECK_THREADS := 4
+
+$(SIM_BUILD)/cells/cells_%.v: $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# Scan shift through every chain of a netlist
+# Arguments: netlist, chain count, testbench, further models, run folder
+SCAN_PART_NETLIST ?= build/mte_part/place.v
+SCAN_TOP_NETLIST ?= build/mte_top/place.v
+SCAN_SEED ?= 1
+SCAN_PART_MODELS := models/fakeram7_128x64.sv models/fakeregfile_128x64.sv
+SCAN_TOP_MODELS := models/fakeram_256x64.sv tb/mte_part_stub.sv
+
+scan_shift = mkdir -p $(5) && python3 scripts/scan_chains.py $(1) $(2) $(5)/chains.f && \
+  $(SIMULATOR) sim -f $(5)/chains.f $(1) $(4) $(SIM_CELLS) tb/mte_scan_shift.sv tb/$(3).sv \
+  --top $(3) --timescale 1ns/1ps -nospecify --seed $(SCAN_SEED) --threads $(CHECK_THREADS) \
+  --build-threads $(CHECK_THREADS) > $(5)/scan_shift.log 2>&1
+scan_shift_result = grep "^scan shift: \(pass\|FAIL\)\|SCAN SHIFT" $(1); grep -qx "SCAN SHIFT PASS" $(1)
+
+.PHONY: scan-shift-part scan-shift-top scan-shift-fault
+
+scan-shift-part: $(SCAN_PART_NETLIST) $(SIM_CELLS)
+	$(call scan_shift,$(SCAN_PART_NETLIST),8,mte_scan_tb_part,$(SCAN_PART_MODELS),$(SIM_BUILD)/scan-part); \
+	  status=$$?; $(call scan_shift_result,$(SIM_BUILD)/scan-part/scan_shift.log) && [ $$status -eq 0 ]
+
+# The partitions are stubs here, and their chains are checked at their own level
+scan-shift-top: $(SCAN_TOP_NETLIST) $(SIM_CELLS)
+	$(call scan_shift,$(SCAN_TOP_NETLIST),10,mte_scan_tb_top,$(SCAN_TOP_MODELS),$(SIM_BUILD)/scan-top); \
+	  status=$$?; $(call scan_shift_result,$(SIM_BUILD)/scan-top/scan_shift.log) && [ $$status -eq 0 ]
+
+# The same check on a netlist with a planted fault must fail
+SCAN_FAULT_NETLIST := build/mte_part/place.v
+scan-shift-fault: $(SCAN_FAULT_NETLIST) $(SIM_CELLS)
+	@mkdir -p $(SIM_BUILD)/scan-fault
+	sed -f tests/cases/scan_broken_link.sed $(SCAN_FAULT_NETLIST) > $(SIM_BUILD)/scan-fault/mte_part.v
+	@if cmp -s $(SCAN_FAULT_NETLIST) $(SIM_BUILD)/scan-fault/mte_part.v; then \
+	  echo "scan-shift-fault: the planted fault did not apply to $(SCAN_FAULT_NETLIST)"; exit 1; \
+	fi
+	if $(call scan_shift,$(SIM_BUILD)/scan-fault/mte_part.v,8,mte_scan_tb_part,$(SCAN_PART_MODELS),$(SIM_BUILD)/scan-fault) \
+	  && grep -qx "SCAN SHIFT PASS" $(SIM_BUILD)/scan-fault/scan_shift.log; then \
+	  echo "scan-shift-fault: the check passed a chain cut at its first flop"; exit 1; \
+	elif grep "^scan shift: FAIL chain 3:" $(SIM_BUILD)/scan-fault/scan_shift.log; then \
+	  echo "scan-shift-fault: the planted fault was caught"; \
+	else \
+	  tail -5 $(SIM_BUILD)/scan-fault/scan_shift.log; echo "scan-shift-fault: the check failed, but not on chain 3"; exit 1; \
+	fi
+
+# Vt mix of a placed or routed layout
+VT_PART_DEF ?= build/mte_part/place.def
+VT_TOP_DEF ?= build/mte_top/place.def
+VT_BUILD := build/vt-mix
+vt_mix_check = LEVEL=$(1) DEF=$(2) LEFS="$(3)" openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit \
+  scripts/check_vt_mix.tcl > $(4) 2>&1
+vt_part_lefs = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+vt_top_lefs = $(TECH_LEF) $(SC_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_PART_LEF)
+
+.PHONY: check-vt-mix-part check-vt-mix-top check-vt-mix-fault
+
+check-vt-mix-part: $(VT_PART_DEF)
+	@mkdir -p $(VT_BUILD)
+	$(call vt_mix_check,mte_part,$(VT_PART_DEF),$(vt_part_lefs),$(VT_BUILD)/part.log); \
+	  status=$$?; grep "^check_vt_mix" $(VT_BUILD)/part.log; exit $$status
+
+check-vt-mix-top: $(VT_TOP_DEF)
+	@mkdir -p $(VT_BUILD)
+	$(call vt_mix_check,mte_top,$(VT_TOP_DEF),$(vt_top_lefs),$(VT_BUILD)/top.log); \
+	  status=$$?; grep "^check_vt_mix" $(VT_BUILD)/top.log; exit $$status
+
+# The same check on a layout with a planted fault must fail
+VT_FAULT_DEF := build/mte_part/place.def
+check-vt-mix-fault: $(VT_FAULT_DEF)
+	@mkdir -p $(VT_BUILD)
+	sed -f tests/cases/vt_mix_slvt_flops.sed $(VT_FAULT_DEF) > $(VT_BUILD)/slvt_flops.def
+	@if cmp -s $(VT_FAULT_DEF) $(VT_BUILD)/slvt_flops.def; then \
+	  echo "check-vt-mix-fault: the planted fault did not apply to $(VT_FAULT_DEF)"; exit 1; \
+	fi
+	if $(call vt_mix_check,mte_part,$(VT_BUILD)/slvt_flops.def,$(vt_part_lefs),$(VT_BUILD)/fault.log); then \
+	  echo "check-vt-mix-fault: the check passed SLVT flops"; exit 1; \
+	elif grep "FAIL .* flops are SLVT" $(VT_BUILD)/fault.log; then \
+	  echo "check-vt-mix-fault: the planted fault was caught"; \
+	else \
+	  tail -5 $(VT_BUILD)/fault.log; echo "check-vt-mix-fault: the check failed, but not on the SLVT flops"; exit 1; \
+	fi
