@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+# Scan chain lengths from a netlist
+
+import re
+import sys
+
+netlist_path, chain_count, plusarg_path = sys.argv[1], int(sys.argv[2]), sys.argv[3]
+
+# Read the top module's statements
+text = open(netlist_path).read()
+text = re.sub(r"//[^\n]*", "", text)
+text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+modules = re.findall(r"\bmodule\s+(\S+?)\s*\((.*?)\bendmodule\b", text, flags=re.S)
+if len(modules) != 1:
+    sys.exit(f"scan chains: expected one module in {netlist_path}, found {len(modules)}")
+design, body = modules[0]
+
+identifier = r"(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)(?:\s*\[\d+\])?"
+instance_pattern = re.compile(rf"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+({identifier})\s*\((.*)\)\s*$", re.S)
+pin_pattern = re.compile(rf"\.([A-Za-z0-9_]+)\s*\(\s*({identifier})?\s*\)")
+assign_pattern = re.compile(rf"^\s*assign\s+({identifier})\s*=\s*({identifier})\s*$", re.S)
+
+
+def net_name(name):
+    name = re.sub(r"\s+", "", name)
+    if name.startswith("\\"):
+        name = name[1:]
+    return name
+
+
+# Join the nets of each assign
+alias = {}
+
+
+def root(name):
+    while alias.get(name, name) != name:
+        name = alias[name]
+    return name
+
+
+loads = {}
+cells = {}
+for statement in body.split(";"):
+    match = assign_pattern.match(statement)
+    if match:
+        left, right = root(net_name(match.group(1))), root(net_name(match.group(2)))
+        if left != right:
+            alias[left] = right
+        continue
+    match = instance_pattern.match(statement)
+    if not match or match.group(1) in ("input", "output", "inout", "wire"):
+        continue
+    master, instance = match.group(1), net_name(match.group(2))
+    pins = {pin: net_name(net) for pin, net in pin_pattern.findall(match.group(3)) if net}
+    cells[instance] = (master, pins)
+
+# Index the loads of every net
+for instance, (master, pins) in cells.items():
+    for pin, net in pins.items():
+        loads.setdefault(root(net), []).append((instance, pin))
+
+
+# Follow one link through buffers and inverters
+def next_link(net):
+    found = []
+    inversions = 0
+    reached = set()
+    queue = [(root(net), 0)]
+    seen = set()
+    while queue:
+        net, inverted = queue.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        reached.add((net, inverted))
+        for instance, pin in loads.get(net, []):
+            master, pins = cells[instance]
+            if pin == "SI" and master.startswith("SDF"):
+                found.append((instance, inverted))
+            elif pin == "A" and re.match(r"(BUF|HB)", master) and "Y" in pins:
+                queue.append((root(pins["Y"]), inverted))
+            elif pin == "A" and master.startswith("INV") and "Y" in pins:
+                queue.append((root(pins["Y"]), inverted ^ 1))
+    return found, reached
+
+
+# Trace each chain from scan_in to scan_out
+results = []
+failed = 0
+for chain in range(chain_count):
+    net = f"scan_in[{chain}]"
+    target = root(f"scan_out[{chain}]")
+    length = 0
+    inverted = 0
+    ended = False
+    on_chain = set()
+    while True:
+        found, reached = next_link(net)
+        ends = [parity for name, parity in reached if name == target]
+        if ends and not found:
+            inverted ^= ends[0]
+            ended = True
+            break
+        if len(found) != 1:
+            break
+        instance, parity = found[0]
+        if instance in on_chain:
+            break
+        on_chain.add(instance)
+        length += 1
+        inverted ^= parity ^ 1
+        net = cells[instance][1].get("QN", "")
+        if not net:
+            break
+    if ended:
+        print(f"scan chains: chain {chain} holds {length} flops, {'inverting' if inverted else 'not inverting'}")
+        results.append((chain, length, inverted))
+    else:
+        print(f"scan chains: chain {chain} does not reach scan_out[{chain}] after {length} flops")
+        results.append((chain, 0, 0))
+        failed += 1
+
+# Write the expected lengths for the testbench
+with open(plusarg_path, "w") as handle:
+    handle.write(f"+chains={chain_count}\n")
+    for chain, length, inverted in results:
+        handle.write(f"+length_{chain}={length}\n+inverted_{chain}={inverted}\n")
+print(f"scan chains: {design}, {chain_count - failed} of {chain_count} chains traced")
