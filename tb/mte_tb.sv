@@ -294,6 +294,7 @@ module mte_tb;
   bit         boundary_bias = 0;
   starts_t    starts_kind = STARTS_OFF;
   int         starts_left = 0;
+  int         restart_every = 0;
   int         restart_permille = 0;
   longint     starts_issued = 0;
   bit         drv_level [16];
@@ -444,7 +445,7 @@ module mte_tb;
         end else begin
           case (starts_kind)
             STARTS_BACK_TO_BACK: begin
-              start = !drv_active && starts_left > 0;
+              start = starts_left > 0 && (!drv_active || (restart_every > 0 && drv_next == restart_every));
             end
             STARTS_RANDOM: begin
               if (starts_left > 0) begin
@@ -593,7 +594,10 @@ module mte_tb;
     rdo_held = 0;
     if (valid === 1'b1) begin
       if (!rdo_expect) begin
-        fail("rdo_valid high outside a readout");
+        // Skip the first three edges, before the power-up reset reaches the output register
+        if (now >= 4) begin
+          fail("rdo_valid high outside a readout");
+        end
       end else if (ready) begin
         take_word();
       end else begin
@@ -1016,6 +1020,26 @@ module mte_tb;
     wait_cycles(LATENCY + 4);
   endtask
 
+  // Records cut by a restart after the given number of cycles, except the last
+  task automatic run_short_records(int count, int length);
+    restart_every = length;
+    run_records(count);
+    restart_every = 0;
+  endtask
+
+  // One value in a range of mask words of every partition
+  task automatic fill_mask_words(int first, int last, bit [63:0] value);
+    write_expect(REG_MASK_WDATA_LO, value[31:0], APB_OKAY, "mask data");
+    write_expect(REG_MASK_WDATA_HI, value[63:32], APB_OKAY, "mask data");
+    for (int p = 0; p < 4; p++) begin
+      for (int w = first; w <= last; w++) begin
+        write_expect(REG_MASK_ADDR, {p[1:0], w[7:0]}, APB_OKAY, "mask address");
+        write_expect(REG_MASK_CMD, 1, APB_OKAY, "mask write");
+        model.set_mask_word(p, w, value);
+      end
+    end
+  endtask
+
   // Step off both clocks' edges, so that a reset edge is never ordered against one
   task automatic avoid_edges();
     int clk_position;
@@ -1125,6 +1149,126 @@ module mte_tb;
     end
   endtask
 
+  // Counts to saturation in columns 0 to 7 of every partition
+  // Without edges every known level fails in words 0 to 3, so each record commits every channel
+  // there. Records of one, two and three cycles bring the same accumulator words back one, two
+  // and three cycles after a commit.
+  task automatic saturate_counts();
+    traffic = TRAFFIC_NONE;
+    fill_mask_words(0, 3, '1);
+    fill_mask_words(252, 255, '1);
+    set_timebase(columns_per_cycle * 8192);
+    clear_counts();
+    clear_log();
+
+    // Every channel counting
+    arm();
+    run_short_records(3000, 1);
+    run_short_records(1000, 3);
+    run_short_records(17000, 2);
+    disarm();
+    wait_idle("short records");
+    note($sformatf("column 0 counted %0d, column 4 %0d, column 8 %0d", model.count_low[0][0], model.count_low[4][0],
+                   model.count_low[8][0]));
+
+    // Local channels 1 and 3 held while 0 and 2 count past them
+    set_enables(16'h5555);
+    arm();
+    run_short_records(2000, 2);
+    disarm();
+    wait_idle("short records");
+    set_enables(16'hffff);
+    readout(0, READY_ALWAYS);
+
+    // Every channel again, to saturation
+    arm();
+    run_short_records(48000, 2);
+    disarm();
+    wait_idle("short records");
+    for (int column = 0; column < 8; column++) begin
+      for (int ch = 0; ch < 16; ch++) begin
+        if (model.count_low[column][ch] != COUNT_MAX) begin
+          fail($sformatf("testbench: column %0d channel %0d counted %0d, not saturated", column, ch, model.count_low[column][ch]));
+        end
+      end
+    end
+    note($sformatf("columns 0 to 7 saturated, %0d records so far", starts_issued));
+    readout(0, READY_ALWAYS);
+  endtask
+
+  // Gathered columns cut by restarts and by a stop, at a timebase whose cycles never end on a column boundary
+  task automatic cut_gathered_columns();
+    bit [63:0] word;
+    traffic = TRAFFIC_FULL;
+
+    // Columns 0 to 3 pass on every channel but the sentinel, columns 4 to 15 still fail any level
+    for (int p = 0; p < 4; p++) begin
+      word = {16{4'b1100}};
+      if (model.sentinel / 4 == p) begin
+        for (int k = 0; k < 4; k++) begin
+          word[16 * k + 4 * (model.sentinel % 4) +: 4] = 4'b1111;
+        end
+      end
+      write_mask_word(p, 0, word);
+    end
+    clear_counts();
+    set_timebase(16'h5801);
+    arm();
+    restart_plan = '{1, 2, 3, 4, 5, 6, 2, 3, 4, 5, 6, 7, 1, 1, 2, 2, 3, 3};
+    start_now = 1;
+    while (restart_plan.size() > 0) begin
+      @(negedge clk);
+    end
+
+    // Gaps between records, random restarts, then a stop inside back-to-back records
+    restart_permille = 10;
+    starts_left = 1000;
+    starts_kind = STARTS_RANDOM;
+    wait_cycles(1500);
+    starts_kind = STARTS_BACK_TO_BACK;
+    wait_cycles(100 + test_random.below(200));
+    disarm();
+    wait_idle("stop");
+    if (!model.stop_cut) begin
+      fail("testbench: the stop at C = 5801 did not cut a record");
+    end
+    note($sformatf("C = 5801 restarts after 1 to 7 cycles, gaps and a stop, %0d records so far", starts_issued));
+    readout(0, READY_RANDOM);
+  endtask
+
+  // First columns of every value modulo 8, so that records start on odd and even mask words
+  task automatic sweep_first_columns();
+    int values [4];
+    values = '{32'h2000, 32'h3000, 32'h5000, 32'h6000};
+    foreach (values[i]) begin
+      if (values[i] > (columns_per_cycle - 1) * 8192) begin
+        continue;
+      end
+      traffic = i % 2 == 0 ? TRAFFIC_FULL : TRAFFIC_SPARSE;
+      set_timebase(values[i]);
+      arm();
+      run_one_record();
+      disarm();
+      wait_idle("first column sweep");
+      note($sformatf("record at C = %04h", values[i]));
+    end
+    readout(0, READY_DROPS);
+  endtask
+
+  // Count clear after counts in the last columns of every bank
+  task automatic clear_to_zero();
+    for (int column = 1016; column < 1024; column++) begin
+      for (int ch = 0; ch < 16; ch++) begin
+        if (model.count_low[column][ch] == 0) begin
+          fail($sformatf("testbench: column %0d channel %0d has no count before the clear", column, ch));
+        end
+      end
+    end
+    clear_counts();
+    readout(0, READY_ALWAYS);
+    note("every count read back as zero after the count clear");
+  endtask
+
   // Full load at the fastest timebase
   task automatic test_workload();
     int records;
@@ -1200,6 +1344,12 @@ module mte_tb;
       read_expect(REG_LOG_DATA_LO, model.log_entry[index][31:0], "log entry");
       read_expect(REG_LOG_DATA_HI, model.log_entry[index][63:32], "log entry");
     end
+
+    // Accumulator corners
+    saturate_counts();
+    cut_gathered_columns();
+    sweep_first_columns();
+    clear_to_zero();
   endtask
 
   // Armed, edges at full rate, no record
@@ -2184,9 +2334,16 @@ module mte_tb;
       read_expect(REG_MASK_WDATA_LO, stored_low, "first read after presetn");
     end
     apb_hold_open = 1;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 24; i++) begin
       bit [31:0] fresh;
+      int        delay_ps;
       fresh = test_random.word();
+      delay_ps = PCLK_PS / 2 + test_random.below(2 * PCLK_PS);
+
+      // Held writes meet the reset in each half pclk cycle up to 6 cycles after their start
+      if (i % 2 == 1) begin
+        delay_ps = (i / 2) * PCLK_PS / 2 + test_random.below(PCLK_PS / 2);
+      end
       @(negedge pclk);
       fork
         begin
@@ -2196,7 +2353,7 @@ module mte_tb;
           end
           write_expect(REG_MASK_WDATA_LO, fresh, APB_OKAY, choose(i % 2 == 0, "write begun in reset", "write held through reset"));
         end
-        apb_reset_after(PCLK_PS / 2 + test_random.below(2 * PCLK_PS), 4 + test_random.below(4));
+        apb_reset_after(delay_ps, 4 + test_random.below(4));
       join
       read_expect(REG_MASK_WDATA_LO, fresh, "write served after presetn");
       stored_low = fresh;
