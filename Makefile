@@ -144,6 +144,16 @@ $(PART_FINAL).gds: $(PART_BUILD)/route.odb $(PART_FLOW)/stream.py
 	  $(call run_stream,$(PART_FLOW)/stream.py,$(PART_BUILD)/logs/stream.log)
 	@grep "^stream:" $(PART_BUILD)/logs/stream.log
 
+# SRAM views for sign-off's power
+# Sign-off adds the requirements' fixed SRAM power to each instance, so it reads copies of
+# the SRAM Liberty without their own power groups.
+PART_SIGNOFF_LIBS := $(PART_BUILD)/libs/fakeram7_128x64.lib $(PART_BUILD)/libs/fakeregfile_128x64.lib
+route-part: $(PART_SIGNOFF_LIBS)
+
+$(PART_BUILD)/libs/%.lib: $(LIB_DIR)/%.lib scripts/liberty_without_power.py
+	@mkdir -p $(@D)
+	python3 scripts/liberty_without_power.py $< $@
+
 # Views for the top
 # The abstract and one timing model for each corner come from the final database, each
 # model in a session with that corner alone.

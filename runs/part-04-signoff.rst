@@ -9,23 +9,23 @@ windows (``--only drc --seed 2`` and ``--seed 3``), and passed on both.
 Figures
 -------
 
-=========================  =============  ===============
-figure                     part-03 run    this run
-=========================  =============  ===============
-setup slack, SS            +33.7 ps       +30.9 ps
-hold slack, FF             +8.4 ps        +8.9 ps
-hold slack, SS             +32.0 ps       +33.1 ps
-clock latency, SS          172 ps         170 ps
-clock skew                 22.3 ps        23.0 ps
-port skew                  14.6 ps        12.2 ps
-clock slew                 25.2 ps        25.6 ps
-router violations          9              0
-DRC markers outside stock  41             0
-drop, VDD / VSS            0.381 / 0.231% 0.381 / 0.231%
-power                      18.42 mW       18.41 mW
-placed cells               not kept       15,554
-cell area                  2,296 um2      2,302 um2
-=========================  =============  ===============
+=========================  ================  ================
+figure                     part-03 run       this run
+=========================  ================  ================
+setup slack, SS            +33.7 ps          +30.9 ps
+hold slack, FF             +8.4 ps           +8.9 ps
+hold slack, SS             +32.0 ps          +33.1 ps
+clock latency, SS          172 ps            170 ps
+clock skew                 22.3 ps           23.0 ps
+port skew                  14.6 ps           12.2 ps
+clock slew                 25.2 ps           25.6 ps
+router violations          9                 0
+DRC markers outside stock  41                0
+drop, VDD / VSS            0.381 / 0.231%    0.381 / 0.231%
+power                      18.42 mW          18.41 mW
+placed cells               not kept          15,554
+cell area                  2,296 um2         2,302 um2
+=========================  ================  ================
 
 The drop is taken at the landing points of the top's M7 straps in ``u_part0``. A run of
 power and drop alone with the points that ``u_part1`` sees, whose straps fall at another
@@ -44,7 +44,10 @@ The first three stand in ``signoff/pending``. A third run on the same layout, wi
 
   SIGNOFF OPEN mte_part (not signed off): 24 passed; open: mutants, gatesim, structure
 
-with the figures above unchanged.
+with the figures above unchanged. A last run on the same files, after the bench had
+changed, gave the same verdict with 18.41 mW and 0.381% of drop. The configuration has
+since listed ``ctl_last`` under ``[[allow]]`` with its reason, and ``--only structure``
+then passed.
 
 No ECO was needed: nothing of the layout was left to mend once the flow itself closed.
 The power figure rests on the SRAMs' typical-only Liberty and the fixed SRAM figures, so

@@ -5,9 +5,9 @@ Each row is one run that decided something, with its record beside this file. Sl
 are at SS for setup and at the worse of SS and FF for hold. They come from the flow's
 own extraction at the route stage, from placement estimates before it, and from
 sign-off where the stage says so. Area is the layout's design area (cells and SRAMs).
-Commits are of the tree the run started from. Every run of the partition so far
-started from 4168877, with the partition's clock tree, routing and sign-off changes not
-yet committed.
+Commits are of the tree the run started from. The partition's layout runs below started
+from 4168877 with its clock tree, routing and sign-off changes not yet committed (marked
+with a +).
 
 =================  ==========  =========  ==========================  ========  =====  ========  ========  ==========================  =========
 run                date        commit     stage reached               WNS       TNS    hold      overflow  DRC count                   area
@@ -16,4 +16,5 @@ part-01-cts        2026-12-25  4168877+   clock tree                  +18.8 ps  
 part-02-route      2026-12-25  4168877+   detailed route, GDS         +27.3 ps  0      +6.5 ps   0         9 router                    5,322 um2
 part-03-signoff    2026-12-25  4168877+   sign-off, then new route    +33.7 ps  0      +8.4 ps   0         9 router, 41 V1.S.3         5,322 um2
 part-04-signoff    2026-12-25  4168877+   sign-off                    +30.9 ps  0      +8.9 ps   0         0                           5,328 um2
+part-05-drop       2026-12-25  4168877+   sign-off, OPEN (gatesim)    +25.3 ps  0      +4.3 ps   0         0                           5,289 um2
 =================  ==========  =========  ==========================  ========  =====  ========  ========  ==========================  =========

@@ -1,18 +1,37 @@
 name,figure,value
 mte_part,bench_columns_per_cycle,4
 mte_part,bench_fail_latency_cycles,10
-mte_part,bench_power_from_ns,148410
-mte_part,bench_power_to_ns,150244
+mte_part,bench_power_from_ns,148399
+mte_part,bench_power_to_ns,150232
 mte_part,bench_record_cycles,256
-mte_part,cell_area_um2,2301.76
+mte_part,cell_area_um2,2262.95
 mte_part,core_area_um2,9460.35
 mte_part,die_area_um2,10336.8
 mte_part,excepted_endpoints,0
 mte_part,exceptions,2
-mte_part,hold_slack_ns,0.008864
+mte_part,hold_slack_ns,0.004284
 mte_part,period_ns,0.8889
-mte_part,power_mw,18.4106
-mte_part,setup_slack_ns,0.030884
+mte_part,power_mw,20.8993
+mte_part,setup_slack_ns,0.025273
 mte_part,synth_cells,11956
 mte_part,timed_endpoints,13188
-mte_part,wire_length_um,102280
+mte_part,wire_length_um,107235
+mte_top,bench_columns_per_cycle,4
+mte_top,bench_fail_latency_cycles,10
+mte_top,bench_power_from_ns,148399
+mte_top,bench_power_to_ns,150232
+mte_top,bench_record_cycles,256
+mte_top,cell_area_um2,3349.23
+mte_top,core_area_um2,64569.5
+mte_top,die_area_um2,65205.8
+mte_top,excepted_endpoints,332
+mte_top,exceptions,8
+mte_top,hold_slack_ns,0.00477
+mte_top,max_delays_ns,10.8889
+mte_top,period_ns,0.8889
+mte_top,power_mw,17.4326
+mte_top,record_columns,1024
+mte_top,setup_slack_ns,0.071122
+mte_top,synth_cells,12013
+mte_top,timed_endpoints,18850
+mte_top,wire_length_um,315977

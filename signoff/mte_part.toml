@@ -15,13 +15,16 @@ sdc = ["constraints/mte_part.sdc"]
 name = "shift"
 sdc = ["constraints/mte_part.sdc"]
 
+# SRAM views without their own power, which [power] macro_mw gives instead
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
+lib = "build/mte_part/libs/fakeram7_128x64.lib"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+lib = "build/mte_part/libs/fakeregfile_128x64.lib"
 
 [[allow]]
 what = "unread_input"
@@ -53,77 +56,77 @@ input_ns = [-0.005, 0.25]
 
 # Supply feed points
 # The top lays M7 straps of each net across every partition at a 10 um pitch and joins
-# them to each M6 supply pin that they cross. These are the crossings in u_part0, which
-# stands 9.984 um from the top's origin: VDD straps at 2.5 + 10k um and VSS straps at
-# 7.5 + 10k um in the top, so 2.516 + 10k and 7.516 + 10k here, on every M6 pin of the net.
-# u_part1 and u_part3 see the straps at another phase (9.028 + 10k and 4.028 + 10k), which
-# gave a smaller drop on this layout (0.31% against 0.38%), so u_part0's points stand.
-# Power over the workload's steady back-to-back records
+# them to each M6 supply pin that they cross. VDD straps stand at 2.5 + 10k um and VSS
+# straps at 7.5 + 10k um in the top. The points here are the crossings in u_part1 and
+# u_part3, which stand 143.472 um from the top's origin, so 9.028 + 10k and 4.028 + 10k
+# here, on every M6 pin of the net. u_part0 and u_part2 (at 9.984 um) see the straps at
+# 2.516 + 10k and 7.516 + 10k, which gave a drop smaller by 0.003 points on this grid.
 [power]
-workload = "test=workload"
+# Power over the workload's steady back-to-back records
+workload = "test=workload,seed=1"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 sources.VDD = [
-  ["M6", 2.516, 3.057], ["M6", 12.516, 3.057], ["M6", 22.516, 3.057], ["M6", 32.516, 3.057], ["M6", 42.516, 3.057], ["M6", 52.516, 3.057],
-  ["M6", 62.516, 3.057], ["M6", 72.516, 3.057], ["M6", 82.516, 3.057], ["M6", 92.516, 3.057], ["M6", 102.516, 3.057], ["M6", 112.516, 3.057],
-  ["M6", 2.516, 8.457], ["M6", 12.516, 8.457], ["M6", 22.516, 8.457], ["M6", 32.516, 8.457], ["M6", 42.516, 8.457], ["M6", 52.516, 8.457],
-  ["M6", 62.516, 8.457], ["M6", 72.516, 8.457], ["M6", 82.516, 8.457], ["M6", 92.516, 8.457], ["M6", 102.516, 8.457], ["M6", 112.516, 8.457],
-  ["M6", 2.516, 13.857], ["M6", 12.516, 13.857], ["M6", 22.516, 13.857], ["M6", 32.516, 13.857], ["M6", 42.516, 13.857], ["M6", 52.516, 13.857],
-  ["M6", 62.516, 13.857], ["M6", 72.516, 13.857], ["M6", 82.516, 13.857], ["M6", 92.516, 13.857], ["M6", 102.516, 13.857], ["M6", 112.516, 13.857],
-  ["M6", 2.516, 19.257], ["M6", 12.516, 19.257], ["M6", 22.516, 19.257], ["M6", 32.516, 19.257], ["M6", 42.516, 19.257], ["M6", 52.516, 19.257],
-  ["M6", 62.516, 19.257], ["M6", 72.516, 19.257], ["M6", 82.516, 19.257], ["M6", 92.516, 19.257], ["M6", 102.516, 19.257], ["M6", 112.516, 19.257],
-  ["M6", 2.516, 24.657], ["M6", 12.516, 24.657], ["M6", 22.516, 24.657], ["M6", 32.516, 24.657], ["M6", 42.516, 24.657], ["M6", 52.516, 24.657],
-  ["M6", 62.516, 24.657], ["M6", 72.516, 24.657], ["M6", 82.516, 24.657], ["M6", 92.516, 24.657], ["M6", 102.516, 24.657], ["M6", 112.516, 24.657],
-  ["M6", 2.516, 30.057], ["M6", 12.516, 30.057], ["M6", 22.516, 30.057], ["M6", 32.516, 30.057], ["M6", 42.516, 30.057], ["M6", 52.516, 30.057],
-  ["M6", 62.516, 30.057], ["M6", 72.516, 30.057], ["M6", 82.516, 30.057], ["M6", 92.516, 30.057], ["M6", 102.516, 30.057], ["M6", 112.516, 30.057],
-  ["M6", 2.516, 35.457], ["M6", 12.516, 35.457], ["M6", 22.516, 35.457], ["M6", 32.516, 35.457], ["M6", 42.516, 35.457], ["M6", 52.516, 35.457],
-  ["M6", 62.516, 35.457], ["M6", 72.516, 35.457], ["M6", 82.516, 35.457], ["M6", 92.516, 35.457], ["M6", 102.516, 35.457], ["M6", 112.516, 35.457],
-  ["M6", 2.516, 40.857], ["M6", 12.516, 40.857], ["M6", 22.516, 40.857], ["M6", 32.516, 40.857], ["M6", 42.516, 40.857], ["M6", 52.516, 40.857],
-  ["M6", 62.516, 40.857], ["M6", 72.516, 40.857], ["M6", 82.516, 40.857], ["M6", 92.516, 40.857], ["M6", 102.516, 40.857], ["M6", 112.516, 40.857],
-  ["M6", 2.516, 46.257], ["M6", 12.516, 46.257], ["M6", 22.516, 46.257], ["M6", 32.516, 46.257], ["M6", 42.516, 46.257], ["M6", 52.516, 46.257],
-  ["M6", 62.516, 46.257], ["M6", 72.516, 46.257], ["M6", 82.516, 46.257], ["M6", 92.516, 46.257], ["M6", 102.516, 46.257], ["M6", 112.516, 46.257],
-  ["M6", 2.516, 51.657], ["M6", 12.516, 51.657], ["M6", 22.516, 51.657], ["M6", 32.516, 51.657], ["M6", 42.516, 51.657], ["M6", 52.516, 51.657],
-  ["M6", 62.516, 51.657], ["M6", 72.516, 51.657], ["M6", 82.516, 51.657], ["M6", 92.516, 51.657], ["M6", 102.516, 51.657], ["M6", 112.516, 51.657],
-  ["M6", 2.516, 57.057], ["M6", 12.516, 57.057], ["M6", 22.516, 57.057], ["M6", 32.516, 57.057], ["M6", 42.516, 57.057], ["M6", 52.516, 57.057],
-  ["M6", 62.516, 57.057], ["M6", 72.516, 57.057], ["M6", 82.516, 57.057], ["M6", 92.516, 57.057], ["M6", 102.516, 57.057], ["M6", 112.516, 57.057],
-  ["M6", 2.516, 62.457], ["M6", 12.516, 62.457], ["M6", 22.516, 62.457], ["M6", 32.516, 62.457], ["M6", 42.516, 62.457], ["M6", 52.516, 62.457],
-  ["M6", 62.516, 62.457], ["M6", 72.516, 62.457], ["M6", 82.516, 62.457], ["M6", 92.516, 62.457], ["M6", 102.516, 62.457], ["M6", 112.516, 62.457],
-  ["M6", 2.516, 67.857], ["M6", 12.516, 67.857], ["M6", 22.516, 67.857], ["M6", 32.516, 67.857], ["M6", 42.516, 67.857], ["M6", 52.516, 67.857],
-  ["M6", 62.516, 67.857], ["M6", 72.516, 67.857], ["M6", 82.516, 67.857], ["M6", 92.516, 67.857], ["M6", 102.516, 67.857], ["M6", 112.516, 67.857],
-  ["M6", 2.516, 73.257], ["M6", 12.516, 73.257], ["M6", 22.516, 73.257], ["M6", 32.516, 73.257], ["M6", 42.516, 73.257], ["M6", 52.516, 73.257],
-  ["M6", 62.516, 73.257], ["M6", 72.516, 73.257], ["M6", 82.516, 73.257], ["M6", 92.516, 73.257], ["M6", 102.516, 73.257], ["M6", 112.516, 73.257],
-  ["M6", 2.516, 78.657], ["M6", 12.516, 78.657], ["M6", 22.516, 78.657], ["M6", 32.516, 78.657], ["M6", 42.516, 78.657], ["M6", 52.516, 78.657],
-  ["M6", 62.516, 78.657], ["M6", 72.516, 78.657], ["M6", 82.516, 78.657], ["M6", 92.516, 78.657], ["M6", 102.516, 78.657], ["M6", 112.516, 78.657],
+  ["M6", 9.028, 3.057], ["M6", 19.028, 3.057], ["M6", 29.028, 3.057], ["M6", 39.028, 3.057], ["M6", 49.028, 3.057], ["M6", 59.028, 3.057],
+  ["M6", 69.028, 3.057], ["M6", 79.028, 3.057], ["M6", 89.028, 3.057], ["M6", 99.028, 3.057], ["M6", 109.028, 3.057], ["M6", 119.028, 3.057],
+  ["M6", 9.028, 8.457], ["M6", 19.028, 8.457], ["M6", 29.028, 8.457], ["M6", 39.028, 8.457], ["M6", 49.028, 8.457], ["M6", 59.028, 8.457],
+  ["M6", 69.028, 8.457], ["M6", 79.028, 8.457], ["M6", 89.028, 8.457], ["M6", 99.028, 8.457], ["M6", 109.028, 8.457], ["M6", 119.028, 8.457],
+  ["M6", 9.028, 13.857], ["M6", 19.028, 13.857], ["M6", 29.028, 13.857], ["M6", 39.028, 13.857], ["M6", 49.028, 13.857], ["M6", 59.028, 13.857],
+  ["M6", 69.028, 13.857], ["M6", 79.028, 13.857], ["M6", 89.028, 13.857], ["M6", 99.028, 13.857], ["M6", 109.028, 13.857], ["M6", 119.028, 13.857],
+  ["M6", 9.028, 19.257], ["M6", 19.028, 19.257], ["M6", 29.028, 19.257], ["M6", 39.028, 19.257], ["M6", 49.028, 19.257], ["M6", 59.028, 19.257],
+  ["M6", 69.028, 19.257], ["M6", 79.028, 19.257], ["M6", 89.028, 19.257], ["M6", 99.028, 19.257], ["M6", 109.028, 19.257], ["M6", 119.028, 19.257],
+  ["M6", 9.028, 24.657], ["M6", 19.028, 24.657], ["M6", 29.028, 24.657], ["M6", 39.028, 24.657], ["M6", 49.028, 24.657], ["M6", 59.028, 24.657],
+  ["M6", 69.028, 24.657], ["M6", 79.028, 24.657], ["M6", 89.028, 24.657], ["M6", 99.028, 24.657], ["M6", 109.028, 24.657], ["M6", 119.028, 24.657],
+  ["M6", 9.028, 30.057], ["M6", 19.028, 30.057], ["M6", 29.028, 30.057], ["M6", 39.028, 30.057], ["M6", 49.028, 30.057], ["M6", 59.028, 30.057],
+  ["M6", 69.028, 30.057], ["M6", 79.028, 30.057], ["M6", 89.028, 30.057], ["M6", 99.028, 30.057], ["M6", 109.028, 30.057], ["M6", 119.028, 30.057],
+  ["M6", 9.028, 35.457], ["M6", 19.028, 35.457], ["M6", 29.028, 35.457], ["M6", 39.028, 35.457], ["M6", 49.028, 35.457], ["M6", 59.028, 35.457],
+  ["M6", 69.028, 35.457], ["M6", 79.028, 35.457], ["M6", 89.028, 35.457], ["M6", 99.028, 35.457], ["M6", 109.028, 35.457], ["M6", 119.028, 35.457],
+  ["M6", 9.028, 40.857], ["M6", 19.028, 40.857], ["M6", 29.028, 40.857], ["M6", 39.028, 40.857], ["M6", 49.028, 40.857], ["M6", 59.028, 40.857],
+  ["M6", 69.028, 40.857], ["M6", 79.028, 40.857], ["M6", 89.028, 40.857], ["M6", 99.028, 40.857], ["M6", 109.028, 40.857], ["M6", 119.028, 40.857],
+  ["M6", 9.028, 46.257], ["M6", 19.028, 46.257], ["M6", 29.028, 46.257], ["M6", 39.028, 46.257], ["M6", 49.028, 46.257], ["M6", 59.028, 46.257],
+  ["M6", 69.028, 46.257], ["M6", 79.028, 46.257], ["M6", 89.028, 46.257], ["M6", 99.028, 46.257], ["M6", 109.028, 46.257], ["M6", 119.028, 46.257],
+  ["M6", 9.028, 51.657], ["M6", 19.028, 51.657], ["M6", 29.028, 51.657], ["M6", 39.028, 51.657], ["M6", 49.028, 51.657], ["M6", 59.028, 51.657],
+  ["M6", 69.028, 51.657], ["M6", 79.028, 51.657], ["M6", 89.028, 51.657], ["M6", 99.028, 51.657], ["M6", 109.028, 51.657], ["M6", 119.028, 51.657],
+  ["M6", 9.028, 57.057], ["M6", 19.028, 57.057], ["M6", 29.028, 57.057], ["M6", 39.028, 57.057], ["M6", 49.028, 57.057], ["M6", 59.028, 57.057],
+  ["M6", 69.028, 57.057], ["M6", 79.028, 57.057], ["M6", 89.028, 57.057], ["M6", 99.028, 57.057], ["M6", 109.028, 57.057], ["M6", 119.028, 57.057],
+  ["M6", 9.028, 62.457], ["M6", 19.028, 62.457], ["M6", 29.028, 62.457], ["M6", 39.028, 62.457], ["M6", 49.028, 62.457], ["M6", 59.028, 62.457],
+  ["M6", 69.028, 62.457], ["M6", 79.028, 62.457], ["M6", 89.028, 62.457], ["M6", 99.028, 62.457], ["M6", 109.028, 62.457], ["M6", 119.028, 62.457],
+  ["M6", 9.028, 67.857], ["M6", 19.028, 67.857], ["M6", 29.028, 67.857], ["M6", 39.028, 67.857], ["M6", 49.028, 67.857], ["M6", 59.028, 67.857],
+  ["M6", 69.028, 67.857], ["M6", 79.028, 67.857], ["M6", 89.028, 67.857], ["M6", 99.028, 67.857], ["M6", 109.028, 67.857], ["M6", 119.028, 67.857],
+  ["M6", 9.028, 73.257], ["M6", 19.028, 73.257], ["M6", 29.028, 73.257], ["M6", 39.028, 73.257], ["M6", 49.028, 73.257], ["M6", 59.028, 73.257],
+  ["M6", 69.028, 73.257], ["M6", 79.028, 73.257], ["M6", 89.028, 73.257], ["M6", 99.028, 73.257], ["M6", 109.028, 73.257], ["M6", 119.028, 73.257],
+  ["M6", 9.028, 78.657], ["M6", 19.028, 78.657], ["M6", 29.028, 78.657], ["M6", 39.028, 78.657], ["M6", 49.028, 78.657], ["M6", 59.028, 78.657],
+  ["M6", 69.028, 78.657], ["M6", 79.028, 78.657], ["M6", 89.028, 78.657], ["M6", 99.028, 78.657], ["M6", 109.028, 78.657], ["M6", 119.028, 78.657],
 ]
 sources.VSS = [
-  ["M6", 7.516, 2.673], ["M6", 17.516, 2.673], ["M6", 27.516, 2.673], ["M6", 37.516, 2.673], ["M6", 47.516, 2.673], ["M6", 57.516, 2.673],
-  ["M6", 67.516, 2.673], ["M6", 77.516, 2.673], ["M6", 87.516, 2.673], ["M6", 97.516, 2.673], ["M6", 107.516, 2.673], ["M6", 117.516, 2.673],
-  ["M6", 7.516, 8.073], ["M6", 17.516, 8.073], ["M6", 27.516, 8.073], ["M6", 37.516, 8.073], ["M6", 47.516, 8.073], ["M6", 57.516, 8.073],
-  ["M6", 67.516, 8.073], ["M6", 77.516, 8.073], ["M6", 87.516, 8.073], ["M6", 97.516, 8.073], ["M6", 107.516, 8.073], ["M6", 117.516, 8.073],
-  ["M6", 7.516, 13.473], ["M6", 17.516, 13.473], ["M6", 27.516, 13.473], ["M6", 37.516, 13.473], ["M6", 47.516, 13.473], ["M6", 57.516, 13.473],
-  ["M6", 67.516, 13.473], ["M6", 77.516, 13.473], ["M6", 87.516, 13.473], ["M6", 97.516, 13.473], ["M6", 107.516, 13.473], ["M6", 117.516, 13.473],
-  ["M6", 7.516, 18.873], ["M6", 17.516, 18.873], ["M6", 27.516, 18.873], ["M6", 37.516, 18.873], ["M6", 47.516, 18.873], ["M6", 57.516, 18.873],
-  ["M6", 67.516, 18.873], ["M6", 77.516, 18.873], ["M6", 87.516, 18.873], ["M6", 97.516, 18.873], ["M6", 107.516, 18.873], ["M6", 117.516, 18.873],
-  ["M6", 7.516, 24.273], ["M6", 17.516, 24.273], ["M6", 27.516, 24.273], ["M6", 37.516, 24.273], ["M6", 47.516, 24.273], ["M6", 57.516, 24.273],
-  ["M6", 67.516, 24.273], ["M6", 77.516, 24.273], ["M6", 87.516, 24.273], ["M6", 97.516, 24.273], ["M6", 107.516, 24.273], ["M6", 117.516, 24.273],
-  ["M6", 7.516, 29.673], ["M6", 17.516, 29.673], ["M6", 27.516, 29.673], ["M6", 37.516, 29.673], ["M6", 47.516, 29.673], ["M6", 57.516, 29.673],
-  ["M6", 67.516, 29.673], ["M6", 77.516, 29.673], ["M6", 87.516, 29.673], ["M6", 97.516, 29.673], ["M6", 107.516, 29.673], ["M6", 117.516, 29.673],
-  ["M6", 7.516, 35.073], ["M6", 17.516, 35.073], ["M6", 27.516, 35.073], ["M6", 37.516, 35.073], ["M6", 47.516, 35.073], ["M6", 57.516, 35.073],
-  ["M6", 67.516, 35.073], ["M6", 77.516, 35.073], ["M6", 87.516, 35.073], ["M6", 97.516, 35.073], ["M6", 107.516, 35.073], ["M6", 117.516, 35.073],
-  ["M6", 7.516, 40.473], ["M6", 17.516, 40.473], ["M6", 27.516, 40.473], ["M6", 37.516, 40.473], ["M6", 47.516, 40.473], ["M6", 57.516, 40.473],
-  ["M6", 67.516, 40.473], ["M6", 77.516, 40.473], ["M6", 87.516, 40.473], ["M6", 97.516, 40.473], ["M6", 107.516, 40.473], ["M6", 117.516, 40.473],
-  ["M6", 7.516, 45.873], ["M6", 17.516, 45.873], ["M6", 27.516, 45.873], ["M6", 37.516, 45.873], ["M6", 47.516, 45.873], ["M6", 57.516, 45.873],
-  ["M6", 67.516, 45.873], ["M6", 77.516, 45.873], ["M6", 87.516, 45.873], ["M6", 97.516, 45.873], ["M6", 107.516, 45.873], ["M6", 117.516, 45.873],
-  ["M6", 7.516, 51.273], ["M6", 17.516, 51.273], ["M6", 27.516, 51.273], ["M6", 37.516, 51.273], ["M6", 47.516, 51.273], ["M6", 57.516, 51.273],
-  ["M6", 67.516, 51.273], ["M6", 77.516, 51.273], ["M6", 87.516, 51.273], ["M6", 97.516, 51.273], ["M6", 107.516, 51.273], ["M6", 117.516, 51.273],
-  ["M6", 7.516, 56.673], ["M6", 17.516, 56.673], ["M6", 27.516, 56.673], ["M6", 37.516, 56.673], ["M6", 47.516, 56.673], ["M6", 57.516, 56.673],
-  ["M6", 67.516, 56.673], ["M6", 77.516, 56.673], ["M6", 87.516, 56.673], ["M6", 97.516, 56.673], ["M6", 107.516, 56.673], ["M6", 117.516, 56.673],
-  ["M6", 7.516, 62.073], ["M6", 17.516, 62.073], ["M6", 27.516, 62.073], ["M6", 37.516, 62.073], ["M6", 47.516, 62.073], ["M6", 57.516, 62.073],
-  ["M6", 67.516, 62.073], ["M6", 77.516, 62.073], ["M6", 87.516, 62.073], ["M6", 97.516, 62.073], ["M6", 107.516, 62.073], ["M6", 117.516, 62.073],
-  ["M6", 7.516, 67.473], ["M6", 17.516, 67.473], ["M6", 27.516, 67.473], ["M6", 37.516, 67.473], ["M6", 47.516, 67.473], ["M6", 57.516, 67.473],
-  ["M6", 67.516, 67.473], ["M6", 77.516, 67.473], ["M6", 87.516, 67.473], ["M6", 97.516, 67.473], ["M6", 107.516, 67.473], ["M6", 117.516, 67.473],
-  ["M6", 7.516, 72.873], ["M6", 17.516, 72.873], ["M6", 27.516, 72.873], ["M6", 37.516, 72.873], ["M6", 47.516, 72.873], ["M6", 57.516, 72.873],
-  ["M6", 67.516, 72.873], ["M6", 77.516, 72.873], ["M6", 87.516, 72.873], ["M6", 97.516, 72.873], ["M6", 107.516, 72.873], ["M6", 117.516, 72.873],
-  ["M6", 7.516, 78.273], ["M6", 17.516, 78.273], ["M6", 27.516, 78.273], ["M6", 37.516, 78.273], ["M6", 47.516, 78.273], ["M6", 57.516, 78.273],
-  ["M6", 67.516, 78.273], ["M6", 77.516, 78.273], ["M6", 87.516, 78.273], ["M6", 97.516, 78.273], ["M6", 107.516, 78.273], ["M6", 117.516, 78.273],
+  ["M6", 4.028, 2.673], ["M6", 14.028, 2.673], ["M6", 24.028, 2.673], ["M6", 34.028, 2.673], ["M6", 44.028, 2.673], ["M6", 54.028, 2.673],
+  ["M6", 64.028, 2.673], ["M6", 74.028, 2.673], ["M6", 84.028, 2.673], ["M6", 94.028, 2.673], ["M6", 104.028, 2.673], ["M6", 114.028, 2.673],
+  ["M6", 4.028, 8.073], ["M6", 14.028, 8.073], ["M6", 24.028, 8.073], ["M6", 34.028, 8.073], ["M6", 44.028, 8.073], ["M6", 54.028, 8.073],
+  ["M6", 64.028, 8.073], ["M6", 74.028, 8.073], ["M6", 84.028, 8.073], ["M6", 94.028, 8.073], ["M6", 104.028, 8.073], ["M6", 114.028, 8.073],
+  ["M6", 4.028, 13.473], ["M6", 14.028, 13.473], ["M6", 24.028, 13.473], ["M6", 34.028, 13.473], ["M6", 44.028, 13.473], ["M6", 54.028, 13.473],
+  ["M6", 64.028, 13.473], ["M6", 74.028, 13.473], ["M6", 84.028, 13.473], ["M6", 94.028, 13.473], ["M6", 104.028, 13.473], ["M6", 114.028, 13.473],
+  ["M6", 4.028, 18.873], ["M6", 14.028, 18.873], ["M6", 24.028, 18.873], ["M6", 34.028, 18.873], ["M6", 44.028, 18.873], ["M6", 54.028, 18.873],
+  ["M6", 64.028, 18.873], ["M6", 74.028, 18.873], ["M6", 84.028, 18.873], ["M6", 94.028, 18.873], ["M6", 104.028, 18.873], ["M6", 114.028, 18.873],
+  ["M6", 4.028, 24.273], ["M6", 14.028, 24.273], ["M6", 24.028, 24.273], ["M6", 34.028, 24.273], ["M6", 44.028, 24.273], ["M6", 54.028, 24.273],
+  ["M6", 64.028, 24.273], ["M6", 74.028, 24.273], ["M6", 84.028, 24.273], ["M6", 94.028, 24.273], ["M6", 104.028, 24.273], ["M6", 114.028, 24.273],
+  ["M6", 4.028, 29.673], ["M6", 14.028, 29.673], ["M6", 24.028, 29.673], ["M6", 34.028, 29.673], ["M6", 44.028, 29.673], ["M6", 54.028, 29.673],
+  ["M6", 64.028, 29.673], ["M6", 74.028, 29.673], ["M6", 84.028, 29.673], ["M6", 94.028, 29.673], ["M6", 104.028, 29.673], ["M6", 114.028, 29.673],
+  ["M6", 4.028, 35.073], ["M6", 14.028, 35.073], ["M6", 24.028, 35.073], ["M6", 34.028, 35.073], ["M6", 44.028, 35.073], ["M6", 54.028, 35.073],
+  ["M6", 64.028, 35.073], ["M6", 74.028, 35.073], ["M6", 84.028, 35.073], ["M6", 94.028, 35.073], ["M6", 104.028, 35.073], ["M6", 114.028, 35.073],
+  ["M6", 4.028, 40.473], ["M6", 14.028, 40.473], ["M6", 24.028, 40.473], ["M6", 34.028, 40.473], ["M6", 44.028, 40.473], ["M6", 54.028, 40.473],
+  ["M6", 64.028, 40.473], ["M6", 74.028, 40.473], ["M6", 84.028, 40.473], ["M6", 94.028, 40.473], ["M6", 104.028, 40.473], ["M6", 114.028, 40.473],
+  ["M6", 4.028, 45.873], ["M6", 14.028, 45.873], ["M6", 24.028, 45.873], ["M6", 34.028, 45.873], ["M6", 44.028, 45.873], ["M6", 54.028, 45.873],
+  ["M6", 64.028, 45.873], ["M6", 74.028, 45.873], ["M6", 84.028, 45.873], ["M6", 94.028, 45.873], ["M6", 104.028, 45.873], ["M6", 114.028, 45.873],
+  ["M6", 4.028, 51.273], ["M6", 14.028, 51.273], ["M6", 24.028, 51.273], ["M6", 34.028, 51.273], ["M6", 44.028, 51.273], ["M6", 54.028, 51.273],
+  ["M6", 64.028, 51.273], ["M6", 74.028, 51.273], ["M6", 84.028, 51.273], ["M6", 94.028, 51.273], ["M6", 104.028, 51.273], ["M6", 114.028, 51.273],
+  ["M6", 4.028, 56.673], ["M6", 14.028, 56.673], ["M6", 24.028, 56.673], ["M6", 34.028, 56.673], ["M6", 44.028, 56.673], ["M6", 54.028, 56.673],
+  ["M6", 64.028, 56.673], ["M6", 74.028, 56.673], ["M6", 84.028, 56.673], ["M6", 94.028, 56.673], ["M6", 104.028, 56.673], ["M6", 114.028, 56.673],
+  ["M6", 4.028, 62.073], ["M6", 14.028, 62.073], ["M6", 24.028, 62.073], ["M6", 34.028, 62.073], ["M6", 44.028, 62.073], ["M6", 54.028, 62.073],
+  ["M6", 64.028, 62.073], ["M6", 74.028, 62.073], ["M6", 84.028, 62.073], ["M6", 94.028, 62.073], ["M6", 104.028, 62.073], ["M6", 114.028, 62.073],
+  ["M6", 4.028, 67.473], ["M6", 14.028, 67.473], ["M6", 24.028, 67.473], ["M6", 34.028, 67.473], ["M6", 44.028, 67.473], ["M6", 54.028, 67.473],
+  ["M6", 64.028, 67.473], ["M6", 74.028, 67.473], ["M6", 84.028, 67.473], ["M6", 94.028, 67.473], ["M6", 104.028, 67.473], ["M6", 114.028, 67.473],
+  ["M6", 4.028, 72.873], ["M6", 14.028, 72.873], ["M6", 24.028, 72.873], ["M6", 34.028, 72.873], ["M6", 44.028, 72.873], ["M6", 54.028, 72.873],
+  ["M6", 64.028, 72.873], ["M6", 74.028, 72.873], ["M6", 84.028, 72.873], ["M6", 94.028, 72.873], ["M6", 104.028, 72.873], ["M6", 114.028, 72.873],
+  ["M6", 4.028, 78.273], ["M6", 14.028, 78.273], ["M6", 24.028, 78.273], ["M6", 34.028, 78.273], ["M6", 44.028, 78.273], ["M6", 54.028, 78.273],
+  ["M6", 64.028, 78.273], ["M6", 74.028, 78.273], ["M6", 84.028, 78.273], ["M6", 94.028, 78.273], ["M6", 104.028, 78.273], ["M6", 114.028, 78.273],
 ]

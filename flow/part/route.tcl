@@ -66,6 +66,7 @@ proc flop_cuts_clash {inst x} {
   }
   return 0
 }
+
 proc clear_flop_cuts {} {
   global block site
 
@@ -73,6 +74,24 @@ proc clear_flop_cuts {} {
   # Three rounds, because legalizing can bring other flops onto cuts.
   for {set round 0} {$round < 3} {incr round} {
     set held {}
+
+    # Note the cells that stay put, the blockages, and the SRAMs with their keep-out
+    set fixed {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock]} {
+        set halo [ord::microns_to_dbu 1.0]
+        lappend fixed [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      } elseif {[$inst getPlacementStatus] ne "PLACED"} {
+        lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
     foreach inst [$block getInsts] {
       if {![regexp {^SDFHx[123]_} [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} {
         continue
@@ -88,6 +107,13 @@ proc clear_flop_cuts {} {
         foreach box $held {
           lassign $box other_x other_y other_width
           if {$other_y == $y && $new_x < $other_x + $other_width + $site && $other_x < $new_x + $width + $site} {
+            set free 0
+          }
+        }
+        set top [expr {$y + [[$inst getMaster] getHeight]}]
+        foreach box $fixed {
+          lassign $box left bottom right upper
+          if {$new_x < $right && $left < $new_x + $width && $y < $upper && $bottom < $top} {
             set free 0
           }
         }
@@ -108,7 +134,15 @@ proc clear_flop_cuts {} {
       break
     }
   }
+  set left 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDFHx[123]_} [[$inst getMaster] getName]] && [flop_cuts_clash $inst [lindex [$inst getLocation] 0]]} {
+      incr left
+    }
+  }
+  puts "route: $left scan flops left within reach of grid cuts"
 }
+
 clear_flop_cuts
 
 # Keep routed V1 cuts off the grid's cut corners
@@ -196,6 +230,11 @@ foreach obstruction $keep_outs {
 }
 
 # Fill the rows
+# The placement blockages at the row ends go first, so that fill joins every row's n-well
+# to its taps.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
