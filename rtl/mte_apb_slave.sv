@@ -131,18 +131,31 @@ module mte_apb_slave (
     end
   end
 
+  // Arm the assertions a cycle after reset has acted
+  // Before that, a random start state is no fault of the design, and $past must not
+  // reach back before the reset.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge pclk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    checks_armed <= reset_seen;
+  end
+
   // Check that an access phase keeps its select
-  access_selected: assert property (@(posedge pclk) disable iff (rst !== 1'b0) !apb_enable || apb_sel);
+  access_selected: assert property (@(posedge pclk) disable iff (rst !== 1'b0 || !checks_armed) !apb_enable || apb_sel);
 
   // Check that a response comes only in an access phase
-  ready_in_access: assert property (@(posedge pclk) disable iff (rst !== 1'b0)
+  ready_in_access: assert property (@(posedge pclk) disable iff (rst !== 1'b0 || !checks_armed)
     !apb_ready || $past(apb_sel && apb_enable));
 
-  response_with_ready: assert property (@(posedge pclk) disable iff (rst !== 1'b0)
+  response_with_ready: assert property (@(posedge pclk) disable iff (rst !== 1'b0 || !checks_armed)
     apb_ready || (!apb_slverr && apb_rdata == '0));
 
   // Check that request data stay still while the request is up
-  request_held: assert property (@(posedge pclk) disable iff (rst !== 1'b0)
+  request_held: assert property (@(posedge pclk) disable iff (rst !== 1'b0 || !checks_armed)
     !(request && $past(request)) ||
     (request_address == $past(request_address) && request_write == $past(request_write) &&
      request_wdata == $past(request_wdata)));

@@ -217,19 +217,32 @@ module mte_checker
     end
   end
 
+  // Arm the assertions a cycle after reset has acted
+  // Before that, a random start state is no fault of the design, and $past must not
+  // reach back before the reset.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    checks_armed <= reset_seen;
+  end
+
   // Record end and bank rules
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(active_s7 && last_s7) || ((column_valid_s7 & ~column_complete_s7) == '0))
     else $error("record ends with an unfinished column");
 
   for (genvar low = 0; low < COLUMNS_PER_CYCLE; low++) begin : g_commit_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
       !(active_s7 && column_valid_s7[low])
       || (({1'b0, first_column_s7} + (COL_W + 1)'(low)) < (COL_W + 1)'(COLUMNS)))
       else $error("accumulator column out of range");
 
     for (genvar high = low + 1; high < COLUMNS_PER_CYCLE; high++) begin : g_pair
-      assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
         !(commit_valid[low] && commit_valid[high]) || (commit_col[low][2:0] != commit_col[high][2:0]))
         else $error("two commits to one accumulator bank");
     end

@@ -169,17 +169,30 @@ module mte_event_log
     .read_data (bank_rdata[1])
   );
 
+  // Arm the assertions a cycle after reset has acted
+  // Before that, a random start state is no fault of the design, and $past must not
+  // reach back before the reset.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    checks_armed <= reset_seen;
+  end
+
   // Check the registered failure bits against the flags
-  any_fail_agrees: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  any_fail_agrees: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     (any_fail != '0) == (flags != '0));
 
   // Check the log never holds more than its size
-  count_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0) count <= 10'(ENTRIES));
+  count_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) count <= 10'(ENTRIES));
 
-  full_agrees: assert property (@(posedge clk) disable iff (rst !== 1'b0) full == (count == 10'(ENTRIES)));
+  full_agrees: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) full == (count == 10'(ENTRIES)));
 
   // Check a read never meets a write in one bank
-  read_write_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  read_write_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(read_go && bank_write[read_entry[0]]));
 
 endmodule

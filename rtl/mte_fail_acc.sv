@@ -315,33 +315,46 @@ module mte_fail_acc
     end
   end
 
+  // Arm the assertions a cycle after reset has acted
+  // Before that, a random start state is no fault of the design, and $past must not
+  // reach back before the reset.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    checks_armed <= reset_seen;
+  end
+
   // Protocol checks
   // An unknown column makes a range check fail in four-state simulation.
   for (genvar first = 0; first < COLUMNS_PER_CYCLE; first++) begin : g_commit_checks
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
       !commit_valid[first] || (int'(commit_col[first]) < COLUMNS))
       else $error("commit column out of range");
 
     for (genvar second = first + 1; second < COLUMNS_PER_CYCLE; second++) begin : g_pair
-      assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
         !(commit_valid[first] && commit_valid[second]) || (commit_col[first][2:0] != commit_col[second][2:0]))
         else $error("two commits to one bank in a cycle");
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !rd_valid || (int'(rd_col) < COLUMNS))
     else $error("readout column out of range");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !clr_valid || (int'(clr_addr) < COLUMNS / BANKS))
     else $error("clear address out of range");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !rd_valid || !commit_take[rd_col[2:0]])
     else $error("readout meets a commit in its bank");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !clr_valid || ((commit_take == '0) && !rd_valid))
     else $error("clear meets a commit or a readout");
 

@@ -227,18 +227,31 @@ module mte_framer
     end
   end
 
+  // Arm the assertions a cycle after reset has acted
+  // Before that, a random start state is no fault of the design, and $past must not
+  // reach back before the reset.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    checks_armed <= reset_seen;
+  end
+
   // Check that the step copies are settled while a record runs or drains
-  step_settled: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  step_settled: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(run || record_busy) || (step == timebase && 18'(step_triple) == 18'(3 * 18'(timebase))));
 
   // Check the base and end against a plain multiply
-  base_product: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  base_product: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !ctl_active || 40'(ctl_base) == 40'(count) * 40'(timebase));
 
-  end_product: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  end_product: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !ctl_active || 40'(end_position) == (40'(count) + 40'd1) * 40'(timebase));
 
-  base_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  base_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !ctl_active || 24'(ctl_base) < 24'(COLUMNS << STEP_FRAC));
 
 endmodule

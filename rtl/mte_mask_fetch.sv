@@ -167,12 +167,25 @@ module mte_mask_fetch
     end
   end
 
+  // Arm the assertions a cycle after reset has acted
+  // Before that, a random start state is no fault of the design, and $past must not
+  // reach back before the reset.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    checks_armed <= reset_seen;
+  end
+
   // Address range and access rules
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !even_needed || (even_address < 8'd128))
     else $error("even mask bank address out of range");
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !(access_valid && fetch_valid))
     else $error("mask configuration access during a record");
 

@@ -132,8 +132,21 @@ module mte_part_ctl
     rdo_rdata <= rd_rdata;
   end
 
+  // Arm the assertions a cycle after reset has acted
+  // Before that, a random start state is no fault of the design, and $past must not
+  // reach back before the reset.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge gated_clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    checks_armed <= reset_seen;
+  end
+
   // Protocol checks
-  assert property (@(posedge gated_clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge gated_clk) disable iff (rst !== 1'b0 || !checks_armed)
     !cfg_clear || (!clear_active && !rd_valid && !rdo_valid))
     else $error("count clear during a clear or a readout");
 

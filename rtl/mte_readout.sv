@@ -186,17 +186,30 @@ module mte_readout
     end
   end
 
+  // Arm the assertions a cycle after reset has acted
+  // Before that, a random start state is no fault of the design, and $past must not
+  // reach back before the reset.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    checks_armed <= reset_seen;
+  end
+
   // Check the output holds a word until it is taken
-  output_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  output_held: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !$past(rdo_valid && !rdo_ready) ||
     (rdo_valid && rdo_data == $past(rdo_data) && rdo_last == $past(rdo_last)));
 
   // Check the credits keep the FIFO from overflowing
-  fifo_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  fifo_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     fifo_count <= 5'(FIFO_DEPTH));
 
   // Check at most one partition answers in a cycle
-  one_response: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  one_response: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     (response_valid & (response_valid - 1'b1)) == '0);
 
 endmodule

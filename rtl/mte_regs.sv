@@ -477,8 +477,21 @@ module mte_regs
     end
   end
 
+  // Arm the assertions a cycle after reset has acted
+  // Before that, a random start state is no fault of the design, and $past must not
+  // reach back before the reset.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    checks_armed <= reset_seen;
+  end
+
   // Check that a mask request finds its partition clock running
-  mask_request_gated: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  mask_request_gated: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     (cfg_valid & ~$past(gate_enable)) == '0);
 
 endmodule

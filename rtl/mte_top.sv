@@ -473,14 +473,27 @@ module mte_top
     .rdo_ready       (rdo_ready)
   );
 
+  // Arm the assertions a cycle after reset has acted
+  // Before that, a random start state is no fault of the design, and $past must not
+  // reach back before the reset.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+    checks_armed <= reset_seen;
+  end
+
   // Check that every partition request finds its clock enabled a cycle ahead
   // A partition whose clock was stopped at the last edge must show idle returns and flags,
   // because the band registers sample them in every cycle.
   for (p = 0; p < PARTITIONS; p++) begin : gen_gate_check
-    request_gated: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    request_gated: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
       !(part_cfg_valid[p] || part_cfg_clear[p] || part_rdo_valid[p]) || $past(ctl_gate_en[p]));
 
-    stopped_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    stopped_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
       $past(ctl_gate_en[p] || part_rst[p]) ||
       !(part_cfg_rvalid[p] || part_cfg_busy[p] || part_rdo_rvalid[p] || part_fail_flags[p] != '0));
   end
