@@ -233,3 +233,21 @@ check-floorplan-top: build/mte_top/place.odb
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/mte_top/check_floorplan.log 2>&1; \
 	  status=$$?; grep "^check_floorplan" build/mte_top/check_floorplan.log; exit $$status
 .PHONY: check-floorplan-top
+
+# Sign-off of every level
+# Rebuilds both levels from the checkout to GDS, runs the sign-off command on the partition
+# and then on the top, and the project's own checks on the routed layouts. Every step runs
+# even after a failure, and the target fails if any did.
+SIGNOFF_THREADS := 8
+ROUTED_CHECKS := scan-shift-part SCAN_PART_NETLIST=build/mte_part/final/mte_part.v \
+  scan-shift-top SCAN_TOP_NETLIST=build/mte_top/final/mte_top.v \
+  check-vt-mix-part VT_PART_DEF=build/mte_part/final/mte_part.def \
+  check-vt-mix-top VT_TOP_DEF=build/mte_top/final/mte_top.def
+.PHONY: signoff
+signoff: route-part views-part route-top
+	status=0; \
+	signoff run signoff/mte_part.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_part || status=1; \
+	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_top || status=1; \
+	$(MAKE) $(ROUTED_CHECKS) || status=1; \
+	$(MAKE) xcheck check-floorplan-part check-floorplan-top || status=1; \
+	exit $$status
