@@ -40,7 +40,7 @@ TOP_PART_FAST_LIB ?= $(TOP_PART_VIEWS)/mte_part_fast.lib
 TOP_PART_SRAM_LIBS := $(TOP_LIB_DIR)/fakeram7_128x64.lib $(TOP_LIB_DIR)/fakeregfile_128x64.lib
 TOP_MACRO_LIBS = $(TOP_LIB_DIR)/fakeram_256x64.lib $(TOP_PART_SLOW_LIB)
 
-.PHONY: part-views synth-top floorplan-top place-top images-top
+.PHONY: part-views synth-top floorplan-top place-top cts-top route-top images-top
 
 part_model = PART_ODB=$(TOP_PART_ODB) PART_VIEWS=$(TOP_PART_VIEWS) PART_CORNER=$(1) \
   PART_MODEL_SDC=$(TOP_PART_VIEWS)/model.sdc PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
@@ -50,7 +50,12 @@ part_model = PART_ODB=$(TOP_PART_ODB) PART_VIEWS=$(TOP_PART_VIEWS) PART_CORNER=$
 part-views: $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB)
 
 # Take the views from the partition's database
-$(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) &: $(TOP_PART_ODB) constraints/mte_part.sdc flow/top/abstract.tcl flow/top/timing_model.tcl
+# The partition's outputs are hashed into the stamp rather than named as prerequisites, so
+# that a top build never starts the partition's own rules.
+$(TOP_BUILD)/stamps/part-views: constraints/mte_part.sdc flow/top/abstract.tcl flow/top/timing_model.tcl FORCE
+	$(call stamp,$(shell sha256sum $(TOP_PART_ODB)) $(PNR_VERSION) $(TOP_PART_SRAM_LIBS))
+
+$(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_PART_TYPICAL_LIB) $(TOP_PART_FAST_LIB) &: $(TOP_BUILD)/stamps/part-views
 	@mkdir -p $(TOP_PART_VIEWS)
 	@echo "part-views: from $(TOP_PART_ODB)"
 	@grep -v '^ *set_driving_cell' constraints/mte_part.sdc > $(TOP_PART_VIEWS)/model.sdc
@@ -94,6 +99,53 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb $(addprefix flow/top/,load.tc
 	@$(TOP_LAYOUT_ENV) $(LAYPNR_TOP) -log $(TOP_BUILD)/place.log flow/top/place.tcl > /dev/null \
 	  || { tail -40 $(TOP_BUILD)/place.log; exit 1; }
 	@grep "^place:\|^scan stitch\|^Design area" $(TOP_BUILD)/place.log
+
+# Clock tree, routing and the final views
+# These stages time both corners and route with more threads. Each runs again only when
+# the hash of its inputs and settings changes.
+TOP_WIDE_THREADS := 6
+TOP_FAST_LIBS = $(call top_libs,FF,LVT RVT SLVT) $(TOP_LIB_DIR)/fakeram_256x64.lib $(TOP_PART_FAST_LIB)
+TOP_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+TOP_CORNER_ENV = $(TOP_LAYOUT_ENV) TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_THREADS=$(TOP_WIDE_THREADS) \
+  TOP_FILL_CELLS="$(TOP_FILL_CELLS)"
+LAYPNR_TOP_WIDE := laypnr -threads $(TOP_WIDE_THREADS) -no_init -no_splash -exit
+TOP_FINAL := $(TOP_BUILD)/final/mte_top
+TOP_PART_GDS := build/mte_part/final/mte_part.gds
+
+cts-top: $(TOP_BUILD)/cts.odb
+
+$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_PART_SLOW_LIB) $(TOP_PART_FAST_LIB) \
+  $(addprefix flow/top/,corners.tcl cts.tcl) FORCE
+	$(call stamp,$(PNR_VERSION) $(TOP_LAYOUT_LIBS) $(TOP_FAST_LIBS) $(TOP_DONT_USE) $(TOP_WIDE_THREADS))
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts
+	@$(TOP_CORNER_ENV) $(LAYPNR_TOP_WIDE) -log $(TOP_BUILD)/cts.log flow/top/cts.tcl > /dev/null \
+	  || { tail -40 $(TOP_BUILD)/cts.log; exit 1; }
+	@grep "^cts:\|CTS-0911\|^Design area" $(TOP_BUILD)/cts.log
+
+route-top: $(TOP_FINAL).gds
+
+$(TOP_BUILD)/stamps/route: $(TOP_BUILD)/cts.odb $(TOP_SDC) $(addprefix flow/top/,corners.tcl route.tcl) FORCE
+	$(call stamp,$(PNR_VERSION) $(TOP_LAYOUT_LIBS) $(TOP_FAST_LIBS) $(TOP_DONT_USE) $(TOP_FILL_CELLS) $(TOP_WIDE_THREADS))
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/stamps/route
+	@$(TOP_CORNER_ENV) $(LAYPNR_TOP_WIDE) -log $(TOP_BUILD)/route.log flow/top/route.tcl > /dev/null \
+	  || { tail -40 $(TOP_BUILD)/route.log; exit 1; }
+	@grep "^route:\|DRT-9910\|^Design area" $(TOP_BUILD)/route.log
+
+# The route stage writes the final database and DEF beside its own
+$(TOP_FINAL).odb $(TOP_FINAL).def: $(TOP_BUILD)/route.odb ;
+
+# Stream the GDS with the kit's cell layouts and the partition's own GDS
+$(TOP_BUILD)/stamps/stream: $(TOP_BUILD)/route.odb flow/top/stream.py FORCE
+	$(call stamp,$(shell sha256sum $(TOP_PART_GDS)) $(CELL_GDS))
+
+$(TOP_FINAL).gds: $(TOP_BUILD)/stamps/stream
+	@STREAM_DEF=$(TOP_FINAL).def STREAM_GDS=$@ STREAM_PART_GDS=$(TOP_PART_GDS) \
+	  STREAM_LEFS="$(TECH_LEF) $(SC_LEFS) $(TOP_PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_PART_LEF)" \
+	  STREAM_CELL_GDS="$(CELL_GDS)" STREAM_TECH=$(TOP_PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(call run_stream,flow/top/stream.py,$(TOP_BUILD)/stream.log)
+	@grep "^stream:" $(TOP_BUILD)/stream.log
 
 # Pictures of the floorplan and the placement
 images-top: $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/place.png
