@@ -21,17 +21,17 @@ mte_top,bench_fail_latency_cycles,10
 mte_top,bench_power_from_ns,148399
 mte_top,bench_power_to_ns,150232
 mte_top,bench_record_cycles,256
-mte_top,cell_area_um2,3349.23
+mte_top,cell_area_um2,3405.86
 mte_top,core_area_um2,64569.5
 mte_top,die_area_um2,65205.8
 mte_top,excepted_endpoints,332
 mte_top,exceptions,8
-mte_top,hold_slack_ns,0.00477
+mte_top,hold_slack_ns,0.010421
 mte_top,max_delays_ns,10.8889
 mte_top,period_ns,0.8889
-mte_top,power_mw,17.4326
+mte_top,power_mw,100.693
 mte_top,record_columns,1024
-mte_top,setup_slack_ns,0.071122
-mte_top,synth_cells,12013
+mte_top,setup_slack_ns,0.054136
+mte_top,synth_cells,11859
 mte_top,timed_endpoints,18850
-mte_top,wire_length_um,315977
+mte_top,wire_length_um,306025

@@ -16,16 +16,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Place the bump array
 # Bumps stand on a 50 um array centred on the die, VDD and VSS alternating in a checkerboard.
-# Each bump row has an M8 pair and each bump column an M9 pair, one strap of each net, close
-# enough together that a bump lands on both and joins its own.
+# M8 and M9 form a mesh of strap pairs, one strap of each net, every 5 um. A pair stands
+# centred under each bump row (M8) and each bump column (M9), so that a bump lands on both
+# nets' straps and joins its own.
 set bump_pitch 50.0
 set bump_columns [expr {int(round($die_width / $bump_pitch))}]
 set bump_rows [expr {int(round($die_height / $bump_pitch))}]
 set first_bump_x [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set first_bump_y [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
-set bump_strap_width 1.6
-set bump_strap_spacing 2.0
-set pair_offset [expr {$bump_strap_spacing / 2 + $bump_strap_width}]
+
+# Size the mesh
+# M8 and M9 have 0.4 ohm a square, so the straps are wide and close. With straps of 1.6 um
+# under the bump rows and columns alone, the current to the rows between bumps of a net ran
+# 50 um along one M9 strap and dropped 27% of the supply. Straps of 1.5 um keep to the
+# 1 um spacing that the kit sets for wide wires on these layers.
+set mesh_pitch 5.0
+set mesh_width 1.5
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set pair_offset [expr {$mesh_spacing / 2 + $mesh_width}]
+set mesh_x_offset [expr {fmod($first_bump_x - $pair_offset - $core_x + 10 * $mesh_pitch, $mesh_pitch)}]
+set mesh_y_offset [expr {fmod($first_bump_y - $pair_offset - $core_y + 10 * $mesh_pitch, $mesh_pitch)}]
 
 # Lay the rails and straps
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
@@ -36,14 +46,20 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # the two nets alternate every 5 um, which also gives each channel a strap of each net.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {5.0 - 0.544}] -pitch 10.0 \
   -offset [expr {2.5 - $core_x}]
-add_pdn_stripe -grid top -layer M8 -width $bump_strap_width -spacing $bump_strap_spacing \
-  -pitch $bump_pitch -offset [expr {$first_bump_y - $pair_offset - $core_y}]
-add_pdn_stripe -grid top -layer M9 -width $bump_strap_width -spacing $bump_strap_spacing \
-  -pitch $bump_pitch -offset [expr {$first_bump_x - $pair_offset - $core_x}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
+  -pitch $mesh_pitch -offset $mesh_y_offset
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
+  -pitch $mesh_pitch -offset $mesh_x_offset
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Stacks from the M2 rails to M7 also take cuts 78 nm apart, because the stock 34 nm
+# breaks the kit's V6 spacing rule.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+
+# Cuts between M8 and M9 stand 0.3 um apart, which keeps the count of cuts in the mesh's
+# crossings down and still gives each crossing about a hundred.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.3
 
 # Join the partitions' M6 supply pins
 # Cuts between M6 and M7 stand 78 nm apart, because the stock 34 nm breaks the kit's V6
@@ -64,19 +80,28 @@ add_pdn_connect -grid log_ram -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # Report the bumps
-# Bump (column, row) takes VDD where column + row is even. Its feed point is the centre of
-# its own net's strap of the M9 pair.
+# Bump (column, row) takes VDD where column + row is even. It feeds each M9 strap of its own
+# net that lies under its 16 um pad, at points 1.6 um apart along the strap.
+set bump_pad 16.0
 for {set row 0} {$row < $bump_rows} {incr row} {
   for {set column 0} {$column < $bump_columns} {incr column} {
     set x [expr {$first_bump_x + $column * $bump_pitch}]
     set y [expr {$first_bump_y + $row * $bump_pitch}]
     if {($row + $column) % 2 == 0} {
       set net VDD
-      set strap_x [expr {$x - $pair_offset + $bump_strap_width / 2}]
+      set strap_x [expr {$x - $pair_offset + $mesh_width / 2}]
     } else {
       set net VSS
-      set strap_x [expr {$x + $bump_strap_spacing / 2 + $bump_strap_width / 2}]
+      set strap_x [expr {$x + $mesh_spacing / 2 + $mesh_width / 2}]
     }
-    puts [format "power: bump %d %d %s at %.3f %.3f, feed M9 %.3f %.3f" $column $row $net $x $y $strap_x $y]
+    puts [format "power: bump %d %d %s at %.3f %.3f" $column $row $net $x $y]
+    set left [expr {$x - $bump_pad / 2 + $mesh_width / 2}]
+    set right [expr {$x + $bump_pad / 2 - $mesh_width / 2}]
+    set strap_x [expr {$strap_x - floor(($strap_x - $left) / $mesh_pitch) * $mesh_pitch}]
+    for {} {$strap_x <= $right + 1e-6} {set strap_x [expr {$strap_x + $mesh_pitch}]} {
+      for {set feed_y [expr {$y - $bump_pad / 2 + 0.8}]} {$feed_y <= $y + $bump_pad / 2 - 0.8 + 1e-6} {set feed_y [expr {$feed_y + 1.6}]} {
+        puts [format "power: feed %s M9 %.3f %.3f" $net $strap_x $feed_y]
+      }
+    }
   }
 }

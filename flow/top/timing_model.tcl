@@ -6,9 +6,15 @@ foreach lib $::env(PART_LIBS) {
   read_liberty $lib
 }
 read_db $::env(PART_ODB)
+
+# Time the routed partition behind its own tree
+# The model then carries the partition's insertion delay, which the top's tree balances
+# its own registers against.
+set ::clock_tree_built 1
 read_sdc $::env(PART_MODEL_SDC)
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Write the model
 set corner $::env(PART_CORNER)

@@ -1,0 +1,209 @@
+# Top-level clock tree
+
+source [file join [file dirname [info script]] corners.tcl]
+set results $::env(TOP_RESULTS)
+
+read_db $results/place.odb
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+set_dont_use $::env(TOP_DONT_USE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# Price clock wires as M5
+set_wire_rc -clock -layer M5
+
+# Take the log SRAMs off the clock
+# The tree builder would put them on the partitions' macro tree and clock them well
+# ahead of the registers around them. They join the register tree once it is built.
+set log_rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  lappend log_rams $inst
+  [$inst findITerm clk] disconnect
+}
+puts "cts: [llength $log_rams] log SRAM clock pins taken off the tree"
+
+# Build the trees
+# The trunk leaves the clock pin at the south end of the middle channel and climbs it to the
+# band, where the tree fans out to the top's registers and the partitions' clock pins. The
+# partitions' insertion delay, from their timing models, is balanced against the top's
+# registers. The tree's own skew is bound at 35 ps, against the flat 100 ps that also holds
+# the partition's own 23. Edges at the registers aim at 40 ps at SS, so that they stay under
+# the 60 ps that sign-off allows at TT once routed.
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew 35 \
+  -max_slew 40 \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 20
+
+# Hang each log SRAM on a buffer of its own
+# The buffer hangs on the leaf net of the nearest ungated register, so the SRAM is clocked
+# one buffer after its registers. Hung on the leaf net directly, the SRAM's clock pin slowed
+# the edges of every register there. Hung on the net above the leaf buffer, one SRAM was
+# clocked 100 ps ahead of the other.
+proc ungated {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+foreach inst $log_rams {
+  set ram_pin [$inst findITerm clk]
+  lassign [pin_centre $ram_pin] ram_x ram_y
+  set best_distance 1e18
+  set best_net NULL
+  foreach candidate [$block getInsts] {
+    if {![[$candidate getMaster] isSequential] || [[$candidate getMaster] isBlock]} {
+      continue
+    }
+    set clock_pin [$candidate findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+        || ![ungated [$clock_pin getNet]]} {
+      continue
+    }
+    lassign [pin_centre $clock_pin] x y
+    set distance [expr {abs($x - $ram_x) + abs($y - $ram_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_net [$clock_pin getNet]
+    }
+  }
+  $ram_pin connect $best_net
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list "[$inst getName]/clk"] \
+    -location [list [ord::dbu_to_microns $ram_x] [ord::dbu_to_microns $ram_y]] \
+    -buffer_name log_ram_clock -net_name log_ram_clock_net
+  puts [format "cts: %s/clk on a buffer behind %s, %.1f um from its register" [$inst getName] \
+    [$best_net getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# Give a tree to every gate that got none
+# The tree builder leaves a gate with few registers driving them bare, and sign-off
+# wants a built tree on every clock net.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
+      -buffer_name gate_tree -net_name gate_tree_net
+    puts "cts: buffer on [$net getName] behind [$inst getName], $loads loads"
+  }
+}
+
+# Strengthen the leaf buffers with slow edges
+# A few leaves behind the clock gates still gave edges over sign-off's 60 ps at TT once
+# routed. Each leaf buffer whose output edge is over 40 ps at SS on the placement takes
+# the strongest buffer.
+estimate_parasitics -placement
+set strengthened 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match clkbuf_leaf* [$inst getName]] || $master eq "BUFx12f_ASAP7_75t_L"} {
+    continue
+  }
+  if {[get_property [get_pins [$inst getName]/Y] slew_max] > 40} {
+    replace_cell [$inst getName] BUFx12f_ASAP7_75t_L
+    incr strengthened
+  }
+}
+puts "cts: $strengthened leaf buffers strengthened"
+
+# Read the constraints again behind the tree
+# Port delays now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# Repair setup and hold at both corners
+# A hold margin of 10 ps covers the fast corner's gap to extracted wires.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -hold -hold_margin 10
+
+# Buffer the ports that repair left bare
+# Sign-off wants a buffer of its own at every switching port, and repair takes out the
+# port buffers that it finds no use for.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set bare 0
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    set bare [expr {$driver ne "NULL" && ![string match BUF* [[[$driver getInst] getMaster] getName]]}]
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+      -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+  }
+}
+puts "cts: $port_buffers ports buffered again"
+detailed_placement
+check_placement
+
+# Join new cells to the supplies
+global_connect
+
+# Save the stage
+write_db $results/cts.odb
+write_def $results/cts.def
+write_verilog $results/cts.v
+puts "cts: wrote $results/cts.odb, $results/cts.def and $results/cts.v"
+
+# Report the tree and timing at both corners
+# Skew and latency are reported twice: at the top's own clock pins, and with the
+# partitions' insertion delay added at their clock pins, as in flat timing.
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $results/cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $results/cts_hold.rpt
+foreach corner {slow fast} {
+  puts [format "cts: %s setup worst %.1f ps, total %.1f ps; hold worst %.1f ps, total %.1f ps" $corner \
+    [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+    [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+}
+foreach corner {slow fast} {
+  puts "cts: $corner clock tree"
+  report_clock_skew -corner $corner -digits 1
+  report_clock_skew -corner $corner -digits 1 -include_internal_latency
+  report_clock_latency -corner $corner -digits 1
+  report_clock_latency -corner $corner -digits 1 -include_internal_latency
+}

@@ -1,0 +1,105 @@
+# Top-level routing
+
+source [file join [file dirname [info script]] corners.tcl]
+set results $::env(TOP_RESULTS)
+
+read_db $results/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(TOP_DONT_USE)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Route signals on M2 to M7, clocks from M4
+# M8 and M9 carry the supply straps under the bumps.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Keep vias off the log SRAMs' pin edges
+# A via dropped just inside a bank's pin edge lands on M4 beside its own supply stripe.
+# A strip of M5 blockage 70 nm wide along each pin edge sends it up outside the bank.
+set m5 [$tech findLayer M5]
+set strip [ord::microns_to_dbu 0.07]
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {MY R180}} {
+    set left [expr {[$box xMax] - $strip}]
+    set right [$box xMax]
+  } else {
+    set left [$box xMin]
+    set right [expr {[$box xMin] + $strip}]
+  }
+  lappend keep_outs [odb::dbObstruction_create $block $m5 $left [$box yMin] $right [$box yMax]]
+}
+puts "route: [llength $keep_outs] routing blockages"
+
+# Route globally
+# The stage stops here on any overflow.
+global_route -congestion_report_file $results/route_congestion.rpt
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  puts [format "route: global, %s setup worst %.1f ps, total %.1f ps; hold worst %.1f ps" $corner \
+    [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+    [worst_slack -corner $corner -min]]
+}
+
+# Repair timing on the global routes
+# Hold is repaired 15 ps past zero, because the fast corner lost about 6 ps between the
+# global routes and extraction.
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin 15
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $results/route_congestion_repair.rpt
+global_connect
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  puts [format "route: repaired, %s setup worst %.1f ps, total %.1f ps; hold worst %.1f ps" $corner \
+    [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+    [worst_slack -corner $corner -min]]
+}
+
+# Route in detail
+detailed_route -output_drc $results/route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# Take the blockages out again
+foreach obstruction $keep_outs {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# Fill the rows
+filler_placement $::env(TOP_FILL_CELLS)
+global_connect
+check_placement
+
+# Save the stage and the final views
+# They are written ahead of extraction, which drops the router's patches.
+file mkdir $results/final
+write_db $results/route.odb
+write_def $results/route.def
+write_db $results/final/mte_top.odb
+write_def $results/final/mte_top.def
+write_verilog -remove_cells $::env(TOP_FILL_CELLS) $results/final/mte_top.v
+puts "route: wrote $results/final/mte_top.odb and $results/final/mte_top.def"
+
+# Report timing on extracted wires at both corners
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_design_area
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $results/route_paths.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $results/route_hold.rpt
+foreach corner {slow fast} {
+  puts [format "route: extracted, %s setup worst %.1f ps, total %.1f ps; hold worst %.1f ps, total %.1f ps" \
+    $corner [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+    [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  report_clock_skew -corner $corner -digits 1 -include_internal_latency
+  report_clock_latency -corner $corner -digits 1 -include_internal_latency
+}
