@@ -149,6 +149,8 @@ $(PART_FINAL).gds: $(PART_BUILD)/route.odb $(PART_FLOW)/stream.py
 # the SRAM Liberty without their own power groups.
 PART_SIGNOFF_LIBS := $(PART_BUILD)/libs/fakeram7_128x64.lib $(PART_BUILD)/libs/fakeregfile_128x64.lib
 route-part: $(PART_SIGNOFF_LIBS)
+signoff-libs: $(PART_SIGNOFF_LIBS)
+.PHONY: signoff-libs
 
 $(PART_BUILD)/libs/%.lib: $(LIB_DIR)/%.lib scripts/liberty_without_power.py
 	@mkdir -p $(@D)

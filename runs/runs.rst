@@ -10,16 +10,20 @@ from 4168877 with its clock tree, routing and sign-off changes not yet committed
 with a +). The top's runs started from the commit given, with its clock tree, routing,
 stream and sign-off changes not yet committed.
 
-=================  ==========  =========  ==========================  ========  =====  ========  ========  ==========================  =========
-run                date        commit     stage reached               WNS       TNS    hold      overflow  DRC count                   area
-=================  ==========  =========  ==========================  ========  =====  ========  ========  ==========================  =========
-part-01-cts        2026-12-25  4168877+   clock tree                  +18.8 ps  0      +10.1 ps  n/a       n/a                         5,242 um2
-part-02-route      2026-12-25  4168877+   detailed route, GDS         +27.3 ps  0      +6.5 ps   0         9 router                    5,322 um2
-part-03-signoff    2026-12-25  4168877+   sign-off, then new route    +33.7 ps  0      +8.4 ps   0         9 router, 41 V1.S.3         5,322 um2
-part-04-signoff    2026-12-25  4168877+   sign-off                    +30.9 ps  0      +8.9 ps   0         0                           5,328 um2
-part-05-drop       2026-12-25  4168877+   sign-off, OPEN (gatesim)    +25.3 ps  0      +4.3 ps   0         0                           5,289 um2
-top-01-signoff     2026-12-25  16e167e+   sign-off, FAIL (drop, DRC)  +43.3 ps  0      +7.0 ps   0         19,741 V6.S.1-2-3           46,226 um2
-top-02-signoff     2026-12-25  6d84d39+   sign-off, FAIL (LVS)        +71.1 ps  0      +4.8 ps   0         0                           46,276 um2
-top-03-signoff     2026-12-25  5f0929e+   sign-off, FAIL (levels)     +54.1 ps  0      +10.4 ps  0         0                           46,332 um2
-top-04-signoff     2026-12-25  dbae021+   sign-off, FAIL (levels)     +54.1 ps  0      +10.4 ps  0         0                           46,332 um2
-=================  ==========  =========  ==========================  ========  =====  ========  ========  ==========================  =========
+=================  ==========  =========  ==========================  =========  =====  ========  ========  ==========================  =========
+run                date        commit     stage reached               WNS        TNS    hold      overflow  DRC count                   area
+=================  ==========  =========  ==========================  =========  =====  ========  ========  ==========================  =========
+trial-01-synth     2026-12-25  29b8b17    synthesis, both levels      n/a        n/a    n/a       n/a       n/a                         n/a
+trial-02-place     2026-12-25  29b8b17    placement, partition        +51.0 ps   0      n/a       n/a       n/a                         4,675 um2
+trial-02-place     2026-12-25  ae51e77    placement, top              +109.7 ps  0      +25.4 ps  0         n/a                         45,574 um2
+part-01-cts        2026-12-25  4168877+   clock tree                  +18.8 ps   0      +10.1 ps  n/a       n/a                         5,242 um2
+part-02-route      2026-12-25  4168877+   detailed route, GDS         +27.3 ps   0      +6.5 ps   0         9 router                    5,322 um2
+part-03-signoff    2026-12-25  4168877+   sign-off, then new route    +33.7 ps   0      +8.4 ps   0         9 router, 41 V1.S.3         5,322 um2
+part-04-signoff    2026-12-25  4168877+   sign-off                    +30.9 ps   0      +8.9 ps   0         0                           5,328 um2
+part-05-drop       2026-12-25  4168877+   sign-off, OPEN (gatesim)    +25.3 ps   0      +4.3 ps   0         0                           5,289 um2
+part-06-pass       2026-12-25  2d97271    sign-off, PASS              +25.3 ps   0      +4.3 ps   0         0                           5,289 um2
+top-01-signoff     2026-12-25  16e167e+   sign-off, FAIL (drop, DRC)  +43.3 ps   0      +7.0 ps   0         19,741 V6.S.1-2-3           46,226 um2
+top-02-signoff     2026-12-25  6d84d39+   sign-off, FAIL (LVS)        +71.1 ps   0      +4.8 ps   0         0                           46,276 um2
+top-03-signoff     2026-12-25  5f0929e+   sign-off, FAIL (levels)     +54.1 ps   0      +10.4 ps  0         0                           46,332 um2
+top-04-signoff     2026-12-25  dbae021+   sign-off, FAIL (levels)     +54.1 ps   0      +10.4 ps  0         0                           46,332 um2
+=================  ==========  =========  ==========================  =========  =====  ========  ========  ==========================  =========
