@@ -26,4 +26,5 @@ top-01-signoff     2026-12-25  16e167e+   sign-off, FAIL (drop, DRC)  +43.3 ps  
 top-02-signoff     2026-12-25  6d84d39+   sign-off, FAIL (LVS)        +71.1 ps   0      +4.8 ps   0         0                           46,276 um2
 top-03-signoff     2026-12-25  5f0929e+   sign-off, FAIL (levels)     +54.1 ps   0      +10.4 ps  0         0                           46,332 um2
 top-04-signoff     2026-12-25  dbae021+   sign-off, FAIL (levels)     +54.1 ps   0      +10.4 ps  0         0                           46,332 um2
+top-05-pass        2026-12-25  a04bec9    sign-off, PASS              +54.1 ps   0      +10.4 ps  0         0                           46,332 um2
 =================  ==========  =========  ==========================  =========  =====  ========  ========  ==========================  =========
