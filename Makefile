@@ -251,5 +251,43 @@ signoff: route-part views-part route-top
 	signoff run signoff/mte_part.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_part || status=1; \
 	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_top || status=1; \
 	$(MAKE) $(ROUTED_CHECKS) || status=1; \
-	$(MAKE) xcheck check-floorplan-part check-floorplan-top || status=1; \
+	$(MAKE) xcheck check-floorplan-part check-floorplan-top flat-timing || status=1; \
 	exit $$status
+
+# Flat timing across the hierarchy
+# Times both routed netlists together, with each partition copy under its own parasitics, in
+# the two signed-off modes at the slow and fast corners.
+FLAT_BUILD := build/flat
+FLAT_THREADS := 4
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+flat_libs = $(if $(filter FF,$(1)),$(FAST_LIB_FILES),$(LIB_FILES)) $(MACRO_LIBS) $(LIB_DIR)/fakeram_256x64.lib
+flat_check = LIBS="$(call flat_libs,$(1))" CORNER=$(1) MODE=$(2) THREADS=$(FLAT_THREADS) SDC=$(3) \
+  PART_NETLIST=build/mte_part/final/mte_part.v TOP_NETLIST=build/mte_top/final/mte_top.v \
+  PART_SPEF=build/signoff/mte_part/parasitics/$(1).spef TOP_SPEF=build/signoff/mte_top/parasitics/$(1).spef \
+  sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+.PHONY: flat-timing flat-timing-fault
+flat-timing:
+	mkdir -p $(FLAT_BUILD)
+	status=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
+	  echo "flat-timing: $(corner) $(mode)"; \
+	  $(call flat_check,$(corner),$(mode),constraints/mte_top.sdc) > $(FLAT_BUILD)/$(corner)_$(mode).log 2>&1 || status=1; \
+	  grep "^flat_timing:" $(FLAT_BUILD)/$(corner)_$(mode).log;)) \
+	exit $$status
+
+# The same check with clk cut to 500 ps must fail on setup
+flat-timing-fault:
+	mkdir -p $(FLAT_BUILD)/fault
+	sed -f tests/cases/flat_timing_fast_clk.sed constraints/mte_top.sdc > $(FLAT_BUILD)/fault/mte_top.sdc
+	if $(call flat_check,SS,func,$(FLAT_BUILD)/fault/mte_top.sdc) > $(FLAT_BUILD)/fault/SS_func.log 2>&1; then \
+	  grep "^flat_timing:" $(FLAT_BUILD)/fault/SS_func.log; \
+	  echo "flat-timing-fault: the check passed a 500 ps clk"; exit 1; \
+	elif grep -q "^flat_timing: FAIL SS func setup slack" $(FLAT_BUILD)/fault/SS_func.log; then \
+	  grep "^flat_timing:" $(FLAT_BUILD)/fault/SS_func.log; \
+	  echo "flat-timing-fault: the planted fault was caught"; \
+	else \
+	  grep "^flat_timing:\|Error" $(FLAT_BUILD)/fault/SS_func.log; \
+	  echo "flat-timing-fault: the check failed without a setup violation"; exit 1; \
+	fi

@@ -27,4 +27,5 @@ top-02-signoff     2026-12-25  6d84d39+   sign-off, FAIL (LVS)        +71.1 ps  
 top-03-signoff     2026-12-25  5f0929e+   sign-off, FAIL (levels)     +54.1 ps   0      +10.4 ps  0         0                           46,332 um2
 top-04-signoff     2026-12-25  dbae021+   sign-off, FAIL (levels)     +54.1 ps   0      +10.4 ps  0         0                           46,332 um2
 top-05-pass        2026-12-25  a04bec9    sign-off, PASS              +54.1 ps   0      +10.4 ps  0         0                           46,332 um2
+flat-01            2026-12-25  a04bec9    flat timing, both levels    +25.3 ps   0      +10.4 ps  0         0                           n/a
 =================  ==========  =========  ==========================  =========  =====  ========  ========  ==========================  =========

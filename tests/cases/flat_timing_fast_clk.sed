@@ -1,0 +1,1 @@
+s/^  set clk_period 888.9$/  set clk_period 500/

@@ -15,10 +15,10 @@ each checking four channels, and the spine logic between them.
 
 Both levels pass the sign-off command: `mte_part` ends its whole run with SIGNOFF PASS
 (run part-06) and `mte_top`, with the partition's run as its level below, ends with SIGNOFF
-PASS too (run top-05). The design is still **not signed off**, because three of the
-project's own checks that the requirements add to the command are not written yet: flat
-timing and clock skew across the hierarchy, the idle and partial-load power ratios, and the
-drop of both levels added at 1.25 times full load. They stand in `signoff/pending`, with the
+PASS too (run top-05), and flat timing across the hierarchy passes (run flat-01). The
+design is still **not signed off**, because two of the project's own checks that the
+requirements add to the command are not written yet: the idle and partial-load power
+ratios, and the drop of both levels added at 1.25 times full load. They stand in `signoff/pending`, with the
 partition's port budget for the edge stream, which does not yet match what the top
 delivers. The RTL is not frozen.
 
@@ -32,7 +32,8 @@ README's changed no RTL and no layout.
 | hold slack at FF, 8 ps uncertainty | >= 0 | +4.3 ps | +10.4 ps | part-06, top-05 |
 | fail-flag latency | <= 12 cycles | 10 cycles | | bench, workload |
 | columns per cycle, record time | 2 to 4, product <= 1,026 | 4, 256 cycles | | bench, workload |
-| clock skew | 80 ps in a partition, 100 ps flat | 10.8 ps | 77.3 ps among the top's registers; flat not measured | part-06, top-05 |
+| clock skew | 80 ps in a partition, 100 ps flat | 10.8 ps | 80.8 ps flat at SS, over 15,239 register clock pins | part-06, flat-01 |
+| flat timing, func and shift at SS and FF | >= 0 | | setup +25.3 ps, hold +10.4 ps | flat-01 |
 | clock slew at TT | <= 60 ps | 32.6 ps | 52.2 ps | part-06, top-05 |
 | SLVT share, flops LVT or RVT | <= 25% | 7.8% | 6.2% | Vt check on the routed layouts |
 | scan chains | <= 500 flops | 8 x 354 | 8 x 435, 428, 85 (pclk) | scan shift on the routed netlists |
@@ -68,6 +69,8 @@ results go to `build/`, which is never committed.
 | `make scan-shift-part`, `make scan-shift-top` | a pattern shifted through every scan chain |
 | `make check-vt-mix-part`, `make check-vt-mix-top` | SLVT share and flop thresholds |
 | `make xcheck` | four-state reset simulation |
+| `make flat-timing` | flat timing and clock skew of both routed levels together |
+| `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
 | `signoff run signoff/mte_part.toml` | sign-off of the partition, then `signoff/mte_top.toml` |
 
 ## Documents
