@@ -5,6 +5,7 @@ module mte_event_log
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // Stage 9 flags and stage 2 record control
   input  logic [15:0] flags,
@@ -48,6 +49,14 @@ module mte_event_log
   logic [1:0]       bank_write;
   logic [1:0][7:0]  bank_address;
   logic [1:0][63:0] bank_rdata;
+  logic             record_load;
+  logic             status_load;
+  logic             entry_load;
+  logic             read_load;
+  logic             record_clk;
+  logic             status_clk;
+  logic             entry_clk;
+  logic             read_clk;
 
   // Delay record control from stage 2 to the flags' stage
   always_ff @(posedge clk) begin
@@ -63,7 +72,18 @@ module mte_event_log
   end
 
   // Record number of the stage 9 cycle
-  always_ff @(posedge clk) begin
+  // This and the register groups below are clocked only when they load, because the log
+  // holds still in idle. Each gate's enable is exactly its group's load condition.
+  assign record_load = rst || run_set || first_delay[8];
+
+  mte_clock_gate u_record_gate (
+    .clk        (clk),
+    .enable     (record_load),
+    .test_enable(scan_en),
+    .gated_clk  (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (rst || run_set) begin
       entry_record <= '0;
     end else if (first_delay[8]) begin
@@ -75,8 +95,24 @@ module mte_event_log
   // The write enable drives every entry and address register, so it is formed from the
   // registered failure bits and a registered full flag with no more than one OR gate.
   assign entry_hit = any_fail != '0;
+  assign status_load = rst || clear || entry_hit || write_valid;
+  assign entry_load = entry_hit && !full;
 
-  always_ff @(posedge clk) begin
+  mte_clock_gate u_status_gate (
+    .clk        (clk),
+    .enable     (status_load),
+    .test_enable(scan_en),
+    .gated_clk  (status_clk)
+  );
+
+  mte_clock_gate u_entry_gate (
+    .clk        (clk),
+    .enable     (entry_load),
+    .test_enable(scan_en),
+    .gated_clk  (entry_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (rst || clear) begin
       write_valid <= 1'b0;
       count <= '0;
@@ -93,8 +129,8 @@ module mte_event_log
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_hit && !full) begin
+  always_ff @(posedge entry_clk) begin
+    if (entry_load) begin
       write_bank <= count[0];
       write_address <= count[8:1];
       write_entry <= {entry_record, 6'd0, column_delay[9], flags};
@@ -130,7 +166,16 @@ module mte_event_log
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign read_load = read || read_go || (read_pending && !read_in_range) || read_issued;
+
+  mte_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_load),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read) begin
       read_entry <= read_index;
     end

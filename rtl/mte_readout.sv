@@ -5,6 +5,7 @@ module mte_readout
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   // Command
   input  logic             start,
@@ -55,6 +56,11 @@ module mte_readout
   logic [4:0]  fifo_count;
   logic        skid_valid;
   logic [64:0] skid_word;
+  logic        output_load;
+  logic        request_clk;
+  logic        fifo_clk;
+  logic        skid_clk;
+  logic        output_clk;
 
   // Issue against credits, to partitions whose clock runs
   assign issue = active && !issue_done && credits != '0 && gate_enable[issue_part];
@@ -93,7 +99,17 @@ module mte_readout
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate each data register group with its own load enable
+  // The readout holds still in idle and during records, and its 1,200 data flops were the
+  // largest share of the idle power. Each gate's enable is exactly its group's load condition.
+  mte_clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (issue),
+    .test_enable(scan_en),
+    .gated_clk  (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (issue) begin
       request_column <= issue_column;
       request_clear <= clear_mode;
@@ -132,7 +148,14 @@ module mte_readout
   end
 
   // Output FIFO
-  always_ff @(posedge clk) begin
+  mte_clock_gate u_fifo_gate (
+    .clk        (clk),
+    .enable     (fifo_write),
+    .test_enable(scan_en),
+    .gated_clk  (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
     if (fifo_write) begin
       fifo[write_pointer] <= {returned_count == 12'(WORDS - 1), response_word};
     end
@@ -160,8 +183,17 @@ module mte_readout
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
+  // Load the skid register with each word that leaves the FIFO
+  // It is read only while skid_valid is set, which needs a pop in the cycle that sets it.
+  mte_clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (fifo_pop),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    if (fifo_pop) begin
       skid_word <= fifo[read_pointer];
     end
   end
@@ -171,18 +203,29 @@ module mte_readout
     if (rst) begin
       skid_valid <= 1'b0;
       rdo_valid <= 1'b0;
-      rdo_last <= 1'b0;
-      rdo_data <= '0;
     end else if (output_open) begin
       skid_valid <= 1'b0;
       rdo_valid <= skid_valid || fifo_pop;
-      if (skid_valid) begin
-        {rdo_last, rdo_data} <= skid_word;
-      end else if (fifo_pop) begin
-        {rdo_last, rdo_data} <= fifo[read_pointer];
-      end
     end else begin
       skid_valid <= skid_valid || fifo_pop;
+    end
+  end
+
+  assign output_load = output_open && (skid_valid || fifo_pop);
+
+  mte_clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (rst || output_load),
+    .test_enable(scan_en),
+    .gated_clk  (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (rst) begin
+      rdo_last <= 1'b0;
+      rdo_data <= '0;
+    end else if (output_load) begin
+      {rdo_last, rdo_data} <= skid_valid ? skid_word : fifo[read_pointer];
     end
   end
 

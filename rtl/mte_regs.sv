@@ -5,6 +5,7 @@ module mte_regs
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   // Register crossing
   input  logic             request,
@@ -145,6 +146,13 @@ module mte_regs
   logic [31:0]          mask_wdata_high;
   logic [63:0]          mask_rdata;
   logic                 mask_write_mode;
+  logic                 cfg_load;
+  logic                 access_clk;
+  logic                 decode_clk;
+  logic                 settings_clk;
+  logic                 staging_clk;
+  logic                 mask_rdata_clk;
+  logic                 acknowledge_clk;
   logic                 mask_write_pending;
   logic                 log_high_half;
 
@@ -175,7 +183,17 @@ module mte_regs
   end
 
   // Capture the held request
-  always_ff @(posedge clk) begin
+  // This and the data register groups below are clocked only when they load, because the
+  // register file holds still between accesses. Each gate's enable is exactly its group's
+  // load condition.
+  mte_clock_gate u_access_gate (
+    .clk        (clk),
+    .enable     (serve),
+    .test_enable(scan_en),
+    .gated_clk  (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (serve) begin
       access_offset <= {request_address, 2'b00};
       access_write <= request_write;
@@ -227,7 +245,14 @@ module mte_regs
       (match[TIMEBASE] && !timebase_legal) ||
       (match[COMMAND] && !command_legal)));
 
-  always_ff @(posedge clk) begin
+  mte_clock_gate u_decode_gate (
+    .clk        (clk),
+    .enable     (state == ACCESS_DECODE),
+    .test_enable(scan_en),
+    .gated_clk  (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
     if (state == ACCESS_DECODE) begin
       selected <= match;
       refused <= refuse;
@@ -298,7 +323,14 @@ module mte_regs
   end
 
   // Settings and mask staging registers
-  always_ff @(posedge clk) begin
+  mte_clock_gate u_settings_gate (
+    .clk        (clk),
+    .enable     (rst || write_accept),
+    .test_enable(scan_en),
+    .gated_clk  (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (rst) begin
       run <= 1'b0;
       channel_enable <= 16'hFFFF;
@@ -339,28 +371,48 @@ module mte_regs
   // A read returns through the partition's band registers, five cycles after the request.
   assign mask_active = state == ACCESS_MASK_OPEN || state == ACCESS_MASK_WAIT;
 
+  assign cfg_load = state == ACCESS_MASK_OPEN && gate_enable[mask_part];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_valid <= '0;
       mask_write_pending <= 1'b0;
-      mask_rdata <= '0;
     end else begin
       cfg_valid <= '0;
-      if (state == ACCESS_MASK_OPEN && gate_enable[mask_part]) begin
+      if (cfg_load) begin
         cfg_valid <= 4'b0001 << mask_part;
       end
       mask_write_pending <= cfg_valid != '0 && cfg_write;
-      if (mask_read_finish) begin
-        mask_rdata <= cfg_rdata[mask_part];
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  mte_clock_gate u_mask_rdata_gate (
+    .clk        (clk),
+    .enable     (rst || mask_read_finish),
+    .test_enable(scan_en),
+    .gated_clk  (mask_rdata_clk)
+  );
+
+  always_ff @(posedge mask_rdata_clk) begin
+    if (rst) begin
+      mask_rdata <= '0;
+    end else if (mask_read_finish) begin
+      mask_rdata <= cfg_rdata[mask_part];
+    end
+  end
+
+  mte_clock_gate u_staging_gate (
+    .clk        (clk),
+    .enable     (execute_mask || cfg_load),
+    .test_enable(scan_en),
+    .gated_clk  (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
     if (execute_mask) begin
       mask_write_mode <= access_wdata[0];
     end
-    if (state == ACCESS_MASK_OPEN && gate_enable[mask_part]) begin
+    if (cfg_load) begin
       cfg_write <= mask_write_mode;
       cfg_addr <= mask_address[7:0];
       cfg_wdata <= {mask_wdata_high, mask_wdata_low};
@@ -470,10 +522,22 @@ module mte_regs
   always_ff @(posedge clk) begin
     if (acknowledge_set) begin
       acknowledge <= 1'b1;
-      acknowledge_rdata <= response_data;
-      acknowledge_slverr <= execute_finish && refused;
     end else if (!request_seen) begin
       acknowledge <= 1'b0;
+    end
+  end
+
+  mte_clock_gate u_acknowledge_gate (
+    .clk        (clk),
+    .enable     (acknowledge_set),
+    .test_enable(scan_en),
+    .gated_clk  (acknowledge_clk)
+  );
+
+  always_ff @(posedge acknowledge_clk) begin
+    if (acknowledge_set) begin
+      acknowledge_rdata <= response_data;
+      acknowledge_slverr <= execute_finish && refused;
     end
   end
 

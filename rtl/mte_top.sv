@@ -164,6 +164,7 @@ module mte_top
   mte_regs u_regs (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .request           (request),
     .request_address   (request_address),
     .request_write     (request_write),
@@ -438,6 +439,7 @@ module mte_top
   mte_event_log u_event_log (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .flags       (stage9_flags),
     .any_fail    (stage9_any_fail),
     .first       (ctl_first),
@@ -457,6 +459,7 @@ module mte_top
   mte_readout u_readout (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .start           (readout_start),
     .clear_after_read(readout_clear),
     .active          (readout_active),
