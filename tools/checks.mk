@@ -139,3 +139,61 @@ check-vt-mix-fault: $(VT_FAULT_DEF)
 	else \
 	  tail -5 $(VT_BUILD)/fault.log; echo "check-vt-mix-fault: the check failed, but not on the SLVT flops"; exit 1; \
 	fi
+
+# Standard-cell power of the full-load, idle and partial-load workloads
+# The routed netlists run each bench test twice in the simulator: once whole, which must
+# pass and gives the power window, and once with the window dumped. The timer then reads
+# both levels' parasitics and the dump at SS.
+POWER_BUILD := build/power
+POWER_PART_NETLIST ?= build/mte_part/final/mte_part.v
+POWER_TOP_NETLIST ?= build/mte_top/final/mte_top.v
+POWER_SEED := 1
+POWER_LIBS = $(LIB_FILES) $(PART_SIGNOFF_LIBS) $(LIB_DIR)/fakeram_256x64.lib
+POWER_SOURCES = $(SIM_CELLS) $(SIM_MODELS) $(POWER_PART_NETLIST) $(POWER_TOP_NETLIST) rtl/mte_pkg.sv \
+  tb/mte_model.sv tb/mte_tb.sv tb/mte_power_tb.sv
+POWER_RUN = $(POWER_BUILD)/sim/power +period_ns=0.8889 +seed=$(POWER_SEED) +verilator+rand+reset+2 +verilator+seed+1
+
+power_window = $(POWER_RUN) +test=$(2) +dump_from_ns=1e12 +dump_to_ns=2e12 +vcd=none > $(POWER_BUILD)/$(1)_bench.log 2>&1 && \
+  grep -qx "BENCH PASS" $(POWER_BUILD)/$(1)_bench.log && \
+  from=$$(sed -n 's/^FIGURE power_from_ns //p' $(POWER_BUILD)/$(1)_bench.log) && \
+  to=$$(sed -n 's/^FIGURE power_to_ns //p' $(POWER_BUILD)/$(1)_bench.log) && \
+  [ -n "$$from" ] && [ -n "$$to" ] && echo "power-ratio: $(1) ($(2)) window $$from to $$to ns"
+power_dump = $(POWER_RUN) +test=$(2) +dump_from_ns=$$from +dump_to_ns=$$to +vcd=$(POWER_BUILD)/$(1)_raw.vcd \
+  > $(POWER_BUILD)/$(1)_dump.log 2>&1 && \
+  python3 scripts/vcd_window.py $(POWER_BUILD)/$(1)_raw.vcd $(POWER_BUILD)/$(1).vcd --from-ns $$from --to-ns $$to && \
+  rm -f $(POWER_BUILD)/$(1)_raw.vcd
+power_timing = WORKLOAD=$(1) LIBS="$(POWER_LIBS)" SDC=constraints/mte_top.sdc \
+  PART_NETLIST=$(POWER_PART_NETLIST) TOP_NETLIST=$(POWER_TOP_NETLIST) \
+  PART_SPEF=build/signoff/mte_part/parasitics/SS.spef TOP_SPEF=build/signoff/mte_top/parasitics/SS.spef \
+  VCD=$(POWER_BUILD)/$(1).vcd SCOPE=mte_power_tb/bench/dut \
+  laypnr -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/power_workload.tcl > $(POWER_BUILD)/$(1).log 2>&1; \
+  status=$$?; grep "^power:" $(POWER_BUILD)/$(1).log; [ $$status -eq 0 ]
+power_judge = python3 scripts/power_ratio.py --full $(1) --idle $(2) --partial $(3)
+
+.PHONY: power-ratio power-ratio-fault
+
+power-ratio: $(SIM_CELLS)
+	@mkdir -p $(POWER_BUILD)/sim
+	$(SIMULATOR) verilate --binary --timing --trace --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+	  -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(CHECK_THREADS) \
+	  --top-module mte_power_tb --Mdir $(POWER_BUILD)/sim -o power $(POWER_SOURCES) > $(POWER_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(POWER_BUILD)/build.log; exit 1; }
+	$(call power_window,full,workload) && $(call power_dump,full,workload)
+	$(call power_window,idle,idle) && $(call power_dump,idle,idle)
+	$(call power_window,partial,partial) && $(call power_dump,partial,partial)
+	$(call power_timing,full)
+	$(call power_timing,idle)
+	$(call power_timing,partial)
+	$(call power_judge,$(POWER_BUILD)/full.log,$(POWER_BUILD)/idle.log,$(POWER_BUILD)/partial.log) \
+	  > $(POWER_BUILD)/ratio.log; status=$$?; cat $(POWER_BUILD)/ratio.log; exit $$status
+
+# The same judgement with the full-load figures given for idle must fail
+power-ratio-fault:
+	if $(call power_judge,$(POWER_BUILD)/full.log,$(POWER_BUILD)/full.log,$(POWER_BUILD)/partial.log) \
+	    > $(POWER_BUILD)/fault.log; then \
+	  cat $(POWER_BUILD)/fault.log; echo "power-ratio-fault: the check passed an idle at full load"; exit 1; \
+	elif grep "^power_ratio: FAIL idle" $(POWER_BUILD)/fault.log; then \
+	  echo "power-ratio-fault: the planted fault was caught"; \
+	else \
+	  cat $(POWER_BUILD)/fault.log; echo "power-ratio-fault: the check failed, but not on idle"; exit 1; \
+	fi
