@@ -251,8 +251,38 @@ signoff: route-part views-part route-top
 	signoff run signoff/mte_part.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_part || status=1; \
 	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_top || status=1; \
 	$(MAKE) $(ROUTED_CHECKS) || status=1; \
-	$(MAKE) xcheck check-floorplan-part check-floorplan-top flat-timing || status=1; \
+	$(MAKE) xcheck check-floorplan-part check-floorplan-top flat-timing power-ratio ir-total || status=1; \
 	exit $$status
+
+# Static drop of both levels added at 1.25 times full load
+# Adds each rail's worst drop at the top and in a partition from the sign-off runs, and draws
+# a map of each level and rail.
+IR_BUILD := build/ir
+ir_total = OPENBLAS_NUM_THREADS=1 python3 scripts/ir_total.py --part-dir build/signoff/mte_part/ir \
+  --supply 0.63 --scale 1.25 --limit-pct 3.0
+
+.PHONY: ir-total ir-total-fault
+ir-total:
+	mkdir -p $(IR_BUILD)
+	$(ir_total) --top-dir build/signoff/mte_top/ir --maps $(IR_BUILD) > $(IR_BUILD)/ir_total.log 2>&1; \
+	  status=$$?; grep "^ir_total:" $(IR_BUILD)/ir_total.log; exit $$status
+
+# The same check with one top VSS pin at 25 mV must fail on VSS
+ir-total-fault:
+	mkdir -p $(IR_BUILD)/fault/top
+	ln -sf $(CURDIR)/build/signoff/mte_top/ir/VDD.voltage.csv $(IR_BUILD)/fault/top/VDD.voltage.csv
+	sed -f tests/cases/ir_total_deep_drop.sed build/signoff/mte_top/ir/VSS.voltage.csv > $(IR_BUILD)/fault/top/VSS.voltage.csv
+	if $(ir_total) --top-dir $(IR_BUILD)/fault/top --top-report build/signoff/mte_top/report.json \
+	    --maps $(IR_BUILD)/fault > $(IR_BUILD)/fault/ir_total.log 2>&1; then \
+	  grep "^ir_total:" $(IR_BUILD)/fault/ir_total.log; \
+	  echo "ir-total-fault: the check passed a 25 mV VSS pin"; exit 1; \
+	elif grep -q "^ir_total: FAIL VSS [0-9.]* mV over" $(IR_BUILD)/fault/ir_total.log; then \
+	  grep "^ir_total: .*FAIL" $(IR_BUILD)/fault/ir_total.log; \
+	  echo "ir-total-fault: the planted fault was caught"; \
+	else \
+	  grep "^ir_total:" $(IR_BUILD)/fault/ir_total.log; \
+	  echo "ir-total-fault: the check failed without a VSS drop"; exit 1; \
+	fi
 
 # Flat timing across the hierarchy
 # Times both routed netlists together, with each partition copy under its own parasitics, in
@@ -262,7 +292,7 @@ FLAT_THREADS := 4
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 flat_libs = $(if $(filter FF,$(1)),$(FAST_LIB_FILES),$(LIB_FILES)) $(MACRO_LIBS) $(LIB_DIR)/fakeram_256x64.lib
-flat_check = LIBS="$(call flat_libs,$(1))" CORNER=$(1) MODE=$(2) THREADS=$(FLAT_THREADS) SDC=$(3) \
+flat_check = LIBS="$(call flat_libs,$(1))" CORNER=$(1) MODE=$(2) THREADS=$(FLAT_THREADS) SDC=$(3) PART_SDC=$(4) \
   PART_NETLIST=build/mte_part/final/mte_part.v TOP_NETLIST=build/mte_top/final/mte_top.v \
   PART_SPEF=build/signoff/mte_part/parasitics/$(1).spef TOP_SPEF=build/signoff/mte_top/parasitics/$(1).spef \
   sta -no_init -no_splash -exit scripts/flat_timing.tcl
@@ -273,21 +303,29 @@ flat-timing:
 	status=0; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
 	  echo "flat-timing: $(corner) $(mode)"; \
-	  $(call flat_check,$(corner),$(mode),constraints/mte_top.sdc) > $(FLAT_BUILD)/$(corner)_$(mode).log 2>&1 || status=1; \
+	  $(call flat_check,$(corner),$(mode),constraints/mte_top.sdc,constraints/mte_part.sdc) \
+	    > $(FLAT_BUILD)/$(corner)_$(mode).log 2>&1 || status=1; \
 	  grep "^flat_timing:" $(FLAT_BUILD)/$(corner)_$(mode).log;)) \
 	exit $$status
 
-# The same check with clk cut to 500 ps must fail on setup
+# The same check must fail on each planted fault
+# A clk cut to 500 ps must fail setup, a partition root gate slowed by 120 ps must fail the
+# partition's clock spread, and an edge budget cut to 100 ps must fail that budget.
+flat_fault = mkdir -p $(FLAT_BUILD)/fault && \
+  sed -f tests/cases/$(1).sed constraints/mte_top.sdc > $(FLAT_BUILD)/fault/$(1)_top.sdc && \
+  sed -f tests/cases/$(1).sed constraints/mte_part.sdc > $(FLAT_BUILD)/fault/$(1)_part.sdc && \
+  if $(call flat_check,SS,func,$(FLAT_BUILD)/fault/$(1)_top.sdc,$(FLAT_BUILD)/fault/$(1)_part.sdc) \
+      > $(FLAT_BUILD)/fault/$(1).log 2>&1; then \
+    grep "^flat_timing:" $(FLAT_BUILD)/fault/$(1).log; \
+    echo "flat-timing-fault: the check passed $(1)"; exit 1; \
+  elif grep "^flat_timing: FAIL SS func $(2)" $(FLAT_BUILD)/fault/$(1).log; then \
+    echo "flat-timing-fault: $(1) was caught"; \
+  else \
+    grep "^flat_timing:\|Error" $(FLAT_BUILD)/fault/$(1).log; \
+    echo "flat-timing-fault: $(1) failed, but not on $(2)"; exit 1; \
+  fi
+
 flat-timing-fault:
-	mkdir -p $(FLAT_BUILD)/fault
-	sed -f tests/cases/flat_timing_fast_clk.sed constraints/mte_top.sdc > $(FLAT_BUILD)/fault/mte_top.sdc
-	if $(call flat_check,SS,func,$(FLAT_BUILD)/fault/mte_top.sdc) > $(FLAT_BUILD)/fault/SS_func.log 2>&1; then \
-	  grep "^flat_timing:" $(FLAT_BUILD)/fault/SS_func.log; \
-	  echo "flat-timing-fault: the check passed a 500 ps clk"; exit 1; \
-	elif grep -q "^flat_timing: FAIL SS func setup slack" $(FLAT_BUILD)/fault/SS_func.log; then \
-	  grep "^flat_timing:" $(FLAT_BUILD)/fault/SS_func.log; \
-	  echo "flat-timing-fault: the planted fault was caught"; \
-	else \
-	  grep "^flat_timing:\|Error" $(FLAT_BUILD)/fault/SS_func.log; \
-	  echo "flat-timing-fault: the check failed without a setup violation"; exit 1; \
-	fi
+	$(call flat_fault,flat_timing_fast_clk,setup slack)
+	$(call flat_fault,flat_timing_late_root_gate,u_part2 clk arrival spread)
+	$(call flat_fault,flat_timing_tight_edge_budget,u_part[0-3] edge_inputs max)

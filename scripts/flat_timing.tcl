@@ -1,10 +1,12 @@
 # Flat timing across the hierarchy
 
 # Inputs come from the environment: CORNER (SS or FF), MODE (func or shift), LIBS (the corner's
-# Liberty, macros included), SDC, PART_NETLIST, TOP_NETLIST, PART_SPEF, TOP_SPEF and THREADS.
+# Liberty, macros included), SDC, PART_SDC, PART_NETLIST, TOP_NETLIST, PART_SPEF, TOP_SPEF and
+# THREADS.
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set skew_limit 100.0
+set part_skew_limit 80.0
 sta::set_thread_count $::env(THREADS)
 puts "flat_timing: corner $corner, mode $mode"
 
@@ -70,6 +72,7 @@ set latest ""
 set sinks 0
 set part_sinks 0
 set unclocked {}
+array set part_arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[string match fake* [get_property [$pin instance] ref_name]]} {
     continue
@@ -104,8 +107,9 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     continue
   }
   incr sinks
-  if {[string match u_part*/* [get_full_name $pin]]} {
+  if {[regexp {^(u_part[0-9]+)/} [get_full_name $pin] -> part]} {
     incr part_sinks
+    lappend part_arrivals($part) $arrival
   }
   if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
     set earliest [list $arrival [get_full_name $pin]]
@@ -138,6 +142,151 @@ if {$sinks == 0} {
   puts [format "flat_timing: %s %s clk arrival spread %.1f ps over %d register clock pins, %d in the partitions" $corner $mode $spread $sinks $part_sinks]
   puts [format "flat_timing:   earliest %.1f ps at %s" {*}$earliest]
   puts [format "flat_timing:   latest %.1f ps at %s" {*}$latest]
+}
+
+# Find each partition's clock spread and mean arrival
+# The partition's port budgets count from the mean clock arrival at its registers.
+set part_means {}
+foreach part $parts {
+  if {![info exists part_arrivals($part)]} {
+    lappend failures "no register clock pin in $part has a clock arrival"
+    continue
+  }
+  set values [lsort -real $part_arrivals($part)]
+  set part_spread [expr {[lindex $values end] - [lindex $values 0]}]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set part_means $part $mean
+  puts [format "flat_timing: %s %s %s clk arrival spread %.1f ps over %d register clock pins, mean %.1f ps" \
+    $corner $mode $part $part_spread [llength $values] $mean]
+  if {$part_spread > $part_skew_limit} {
+    lappend failures [format "%s clk arrival spread %.1f ps over %.0f ps" $part $part_spread $part_skew_limit]
+  }
+}
+
+# Read the partition's port budgets
+# Each group's budget is taken from the partition's own constraints, in ps from its mean
+# clock arrival.
+set sdc_file [open $::env(PART_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set budgets {}
+# A pin belongs to the first group whose pattern it matches. Both modes hold scan_en
+# constant, so its group is left out.
+set groups {test_inputs input scan_en edge_inputs input edge_* reset_inputs input rst
+  gate_inputs input ctl_gate_en scan_inputs input scan_* band_inputs input *
+  scan_outputs output scan_* band_outputs output *}
+foreach {group kind pattern} $groups {
+  foreach bound {max min} {
+    if {[regexp "set_${kind}_delay \\{\\*\\}\\\$outside -$bound (-?\[0-9.\]+) \\\$$group\\M" $sdc_text -> value]} {
+      dict set budgets $group $bound $value
+    } else {
+      lappend failures "no $bound budget for $group in $::env(PART_SDC)"
+      dict set budgets $group $bound ""
+    }
+  }
+}
+foreach edge {setup hold} {
+  if {[regexp "set_clock_uncertainty -$edge (\[0-9.\]+)" $sdc_text -> value]} {
+    set uncertainty($edge) $value
+  } else {
+    lappend failures "no $edge uncertainty in $::env(PART_SDC)"
+    set uncertainty($edge) 0
+  }
+}
+set period [get_property [get_clocks clk] period]
+
+# Compare what the top gives each partition port with its budget
+# Each figure is in the terms of the partition's set_input_delay or set_output_delay. An
+# input's is its latest or earliest arrival less the mean. An output's is the delay that
+# the top's capture puts after the pin, from the required times less the clock uncertainty,
+# which the partition's own timing adds too. A late figure must not exceed its budget and
+# an early one must not fall below it.
+proc port_figure {pin kind bound mean period} {
+  set values {}
+  foreach rf {rise fall} {
+    set arrival [get_property $pin arrival_${bound}_$rf]
+    set slack [get_property $pin slack_${bound}_$rf]
+    if {$arrival eq "" || $slack eq "" || abs($arrival) > 1e9 || abs($slack) > 1e9} {
+      continue
+    }
+    if {$kind eq "input"} {
+      lappend values [expr {$arrival - $mean}]
+    } elseif {$bound eq "max"} {
+      lappend values [expr {$period + $mean - ($arrival + $slack) - $::uncertainty(setup)}]
+    } else {
+      lappend values [expr {$mean - ($arrival - $slack) + $::uncertainty(hold)}]
+    }
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  if {$bound eq "min"} {
+    return [tcl::mathfunc::min {*}$values]
+  }
+  return [tcl::mathfunc::max {*}$values]
+}
+
+if {$mode eq "func"} {
+  foreach part [dict keys $part_means] {
+    set mean [dict get $part_means $part]
+    foreach {group kind pattern} $groups {
+      if {$group eq "test_inputs"} {
+        continue
+      }
+      set pins {}
+      foreach pin [get_pins $part/*] {
+        set name [get_name $pin]
+        set direction [get_property $pin direction]
+        if {$name eq "clk" || $direction ne $kind} {
+          continue
+        }
+        foreach {first first_kind first_pattern} $groups {
+          if {$first_kind eq $direction && [string match $first_pattern $name]} {
+            break
+          }
+        }
+        if {$first eq $group} {
+          lappend pins $pin
+        }
+      }
+      foreach bound {max min} {
+        set budget [dict get $budgets $group $bound]
+        set worst ""
+        set worst_pin ""
+        set untimed 0
+        set least_slack ""
+        foreach pin $pins {
+          set figure [port_figure $pin $kind $bound $mean $period]
+          if {$figure eq ""} {
+            incr untimed
+            continue
+          }
+          set slack [get_property $pin slack_$bound]
+          if {$least_slack eq "" || $slack < $least_slack} {
+            set least_slack $slack
+          }
+          set later [expr {$bound eq "min" ? $figure < $worst : $figure > $worst}]
+          if {$worst eq "" || $later} {
+            set worst $figure
+            set worst_pin [get_full_name $pin]
+          }
+        }
+        if {$worst eq "" || $budget eq ""} {
+          lappend failures "$part $group $bound: no timed pin or no budget"
+          continue
+        }
+        set over [expr {$bound eq "min" ? $worst < $budget : $worst > $budget}]
+        puts [format "flat_timing: %s %s %s %s %s %.1f ps against a budget of %s ps at %s, %d pins, %d untimed, least %s slack %.1f ps" \
+          $corner $mode $part $group $bound $worst $budget $worst_pin [llength $pins] $untimed $bound $least_slack]
+        # Late edges are judged at SS and early ones at FF, where the partition's own
+        # timing binds them.
+        set judged [expr {($bound eq "max") == ($corner eq "SS")}]
+        if {$over && $judged} {
+          lappend failures [format "%s %s %s %.1f ps against a budget of %s ps" $part $group $bound $worst $budget]
+        }
+      }
+    }
+  }
 }
 
 # Judge
