@@ -46,38 +46,63 @@ set_load 18 [all_outputs]
 # Port budgets
 # Every input is launched by a top register and every output is captured by one, so a
 # budget is the top's share of the cycle, counted from the mean clock arrival at this
-# partition's registers. Figures at SS with LVT cells, before the 5% derate:
-#   register clock to output 55 ps (FF corner 29 ps), setup 23 ps, hold 8 ps
-#   BUFx4 repeater with 100 um of M4 or M5 wiring 77 ps
-#   30 ps between a top register's clock and this mean, the window that sign-off allows
-#   registers on port paths
+# partition's registers. Each is the most that the routed top gave any of the four
+# partitions at SS, rounded up with 30 to 70 ps to spare, and the partition has the rest.
+# The early budgets hold at FF with at least 10 ps to spare.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Edge stream, west side
-# The eastern partitions take their edges from distribution registers in the west
-# channel, over about 200 um of band and middle channel:
-#   (55 + 2 x 77) x 1.05 + 30 = 250 ps
-# The western partitions sit across a channel of 10 um from those registers, which gives
-# the least delay: 29 x 0.95 - 30 = -3 ps, taken as -5 ps.
+# The eastern partitions take their edges from distribution registers in the west channel,
+# over about 200 um of band and middle channel, and got them up to 569 ps after the mean.
+# The western partitions sit across a channel of 10 um from those registers.
 set edge_inputs [get_ports {edge_*}]
-set_input_delay {*}$outside -max 250 $edge_inputs
+set_input_delay {*}$outside -max 620 $edge_inputs
 set_input_delay {*}$outside -min -5 $edge_inputs
 
+# Scan enable
+# Both signed-off modes hold it constant, so the top never times it. Layout leaves it free
+# and meets the root gate's test enable with it, at the reset's budget.
+set test_inputs [get_ports scan_en]
+set_input_delay {*}$outside -max 240 $test_inputs
+set_input_delay {*}$outside -min -5 $test_inputs
+
+# Reset, south side
+# The partition's reset comes from a register of the top's reset stage and arrived up to
+# 198 ps after the mean.
+set reset_inputs [get_ports rst]
+set_input_delay {*}$outside -max 240 $reset_inputs
+set_input_delay {*}$outside -min -5 $reset_inputs
+
 # Spine band inputs, south side
-# Framer control, configuration, readout requests, reset and scan come from band
-# registers within 100 um of their pins:
-#   (55 + 77) x 1.05 + 30 = 170 ps
-set band_inputs [get_ports -filter "direction == input" {rst ctl_* cfg_* rdo_* scan_*}]
-set_input_delay {*}$outside -max 170 $band_inputs
+# Framer control, configuration and readout requests fan out from the spine to all four
+# partitions and arrived up to 501 ps after the mean.
+set band_inputs [get_ports {ctl_active ctl_first ctl_last ctl_base* ctl_step* ctl_chan_en* cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_clear rdo_valid rdo_col* rdo_clear}]
+set_input_delay {*}$outside -max 560 $band_inputs
 set_input_delay {*}$outside -min -5 $band_inputs
 
+# Root clock gate enable
+# Its register sits beside the partition's clock pin, and the enable arrived up to 295 ps
+# after the mean. It meets the root gate at the pin, before the insertion delay.
+set gate_inputs [get_ports ctl_gate_en]
+set_input_delay {*}$outside -max 340 $gate_inputs
+set_input_delay {*}$outside -min -5 $gate_inputs
+
 # Spine band outputs, south side
-# Fail flags, configuration and readout returns and scan outputs are captured by band
-# registers within 100 um of their pins:
-#   (77 + 23) x 1.05 + 30 = 135 ps
-# For hold, the capture register may be clocked 30 ps late and holds for 8 ps, with no
-# wire at least, so an output must not change within 38 ps of the edge: -40 ps.
-set band_outputs [all_outputs]
-set_output_delay {*}$outside -max 135 $band_outputs
+# Fail flags and configuration and readout returns are captured by band registers, which
+# took up to 316 ps of the cycle after the pin. For hold, an output must not change within
+# 38 ps of the edge (a capture register clocked 30 ps late that holds for 8 ps).
+set band_outputs [get_ports {fail_flags* cfg_rvalid cfg_rdata* cfg_busy rdo_rvalid rdo_rdata*}]
+set_output_delay {*}$outside -max 380 $band_outputs
 set_output_delay {*}$outside -min -40 $band_outputs
+
+# Scan chain ports
+# Chains join the top's chains through the band and middle channel, which took up to
+# 538 ps in and 565 ps out. Shift runs at 10 ns, so these budgets bind only the func mode,
+# where scan_en is held low.
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$outside -max 620 $scan_inputs
+set_input_delay {*}$outside -min -5 $scan_inputs
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$outside -max 600 $scan_outputs
+set_output_delay {*}$outside -min -40 $scan_outputs

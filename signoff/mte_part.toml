@@ -42,17 +42,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Port budgets, derived from the top's floorplan in the partition's SDC
+# Port budgets, rewritten from the routed top in the partition's SDC
 [[timing.port]]
 name = ["*"]
-input_ns = [-0.005, 0.17]
-output_ns = [-0.04, 0.135]
+input_ns = [-0.005, 0.24]
+output_ns = [-0.04, 0.38]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 18.0
 
 [[timing.port]]
 name = ["edge_*"]
-input_ns = [-0.005, 0.25]
+input_ns = [-0.005, 0.62]
+
+[[timing.port]]
+name = ["ctl_gate_en"]
+input_ns = [-0.005, 0.34]
+
+[[timing.port]]
+name = ["ctl_active", "ctl_first", "ctl_last", "ctl_base*", "ctl_step*", "ctl_chan_en*", "cfg_valid", "cfg_write",
+  "cfg_addr*", "cfg_wdata*", "cfg_clear", "rdo_valid", "rdo_col*", "rdo_clear"]
+input_ns = [-0.005, 0.56]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [-0.005, 0.62]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [-0.04, 0.60]
 
 # Supply feed points
 # The top lays M7 straps of each net across every partition at a 10 um pitch and joins
