@@ -39,49 +39,41 @@ foreach inst [$block getInsts] {
 # Keep rows 1 um clear of every macro edge for pin access
 set macro_halo 1.0
 
-# Size a 3:2 core for 53% with the taps
-# The taps' area is measured on a trial floorplan of the size that cells and macros
-# alone give, and the core is then sized again with it. The margin of 2.16 um is 40
-# sites, 8 rows and 45 M4 tracks, so that rows, tracks and the macros' pins line up.
-set utilization 0.53
-set tap_distance 25.0
+# Size the core
+# The core keeps the size that the first synthesized netlist gave for a 3:2 core at 53% with
+# the taps, and is fixed with the RTL, so that the top's floorplan, grid and bump sites
+# hold. The margin of 2.16 um is 40 sites, 8 rows and 45 M4 tracks, so that rows, tracks
+# and the macros' pins line up.
 set site_width 0.054
 set row_height 0.27
+set core_width 119.178
+set core_height 79.380
 set margin 2.16
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site $::env(SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+# Place the macros, then taps and end caps round them
+source [file join $flow_dir macros.tcl]
+tapcell -distance 25.0 \
+  -tapcell_master $::env(TAP_CELL) \
+  -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# Count the taps
 set tap [[ord::get_db] findMaster $::env(TAP_CELL)]
-set tap_area 0.0
-foreach pass {trial final} {
-  set core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
-  set core_width [expr {$site_width * round(sqrt(1.5 * $core_area) / $site_width)}]
-  set core_height [expr {$row_height * round(sqrt($core_area / 1.5) / $row_height)}]
-  set die_width [expr {$core_width + 2 * $margin}]
-  set die_height [expr {$core_height + 2 * $margin}]
-  initialize_floorplan -site $::env(SITE) \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-
-  # Place the macros, then taps and end caps round them
-  source [file join $flow_dir macros.tcl]
-  tapcell -distance $tap_distance \
-    -tapcell_master $::env(TAP_CELL) \
-    -endcap_master $::env(TAP_CELL) \
-    -halo_width_x $macro_halo \
-    -halo_width_y $macro_halo
-
-  # Count the taps
-  set taps 0
-  foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $tap} {
-      incr taps
-    }
-  }
-  set tap_area [expr {$taps * double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
-  puts [format "floorplan: %s core %.3f x %.3f um, die %.3f x %.3f um, %d taps" \
-    $pass $core_width $core_height $die_width $die_height $taps]
-  if {$pass eq "trial"} {
-    tapcell_ripup
+set taps 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap} {
+    incr taps
   }
 }
+set tap_area [expr {$taps * double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, %d taps" \
+  $core_width $core_height $die_width $die_height $taps]
 puts [format "floorplan: utilization %.1f%% (cells %.1f um2, macros %.1f um2, taps %.1f um2)" \
   [expr {100 * ($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}] \
   $cell_area $macro_area $tap_area]
