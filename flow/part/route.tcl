@@ -197,9 +197,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -hold -hold_margin 10
 
-# Give every output a buffer of its own
-# Sign-off wants a buffer at every switching port, and repair can leave an output driven
-# straight from a flop whose net also feeds logic, as it did with a chain's last flop.
+# Give a buffer to every output whose net also feeds logic
+# Sign-off wants a port kept apart from logic, and repair can leave an output on the net of
+# a flop that also feeds the next cell, as it did with a chain's last flop.
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set buffered 0
 foreach bterm [$block getBTerms] {
@@ -207,16 +207,18 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+  if {[llength [$net getITerms]] == 1} {
     continue
   }
+  # Move the driver and the logic to a new net, so that the port keeps its net's name
   set inst [odb::dbInst_create $block $port_buffer output_buffer_$buffered]
-  set port_net [odb::dbNet_create $block output_net_$buffered]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $port_net
+  set inner_net [odb::dbNet_create $block output_net_$buffered]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  [$inst findITerm A] connect $inner_net
+  [$inst findITerm Y] connect $net
   lassign [$bterm getFirstPinLocation] found x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
