@@ -42,16 +42,63 @@ clock_tree_synthesis \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 20
 
+# Hang each far clock buffer on its driver's driver
+# Clustering gave one branch buffer at the south end of the west column four leaves beside
+# it and two 86 um away, which clocked 44 edge input registers 50 ps after the rest and
+# broke the port registers' skew limit of 44 ps. A buffer load more than 40 um from its
+# driver moves to the net above when that net's driver is nearer by 40 um or more, which
+# takes out both the wire and a buffer stage.
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc apart {box other} {
+  lassign [centre $box] x y
+  lassign [centre $other] other_x other_y
+  ord::dbu_to_microns [expr {abs($x - $other_x) + abs($y - $other_y)}]
+}
+set rehung 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set above [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$above eq "NULL" || ![string match clkbuf_* [[$above getInst] getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal] || ![string match clkbuf_* [[$iterm getInst] getName]]} {
+      continue
+    }
+    set own [apart [$iterm getBBox] [$inst getBBox]]
+    set upper [apart [$iterm getBBox] [[$above getInst] getBBox]]
+    if {$own > 40.0 && $upper < $own - 40.0} {
+      $iterm disconnect
+      $iterm connect [$above getNet]
+      puts [format "cts: %s hung on %s, %.1f um from it instead of %.1f um" \
+        [[$iterm getInst] getName] [[$above getInst] getName] $upper $own]
+      incr rehung
+    }
+  }
+}
+puts "cts: $rehung clock buffers hung one stage higher"
+
 # Hang each log SRAM on a buffer of its own
-# The buffer hangs on the leaf net of the nearest ungated register, so the SRAM is clocked
-# one buffer after its registers. Hung on the leaf net directly, the SRAM's clock pin slowed
-# the edges of every register there. Hung on the net above the leaf buffer, one SRAM was
-# clocked 100 ps ahead of the other.
+# The buffer hangs on the leaf net of the nearest register that clk reaches through buffers
+# alone, so the SRAM is clocked one buffer after its registers. Hung on the leaf net
+# directly, the SRAM's clock pin slowed the edges of every register there. Hung on the net
+# above the leaf buffer, one SRAM was clocked 100 ps ahead of the other. Once the log's own
+# registers were gated, the nearest free-running register was on pclk, so the root is
+# checked too.
 proc ungated {net} {
   while 1 {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return 1
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "clk"} {
+          return 1
+        }
+      }
+      return 0
     }
     set master [[$driver getInst] getMaster]
     if {![string match BUF* [$master getName]]} {
