@@ -83,17 +83,19 @@ set_input_delay {*}$outside -min -5 $band_inputs
 
 # Root clock gate enable
 # Its register sits beside the partition's clock pin, and the enable arrived up to 295 ps
-# after the mean. It meets the root gate at the pin, before the insertion delay.
+# after the mean, and at FF down to 10 ps before it. It meets the root gate at the pin, a
+# whole insertion delay before the registers' clock, so an early enable costs no hold.
 set gate_inputs [get_ports ctl_gate_en]
 set_input_delay {*}$outside -max 340 $gate_inputs
-set_input_delay {*}$outside -min -5 $gate_inputs
+set_input_delay {*}$outside -min -20 $gate_inputs
 
 # Spine band outputs, south side
 # Fail flags and configuration and readout returns are captured by band registers, which
-# took up to 316 ps of the cycle after the pin. For hold, an output must not change within
+# took up to 316 ps of the cycle after the pin, and 381 ps once the top's register groups
+# were gated. For hold, an output must not change within
 # 38 ps of the edge (a capture register clocked 30 ps late that holds for 8 ps).
 set band_outputs [get_ports {fail_flags* cfg_rvalid cfg_rdata* cfg_busy rdo_rvalid rdo_rdata*}]
-set_output_delay {*}$outside -max 380 $band_outputs
+set_output_delay {*}$outside -max 420 $band_outputs
 set_output_delay {*}$outside -min -40 $band_outputs
 
 # Scan chain ports
@@ -104,5 +106,5 @@ set scan_inputs [get_ports scan_in*]
 set_input_delay {*}$outside -max 620 $scan_inputs
 set_input_delay {*}$outside -min -5 $scan_inputs
 set scan_outputs [get_ports scan_out*]
-set_output_delay {*}$outside -max 600 $scan_outputs
+set_output_delay {*}$outside -max 590 $scan_outputs
 set_output_delay {*}$outside -min -40 $scan_outputs

@@ -46,7 +46,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[timing.port]]
 name = ["*"]
 input_ns = [-0.005, 0.24]
-output_ns = [-0.04, 0.38]
+output_ns = [-0.04, 0.42]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 18.0
 
@@ -56,7 +56,7 @@ input_ns = [-0.005, 0.62]
 
 [[timing.port]]
 name = ["ctl_gate_en"]
-input_ns = [-0.005, 0.34]
+input_ns = [-0.02, 0.34]
 
 [[timing.port]]
 name = ["ctl_active", "ctl_first", "ctl_last", "ctl_base*", "ctl_step*", "ctl_chan_en*", "cfg_valid", "cfg_write",
@@ -69,7 +69,7 @@ input_ns = [-0.005, 0.62]
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [-0.04, 0.60]
+output_ns = [-0.04, 0.59]
 
 # Supply feed points
 # The top lays M7 straps of each net across every partition at a 10 um pitch and joins
