@@ -141,9 +141,10 @@ check-vt-mix-fault: $(VT_FAULT_DEF)
 	fi
 
 # Standard-cell power of the full-load, idle and partial-load workloads
-# The routed netlists run each bench test twice in the simulator: once whole, which must
-# pass and gives the power window, and once with the window dumped. The timer then reads
-# both levels' parasitics and the dump at SS.
+# The routed netlists run each bench test twice in the simulator from the same seed: once up
+# to the end of its power window, which its FIGURE lines give, and once with that window
+# dumped. The timer then reads both levels' parasitics and the dump at SS. Whether the bench
+# passes on the final netlist is the sign-off command's gate-level check.
 POWER_BUILD := build/power
 POWER_PART_NETLIST ?= build/mte_part/final/mte_part.v
 POWER_TOP_NETLIST ?= build/mte_top/final/mte_top.v
@@ -153,10 +154,11 @@ POWER_SOURCES = $(SIM_CELLS) $(SIM_MODELS) $(POWER_PART_NETLIST) $(POWER_TOP_NET
   tb/mte_model.sv tb/mte_tb.sv tb/mte_power_tb.sv
 POWER_RUN = $(POWER_BUILD)/sim/power +period_ns=0.8889 +seed=$(POWER_SEED) +verilator+rand+reset+2 +verilator+seed+1
 
-power_window = $(POWER_RUN) +test=$(2) +dump_from_ns=1e12 +dump_to_ns=2e12 +vcd=none > $(POWER_BUILD)/$(1)_bench.log 2>&1 && \
-  grep -qx "BENCH PASS" $(POWER_BUILD)/$(1)_bench.log && \
-  from=$$(sed -n 's/^FIGURE power_from_ns //p' $(POWER_BUILD)/$(1)_bench.log) && \
-  to=$$(sed -n 's/^FIGURE power_to_ns //p' $(POWER_BUILD)/$(1)_bench.log) && \
+# Stop the first run once the window's end is printed
+power_window = stdbuf -oL $(POWER_RUN) +test=$(2) +dump_from_ns=1e12 +dump_to_ns=2e12 +vcd=none 2>&1 | \
+  sed -n '/^FIGURE power_from_ns/p; /^FIGURE power_to_ns/{p;q}' > $(POWER_BUILD)/$(1)_window.log; \
+  from=$$(sed -n 's/^FIGURE power_from_ns //p' $(POWER_BUILD)/$(1)_window.log) && \
+  to=$$(sed -n 's/^FIGURE power_to_ns //p' $(POWER_BUILD)/$(1)_window.log) && \
   [ -n "$$from" ] && [ -n "$$to" ] && echo "power-ratio: $(1) ($(2)) window $$from to $$to ns"
 power_dump = $(POWER_RUN) +test=$(2) +dump_from_ns=$$from +dump_to_ns=$$to +vcd=$(POWER_BUILD)/$(1)_raw.vcd \
   > $(POWER_BUILD)/$(1)_dump.log 2>&1 && \
@@ -197,3 +199,8 @@ power-ratio-fault:
 	else \
 	  cat $(POWER_BUILD)/fault.log; echo "power-ratio-fault: the check failed, but not on idle"; exit 1; \
 	fi
+
+# Timer of the flat timing check
+# The router's timer keeps arrivals on the partitions' hierarchical pins, which the port
+# budget figures read, and takes seconds where OpenSTA takes two minutes a run.
+FLAT_TIMER = laypnr -threads $(FLAT_THREADS) -no_init -no_splash -exit
