@@ -188,6 +188,10 @@ $(PART_BUILD)/reports/%.png: $(PART_BUILD)/%.odb $(PART_FLOW)/image.tcl
 	@mkdir -p $(@D)
 	IMAGE_DEF=$(PART_BUILD)/$*.def IMAGE_PNG=$@ $(call run_viewer,$(PART_FLOW)/image.tcl,$(PART_BUILD)/logs/picture_$*.log)
 
+# Pictures of both routed levels, as committed in doc/images
+pictures: $(PART_BUILD)/reports/route.png build/mte_top/final/mte_top.png
+.PHONY: pictures
+
 # Equivalence of the synthesized and placed netlists with the RTL
 equiv-part: $(PART_BUILD)/equiv/synth.pass $(PART_BUILD)/equiv/repair.pass
 
@@ -250,8 +254,8 @@ signoff: route-part views-part route-top
 	status=0; \
 	signoff run signoff/mte_part.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_part || status=1; \
 	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_top || status=1; \
-	$(MAKE) $(ROUTED_CHECKS) || status=1; \
-	$(MAKE) xcheck check-floorplan-part check-floorplan-top flat-timing power-ratio ir-total || status=1; \
+	$(MAKE) -k $(ROUTED_CHECKS) || status=1; \
+	$(MAKE) -k xcheck check-floorplan-part check-floorplan-top flat-timing power-ratio ir-total || status=1; \
 	exit $$status
 
 # Static drop of both levels added at 1.25 times full load
@@ -295,7 +299,7 @@ flat_libs = $(if $(filter FF,$(1)),$(FAST_LIB_FILES),$(LIB_FILES)) $(MACRO_LIBS)
 flat_check = LIBS="$(call flat_libs,$(1))" CORNER=$(1) MODE=$(2) THREADS=$(FLAT_THREADS) SDC=$(3) PART_SDC=$(4) \
   PART_NETLIST=build/mte_part/final/mte_part.v TOP_NETLIST=build/mte_top/final/mte_top.v \
   PART_SPEF=build/signoff/mte_part/parasitics/$(1).spef TOP_SPEF=build/signoff/mte_top/parasitics/$(1).spef \
-  sta -no_init -no_splash -exit scripts/flat_timing.tcl
+  $(FLAT_TIMER) scripts/flat_timing.tcl
 
 .PHONY: flat-timing flat-timing-fault
 flat-timing:

@@ -235,7 +235,7 @@ if {$mode eq "func"} {
       }
       set pins {}
       foreach pin [get_pins $part/*] {
-        set name [get_name $pin]
+        set name [string range [get_full_name $pin] [string length $part/] end]
         set direction [get_property $pin direction]
         if {$name eq "clk" || $direction ne $kind} {
           continue

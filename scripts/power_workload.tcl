@@ -39,6 +39,8 @@ foreach level $levels {
   set clocked($level) 0
   set registers($level) 0
 }
+set distribution 0
+set distribution_clocked 0
 set sram_power 0.0
 set pins 0
 set simulated 0
@@ -79,6 +81,12 @@ foreach inst [get_cells -hierarchical *] {
       if {[lindex $activity 0] > 0} {
         incr clocked($level)
       }
+      if {[string match u_edge_in.gen_distribute* $name]} {
+        incr distribution
+        if {[lindex $activity 0] > 0} {
+          incr distribution_clocked
+        }
+      }
     }
   }
 }
@@ -98,6 +106,7 @@ foreach level $levels {
     $workload $level [expr {1e3 * $power($level)}] $clocked($level) $registers($level)]
 }
 puts [format "power: %s SRAMs %.3f mW, not counted" $workload [expr {1e3 * $sram_power}]]
+puts [format "power: %s %d of %d distribution register clock pins toggling" $workload $distribution_clocked $distribution]
 puts [format "power: %s standard_cell_mw %.4f" $workload [expr {1e3 * $cell_power}]]
 if {$cell_power <= 0.0} {
   lappend failures "no standard-cell power"
