@@ -313,8 +313,8 @@ flat-timing:
 	exit $$status
 
 # The same check must fail on each planted fault
-# A clk cut to 500 ps must fail setup, a partition root gate slowed by 120 ps must fail the
-# partition's clock spread, and an edge budget cut to 100 ps must fail that budget.
+# A clk cut to 500 ps must fail setup, one register of a partition clocked 150 ps late must fail
+# that partition's clock spread, and an edge budget cut to 100 ps must fail that budget.
 flat_fault = mkdir -p $(FLAT_BUILD)/fault && \
   sed -f tests/cases/$(1).sed constraints/mte_top.sdc > $(FLAT_BUILD)/fault/$(1)_top.sdc && \
   sed -f tests/cases/$(1).sed constraints/mte_part.sdc > $(FLAT_BUILD)/fault/$(1)_part.sdc && \
@@ -331,5 +331,5 @@ flat_fault = mkdir -p $(FLAT_BUILD)/fault && \
 
 flat-timing-fault:
 	$(call flat_fault,flat_timing_fast_clk,setup slack)
-	$(call flat_fault,flat_timing_late_root_gate,u_part2 clk arrival spread)
+	$(call flat_fault,flat_timing_late_register_clock,u_part2 clk arrival spread)
 	$(call flat_fault,flat_timing_tight_edge_budget,u_part[0-3] edge_inputs max)
