@@ -13,9 +13,13 @@ valid/ready stream, and it logs every failing cycle in an event log that you rea
 The top level, ``mte_top``, holds four instances (``u_part0`` to ``u_part3``) of one hardened
 partition, ``mte_part``, and partition p checks channels 4p to 4p+3. The block is built in the
 ASAP7 PDK. Figures are at the SS corner (0.63 V, 100 C) with 5% OCV unless stated otherwise.
-Cell counts and areas are estimates until the first synthesis, and figures that rest on the
-typical-only SRAM timing model are estimates too. The ports, formats, rules and registers are
-specified in the Sanfordite-MTE interface.
+Figures that rest on the typical-only SRAM timing model are estimates. The ports, formats,
+rules and registers are specified in the Sanfordite-MTE interface.
+
+The RTL is frozen. It was frozen after the first full pass through layout and sign-off, with
+the top's register-group clock gates that the power ratios called for (run power-01). A change
+to the RTL now needs a reason from a report, a review finding or a failing test, and each
+change is recorded with its reason in the runs.
 
 Clocks, resets and modes
 ========================
@@ -435,9 +439,10 @@ Die
 The south row is mirrored about the x axis, so every partition's south side faces the spine
 band and its west side faces west. Channels between partitions and along the die edges are at
 most 10 um wide. The band's height of about 48 um is set by the 42 um log SRAMs, which stand
-side by side near its centre. That gives a die of 296 um (three channels of 10 um and two
-partitions of 133 um) by 246 um (two edge channels, two partitions of 89 um and the band),
-fixed at RTL freeze.
+side by side near its centre. The plan's estimate was a die of 296 um (three channels of 10 um and two
+partitions of 133 um) by 246 um (two edge channels, two partitions of 89 um and the band).
+The partition came out smaller, and the die is fixed at RTL freeze at 276.960 um by
+235.434 um (65,206 um2), with partitions of 123.498 um by 83.700 um.
 
 The 512 input registers, the level trackers and the distribution registers stand in the west
 channel beside the pins. The eastern partitions' 256 edge bits run from their distribution
@@ -513,10 +518,36 @@ Workloads
      - 40% of full load
 
 Armed probes still see signals, so idle and partial load carry full-rate edges. In idle the
-four root gates and the four distribution gates are off, and the top runs only its input
-registers, level trackers, framer, register file and APB crossing. In partial load one root
-gate and one distribution gate are open. Power and the two ratios are judged at SS, like every
-other target.
+four root gates, the four distribution gates and the register-group gates below are off, and
+the top runs only its input registers, level trackers, framer, the register file's control and
+the APB crossing. In partial load one root gate and one distribution gate are open. Power and
+the two ratios are judged at SS, like every other target.
+
+Register-group gating
+---------------------
+
+The readout, the register file and the event log hold still in idle and during records. Each
+of their load-enabled register groups has its own clock gate, whose enable is exactly the
+group's load condition, or-ed with ``rst`` where the group is reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Unit
+     - Gated groups
+     - Flops
+   * - ``u_readout``
+     - output FIFO, skid word, output data, request column
+     - 1,181
+   * - ``u_regs``
+     - access capture, decode, settings, mask staging, mask read data, acknowledge data
+     - 352
+   * - ``u_event_log``
+     - record number, status counters, entry, entry reads
+     - 223
+
+Without them, the idle power was 19.9% of full load and the partial-load power 41.1%.
 
 Power grid
 ----------
@@ -638,6 +669,66 @@ partition insertion delay earlier.
 
 The flop stands beside the pin and its logic lies before it, so the path is a flop and a short
 wire. The figures are re-derived from the clock tree once it is built.
+
+Partition port budgets
+----------------------
+
+A partition's port budget is the top's share of the cycle, counted from the mean clock
+arrival at that partition's registers. An input budget bounds the latest (or earliest)
+arrival at the pin, and an output budget the delay that the top's capture puts after the pin.
+The budgets were set from the routed top: each is the most that the top gave any of the four
+partitions at SS, rounded up with 30 to 70 ps to spare, and the partition closes its own
+timing against them. The flat timing check measures them again on every routed build. The
+last column gives the worst figure of the routed top at RTL freeze (run signoff-02).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Ports
+     - Late (ps)
+     - Early (ps)
+     - Worst given by the top
+   * - ``edge_*``
+     - 620
+     - -5
+     - 502 late, 8 early
+   * - ``rst``
+     - 240
+     - -5
+     - 189, 48
+   * - ``ctl_gate_en``
+     - 340
+     - -20
+     - 148, 43
+   * - other ``ctl_*``, ``cfg_*`` and ``rdo_*`` inputs
+     - 560
+     - -5
+     - 507, 58
+   * - ``scan_in``
+     - 620
+     - -5
+     - 555, 26
+   * - ``scan_en``
+     - 240
+     - -5
+     - held constant in both modes
+   * - ``fail_flags``, ``cfg_*`` and ``rdo_*`` outputs
+     - 420
+     - -40
+     - 332, -20
+   * - ``scan_out``
+     - 590
+     - -40
+     - 656 (partition 1, over budget), 138
+
+The eastern partitions take their edges from distribution registers in the west channel,
+about 200 um away, and the configuration and readout requests fan out from the band to all
+four partitions, so both take more than half the cycle. Every such path ends at a register
+or a root gate close to the pin inside the partition. The root gate's enable meets the gate
+at the clock pin, a whole insertion delay before the registers' clock, so an early enable
+costs no hold. The scan outputs join the top's scan ports on the south side, and only the
+``func`` mode, in which no chain shifts, times them at the functional period.
 
 Accumulator drain
 -----------------

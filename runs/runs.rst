@@ -7,8 +7,9 @@ own extraction at the route stage, from placement estimates before it, and from
 sign-off where the stage says so. Area is the layout's design area (cells and SRAMs).
 Commits are of the tree the run started from. The partition's layout runs below started
 from 4168877 with its clock tree, routing and sign-off changes not yet committed (marked
-with a +). The top's runs started from the commit given, with its clock tree, routing,
-stream and sign-off changes not yet committed.
+with a +). The top's runs up to top-05 started from the commit given, with its clock tree,
+routing, stream and sign-off changes not yet committed. From power-01 on, every run started
+from a committed tree. The RTL was frozen with part-07 and top-06.
 
 =================  ==========  =========  ==========================  =========  =====  ========  ========  ==========================  =========
 run                date        commit     stage reached               WNS        TNS    hold      overflow  DRC count                   area
@@ -28,4 +29,10 @@ top-03-signoff     2026-12-25  5f0929e+   sign-off, FAIL (levels)     +54.1 ps  
 top-04-signoff     2026-12-25  dbae021+   sign-off, FAIL (levels)     +54.1 ps   0      +10.4 ps  0         0                           46,332 um2
 top-05-pass        2026-12-25  a04bec9    sign-off, PASS              +54.1 ps   0      +10.4 ps  0         0                           46,332 um2
 flat-01            2026-12-25  a04bec9    flat timing, both levels    +25.3 ps   0      +10.4 ps  0         0                           n/a
+power-01-ratio     2026-12-26  5933644    power ratios, both levels   n/a        n/a    n/a       n/a       n/a                         n/a
+signoff-01-clean   2026-12-26  5933644    make signoff, clean clone   +25.3 ps   0      +4.3 ps   0         0                           n/a
+flat-02-budgets    2026-12-26  5933644    port budgets, both levels   +25.2 ps   0      +10.4 ps  0         0                           n/a
+part-07-frozen     2026-12-26  74be8f8    sign-off, PASS, recorded    +27.4 ps   0      +10.0 ps  0         0                           5,300 um2
+top-06-frozen      2026-12-26  74be8f8    sign-off, PASS, recorded    +31.4 ps   0      +9.6 ps   0         0                           46,284 um2
+signoff-02-checks  2026-12-26  297205c    own checks, 1 miss          +28.3 ps   0      +9.9 ps   0         0                           n/a
 =================  ==========  =========  ==========================  =========  =====  ========  ========  ==========================  =========
