@@ -35,4 +35,5 @@ flat-02-budgets    2026-12-26  5933644    port budgets, both levels   +25.2 ps  
 part-07-frozen     2026-12-26  74be8f8    sign-off, PASS, recorded    +27.4 ps   0      +10.0 ps  0         0                           5,300 um2
 top-06-frozen      2026-12-26  74be8f8    sign-off, PASS, recorded    +31.4 ps   0      +9.6 ps   0         0                           46,284 um2
 signoff-02-checks  2026-12-26  297205c    own checks, 1 miss          +28.3 ps   0      +9.9 ps   0         0                           n/a
+signoff-03-clean   2026-12-26  297205c    make signoff, clean clone   +27.4 ps   0      +9.6 ps   0         0                           n/a
 =================  ==========  =========  ==========================  =========  =====  ========  ========  ==========================  =========

@@ -114,7 +114,9 @@ results go to `build/`, which is never committed.
 | `make pictures` | pictures of both routed levels |
 | `signoff run signoff/mte_part.toml` | sign-off of the partition, then `signoff/mte_top.toml` |
 
-`make signoff` from a clean checkout took 33 minutes at 8 threads (run signoff-01).
+`make signoff` from a clean checkout of 297205c took 41 minutes and gave the same figures as
+part-07, top-06 and signoff-02; it exits with an error on the listed miss after running every
+check (run signoff-03).
 
 ## Documents
 
