@@ -1,11 +1,13 @@
 # mte_part: the channel-checking partition, four instances in mte_top.
-# Figures come from the Sanfordite-MTE requirements (targets at SS, 0.63 V, 100 C, with OCV).
+# Figures come from the Sanfordite-MTE specification (targets at SS, 0.63 V, 100 C, with OCV).
 kind = "block"
 kit = "asap7"
 
-# Planned size is 22,000 cells; this ceiling is twice that, because
-# synthesis settings alone move the count by about half.
-cells = 44000
+# Planned size, corrected after the first synthesis: the specification's
+# first estimate was 22,000 cells, and the full function synthesized to
+# about 12,000 at the largest columns-per-cycle setting. The figure is twice the
+# corrected size, because synthesis settings alone move the count by half.
+cells = 24000
 
 [limits]
 # 3% static drop per rail at 1.25 times full-load power, shared between
@@ -34,8 +36,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
-# Power and drop at the slow corner, where the requirements set every target.
-# SRAM power when active, per instance, as the requirements give it.
+# Power and drop at the slow corner, where the specification sets every target.
+# SRAM power when active, per instance, as the specification gives it.
 [power]
 corner = "SS"
 macro_mw = { fakeram7_128x64 = 1.0, fakeregfile_128x64 = 1.5 }
+
+# Outline fixed at RTL freeze: a 3:2 partition sized at 53% starting
+# utilization, 123.498 x 83.700 um.
+[[goal]]
+figure = "die_area_um2"
+max = 10340

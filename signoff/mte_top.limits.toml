@@ -1,11 +1,13 @@
 # mte_top: the Sanfordite-MTE top level, with four mte_part partitions.
-# Figures come from the Sanfordite-MTE requirements (targets at SS, 0.63 V, 100 C, with OCV).
+# Figures come from the Sanfordite-MTE specification (targets at SS, 0.63 V, 100 C, with OCV).
 kind = "block"
 kit = "asap7"
 
-# Planned size is 14,000 cells of the top's own; this ceiling is twice that,
-# because synthesis settings alone move the count by about half.
-cells = 28000
+# Planned size of the top's own logic, corrected after the first synthesis:
+# the specification's first estimate was 14,000 cells, and the full function
+# synthesized to about 12,000. The figure is twice the corrected size,
+# because synthesis settings alone move the count by half.
+cells = 24000
 
 [limits]
 # 3% static drop per rail at 1.25 times full-load power, shared between
@@ -54,7 +56,7 @@ modes = ["func"]
 output_ns = [0.0, 0.400]
 load_ff = 10.0
 
-# Raster readout stream, east side. The requirements give the stream
+# Raster readout stream, east side. The specification gives the stream
 # 445 ps; its ready input is held to the same budget.
 [[timing.port]]
 name = ["rdo_*"]
@@ -73,8 +75,8 @@ output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# Power and drop at the slow corner, where the requirements set every target.
-# SRAM power when active, per instance, as the requirements give it.
+# Power and drop at the slow corner, where the specification sets every target.
+# SRAM power when active, per instance, as the specification gives it.
 [power]
 corner = "SS"
 macro_mw = { fakeram_256x64 = 1.4 }
@@ -97,3 +99,10 @@ max = 1026
 [[goal]]
 figure = "bench_max_fail_latency_cycles"
 max = 12
+
+# Die outline fixed at RTL freeze: four partitions at 53% starting
+# utilization, channels of at most 10 um and the spine band between the
+# partition rows, 276.960 x 235.434 um.
+[[goal]]
+figure = "die_area_um2"
+max = 65210
