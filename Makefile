@@ -332,4 +332,4 @@ flat_fault = mkdir -p $(FLAT_BUILD)/fault && \
 flat-timing-fault:
 	$(call flat_fault,flat_timing_fast_clk,setup slack)
 	$(call flat_fault,flat_timing_late_register_clock,u_part2 clk arrival spread)
-	$(call flat_fault,flat_timing_tight_edge_budget,u_part[0-3] edge_inputs max)
+	$(call flat_fault,flat_timing_tight_edge_budget,u_part[0-3] edge_\* input max)

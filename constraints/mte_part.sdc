@@ -99,12 +99,32 @@ set_output_delay {*}$outside -max 420 $band_outputs
 set_output_delay {*}$outside -min -40 $band_outputs
 
 # Scan chain ports
-# Chains join the top's chains through the band and middle channel, which took up to
-# 538 ps in and 565 ps out. Shift runs at 10 ns, so these budgets bind only the func mode,
-# where scan_en is held low.
+# The chains carry data only in shift, where the tester takes four tenths of the cycle at
+# the top's scan ports, and the routed top delivered the chains up to 4,430 ps after the
+# mean in and took up to 4,457 ps out. Synthesis and layout keep the tighter functional
+# budgets, so that the chain ends stay near their pins.
+if {$mode eq "shift"} {
+  set scan_input_budget 4480
+  set scan_output_budget 4510
+} else {
+  set scan_input_budget 620
+  set scan_output_budget 590
+}
 set scan_inputs [get_ports scan_in*]
-set_input_delay {*}$outside -max 620 $scan_inputs
+set_input_delay {*}$outside -max $scan_input_budget $scan_inputs
 set_input_delay {*}$outside -min -5 $scan_inputs
 set scan_outputs [get_ports scan_out*]
-set_output_delay {*}$outside -max 590 $scan_outputs
+set_output_delay {*}$outside -max $scan_output_budget $scan_outputs
 set_output_delay {*}$outside -min -40 $scan_outputs
+
+# Time the scan ports for setup in shift alone
+# With scan_en held low, every scan flop takes its functional input, and the equivalence
+# proofs with scan_en = 0 show that no register or output depends on scan_in. scan_out
+# feeds only the next chain's scan input or the top's scan_out, which is read only in
+# shift. Hold stays timed in func.
+if {$mode eq "func"} {
+  # No flop takes scan_in while scan_en is low
+  set_false_path -setup -from $scan_inputs
+  # Nothing reads scan_out while scan_en is low
+  set_false_path -setup -to $scan_outputs
+}

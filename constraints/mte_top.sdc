@@ -76,7 +76,8 @@ set_output_delay {*}$pclk_outside -min 0 $apb_outputs
 # Scan, south side
 # Chain 7 belongs to pclk and every other chain to clk. The tester gives each shift port 40%
 # of the cycle. In the other modes the scan ports carry no data and keep a nominal 10%,
-# and scan_en, which only the layout times there, gets no outside delay.
+# which binds hold alone in func, and scan_en, which only the layout times there, gets no
+# outside delay.
 if {$mode eq "shift"} {
   set scan_share 0.4
   set scan_enable_share 0.4
@@ -109,6 +110,17 @@ set_input_delay {*}$pclk_outside -max [expr {$scan_share * $pclk_period}] $pclk_
 set_input_delay {*}$pclk_outside -min 0 $pclk_scan_inputs
 set_output_delay {*}$pclk_outside -max [expr {$scan_share * $pclk_period}] $pclk_scan_outputs
 set_output_delay {*}$pclk_outside -min 0 $pclk_scan_outputs
+
+# Time the scan ports for setup in shift alone
+# With scan_en held low, every scan flop takes its functional input, and the equivalence
+# proofs with scan_en = 0 show that no register or output depends on scan_in. The tester
+# reads scan_out only in shift. Hold stays timed in func.
+if {$mode eq "func"} {
+  # No flop takes scan_in while scan_en is low
+  set_false_path -setup -from [get_ports scan_in*]
+  # Nothing reads scan_out while scan_en is low
+  set_false_path -setup -to [get_ports scan_out*]
+}
 
 # Asynchronous resets
 # Each reset is asserted at its pin without a clock and released through a two-flop

@@ -85,10 +85,12 @@ Top-level ports
      -
      -
      - bits 0 to 8: the top's ``clk`` chains, bit 9: its ``pclk`` chain, bit 10+8p+k:
-       chain k of partition p
+       chain k of partition p; 4 ns in and out in ``shift``, ignored in ``func``
 
 Budgets are external delays relative to the port's clock. Inputs are driven by
-``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF.
+``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF. While ``scan_en`` is low, no flop takes
+``scan_in`` and ``scan_out`` carries no data, so the scan ports are timed for setup in
+``shift`` alone and the tester must not read ``scan_out`` in ``func``.
 
 Partition ports
 ===============

@@ -164,36 +164,111 @@ foreach part $parts {
 }
 
 # Read the partition's port budgets
-# Each group's budget is taken from the partition's own constraints, in ps from its mean
-# clock arrival.
+# The partition's constraints are evaluated in the mode in an interpreter of their own, in
+# which only get_ports, the port delays and the false paths are recorded. Each delay keeps
+# the port patterns that it was given, and the last one that matches a port binds it, as in
+# the timer.
+set reader [interp create]
+$reader eval {
+  set delays {}
+  set false_paths {}
+  proc unknown {args} { return "" }
+  proc source {args} { return "" }
+  proc at_mean_arrival {args} { return {-clock clk} }
+  proc get_ports {args} { return [list ports {*}[concat {*}[lsearch -all -inline -not -glob $args -*]]] }
+  proc record_delay {kind args} {
+    set bound ""
+    set value ""
+    set patterns {}
+    for {set i 0} {$i < [llength $args]} {incr i} {
+      set word [lindex $args $i]
+      switch -- $word {
+        -max - -min { set bound [string range $word 1 end]; set value [lindex $args [incr i]] }
+        -clock - -reference_pin { incr i }
+        default {
+          if {[lindex $word 0] eq "ports"} {
+            set patterns [lrange $word 1 end]
+          }
+        }
+      }
+    }
+    lappend ::delays [list $kind $bound $value $patterns]
+  }
+  proc set_input_delay {args} { record_delay input {*}$args }
+  proc set_output_delay {args} { record_delay output {*}$args }
+  proc set_false_path {args} {
+    set check both
+    set from {}
+    set to {}
+    for {set i 0} {$i < [llength $args]} {incr i} {
+      set word [lindex $args $i]
+      switch -- $word {
+        -setup { set check max }
+        -hold { set check min }
+        -from { set from [lrange [lindex $args [incr i]] 1 end] }
+        -to { set to [lrange [lindex $args [incr i]] 1 end] }
+      }
+    }
+    lappend ::false_paths [list $check $from $to]
+  }
+  proc set_clock_uncertainty {args} {
+    set ::uncertainty([string range [lindex $args 0] 1 end]) [lindex $args 1]
+  }
+}
+$reader eval [list set SIGNOFF_MODE $mode]
 set sdc_file [open $::env(PART_SDC)]
 set sdc_text [read $sdc_file]
 close $sdc_file
-set budgets {}
-# A pin belongs to the first group whose pattern it matches. Both modes hold scan_en
-# constant, so its group is left out.
-set groups {test_inputs input scan_en edge_inputs input edge_* reset_inputs input rst
-  gate_inputs input ctl_gate_en scan_inputs input scan_* band_inputs input *
-  scan_outputs output scan_* band_outputs output *}
-foreach {group kind pattern} $groups {
-  foreach bound {max min} {
-    if {[regexp "set_${kind}_delay \\{\\*\\}\\\$outside -$bound (-?\[0-9.\]+) \\\$$group\\M" $sdc_text -> value]} {
-      dict set budgets $group $bound $value
-    } else {
-      lappend failures "no $bound budget for $group in $::env(PART_SDC)"
-      dict set budgets $group $bound ""
+if {[catch {$reader eval $sdc_text} message]} {
+  lappend failures "cannot read $::env(PART_SDC) in $mode: $message"
+}
+set part_delays [$reader eval {set delays}]
+set part_false_paths [$reader eval {set false_paths}]
+foreach edge {setup hold} {
+  if {[catch {$reader eval [list set uncertainty($edge)]} value]} {
+    lappend failures "no $edge uncertainty in $::env(PART_SDC)"
+    set value 0
+  }
+  set uncertainty($edge) $value
+}
+interp delete $reader
+puts [format "flat_timing: %s %s read %d port delays and %d false paths from %s" $corner $mode \
+  [llength $part_delays] [llength $part_false_paths] $::env(PART_SDC)]
+set period [get_property [get_clocks clk] period]
+
+# Find the budget that binds a port
+# A budget is a list of the value and the patterns that set it, or empty.
+proc port_budget {name kind bound} {
+  set budget ""
+  foreach delay $::part_delays {
+    lassign $delay delay_kind delay_bound value patterns
+    if {$delay_kind ne $kind || $delay_bound ne $bound} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set budget [list $value $patterns]
+      }
     }
   }
+  return $budget
 }
-foreach edge {setup hold} {
-  if {[regexp "set_clock_uncertainty -$edge (\[0-9.\]+)" $sdc_text -> value]} {
-    set uncertainty($edge) $value
-  } else {
-    lappend failures "no $edge uncertainty in $::env(PART_SDC)"
-    set uncertainty($edge) 0
+
+# Find whether a false path takes a port's check out
+proc port_excepted {name kind bound} {
+  foreach false_path $::part_false_paths {
+    lassign $false_path check from to
+    if {$check ne "both" && $check ne $bound} {
+      continue
+    }
+    foreach pattern [expr {$kind eq "input" ? $from : $to}] {
+      if {[string match $pattern $name]} {
+        return 1
+      }
+    }
   }
+  return 0
 }
-set period [get_property [get_clocks clk] period]
 
 # Compare what the top gives each partition port with its budget
 # Each figure is in the terms of the partition's set_input_delay or set_output_delay. An
@@ -226,65 +301,79 @@ proc port_figure {pin kind bound mean period} {
   return [tcl::mathfunc::max {*}$values]
 }
 
-if {$mode eq "func"} {
-  foreach part [dict keys $part_means] {
-    set mean [dict get $part_means $part]
-    foreach {group kind pattern} $groups {
-      if {$group eq "test_inputs"} {
+# Group each partition's ports by the budget that binds them
+foreach part [dict keys $part_means] {
+  set mean [dict get $part_means $part]
+  set groups {}
+  foreach pin [get_pins $part/*] {
+    set name [string range [get_full_name $pin] [string length $part/] end]
+    set kind [get_property $pin direction]
+    if {$name eq "clk" || $kind ni {input output}} {
+      continue
+    }
+    foreach bound {max min} {
+      set budget [port_budget $name $kind $bound]
+      if {$budget eq ""} {
+        lappend failures "$part/$name: no $bound budget in $::env(PART_SDC) in $mode"
         continue
       }
-      set pins {}
-      foreach pin [get_pins $part/*] {
-        set name [string range [get_full_name $pin] [string length $part/] end]
-        set direction [get_property $pin direction]
-        if {$name eq "clk" || $direction ne $kind} {
-          continue
-        }
-        foreach {first first_kind first_pattern} $groups {
-          if {$first_kind eq $direction && [string match $first_pattern $name]} {
-            break
-          }
-        }
-        if {$first eq $group} {
-          lappend pins $pin
-        }
+      lassign $budget value patterns
+      set group [list $kind $bound $value $patterns]
+      dict lappend groups $group $pin
+    }
+  }
+
+  # Compare the worst figure of each group with its budget
+  # A group that the partition's own constraints take out of the check in this mode, and
+  # scan_en, which both modes hold constant, are printed and not judged.
+  dict for {group pins} $groups {
+    lassign $group kind bound budget patterns
+    set label [lindex $patterns 0][expr {[llength $patterns] > 1 ? " and [expr {[llength $patterns] - 1}] more" : ""}]
+    set worst ""
+    set worst_pin ""
+    set untimed 0
+    set least_slack ""
+    foreach pin $pins {
+      set figure [port_figure $pin $kind $bound $mean $period]
+      if {$figure eq ""} {
+        incr untimed
+        continue
       }
-      foreach bound {max min} {
-        set budget [dict get $budgets $group $bound]
-        set worst ""
-        set worst_pin ""
-        set untimed 0
-        set least_slack ""
-        foreach pin $pins {
-          set figure [port_figure $pin $kind $bound $mean $period]
-          if {$figure eq ""} {
-            incr untimed
-            continue
-          }
-          set slack [get_property $pin slack_$bound]
-          if {$least_slack eq "" || $slack < $least_slack} {
-            set least_slack $slack
-          }
-          set later [expr {$bound eq "min" ? $figure < $worst : $figure > $worst}]
-          if {$worst eq "" || $later} {
-            set worst $figure
-            set worst_pin [get_full_name $pin]
-          }
-        }
-        if {$worst eq "" || $budget eq ""} {
-          lappend failures "$part $group $bound: no timed pin or no budget"
-          continue
-        }
-        set over [expr {$bound eq "min" ? $worst < $budget : $worst > $budget}]
-        puts [format "flat_timing: %s %s %s %s %s %.1f ps against a budget of %s ps at %s, %d pins, %d untimed, least %s slack %.1f ps" \
-          $corner $mode $part $group $bound $worst $budget $worst_pin [llength $pins] $untimed $bound $least_slack]
-        # Late edges are judged at SS and early ones at FF, where the partition's own
-        # timing binds them.
-        set judged [expr {($bound eq "max") == ($corner eq "SS")}]
-        if {$over && $judged} {
-          lappend failures [format "%s %s %s %.1f ps against a budget of %s ps" $part $group $bound $worst $budget]
-        }
+      set slack [get_property $pin slack_$bound]
+      if {$least_slack eq "" || $slack < $least_slack} {
+        set least_slack $slack
       }
+      set later [expr {$bound eq "min" ? $figure < $worst : $figure > $worst}]
+      if {$worst eq "" || $later} {
+        set worst $figure
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    set name [string range [get_full_name [lindex $pins 0]] [string length $part/] end]
+    set excepted [port_excepted $name $kind $bound]
+    set held [string match scan_en $name]
+    if {$worst eq ""} {
+      if {$excepted || $held} {
+        puts [format "flat_timing: %s %s %s %s %s %s: not timed, %d pins" $corner $mode $part $label $kind $bound [llength $pins]]
+        continue
+      }
+      lappend failures "$part $label $kind $bound: no timed pin"
+      continue
+    }
+    set over [expr {$bound eq "min" ? $worst < $budget : $worst > $budget}]
+    set note ""
+    if {$excepted} {
+      set note ", not judged: the partition's false path"
+    } elseif {$held} {
+      set note ", not judged: held constant"
+    }
+    puts [format "flat_timing: %s %s %s %s %s %s %.1f ps against a budget of %s ps at %s, %d pins, %d untimed, least %s slack %.1f ps%s" \
+      $corner $mode $part $label $kind $bound $worst $budget $worst_pin [llength $pins] $untimed $bound $least_slack $note]
+    # Late edges are judged at SS and early ones at FF, where the partition's own
+    # timing binds them.
+    set judged [expr {($bound eq "max") == ($corner eq "SS") && !$excepted && !$held}]
+    if {$over && $judged} {
+      lappend failures [format "%s %s %s %s %.1f ps against a budget of %s ps" $part $label $kind $bound $worst $budget]
     }
   }
 }
