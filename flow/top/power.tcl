@@ -62,11 +62,37 @@ add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.3
 
 # Join the partitions' M6 supply pins
-# Cuts between M6 and M7 stand 78 nm apart, because the stock 34 nm breaks the kit's V6
-# spacing rule.
-define_pdn_grid -name partition -macro -cells mte_part -voltage_domains CORE \
-  -halo {1.08 0.54 1.08 0.54}
-add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+# Sign-off feeds a partition's current into each of its M6 supply pins at the partition's
+# centre line, and the drop along the pin to the nearest M7 strap of its net came to up to
+# 4 mV of the top's 12.6. Over the partitions, M7 straps of each net therefore stand every
+# 5 um instead of 10, VDD at 1.25 + 5k um and VSS at 3.75 + 5k um from the die's origin,
+# 1.25 um from the core grid's straps, which end at the partitions' north and south edges.
+# That puts a strap of each net within 2.02 um of every partition's centre line. A grid with
+# its own M7 straps keeps the core grid's off the partition and its halo, so the halo is
+# empty at the partition's north and south ends: there the core straps must reach the first
+# row, whose rail had no stack to M7 when they stopped 0.54 um short and dropped 15 mV. Each
+# column of partitions takes a grid of its own, because a grid's offset counts from its
+# partitions' west edge. Cuts between M6 and M7 stand 78 nm apart, because the stock 34 nm
+# breaks the kit's V6 spacing rule.
+set partition_columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mte_part"} {
+    dict lappend partition_columns [[$inst getBBox] xMin] [$inst getName]
+  }
+}
+set column 0
+dict for {left instances} $partition_columns {
+  set left [ord::dbu_to_microns $left]
+  set first_strap [expr {fmod(1.25 - $left + 1000.0, 5.0)}]
+  define_pdn_grid -name partition_$column -macro -instances $instances -voltage_domains CORE \
+    -halo {1.08 0 1.08 0} -starts_with POWER
+  add_pdn_stripe -grid partition_$column -layer M7 -width 0.544 -spacing [expr {2.5 - 0.544}] \
+    -pitch 5.0 -offset $first_strap
+  add_pdn_connect -grid partition_$column -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid partition_$column -layers {M7 M8} -cut_pitch 0.078
+  puts [format "power: M7 straps over %s from x = %.3f um" $instances [expr {$left + $first_strap}]]
+  incr column
+}
 
 # Join the log SRAMs' M4 supply pins
 define_pdn_grid -name log_ram -macro -cells fakeram_256x64 -voltage_domains CORE \
