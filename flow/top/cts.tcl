@@ -46,8 +46,9 @@ clock_tree_synthesis \
 # Clustering gave one branch buffer at the south end of the west column four leaves beside
 # it and two 86 um away, which clocked 44 edge input registers 50 ps after the rest and
 # broke the port registers' skew limit of 44 ps. A buffer load more than 40 um from its
-# driver moves to the net above when that net's driver is nearer by 40 um or more, which
-# takes out both the wire and a buffer stage.
+# driver moves to the net above when that net's driver is nearer by 40 um or more. Moved
+# alone, the load lost a buffer stage with the wire and clocked its registers up to 45 ps
+# ahead of the port registers' mean, so a new buffer beside it keeps the stage.
 proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -74,8 +75,13 @@ foreach inst [$block getInsts] {
     if {$own > 40.0 && $upper < $own - 40.0} {
       $iterm disconnect
       $iterm connect [$above getNet]
-      puts [format "cts: %s hung on %s, %.1f um from it instead of %.1f um" \
-        [[$iterm getInst] getName] [[$above getInst] getName] $upper $own]
+      lassign [centre [$iterm getBBox]] load_x load_y
+      insert_buffer -buffer_cell [[$inst getMaster] getName] \
+        -load_pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+        -location [list [ord::dbu_to_microns $load_x] [ord::dbu_to_microns $load_y]] \
+        -buffer_name clkbuf_rehung -net_name clknet_rehung
+      puts [format "cts: %s hung on %s through a %s beside it, %.1f um from it instead of %.1f um" \
+        [[$iterm getInst] getName] [[$above getInst] getName] [[$inst getMaster] getName] $upper $own]
       incr rehung
     }
   }
