@@ -50,6 +50,21 @@ foreach corner {slow fast} {
     [worst_slack -corner $corner -min]]
 }
 
+# Hold the input ports 20 ps earlier for the repair
+# Sign-off counts the port budgets from the clock pin of one register near the mean, which
+# stood 6 ps ahead of this session's reference at FF, and its capture clocks came 4 ps
+# later, so it gave the scan and edge inputs up to 10 ps less hold. Their short paths also
+# lost up to 9 ps more than the rest between the global routes and extraction. The earlier
+# arrival holds for the repair alone, since the database keeps no constraint.
+set early_inputs {}
+foreach port [get_ports {edge_* rdo_ready scan_in*}] {
+  if {[get_full_name $port] ne "scan_in\[9\]"} {
+    lappend early_inputs $port
+  }
+}
+set_input_delay {*}$clk_outside -min -20 $early_inputs
+set_input_delay {*}$pclk_outside -min -20 [get_ports {scan_in[9]}]
+
 # Repair timing on the global routes
 # Hold is repaired 15 ps past zero, because the fast corner lost about 6 ps between the
 # global routes and extraction.
