@@ -148,11 +148,17 @@ $(PART_FINAL).gds: $(PART_BUILD)/route.odb $(PART_FLOW)/stream.py
 # Sign-off adds the requirements' fixed SRAM power to each instance, so it reads copies of
 # the SRAM Liberty without their own power groups.
 PART_SIGNOFF_LIBS := $(PART_BUILD)/libs/fakeram7_128x64.lib $(PART_BUILD)/libs/fakeregfile_128x64.lib
+TOP_SIGNOFF_LIBS := build/mte_top/libs/fakeram_256x64.lib
 route-part: $(PART_SIGNOFF_LIBS)
-signoff-libs: $(PART_SIGNOFF_LIBS)
+route-top: $(TOP_SIGNOFF_LIBS)
+signoff-libs: $(PART_SIGNOFF_LIBS) $(TOP_SIGNOFF_LIBS)
 .PHONY: signoff-libs
 
 $(PART_BUILD)/libs/%.lib: $(LIB_DIR)/%.lib scripts/liberty_without_power.py
+	@mkdir -p $(@D)
+	python3 scripts/liberty_without_power.py $< $@
+
+build/mte_top/libs/%.lib: $(LIB_DIR)/%.lib scripts/liberty_without_power.py
 	@mkdir -p $(@D)
 	python3 scripts/liberty_without_power.py $< $@
 

@@ -16,9 +16,11 @@ sdc = ["constraints/mte_top.sdc"]
 name = "shift"
 sdc = ["constraints/mte_top.sdc"]
 
+# Log SRAM view without its own power, which [power] macro_mw gives instead
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
+lib = "build/mte_top/libs/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeram7_128x64"
