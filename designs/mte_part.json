@@ -47,7 +47,8 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=clear_cut +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

@@ -38,6 +38,11 @@ module mte_tb;
   localparam int PCLK_PS = 10000;
   localparam int HISTORY = 16384;
 
+  // Count clear cut: clk edges from the command's first access-phase edge to the rst_n fall
+  // that stops the sweep right after it issues its second-to-last address
+  localparam int CUT_AFTER_ACCESS = 131;
+  localparam int CUT_SPREAD = 3;
+
   typedef enum int {APB_OKAY, APB_ERROR, APB_ABORTED} apb_result_t;
   typedef enum int {PIN_NORMAL, PIN_CUT, PIN_RESET} pin_mode_t;
   typedef enum int {TRAFFIC_NONE, TRAFFIC_FULL, TRAFFIC_SPARSE} traffic_t;
@@ -273,6 +278,17 @@ module mte_tb;
     reset_events++;
   end
 
+  // Partitions idle after every clk reset
+  // Each root gate is held open through the reset, so even a partition whose clock was stopped
+  // leaves it with no flag or readout word pending.
+  always @(negedge clk) begin
+    if (clk_reset_released && posedges > reset_rise_pin + 4 && posedges <= reset_rise_pin + 40) begin
+      if (trig_fail !== 16'h0 || rdo_valid !== 1'b0) begin
+        fail($sformatf("trig_fail %04h, rdo_valid %b within 40 cycles of a clk reset", trig_fail, rdo_valid));
+      end
+    end
+  end
+
   always @(posedge presetn) begin
     preset_rise_pclk = pclk_edges;
     apb_reset_released = 1;
@@ -392,6 +408,13 @@ module mte_tb;
       end
     endcase
     model_mode = mode;
+    if (mode != PIN_RESET) begin
+      check_commit_revisits(pin);
+      if (model.record_cycle) begin
+        last_record_pin = pin;
+      end
+    end
+    check_disabled_partitions(observed);
 
     // Bookkeeping for the log and figure checks
     log_count_after[pin % HISTORY] = model.log_count;
@@ -415,6 +438,54 @@ module mte_tb;
         if (observed[model.sentinel] === 1'b1) begin
           sentinel_flag_cycles++;
         end
+      end
+    end
+  endfunction
+
+  // Accumulator words that meet their own update in flight
+  // A column can be committed in two consecutive cycles only across a restart after cycle 0,
+  // which commits nothing beyond column CPC-1. Only accumulator banks 0 to 3 therefore forward
+  // an update to the next cycle's lookup, and banks 4 to 7 never do.
+  longint last_record_pin = -1000;
+  longint commit_pin_before = -1000;
+  int     commit_columns_before [$];
+  int     commit_columns_now [$];
+
+  function automatic void check_commit_revisits(longint pin);
+    // Skip cycles without commits cheaply, since this runs in every cycle
+    if (model.history.size() == 0 || model.history[model.history.size() - 1].pin != pin) begin
+      if (commit_columns_before.size() != 0) begin
+        commit_columns_before.delete();
+      end
+      return;
+    end
+    commit_columns_now.delete();
+    for (int i = model.history.size() - 1; i >= 0 && model.history[i].pin == pin; i--) begin
+      commit_columns_now.push_back(model.history[i].column);
+    end
+    if (commit_pin_before == pin - 1) begin
+      foreach (commit_columns_now[i]) begin
+        foreach (commit_columns_before[j]) begin
+          if (commit_columns_now[i] == commit_columns_before[j] && commit_columns_now[i] >= columns_per_cycle) begin
+            fail($sformatf("testbench: column %0d committed in consecutive cycles %0d and %0d", commit_columns_now[i], pin - 1, pin));
+          end
+        end
+      end
+    end
+    commit_columns_before = commit_columns_now;
+    commit_pin_before = pin;
+  endfunction
+
+  // Partitions without an enabled channel
+  // The framer keeps such a partition's gates shut during records, and nothing of it may show
+  // at the pins whether or not its clock runs.
+  function automatic void check_disabled_partitions(logic [15:0] observed);
+    if (observed == 16'h0) begin
+      return;
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (model.chan_en[4 * p +: 4] == 4'h0 && observed[4 * p +: 4] !== 4'h0) begin
+        fail($sformatf("trig_fail %04h from partition %0d, which has no enabled channel", observed, p));
       end
     end
   endfunction
@@ -643,6 +714,17 @@ module mte_tb;
   int     stops = 0;
   int     cut_stops = 0;
 
+  // clk edge count at the first pclk edge of each access phase, where the request rises
+  longint apb_access_clk = 0;
+  bit     apb_in_access = 0;
+
+  always @(posedge pclk) begin
+    if (apb_sel && apb_enable && !apb_in_access) begin
+      apb_access_clk = posedges;
+    end
+    apb_in_access = apb_sel && apb_enable;
+  end
+
   task automatic apb_transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                               output logic [31:0] rdata, output apb_result_t result);
     int waits;
@@ -766,6 +848,12 @@ module mte_tb;
     end
     if (result == APB_ERROR && rdata !== 32'h0) begin
       fail($sformatf("%s: refused write returned apb_rdata %08h", what, rdata));
+    end
+
+    // A mask access must never meet a record's mask fetch, so one is accepted only after the
+    // last record cycle has drained
+    if (addr == REG_MASK_CMD && result == APB_OKAY && (drv_run || drv_active || last_record_pin + 16 >= apb_setup_clk)) begin
+      fail($sformatf("%s: mask access accepted with run set or %0d clk cycles after a record cycle", what, apb_setup_clk - last_record_pin));
     end
   endtask
 
@@ -2471,6 +2559,58 @@ module mte_tb;
     readout(1, READY_DROPS);
   endtask
 
+  // Count clears cut by rst_n in each cycle around the last zero write
+  // The sweep address has no reset, so a cut just before the last zero write leaves it on the
+  // last address. The partition must still stay idle, with cfg_busy low, whenever its root gate
+  // opens again, which the top checks each time the gate closes.
+  task automatic test_clear_cut();
+    bit [63:0] word;
+    bring_up(0);
+    word = test_random.long_word();
+    write_mask_word(0, 0, word);
+    for (int offset = -CUT_SPREAD; offset <= CUT_SPREAD; offset++) begin
+      longint target;
+      count_clear_running = 1;
+      write_expect(REG_COMMAND, 1, APB_OKAY, "count clear");
+
+      // Time the cut so that the partitions enter reset at the edge that issues the second-to-last address
+      target = apb_access_clk + CUT_AFTER_ACCESS + offset;
+      if (target <= posedges) begin
+        fail($sformatf("testbench: count clear completed %0d clk cycles after its access phase began, too late for the cut",
+                       posedges - apb_access_clk));
+      end
+      while (posedges < target) begin
+        @(negedge clk);
+      end
+
+      // Drop rst_n at this falling edge rather than through avoid_edges, which reads the time
+      // in whole nanoseconds here and can slip the fall past the next rising edge
+      rst_n = 0;
+      wait_cycles(61);
+      quiet_force = 1;
+      wait_cycles(3);
+      avoid_edges();
+      rst_n = 1;
+      @(negedge clk);
+      @(negedge clk);
+      quiet_force = 0;
+      count_clear_running = 0;
+      access_after_clk_reset("count clear cut");
+
+      // Open partition 0 again with a mask read, then let its gate close
+      write_expect(REG_MASK_CMD, 0, APB_OKAY, "mask read after the cut");
+      read_expect(REG_MASK_RDATA_LO, word[31:0], "mask read after the cut");
+      read_expect(REG_MASK_RDATA_HI, word[63:32], "mask read after the cut");
+      wait_idle("mask read after the cut");
+    end
+    note($sformatf("count clear cut by rst_n in each of %0d cycles around its last zero write", 2 * CUT_SPREAD + 1));
+
+    // Clear in full after the cuts and read every count back as zero
+    clear_counts();
+    check_reset_values("after the cut clears");
+    readout(0, READY_ALWAYS);
+  endtask
+
   // Main
   bit run_started = 0;
   bit run_finished = 0;
@@ -2645,8 +2785,16 @@ module mte_tb;
 
   initial begin
     wait (run_started);
+    if (test_name == "clear_cut") begin
+      test_clear_cut();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
     if (!(test_name inside {"workload", "idle", "partial", "timebase", "restart", "apb", "readout", "log", "levels", "reset_clk",
-                            "reset_apb", "reset_both"})) begin
+                            "reset_apb", "reset_both", "clear_cut"})) begin
       fail({"no test named ", test_name});
       run_finished = 1;
     end
