@@ -236,6 +236,7 @@ check-floorplan-fault: $(PART_BUILD)/place.odb
 	  grep "FAIL" $(PART_BUILD)/logs/floorplan_fault.log; echo "check-floorplan-fault: the planted fault was caught"; \
 	fi
 include tools/top.mk
+include tools/handoff.mk
 
 # Floorplan and scan targets of the top
 check-floorplan-top: build/mte_top/place.odb

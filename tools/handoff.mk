@@ -1,0 +1,182 @@
+# Hand-off views of both levels
+
+HANDOFF := build/handoff
+HANDOFF_THREADS := 2
+HANDOFF_LEVELS := mte_part mte_top
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_PNR = $(PNR) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
+HANDOFF_TIMER := openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
+handoff_session = $(HANDOFF_PNR) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+# Libraries and layers by level and corner
+handoff_kit_slow := $(LIB_FILES)
+handoff_kit_typical := $(TYPICAL_LIB_FILES)
+handoff_kit_fast := $(FAST_LIB_FILES)
+handoff_libs_mte_part = $(handoff_kit_$(1)) $(MACRO_LIBS)
+handoff_libs_mte_top = $(handoff_kit_$(1)) $(LIB_DIR)/fakeram_256x64.lib $(HANDOFF)/mte_part/mte_part_$(1).lib
+handoff_lefs_mte_part := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+handoff_lefs_mte_top := $(TECH_LEF) $(SC_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(HANDOFF)/mte_part/mte_part.lef
+handoff_corner_libs = HANDOFF_LIBS_SLOW="$(call handoff_libs_$(1),slow)" \
+  HANDOFF_LIBS_TYPICAL="$(call handoff_libs_$(1),typical)" HANDOFF_LIBS_FAST="$(call handoff_libs_$(1),fast)"
+
+HANDOFF_PART := $(HANDOFF)/mte_part
+HANDOFF_TOP := $(HANDOFF)/mte_top
+HANDOFF_PART_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART)/mte_part_$(corner).lib)
+HANDOFF_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/mte_top_$(corner).lib)
+
+.PHONY: handoff handoff-fault
+
+# Partition views as signed off
+# The signed-off databases are hashed into the stamp rather than named as prerequisites,
+# so that a hand-off never starts a layout rule. The top signed off with the copies of the
+# abstract and models in its own partition folder, which signoff/mte_top.toml names, so
+# these must match them byte for byte.
+HANDOFF_PART_SOURCES := $(PART_FINAL).gds $(PART_FINAL).v $(PART_FINAL).odb $(PART_VIEWS)/mte_part.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(PART_VIEWS)/mte_part_$(corner).lib)
+HANDOFF_PART_COPIES := $(addprefix $(HANDOFF_PART)/,$(notdir $(HANDOFF_PART_SOURCES)))
+
+$(HANDOFF_PART)/stamps/copy: tools/handoff.mk FORCE
+	$(call stamp,$(shell sha256sum $(HANDOFF_PART_SOURCES) $(TOP_PART_VIEWS)/mte_part*.l*))
+
+$(HANDOFF_PART_COPIES) &: $(HANDOFF_PART)/stamps/copy
+	@for view in mte_part.lef $(notdir $(HANDOFF_PART_LIBS)); do \
+	  cmp -s $(PART_VIEWS)/$$view $(TOP_PART_VIEWS)/$$view || \
+	    { echo "FAIL: $(PART_VIEWS)/$$view is not the view that the top signed off with"; exit 1; }; \
+	done
+	cp $(HANDOFF_PART_SOURCES) $(HANDOFF_PART)/
+
+# Top GDS, netlist and database as signed off
+# The top's stream already merged the partition's GDS, with the SRAMs left as empty cells
+# as sign-off reads them. Its stamp must hold the hash of the partition's GDS handed off.
+HANDOFF_TOP_SOURCES := $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).odb
+HANDOFF_TOP_COPIES := $(addprefix $(HANDOFF_TOP)/,$(notdir $(HANDOFF_TOP_SOURCES)))
+
+$(HANDOFF_TOP)/stamps/copy: $(HANDOFF_PART)/mte_part.gds tools/handoff.mk FORCE
+	$(call stamp,$(shell sha256sum $(HANDOFF_TOP_SOURCES) $(TOP_BUILD)/stamps/stream))
+
+$(HANDOFF_TOP_COPIES) &: $(HANDOFF_TOP)/stamps/copy
+	@grep -q "^$$(sha256sum < $(HANDOFF_PART)/mte_part.gds | cut -d' ' -f1) .*mte_part.gds" $(TOP_BUILD)/stamps/stream || \
+	  { echo "FAIL: $(TOP_FINAL).gds was not merged with the partition GDS handed off"; exit 1; }
+	cp $(HANDOFF_TOP_SOURCES) $(HANDOFF_TOP)/
+
+# Top abstract
+$(HANDOFF_TOP)/stamps/abstract: $(HANDOFF_TOP)/mte_top.odb flow/handoff/abstract.tcl FORCE
+	$(call stamp,$(PNR_VERSION))
+
+$(HANDOFF_TOP)/mte_top.lef: $(HANDOFF_TOP)/stamps/abstract
+	@mkdir -p $(HANDOFF_TOP)/logs
+	HANDOFF_ODB=$(HANDOFF_TOP)/mte_top.odb HANDOFF_LEF=$@ \
+	  $(call handoff_session,flow/handoff/abstract.tcl,$(HANDOFF_TOP)/logs/abstract.log)
+	@grep -h "^handoff:" $(HANDOFF_TOP)/logs/abstract.log
+
+# Top timing models, one session for each corner
+# As for the partition, the constraints leave out the driving cell, and name no mode.
+$(HANDOFF_TOP)/stamps/models: $(HANDOFF_TOP)/mte_top.odb $(TOP_SDC) $(HANDOFF_PART_LIBS) \
+  flow/handoff/timing_model.tcl FORCE
+	$(call stamp,$(PNR_VERSION) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs_mte_top,$(corner))))
+
+$(HANDOFF_TOP_LIBS) &: $(HANDOFF_TOP)/stamps/models
+	@mkdir -p $(HANDOFF_TOP)/logs $(HANDOFF_TOP)/work
+	grep -v '^ *set_driving_cell' $(TOP_SDC) > $(HANDOFF_TOP)/work/model.sdc
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	  HANDOFF_DESIGN=mte_top HANDOFF_CORNER=$(corner) HANDOFF_ODB=$(HANDOFF_TOP)/mte_top.odb \
+	  HANDOFF_LIBS="$(call handoff_libs_mte_top,$(corner))" HANDOFF_MODEL_SDC=$(HANDOFF_TOP)/work/model.sdc \
+	  HANDOFF_MODEL=$(HANDOFF_TOP)/mte_top_$(corner).lib \
+	  $(call handoff_session,flow/handoff/timing_model.tcl,$(HANDOFF_TOP)/logs/model_$(corner).log);)
+	@grep -h "^handoff:" $(HANDOFF_TOP)/logs/model_*.log
+
+# Stages that both levels share
+# Parasitics in one session, since the kit's rules hold one model for all corners, the
+# constraints of each mode as the committed SDC reads with SIGNOFF_MODE set, and the
+# read-back. Every check runs, and the level fails if any did. The sign-off command extracts
+# on its own, leaves out the net of the unread ctl_last input, and gave the partition about
+# 9% less capacitance, so timing on these views can come out a little slower than the
+# signed-off figures.
+define handoff_level
+HANDOFF_$(1)_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef)
+HANDOFF_$(1)_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+
+$(HANDOFF)/$(1)/stamps/parasitics: $(HANDOFF)/$(1)/$(1).odb flow/handoff/parasitics.tcl \
+  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules FORCE
+	$$(call stamp,$(PNR_VERSION) $(handoff_kit_slow))
+
+$$(HANDOFF_$(1)_SPEFS) &: $(HANDOFF)/$(1)/stamps/parasitics
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	HANDOFF_ODB=$(HANDOFF)/$(1)/$(1).odb HANDOFF_LIBS="$(handoff_kit_slow)" HANDOFF_SPEFS="$$(HANDOFF_$(1)_SPEFS)" \
+	  $$(call handoff_session,flow/handoff/parasitics.tcl,$(HANDOFF)/$(1)/logs/parasitics.log)
+	@grep -h "^handoff:" $(HANDOFF)/$(1)/logs/parasitics.log
+
+$(HANDOFF)/$(1)/stamps/constraints: $(HANDOFF)/$(1)/$(1).odb constraints/$(1).sdc /opt/signoff/sdc.tcl \
+  flow/handoff/constraints.tcl $(filter $(HANDOFF)/%,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs_$(1),$(corner)))) FORCE
+	$$(call stamp,$(PNR_VERSION) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs_$(1),$(corner))))
+
+$$(HANDOFF_$(1)_SDCS) &: $(HANDOFF)/$(1)/stamps/constraints
+	@mkdir -p $(HANDOFF)/$(1)/logs
+	$(foreach mode,$(HANDOFF_MODES), \
+	  SIGNOFF_MODE=$(mode) HANDOFF_ODB=$(HANDOFF)/$(1)/$(1).odb HANDOFF_SDC_SOURCE=constraints/$(1).sdc \
+	  HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(mode).sdc $(call handoff_corner_libs,$(1)) \
+	  $$(call handoff_session,flow/handoff/constraints.tcl,$(HANDOFF)/$(1)/logs/constraints_$(mode).log);)
+	@grep -h "^handoff:" $(HANDOFF)/$(1)/logs/constraints_*.log
+
+HANDOFF_$(1)_VIEWS := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v \
+  $(HANDOFF)/$(1)/$(1).odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
+  $$(HANDOFF_$(1)_SPEFS) $$(HANDOFF_$(1)_SDCS)
+
+$(HANDOFF)/$(1)/stamps/check: $$(HANDOFF_$(1)_VIEWS) $(filter $(HANDOFF)/%,$(handoff_lefs_$(1))) \
+  flow/handoff/check_pins.tcl flow/handoff/check_timing.tcl FORCE
+	$$(call stamp,$(PNR_VERSION) $(handoff_lefs_$(1)) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs_$(1),$(corner))))
+
+$(HANDOFF)/$(1)/check.pass: $(HANDOFF)/$(1)/stamps/check
+	@rm -f $$@
+	@status=0; \
+	HANDOFF_DESIGN=$(1) HANDOFF_ODB=$(HANDOFF)/$(1)/$(1).odb HANDOFF_LEF=$(HANDOFF)/$(1)/$(1).lef \
+	  $(HANDOFF_PNR) flow/handoff/check_pins.tcl > $(HANDOFF)/$(1)/logs/check_pins.log 2>&1 || status=1; \
+	grep -h "^handoff_check:\|^FAIL" $(HANDOFF)/$(1)/logs/check_pins.log; \
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	  HANDOFF_DESIGN=$(1) HANDOFF_CORNER=$(corner) HANDOFF_LEFS="$(handoff_lefs_$(1))" \
+	  HANDOFF_LIBS="$(call handoff_libs_$(1),$(corner))" HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(corner).spef HANDOFF_MODES="$(HANDOFF_MODES)" \
+	  HANDOFF_SDCS="$$(HANDOFF_$(1)_SDCS)" \
+	  $(HANDOFF_TIMER) flow/handoff/check_timing.tcl > $(HANDOFF)/$(1)/logs/check_$(corner).log 2>&1 || status=1; \
+	  grep -h "^handoff_check:\|^FAIL" $(HANDOFF)/$(1)/logs/check_$(corner).log;) \
+	if [ $$$$status -ne 0 ]; then echo "FAIL: $(1) hand-off read-back"; exit 1; fi
+	@touch $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/check.pass)
+	@echo "handoff: views of $(HANDOFF_LEVELS) in $(HANDOFF), read back at $(HANDOFF_CORNERS)"
+
+# The read-back must fail on each planted fault
+# One net taken out of the partition's SPEF must fail annotation, a port renamed in its
+# func SDC must fail as a name that matches nothing, and a pin renamed in its abstract
+# must fail the comparison with the database.
+HANDOFF_FAULT := $(HANDOFF)/fault
+handoff_fault_timing = HANDOFF_DESIGN=mte_part HANDOFF_CORNER=slow HANDOFF_LEFS="$(handoff_lefs_mte_part)" \
+  HANDOFF_LIBS="$(call handoff_libs_mte_part,slow)" HANDOFF_NETLIST=$(HANDOFF_PART)/mte_part.v \
+  HANDOFF_MODES="$(HANDOFF_MODES)" $(HANDOFF_TIMER) flow/handoff/check_timing.tcl
+handoff_fault_result = if [ $$status -eq 0 ]; then \
+    grep -h "^handoff_check:" $(1); echo "handoff-fault: the read-back passed $(2)"; exit 1; \
+  elif grep "$(3)" $(1); then \
+    echo "handoff-fault: $(2) was caught"; \
+  else \
+    grep -h "^FAIL\|Error" $(1); echo "handoff-fault: $(2) failed, but not as expected"; exit 1; \
+  fi
+
+handoff-fault: $(HANDOFF_mte_part_VIEWS)
+	@mkdir -p $(HANDOFF_FAULT)
+	awk '/^\*D_NET/ && !cut { skip = 1 } !skip { print } /^\*END/ && skip { skip = 0; cut = 1 }' \
+	  $(HANDOFF_PART)/mte_part_slow.spef > $(HANDOFF_FAULT)/mte_part_slow.spef
+	@HANDOFF_SPEF=$(HANDOFF_FAULT)/mte_part_slow.spef HANDOFF_SDCS="$(HANDOFF_mte_part_SDCS)" \
+	  $(handoff_fault_timing) > $(HANDOFF_FAULT)/spef.log 2>&1; status=$$?; \
+	  $(call handoff_fault_result,$(HANDOFF_FAULT)/spef.log,a SPEF without one net,^FAIL: mte_part slow no parasitics)
+	sed '0,/get_ports {cfg_clear}/s//get_ports {cfg_clr}/' $(HANDOFF_PART)/mte_part_func.sdc > $(HANDOFF_FAULT)/mte_part_func.sdc
+	@HANDOFF_SPEF=$(HANDOFF_PART)/mte_part_slow.spef \
+	  HANDOFF_SDCS="$(HANDOFF_FAULT)/mte_part_func.sdc $(HANDOFF_PART)/mte_part_shift.sdc" \
+	  $(handoff_fault_timing) > $(HANDOFF_FAULT)/sdc.log 2>&1; status=$$?; \
+	  $(call handoff_fault_result,$(HANDOFF_FAULT)/sdc.log,an SDC port renamed,^FAIL: mte_part slow mte_part_func.sdc: STA-[0-9]* port 'cfg_clr' not found)
+	sed 's/^\(  PIN\|  END\) cfg_addr\[0\]$$/\1 cfg_adr[0]/' $(HANDOFF_PART)/mte_part.lef > $(HANDOFF_FAULT)/mte_part.lef
+	@HANDOFF_DESIGN=mte_part HANDOFF_ODB=$(HANDOFF_PART)/mte_part.odb HANDOFF_LEF=$(HANDOFF_FAULT)/mte_part.lef \
+	  $(HANDOFF_PNR) flow/handoff/check_pins.tcl > $(HANDOFF_FAULT)/pins.log 2>&1; status=$$?; \
+	  $(call handoff_fault_result,$(HANDOFF_FAULT)/pins.log,an abstract pin renamed,^FAIL: mte_part abstract pin cfg_adr\[0\] is not a terminal)
