@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/power.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
