@@ -1,0 +1,285 @@
+==========================
+Power and drop by workload
+==========================
+
+Sanfordite-MTE draws most of its power in the four partitions while records run. Each active
+copy takes about 21 mW, two thirds of it in its ten SRAMs. In idle and partial load the root
+gates stop the partitions without an enabled channel, and the top's own logic takes most of
+what is left, because its input registers and level trackers run at full rate in every
+workload. This page gives the power and the static drop of the three workloads of the
+specification (Workloads): full load, idle and partial load. Every figure is at SS (0.63 V,
+100 C) and comes from run power-02-workloads, which ``make power-workloads`` made from the
+routed layouts of commit 74be8f8 and their sign-off parasitics. Figures that rest on the
+SRAMs' fixed power or on their typical-only views are marked as estimates.
+
+How the figures are made
+========================
+
+You make every figure with one command::
+
+    make power-workloads
+
+It runs these steps, three threads at a time, into ``build/pw``:
+
+#. The ratio check (``make power-ratio``) runs the bench tests ``workload``, ``idle`` and
+   ``partial`` (seed 1) on the routed netlists, dumps each test's power window, and judges
+   the idle and partial-load ratios of standard-cell power. Its judgement is reused unchanged.
+#. The router's timer reads each window's dump with both levels' SS parasitics and writes the
+   power of every instance, and the clock and enable activity of every SRAM.
+#. Each SRAM gets its fixed power or none (see SRAM power), and each level gets a power file:
+   the busiest partition copy for the partition, and the top's own cells, log banks and the
+   four partition copies, each copy as one block at its own total, for the top.
+#. OpenROAD's power-grid analysis solves VDD and VSS of each level's routed layout, fed at the
+   points that the sign-off configuration lists under ``[power] sources``: the M7 landing
+   points on the partition's M6 straps (0.544 um square, the M7 strap width) and the bump feed
+   points on the top's M9 straps (1.5 um square, the M9 strap width).
+#. The summary draws a map of each level, workload and rail, adds the worst drop of both
+   levels per rail, and judges the sum.
+
+Layer resistances come from the kit's RC script, which gives each layer per micron at its
+minimum width. The technology LEF has none, and the script stops at M7 and V8, so M8 and M9
+take M7's sheet resistance (0.401 ohm) and V9 takes V8's (6.3 ohm). With the sign-off run's
+own instance power, this analysis gave the sign-off drops of full load to within 0.02 mV on
+both levels and rails.
+
+The judgement fails when the sum of both levels' worst drops on either rail is over 3% of the
+supply (18.9 mV), with full load at 1.25 times its power and idle and partial load at their
+own. It also fails when the ratio check does not pass or when its standard-cell power differs
+from the timer's by more than 0.5%, and when any file is missing or cannot be read.
+``make power-workloads-fault`` plants a 25 mV drop on one top VSS pin in full load and must
+see the judgement fail on that rail.
+
+SRAM power
+==========
+
+The specification (Power grid) fixes SRAM power when active at 1.0 mW per mask bank
+(``fakeram7_128x64``, single port), 1.5 mW per accumulator bank (``fakeregfile_128x64``,
+1R1W) and 1.4 mW per log bank (``fakeram_256x64``). Power analysis reads copies of the
+partition SRAMs' Liberty without their power groups, so the SRAMs have no power of their own
+apart from the switching of the nets that they drive.
+
+An SRAM whose clock pin toggles in the power window counts at its figure, whether or not it
+is accessed. An SRAM whose clock is stopped counts 0 mW. The mask and accumulator banks are
+clocked from the partition's root gate, which idle and partial load hold closed in a
+partition without an enabled channel, so their clock does not toggle. With no clock edge and
+no power group of their own, nothing in the views draws power, and the figures are given for
+an active bank. The log banks are clocked from ``clk`` itself in every workload. In idle they
+are not accessed, and they still count at 1.4 mW each, because the fixed figure cannot be
+split into a clock part and an access part. This overstates idle power by at most 2.8 mW.
+Note that real banks would leak when stopped. The kit's own views give 0.129 mW of leakage
+per bank, which would add 1.3 mW for each stopped partition.
+
+.. list-table:: SRAM states in the power window, run power-02-workloads
+   :header-rows: 1
+
+   * - Workload
+     - Partition banks (10 per copy)
+     - Log banks (2)
+   * - full load
+     - all 40 clocked and accessed
+     - both clocked and accessed
+   * - idle
+     - all 40 stopped
+     - both clocked, not accessed
+   * - partial load
+     - the 10 of ``u_part3`` clocked and accessed, the other 30 stopped
+     - both clocked and accessed
+
+Power
+=====
+
+The partition columns give the busiest copy, which is ``u_part3`` in every workload. In
+partial load it is the one copy whose channels the bench enables. The die adds the top and
+all four copies.
+
+.. list-table:: Power at SS (mW), run power-02-workloads
+   :header-rows: 1
+
+   * - Workload
+     - Partition cells
+     - Partition SRAMs (estimate)
+     - Top cells
+     - Top SRAMs (estimate)
+     - Die cells
+     - Die SRAMs (estimate)
+     - Die total (estimate)
+     - Cells against full load
+   * - full load
+     - 7.243
+     - 14.0
+     - 6.755
+     - 2.8
+     - 35.228
+     - 58.8
+     - 94.03
+     - reference
+   * - idle
+     - 0.151
+     - 0.0
+     - 3.906
+     - 2.8
+     - 4.506
+     - 2.8
+     - 7.31
+     - 12.8%
+   * - partial load
+     - 7.199
+     - 14.0
+     - 5.007
+     - 2.8
+     - 12.676
+     - 16.8
+     - 29.48
+     - 36.0%
+
+.. list-table:: Partition copies at SS, cells + SRAMs (mW), run power-02-workloads
+   :header-rows: 1
+
+   * - Workload
+     - u_part0
+     - u_part1
+     - u_part2
+     - u_part3
+   * - full load
+     - 7.107 + 14.0
+     - 7.088 + 14.0
+     - 7.034 + 14.0
+     - 7.243 + 14.0
+   * - idle
+     - 0.150 + 0.0
+     - 0.150 + 0.0
+     - 0.150 + 0.0
+     - 0.151 + 0.0
+   * - partial load
+     - 0.156 + 0.0
+     - 0.157 + 0.0
+     - 0.156 + 0.0
+     - 7.199 + 14.0
+
+Standard-cell power in idle is 12.8% of full load (limit 15%) and in partial load
+36.0% (limit 40%), as the ratio check measures them. The stopped partitions take
+0.15 mW each, their clock tree's leakage and the inputs that still switch. The SRAM columns and
+totals are estimates, because they rest on the fixed figures.
+
+Static drop
+===========
+
+.. list-table:: Worst static drop (mV, estimates), run power-02-workloads
+   :header-rows: 1
+
+   * - Workload
+     - Partition VDD
+     - Partition VSS
+     - Top VDD
+     - Top VSS
+     - Sum VDD
+     - Sum VSS
+     - Judged VDD
+     - Judged VSS
+   * - full load
+     - 2.08
+     - 1.43
+     - 10.94
+     - 12.54
+     - 13.03
+     - 13.97
+     - 16.28 (2.58%) at x1.25
+     - 17.47 (2.77%) at x1.25
+   * - idle
+     - 0.30
+     - 0.41
+     - 4.05
+     - 8.80
+     - 4.35
+     - 9.21
+     - 4.35 (0.69%)
+     - 9.21 (1.46%)
+   * - partial load
+     - 2.08
+     - 1.43
+     - 10.79
+     - 9.85
+     - 12.87
+     - 11.28
+     - 12.87 (2.04%)
+     - 11.28 (1.79%)
+
+The drops are estimates, because they rest on the fixed SRAM figures. Full load is judged at
+1.25 times its power against 3% per rail (18.9 mV). Idle and partial load are judged at
+their own power against the same limit. The sign-off bars of each level (0.4% in a
+partition and 2.0% at the top, at the workload's own power) hold only for full load and are
+not judged here.
+
+Full load is the worst case on both rails, at 2.58% (VDD) and 2.77% (VSS) of the supply. The
+sign-off runs' own drops give 2.64% and 2.77% (``make ir-total``). The two runs give the top
+different power: the log banks count at 1.4 mW each here and at 4.55 mW in the top's sign-off
+run, and the top's own cells at 6.76 mW here and 5.35 mW there. In partial load the one
+active copy draws about as much as in full load, so the partition's drop
+is the same, and the top's worst drop moves to that copy's supply pins. In idle the top's VSS
+drop is set by the north end of the west channel, 8.8 mV against 10.5 mV at the same pin in
+full load. The input registers and level trackers there run at full rate in every workload
+and stand furthest from a VSS bump.
+
+Each map shows the worst drop per 1 um bin of one level, from dark blue (0) through green and
+yellow to red at the level's sign-off bar at the workload's own power (2.52 mV in a partition,
+12.6 mV at the top). Magenta marks a bin over that bar, and grey a bin without pins. A
+partition copy or an SRAM shows as one point at its centre, the drop at its supply pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Partition VDD
+     - Partition VSS
+     - Top VDD
+     - Top VSS
+   * - full load
+     - .. image:: images/ir_mte_part_workload_VDD.png
+     - .. image:: images/ir_mte_part_workload_VSS.png
+     - .. image:: images/ir_mte_top_workload_VDD.png
+     - .. image:: images/ir_mte_top_workload_VSS.png
+   * - idle
+     - .. image:: images/ir_mte_part_idle_VDD.png
+     - .. image:: images/ir_mte_part_idle_VSS.png
+     - .. image:: images/ir_mte_top_idle_VDD.png
+     - .. image:: images/ir_mte_top_idle_VSS.png
+   * - partial load
+     - .. image:: images/ir_mte_part_partial_VDD.png
+     - .. image:: images/ir_mte_part_partial_VSS.png
+     - .. image:: images/ir_mte_top_partial_VDD.png
+     - .. image:: images/ir_mte_top_partial_VSS.png
+
+Sign-off's power figure
+=======================
+
+The sign-off command measures only its own workload, full load (test ``workload``, seed 1),
+and adds each macro's ``[power] macro_mw`` to every instance of it, whether or not the
+instance is clocked or accessed. Its figures therefore assume every SRAM active through the
+whole window.
+
+.. list-table:: Sign-off's full-load power (mW, estimates)
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - SRAMs and blocks
+     - Made of
+   * - ``mte_part`` (part-07)
+     - 21.14
+     - 14.03
+     - 2 x 1.0 and 8 x 1.5 from ``macro_mw``, and 0.03 of switching on the banks' outputs
+   * - ``mte_top`` (top-06)
+     - 99.04
+     - 93.68
+     - 4 x 21.14 (each partition copy at the partition run's own power), 2 x 1.4 from
+       ``macro_mw``, and 2 x 3.15 from the log banks' own Liberty power
+
+At the top the log banks are read with the kit's Liberty, power groups included, so each counts
+at 4.55 mW instead of 1.4 mW. The top's sign-off power is therefore 6.3 mW over the
+specification's figures, and its drop is slightly pessimistic. Each partition copy counts at
+the partition run's power of ``u_part0`` in full load, whatever the top's workload.
+
+This is also why the per-workload drop is not taken from the sign-off command with another
+workload. Its top run would still count every partition copy at its full-load power, and its
+partition run measures ``u_part0``, which is one of the stopped copies in partial load with
+seed 1 (the bench enables ``u_part3``).
