@@ -263,7 +263,7 @@ signoff: route-part views-part route-top
 	signoff run signoff/mte_part.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_part || status=1; \
 	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_top || status=1; \
 	$(MAKE) -k $(ROUTED_CHECKS) || status=1; \
-	$(MAKE) -k xcheck check-floorplan-part check-floorplan-top flat-timing power-ratio ir-total || status=1; \
+	$(MAKE) -k xcheck check-floorplan-part check-floorplan-top flat-timing power-workloads ir-total handoff || status=1; \
 	exit $$status
 
 # Static drop of both levels added at 1.25 times full load
