@@ -378,6 +378,27 @@ foreach part [dict keys $part_means] {
   }
 }
 
+# Report the top's port groups
+# The sign-off command judges these against the top's budgets; the worst slack of each group
+# is printed here for the integration notes, late at SS and early at FF.
+set bound [expr {$corner eq "SS" ? "max" : "min"}]
+foreach {label pattern} {edge_* edge_* trig_fail* trig_fail* rdo_ready rdo_ready
+    "rdo_data*, rdo_valid, rdo_last" {rdo_data* rdo_valid rdo_last} apb_* apb_*
+    scan_in* scan_in* scan_out* scan_out*} {
+  set least ""
+  foreach port [get_ports $pattern] {
+    set slack [get_property $port slack_$bound]
+    if {$slack ne "" && abs($slack) < 1e9 && ($least eq "" || $slack < $least)} {
+      set least $slack
+    }
+  }
+  if {$least eq ""} {
+    puts [format "flat_timing: %s %s port %s %s: not timed" $corner $mode $label $bound]
+  } else {
+    puts [format "flat_timing: %s %s port %s %s slack %.1f ps" $corner $mode $label $bound $least]
+  }
+}
+
 # Judge
 if {$setup < 0} {
   lappend failures [format "setup slack %.1f ps, %d endpoints" $setup $setup_violations]
