@@ -7,31 +7,31 @@ mte_part,bench_record_cycles,256
 mte_part,cell_area_um2,2273.66
 mte_part,core_area_um2,9460.35
 mte_part,die_area_um2,10336.8
-mte_part,excepted_endpoints,0
-mte_part,exceptions,2
+mte_part,excepted_endpoints,16
+mte_part,exceptions,4
 mte_part,hold_slack_ns,0.009971
 mte_part,period_ns,0.8889
 mte_part,power_mw,21.1438
 mte_part,setup_slack_ns,0.027404
 mte_part,synth_cells,11699
-mte_part,timed_endpoints,13188
+mte_part,timed_endpoints,13172
 mte_part,wire_length_um,107640
 mte_top,bench_columns_per_cycle,4
 mte_top,bench_fail_latency_cycles,10
 mte_top,bench_power_from_ns,148399
 mte_top,bench_power_to_ns,150232
 mte_top,bench_record_cycles,256
-mte_top,cell_area_um2,3357.51
+mte_top,cell_area_um2,3383.95
 mte_top,core_area_um2,64569.5
 mte_top,die_area_um2,65205.8
-mte_top,excepted_endpoints,332
-mte_top,exceptions,8
-mte_top,hold_slack_ns,0.009566
+mte_top,excepted_endpoints,416
+mte_top,exceptions,10
+mte_top,hold_slack_ns,0.01178
 mte_top,max_delays_ns,10.8889
 mte_top,period_ns,0.8889
-mte_top,power_mw,99.0375
+mte_top,power_mw,93.1126
 mte_top,record_columns,1024
-mte_top,setup_slack_ns,0.031364
+mte_top,setup_slack_ns,0.059426
 mte_top,synth_cells,11807
-mte_top,timed_endpoints,18878
-mte_top,wire_length_um,302808
+mte_top,timed_endpoints,18794
+mte_top,wire_length_um,320129

@@ -424,6 +424,16 @@ from = ["u_apb_slave.request_address", "u_apb_slave.request_write", "u_apb_slave
         "u_regs.acknowledge_rdata", "u_regs.acknowledge_slverr"]
 reason = "held from the request to the acknowledge, and sampled only after the synchronized request or acknowledge"
 
+# Scan inputs in func
+# The scan ports are timed for setup in shift alone, so func takes them as asynchronous.
+# The partitions' scan inputs feed only their scan flops' test inputs.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held low in func, so every scan flop behind a partition's scan inputs takes its functional input, and the partition's sign-off equivalence with scan_en = 0 proves that none of its registers or outputs depends on scan_in"
+
 # Resets
 [[crossing]]
 scheme = "reset"
