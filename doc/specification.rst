@@ -613,6 +613,49 @@ workloads above.
 Sizes and margins
 =================
 
+Planned size
+------------
+
+The first estimate was 22,000 cells in each partition and 14,000 in the top's own logic,
+102,000 in all. The first synthesis of the full function came out at about half of that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Count
+     - ``mte_part``
+     - ``mte_top`` own logic
+     - all levels
+   * - first estimate
+     - 22,000
+     - 14,000
+     - 102,000
+   * - first synthesis, ``COLUMNS_PER_CYCLE`` = 4
+     - 11,966
+     - 11,802
+     - 59,666
+   * - frozen RTL, at synthesis
+     - 11,699
+     - 11,807
+     - 58,603
+   * - frozen RTL, routed, buffers and ties left out
+     - 11,689
+     - 11,795
+     - 58,551
+   * - planned size, corrected
+     - 12,000
+     - 12,000
+     - 60,000
+
+``COLUMNS_PER_CYCLE`` sets how many checker and accumulator lanes a partition has, so it is
+the only setting that moves the count much. Trial builds of the partition gave 10,980 cells
+at 2 and 11,953 at 3. The record must cover its 1,024 columns at no more than 4 columns a
+cycle, so 4 is the largest legal setting and the one nearest the estimate. No logic was added
+to reach the estimate and none was left out. The sign-off limits give each level a planned
+size of 24,000 cells, twice the corrected size, because synthesis settings alone move the
+count by about half.
+
 SRAM read path
 --------------
 
