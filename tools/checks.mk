@@ -190,14 +190,19 @@ power-ratio: $(SIM_CELLS)
 	  > $(POWER_BUILD)/ratio.log; status=$$?; cat $(POWER_BUILD)/ratio.log; exit $$status
 
 # The same judgement with the full-load figures given for idle must fail
+# It reads the logs of the ratio run inside make signoff (power-workloads), or of another
+# run named by RATIO_FAULT_FROM, and fails plainly when they are missing.
+RATIO_FAULT_FROM := build/pw/ratio
 power-ratio-fault:
-	if $(call power_judge,$(POWER_BUILD)/full.log,$(POWER_BUILD)/full.log,$(POWER_BUILD)/partial.log) \
-	    > $(POWER_BUILD)/fault.log; then \
-	  cat $(POWER_BUILD)/fault.log; echo "power-ratio-fault: the check passed an idle at full load"; exit 1; \
-	elif grep "^power_ratio: FAIL idle" $(POWER_BUILD)/fault.log; then \
+	@for log in full partial; do [ -s $(RATIO_FAULT_FROM)/$$log.log ] || \
+	  { echo "power-ratio-fault: FAIL no $$log.log in $(RATIO_FAULT_FROM); run make signoff first"; exit 1; }; done
+	if $(call power_judge,$(RATIO_FAULT_FROM)/full.log,$(RATIO_FAULT_FROM)/full.log,$(RATIO_FAULT_FROM)/partial.log) \
+	    > $(RATIO_FAULT_FROM)/fault.log; then \
+	  cat $(RATIO_FAULT_FROM)/fault.log; echo "power-ratio-fault: the check passed an idle at full load"; exit 1; \
+	elif grep "^power_ratio: FAIL idle" $(RATIO_FAULT_FROM)/fault.log; then \
 	  echo "power-ratio-fault: the planted fault was caught"; \
 	else \
-	  cat $(POWER_BUILD)/fault.log; echo "power-ratio-fault: the check failed, but not on idle"; exit 1; \
+	  cat $(RATIO_FAULT_FROM)/fault.log; echo "power-ratio-fault: the check failed, but not on idle"; exit 1; \
 	fi
 
 # Timer of the flat timing check
