@@ -8,8 +8,9 @@ gates stop the partitions without an enabled channel, and the top's own logic ta
 what is left, because its input registers and level trackers run at full rate in every
 workload. This page gives the power and the static drop of the three workloads of the
 specification (Workloads): full load, idle and partial load. Every figure is at SS (0.63 V,
-100 C) and comes from run power-02-workloads, which ``make power-workloads`` made from the
-routed layouts of commit 74be8f8 and their sign-off parasitics. Figures that rest on the
+100 C) and comes from run power-03-closure, which ``make power-workloads`` made from the
+routed layouts of commit 25ffce7 and their sign-off parasitics, inside ``make signoff`` from a
+clean checkout. Figures that rest on the
 SRAMs' fixed power or on their typical-only views are marked as estimates.
 
 How the figures are made
@@ -39,8 +40,8 @@ It runs these steps, three threads at a time, into ``build/pw``:
 Layer resistances come from the kit's RC script, which gives each layer per micron at its
 minimum width. The technology LEF has none, and the script stops at M7 and V8, so M8 and M9
 take M7's sheet resistance (0.401 ohm) and V9 takes V8's (6.3 ohm). With the sign-off run's
-own instance power, this analysis gave the sign-off drops of full load to within 0.02 mV on
-both levels and rails.
+own instance power (run power-02-workloads), this analysis gave the sign-off drops of full
+load to within 0.02 mV on both levels and rails.
 
 The judgement fails when the sum of both levels' worst drops on either rail is over 3% of the
 supply (18.9 mV), with full load at 1.25 times its power and idle and partial load at their
@@ -69,7 +70,7 @@ split into a clock part and an access part. This overstates idle power by at mos
 Note that real banks would leak when stopped. The kit's own views give 0.129 mW of leakage
 per bank, which would add 1.3 mW for each stopped partition.
 
-.. list-table:: SRAM states in the power window, run power-02-workloads
+.. list-table:: SRAM states in the power window, run power-03-closure
    :header-rows: 1
 
    * - Workload
@@ -92,7 +93,7 @@ The partition columns give the busiest copy, which is ``u_part3`` in every workl
 partial load it is the one copy whose channels the bench enables. The die adds the top and
 all four copies.
 
-.. list-table:: Power at SS (mW), run power-02-workloads
+.. list-table:: Power at SS (mW), run power-03-closure
    :header-rows: 1
 
    * - Workload
@@ -107,32 +108,32 @@ all four copies.
    * - full load
      - 7.243
      - 14.0
-     - 6.755
+     - 7.159
      - 2.8
-     - 35.228
+     - 35.631
      - 58.8
-     - 94.03
+     - 94.43
      - reference
    * - idle
-     - 0.151
+     - 0.150
      - 0.0
-     - 3.906
+     - 4.245
      - 2.8
-     - 4.506
+     - 4.845
      - 2.8
-     - 7.31
-     - 12.8%
+     - 7.64
+     - 13.6%
    * - partial load
      - 7.199
      - 14.0
-     - 5.007
+     - 5.362
      - 2.8
-     - 12.676
+     - 13.030
      - 16.8
-     - 29.48
-     - 36.0%
+     - 29.83
+     - 36.6%
 
-.. list-table:: Partition copies at SS, cells + SRAMs (mW), run power-02-workloads
+.. list-table:: Partition copies at SS, cells + SRAMs (mW), run power-03-closure
    :header-rows: 1
 
    * - Workload
@@ -142,29 +143,29 @@ all four copies.
      - u_part3
    * - full load
      - 7.107 + 14.0
-     - 7.088 + 14.0
+     - 7.087 + 14.0
      - 7.034 + 14.0
      - 7.243 + 14.0
    * - idle
      - 0.150 + 0.0
      - 0.150 + 0.0
      - 0.150 + 0.0
-     - 0.151 + 0.0
+     - 0.150 + 0.0
    * - partial load
      - 0.156 + 0.0
      - 0.157 + 0.0
      - 0.156 + 0.0
      - 7.199 + 14.0
 
-Standard-cell power in idle is 12.8% of full load (limit 15%) and in partial load
-36.0% (limit 40%), as the ratio check measures them. The stopped partitions take
+Standard-cell power in idle is 13.6% of full load (limit 15%) and in partial load
+36.6% (limit 40%), as the ratio check measures them. The stopped partitions take
 0.15 mW each, their clock tree's leakage and the inputs that still switch. The SRAM columns and
 totals are estimates, because they rest on the fixed figures.
 
 Static drop
 ===========
 
-.. list-table:: Worst static drop (mV, estimates), run power-02-workloads
+.. list-table:: Worst static drop (mV, estimates), run power-03-closure
    :header-rows: 1
 
    * - Workload
@@ -177,32 +178,32 @@ Static drop
      - Judged VDD
      - Judged VSS
    * - full load
-     - 2.08
-     - 1.43
-     - 10.94
-     - 12.54
-     - 13.03
-     - 13.97
-     - 16.28 (2.58%) at x1.25
-     - 17.47 (2.77%) at x1.25
+     - 2.00
+     - 1.15
+     - 7.13
+     - 8.82
+     - 9.13
+     - 9.97
+     - 11.42 (1.81%) at x1.25
+     - 12.46 (1.98%) at x1.25
    * - idle
-     - 0.30
-     - 0.41
-     - 4.05
-     - 8.80
-     - 4.35
-     - 9.21
-     - 4.35 (0.69%)
-     - 9.21 (1.46%)
+     - 0.28
+     - 0.40
+     - 5.02
+     - 6.11
+     - 5.30
+     - 6.51
+     - 5.30 (0.84%)
+     - 6.51 (1.03%)
    * - partial load
-     - 2.08
-     - 1.43
-     - 10.79
-     - 9.85
-     - 12.87
-     - 11.28
-     - 12.87 (2.04%)
-     - 11.28 (1.79%)
+     - 2.00
+     - 1.15
+     - 6.79
+     - 7.80
+     - 8.79
+     - 8.94
+     - 8.79 (1.40%)
+     - 8.94 (1.42%)
 
 The drops are estimates, because they rest on the fixed SRAM figures. Full load is judged at
 1.25 times its power against 3% per rail (18.9 mV). Idle and partial load are judged at
@@ -210,15 +211,17 @@ their own power against the same limit. The sign-off bars of each level (0.4% in
 partition and 2.0% at the top, at the workload's own power) hold only for full load and are
 not judged here.
 
-Full load is the worst case on both rails, at 2.58% (VDD) and 2.77% (VSS) of the supply. The
-sign-off runs' own drops give 2.64% and 2.77% (``make ir-total``). The two runs give the top
-different power: the log banks count at 1.4 mW each here and at 4.55 mW in the top's sign-off
-run, and the top's own cells at 6.76 mW here and 5.35 mW there. In partial load the one
-active copy draws about as much as in full load, so the partition's drop
-is the same, and the top's worst drop moves to that copy's supply pins. In idle the top's VSS
-drop is set by the north end of the west channel, 8.8 mV against 10.5 mV at the same pin in
-full load. The input registers and level trackers there run at full rate in every workload
-and stand furthest from a VSS bump.
+Full load is the worst case on both rails, at 1.81% (VDD) and 1.98% (VSS) of the supply. The
+sign-off runs' own drops give 1.78% and 1.98% (``make ir-total``). Both runs count the log
+banks at 1.4 mW each and every partition copy at about 21.2 mW. They differ in the top's own
+cells: 7.16 mW here and 5.74 mW in the top's sign-off run, because the timer here sees the
+partitions' netlists behind their pins and counts the switching of the boundary nets into the
+top. The top's worst VDD drop lies in the west channel, among the input registers' slew
+buffers, and its worst VSS drop at the supply pin of ``u_part0``. In partial load the one
+active copy draws about as much as in full load, so the partition's drop is the same, and the
+top's worst drop moves to that copy's supply pins. In idle the top's worst drop is in the west
+channel on both rails (5.0 mV on VDD, 6.1 mV on VSS at its south end), because the input
+registers and level trackers there run at full rate in every workload.
 
 Each map shows the worst drop per 1 um bin of one level, from dark blue (0) through green and
 yellow to red at the level's sign-off bar at the workload's own power (2.52 mV in a partition,
@@ -257,27 +260,26 @@ and adds each macro's ``[power] macro_mw`` to every instance of it, whether or n
 instance is clocked or accessed. Its figures therefore assume every SRAM active through the
 whole window.
 
-.. list-table:: Sign-off's full-load power (mW, estimates)
+.. list-table:: Sign-off's full-load power (mW, estimates), run signoff-05-clean
    :header-rows: 1
 
    * - Level
      - Total
      - SRAMs and blocks
      - Made of
-   * - ``mte_part`` (part-07)
+   * - ``mte_part``
      - 21.14
      - 14.03
      - 2 x 1.0 and 8 x 1.5 from ``macro_mw``, and 0.03 of switching on the banks' outputs
-   * - ``mte_top`` (top-06)
-     - 99.04
-     - 93.68
-     - 4 x 21.14 (each partition copy at the partition run's own power), 2 x 1.4 from
-       ``macro_mw``, and 2 x 3.15 from the log banks' own Liberty power
+   * - ``mte_top``
+     - 93.11
+     - 87.38
+     - 4 x 21.14 (each partition copy at the partition run's own power) and 2 x 1.4 from
+       ``macro_mw``
 
-At the top the log banks are read with the kit's Liberty, power groups included, so each counts
-at 4.55 mW instead of 1.4 mW. The top's sign-off power is therefore 6.3 mW over the
-specification's figures, and its drop is slightly pessimistic. Each partition copy counts at
-the partition run's power of ``u_part0`` in full load, whatever the top's workload.
+The top's sign-off run reads the log banks through a copy of their Liberty without its power
+groups, so each counts at its fixed 1.4 mW alone. Each partition copy counts at the
+partition run's power of ``u_part0`` in full load, whatever the top's workload.
 
 This is also why the per-workload drop is not taken from the sign-off command with another
 workload. Its top run would still count every partition copy at its full-load power, and its
