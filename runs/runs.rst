@@ -41,5 +41,8 @@ power-02-workloads     2026-12-26  381712a    power by workload           n/a   
 top-07-margin          2026-12-26  d93d8e1+   sign-off trials, top        +59.4 ps   0      +11.8 ps  0         n/a                         46,311 um2
 flat-03-scan-ports     2026-12-26  9dbb318    flat timing, both levels    +29.7 ps   0      +10.0 ps  0         n/a                         n/a
 signoff-04-closure     2026-12-26  f437e47+   sign-off, recorded          +27.4 ps   0      +10.0 ps  0         0                           46,311 um2
+power-03-closure       2026-12-26  25ffce7    power by workload           n/a        n/a    n/a       n/a       n/a                         n/a
+signoff-05-clean       2026-12-26  25ffce7    make signoff, clean clone   +27.4 ps   0      +10.0 ps  0         0                           46,311 um2
+release-01             2026-12-26  25ffce7    release bars, DRC draws     +27.4 ps   0      +10.0 ps  0         0                           46,311 um2
 =====================  ==========  =========  ==========================  =========  =====  ========  ========  ==========================  =========
 
