@@ -1,0 +1,305 @@
+================================
+Sanfordite-MTE integration notes
+================================
+
+``mte_top`` is a hard block of 276.960 x 235.434 um in the ASAP7 kit. It holds four copies of
+the hardened partition ``mte_part`` (123.498 x 83.700 um) in two rows around a spine band,
+and runs at 1.125 GHz on ``clk`` with an APB slave on ``pclk``. This page tells you what the
+block needs from the chip around it and how to build the views that you take over. The
+functional behaviour of every port is in the interface description (Sanfordite-MTE
+interface), and the figures here come from the runs named in the README's table.
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Level
+     - Outline (um)
+     - Pins
+   * - ``mte_top``
+     - 276.960 x 235.434
+     - west: ``edge_data``, ``edge_record_start``; north: ``trig_fail``, APB; east: readout
+       stream; south: ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``. Signal pins
+       on M4 (west and east) and M5 (north and south). Supply pins on M9.
+   * - ``mte_part``
+     - 123.498 x 83.700
+     - west: edge stream and level inputs on M4; south: clock, reset, framer control,
+       configuration, readout, fail flags and scan on M5. Supply pins on M6.
+
+The top routes signals on M2 to M7 and keeps M8 and M9 for supply. The partition routes on M2
+to M6 and leaves M7 and above to the top. The abstracts block every routing layer that the
+level uses apart from its pins.
+
+Power hookup
+============
+
+The top's supply enters from bumps on a 50 um array centred on the die, 6 columns by 5 rows
+from (13.480, 17.717) um, VDD where column + row is even and VSS elsewhere. Each bump lands on
+the M9 straps of its own net under its 16 um pad. M9 (vertical) and M8 (horizontal) form a
+mesh of strap pairs, one strap of each net, 1.5 um wide every 5 um. M7 straps join the mesh to
+the rails and to the partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Grid
+   * - ``mte_top``
+     - M1 and M2 rails; M7 straps 0.544 um wide, each net every 10 um in the band and
+       channels and every 5 um over the partitions; M8 and M9 mesh; bumps on M9
+   * - ``mte_part``
+     - M1 rails, M5 and M6 straps; 15 M6 supply pins of each net, 0.288 um wide, 5.4 um apart
+
+Each level assumes these things of the level above:
+
+* ``mte_part`` assumes that M7 straps of each net cross it every 5 um and are joined to every
+  M6 supply pin that they cross. Its own drop is analysed with ideal sources at those
+  crossings, which the sign-off configuration lists.
+* ``mte_top`` assumes an ideal supply at each bump's feed points. Drop in the package and the
+  bumps is outside its analysis.
+
+The 3% static drop per rail at 1.25 times full-load power is split as 2.5% for the top and
+0.5% for a partition. The sign-off command measures each level at its workload's own power,
+so its bars are 2.0% and 0.4%.
+
+Power and drop
+==============
+
+The power of each workload, split into standard cells and SRAMs, and the drop of each level,
+workload and rail, with their maps, are in the power page (Sanfordite-MTE power and drop by
+workload). At full load the sign-off runs give 93.11 mW for the whole die and 21.14 mW for
+a partition, 14.03 mW of it in its SRAMs, and a worst drop of 1.399% (VSS) at the top and
+0.318% (VDD) in a partition at that power. Added at 1.25 times full load, the two levels drop
+1.779% on VDD and 1.975% on VSS against 3%. Every power and drop figure rests on the SRAMs'
+fixed power figures and their typical-only views, so all of them are estimates.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Port
+     - Requirement
+     - Notes
+   * - ``clk``
+     - 888.9 ps, 1.125 GHz
+     - driven by a ``BUFx4_ASAP7_75t_R`` or stronger; 27 ps setup and 8 ps hold uncertainty
+       are assumed outside the block
+   * - ``pclk``
+     - 10 ns, 100 MHz
+     - asynchronous to ``clk``; every crossing is synchronized inside
+   * - ``rst_n``
+     - low for at least 64 ``clk`` cycles
+     - asserted asynchronously, released through a two-flop synchronizer
+   * - ``presetn``
+     - low for at least 4 ``pclk`` cycles
+     - asserted asynchronously, released through a two-flop synchronizer
+
+The wire from each reset pin to its synchronizer is bounded to one ``clk`` period. ``clk`` is
+inserted from the south pin, and the top's registers and the partitions' clock pins are
+balanced together. The mean clock arrival at the top's port registers is 298 ps at SS,
+222 ps at TT and 181 ps at FF, and the port budgets count from it.
+
+Modes and scan
+==============
+
+The block has two signed-off modes. In ``func``, ``scan_en`` is held low. In ``shift``,
+``scan_en`` is high, ``rst_n`` and ``presetn`` are held high, every clock runs at 10 ns, and
+every clock gate's test enable is forced on by ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Chains
+     - Ports
+     - Length
+   * - top, on ``clk``
+     - bits 0 to 8
+     - 8 chains of 435 flops and one of 428
+   * - top, on ``pclk``
+     - bit 9
+     - 85 flops
+   * - partition p, chain k
+     - bit 10 + 8p + k
+     - 354 flops each
+
+Every chain uses SDFH scan flops, whose output is QN only, so each chain inverts. The two
+asynchronously asserted flops of each reset synchronizer and the SRAMs are not on chains. In
+``func`` the scan ports carry no data and are timed for hold alone, and you must not read
+``scan_out`` there.
+
+Port budgets
+============
+
+A budget is the share of the cycle that the chip takes outside the block, counted from the
+mean clock arrival at the block's port registers. Inputs are assumed to be driven by a
+``BUFx4_ASAP7_75t_R`` and outputs to drive 10 fF. The slack of each group is the worst in
+run signoff-05-clean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 14 11 11 11 11
+
+   * - Ports
+     - Budget
+     - Clock
+     - func setup
+     - func hold
+     - shift setup
+     - shift hold
+   * - ``edge_data``, ``edge_record_start``
+     - 355 ps in
+     - ``clk``
+     - +80.6
+     - +18.9
+     - +9,191.7
+     - +18.9
+   * - ``trig_fail``
+     - 400 ps out
+     - ``clk``
+     - +127.5
+     - +66.7
+     - +9,238.6
+     - +66.7
+   * - ``rdo_ready``
+     - 445 ps in
+     - ``clk``
+     - +106.7
+     - +25.8
+     - +9,217.8
+     - +25.8
+   * - ``rdo_data``, ``rdo_valid``, ``rdo_last``
+     - 445 ps out
+     - ``clk``
+     - +83.3
+     - +79.9
+     - +9,194.4
+     - +79.9
+   * - APB inputs and outputs
+     - 4.5 ns in and out
+     - ``pclk``
+     - +4,644.6
+     - +16.0
+     - +4,644.6
+     - +16.0
+   * - ``scan_in``
+     - 4 ns in (``shift``)
+     - ``clk``, bit 9 ``pclk``
+     - not timed
+     - +18.3
+     - +5,349.1
+     - +18.3
+   * - ``scan_out``
+     - 4 ns out (``shift``)
+     - ``clk``, bit 9 ``pclk``
+     - not timed
+     - +91.2
+     - +5,321.0
+     - +91.2
+
+Slacks are in ps, from flat timing across both levels (setup at SS, hold at FF). In
+``func`` the scan ports keep a nominal 10% of the cycle for hold alone. The reset inputs
+have no budget, only the bound to their synchronizers.
+
+SRAM views
+==========
+
+The block holds 42 SRAMs: in each partition two mask banks (``fakeram7_128x64``) and eight
+accumulator banks (``fakeregfile_128x64``), and at the top two log banks
+(``fakeram_256x64``). They are the kit's example macros, with a typical view only and no
+layout. Their timing is derated by 10% each way instead of 5%, their power is fixed at 1.0,
+1.5 and 1.4 mW per active bank, and the GDS holds them as empty cells. You must replace them
+with the chip's memories and their views, and every timing, power and drop figure that
+touches them is an estimate until then.
+
+Building the views
+==================
+
+Every view is taken from the databases that signed off, and none is rebuilt from the RTL.
+Run ``make signoff`` first, then build them all with::
+
+    make handoff
+
+The target runs the router and the timer one session at a time with two threads each, and
+took about two minutes from an empty ``build/handoff`` in run signoff-05-clean. Each stage
+keeps a stamp with the hash of its inputs, so a second call does nothing until a signed-off
+database, a script, a constraint file or a library changes. The signed-off databases are only hashed, never named
+as prerequisites, so the hand-off never starts a layout stage.
+
+The views of a level land in ``build/handoff/LEVEL``, where ``LEVEL`` is ``mte_part`` or
+``mte_top``. The corners ``slow``, ``typical`` and ``fast`` stand for the kit's SS, TT and FF
+libraries.
+
+=============================  ===================================================================
+File                           Contents
+=============================  ===================================================================
+``LEVEL.gds``                  Layout as sign-off read it. The top's holds the partition's layout,
+                               and the SRAMs are empty cells because the kit has no layout for them.
+``LEVEL.lef``                  Abstract, with every layer in use blocked apart from the pins.
+``LEVEL_CORNER.lib``           Timing model of the routed level at one corner.
+``LEVEL.v``                    Final netlist, without fill cells.
+``LEVEL_CORNER.spef``          Parasitics extracted from the final database with the kit's rules.
+``LEVEL_func.sdc``,            Constraints of each signed-off mode.
+``LEVEL_shift.sdc``
+``LEVEL.odb``                  Final routed database.
+=============================  ===================================================================
+
+The partition's abstract and timing models are copies of the views that the top signed off
+with, and the copy stops with a ``FAIL`` line if they differ. The top's abstract and models
+are written the same way. Each model comes from a session that has read only its own
+corner's libraries, and its constraints leave out the driving cell, which would otherwise be
+counted into every arc. The models are timed with the constraints of the layout, which name
+no mode. The writer leaves out the top's exceptions that use ``-through`` or ``-to``, so the
+top's models can be somewhat tighter than the design.
+
+The kit's extraction rules hold a single model, so the three SPEF files of a level come from
+one extraction and are identical. The sign-off command extracts on its own and gave the
+partition about 9% less capacitance, so timing on these views can come out a little slower
+than the signed-off figures.
+
+The SDC files are written from the committed constraints, read with ``SIGNOFF_MODE`` set on
+the routed database at all three corners. Each port budget counts from the register nearest
+the mean clock arrival, which only a session with the routed tree can find, and the written
+files name that register's clock pin as the reference pin. You can therefore read them in any
+timer, and their times are in picoseconds like the kit's libraries.
+
+After the views are built, each level is read back, and the target fails with lines that
+begin with ``FAIL`` when a pin of the abstract is missing from the database or differs from
+its terminal in direction, use, layer or shape, when a loaded net has no parasitics at any
+corner, or when a name in either SDC matches nothing. The results are in
+``build/handoff/LEVEL/logs/check_*.log``. The read-back in run signoff-05-clean compared 426
+pins of the partition and 768 of the top. ``make handoff-fault`` reads the partition's views
+back with one net taken out of the slow SPEF, a port renamed in the ``func`` SDC and a pin
+renamed in the abstract, and passes only if each read-back fails on its own fault.
+
+Open items
+==========
+
+Nothing is open against the sign-off targets: both levels end with SIGNOFF PASS and every
+check of the project's own passes on the same layouts. These items remain for the chip:
+
+* The 42 SRAMs are the kit's example macros (see SRAM views). Every timing path through
+  them, every power figure and every drop figure is an estimate until the chip's memories
+  and their views replace them, and the timing must then be run again at both levels.
+* The top's clock slew at TT is 50.1 ps against its 60 ps limit. The leaf buffers of the
+  edge-input registers stand in the band up to 40 um from them, because the west channel is
+  full. A later ECO near the west channel should keep an eye on it.
+* The hand-off SPEF is the router's extraction, about 9% above the sign-off command's
+  capacitance on the partition, and the top's timing models leave out its ``-through`` and
+  ``-to`` exceptions. With the higher capacitance, setup on the views comes out a little
+  worse than signed off and hold a little better, so check hold at the chip on the
+  sign-off command's parasitics or leave a few picoseconds of margin.
+* Partial load was measured with one partition active (``u_part3``) and one seed.
+* Six mutants of the RTL survive the testbench, each because no stimulus at the top's pins
+  can make it change an output. The testbench checks, at the point where each would act,
+  the condition that keeps it hidden (run mutants-01-survivors).
+* In ``func`` the scan ports are excluded from setup timing. No testbench run drives
+  ``scan_in`` with random values in ``func``: the sign-off equivalence proofs, made with
+  ``scan_en`` held low, show that ``scan_in`` changes nothing there.

@@ -13,65 +13,92 @@ each checking four channels, and the spine logic between them.
 
 ## Status
 
-**The RTL is frozen.** It was frozen after the first full pass through layout and
-sign-off, with the top's register-group clock gates that the power ratios called for
-(run power-01). An RTL change now needs a reason from a report, a review finding or a
-failing test, recorded in [runs/](runs/runs.rst).
+**Release 1.0** is the commit tagged `release-1.0` (release notes in
+[doc/release-1.0.rst](doc/release-1.0.rst)). **The RTL is frozen**, and an RTL change needs a
+reason from a report, a review finding or a failing test, recorded in [runs/](runs/runs.rst).
 
-Both levels pass the sign-off command on the frozen layouts: `mte_part` ends its run with
-SIGNOFF PASS (run part-07) and `mte_top`, with that run as its level below, ends with
-SIGNOFF PASS too (run top-06). The project's own checks on the same layouts pass, all but
-one (run signoff-02): flat timing, the partitions' clock spread, the idle and
-partial-load power ratios, the drop of both levels at 1.25 times full load, scan shift
-through every chain, the Vt mix, the floorplan and scan targets and the four-state reset
-check. Each of them was seen to fail on a planted fault.
+`make signoff` from a clean checkout of commit 25ffce7 rebuilt both levels to GDS and judged
+them in 45 min 36 s (run signoff-05-clean). `mte_part` ended with SIGNOFF PASS, and
+`mte_top`, with that run as its level below, ended with SIGNOFF PASS too. Every check of the project's own then passed on the same
+layouts, and `signoff/pending` is empty. `signoff run --release` passed at both levels, and
+the DRC check ran on four further draws of windows at each level with no marker outside the
+stock classes (run release-01). Closure since the freeze:
 
-Open, in `signoff/pending`:
+- The scan ports are timed for setup in `shift` alone at both levels, because no flop takes
+  `scan_in` and nothing reads `scan_out` while `scan_en` is low. The sign-off equivalence
+  proofs with `scan_en` = 0 stand behind the exception (run flat-03-scan-ports).
+- The top's grid lays M7 straps of each net every 5 um over the partitions, the clock tree
+  keeps the buffer stage of a moved branch, the route stage repairs the input ports' hold
+  against sign-off's earlier reference, and the log SRAMs count at their fixed figure alone.
+  Drop 1.399% against 1.992% and port register skew 19.1 ps against 43.4 ps (run
+  top-07-margin).
+- One surviving mutant is caught by a new test. The other six change nothing that the top
+  can show, and the bench checks each condition that keeps them hidden (run
+  mutants-01-survivors).
+- Power and drop of all three workloads, with their maps (doc/power.rst), the hand-off views
+  of both levels read back in the timer (`make handoff`), and the integration notes
+  (doc/integration.rst).
 
-- The partition's scan outputs: the routed top takes 655.5 ps after `u_part1`'s scan
-  output pins against the partition's budget of 590 ps. Only the `func` mode, in which no
-  chain shifts, times them at the functional period. Flat timing across the hierarchy
-  passes, and shift meets its 10 ns period by more than 9 ns.
+Still open, and not sign-off items:
 
-Power and drop rest on the SRAMs' typical-only views and the fixed SRAM figures of the
-requirements, so they are estimates. The design is about half the planned cell count at the
-largest legal `COLUMNS_PER_CYCLE`; runs/trial-01-synth.rst gives the counts.
+- Power, drop and every path through an SRAM rest on the kit's example SRAMs, with
+  typical-only views, no layout and the specification's fixed power figures, so they are
+  estimates.
+- The top's clock slew at TT rose from 43.2 ps to 50.1 ps (limit 60 ps). The distribution
+  registers' leaf buffers stand in the band up to 40 um from them, because the west channel
+  is full (run top-07-margin).
+- The hand-off SPEF is the router's extraction, which gave the partition about 9% more
+  capacitance than the sign-off command's own, and the top's timing models leave out its
+  exceptions with `-through` or `-to` (doc/integration.rst).
 
-Part-07 and top-06 ran on layouts built from commit 74be8f8, and signoff-02's checks on the
-same layouts with the scripts of commit 297205c. Later commits changed no RTL, constraint or
-layout script.
+Figures come from the layouts of commit 25ffce7 (runs signoff-04-closure and signoff-05-clean,
+which gave the same figures). The commits after it change documents, records and one
+check's planted-fault target, and no input of a layout or sign-off stage, so the release
+builds the same layouts.
 
 | target | limit | partition | top | run |
 |---|---|---|---|---|
-| setup slack at SS, 5% OCV, 27 ps uncertainty | >= 0 at 0.8889 ns | +27.4 ps | +31.4 ps | part-07, top-06 |
-| hold slack at FF, 8 ps uncertainty | >= 0 | +10.0 ps | +9.6 ps | part-07, top-06 |
-| flat timing, func and shift at SS and FF | >= 0 | | setup +28.3 ps, hold +9.9 ps | signoff-02 |
-| clock skew | 80 ps in a partition, 100 ps flat | 23.6 ps; 24.8 ps in each copy, flat | 86.0 ps flat at SS over 15,239 register clock pins | part-07, signoff-02 |
-| port registers' clock skew | <= 44.4 ps | 13.9 ps | 43.4 ps | part-07, top-06 |
-| clock slew at TT | <= 60 ps | 24.5 ps | 43.2 ps | part-07, top-06 |
+| setup slack at SS, 5% OCV, 27 ps uncertainty | >= 0 at 0.8889 ns | +27.4 ps | +59.4 ps | signoff-05-clean |
+| hold slack at FF, 8 ps uncertainty | >= 0, and no worse than at freeze | +10.0 ps | +11.8 ps | signoff-05-clean |
+| flat timing, func and shift at SS and FF | >= 0 | | setup +29.7 ps, hold +10.0 ps | signoff-05-clean |
+| clock skew | 80 ps in a partition, 100 ps flat | 23.6 ps; 24.8 ps in each copy, flat | 70.4 ps flat at SS over 15,239 register clock pins | signoff-05-clean |
+| port registers' clock skew | <= 44.4 ps (aim 40 ps) | 13.9 ps | 19.1 ps | signoff-05-clean |
+| clock slew at TT | <= 60 ps | 24.5 ps | 50.1 ps | signoff-05-clean |
+| top port budgets, func: edge in 355 ps, trig out 400 ps, readout 445 ps, APB 4.5 ns | slack >= 0 | | setup +80.6, +127.5, +83.3 (ready +106.7), +4,644.6 ps; hold +18.9, +66.7, +25.8, +16.0 ps | signoff-05-clean, flat |
+| top port budgets, shift: scan in and out 4 ns | slack >= 0 | | setup +5,349.1 and +5,321.0 ps; hold +18.3 and +91.2 ps | signoff-05-clean, flat |
+| partition port budgets | partition's SDC, by mode | | every group, scan ports in shift: 4,430 of 4,480 ps in, 4,457 of 4,510 ps out | signoff-05-clean |
 | fail-flag latency | <= 12 cycles | 10 cycles | | bench, workload |
 | columns per cycle, record time | 2 to 4, product <= 1,026 | 4, 256 cycles | | bench, workload |
-| standard-cell power in idle | <= 15% of full load | | 4.51 of 35.23 mW, 12.8% | signoff-02 |
-| standard-cell power, one partition active | <= 40% of full load | | 12.68 mW, 36.0% | signoff-02 |
-| static drop at workload power | 0.4% partition, 2.0% top | 0.333% | 1.992% | part-07, top-06 |
-| drop of both levels at 1.25 x full load | <= 3% per rail | | VDD 2.636%, VSS 2.774% | signoff-02 |
-| partition port budgets | partition's SDC | | all groups but `scan_out` (655.5 against 590 ps) | signoff-02 |
-| power over the steady workload | | 21.14 mW (14.03 mW SRAM) | 99.04 mW with four partitions | part-07, top-06 (estimates) |
-| SLVT share, flops LVT or RVT | <= 25% | 7.2% | 4.8% | signoff-02 |
-| scan chains | <= 500 flops | 8 x 354 | 8 x 435, 428, 85 (pclk) | signoff-02, routed netlists |
-| router violations, DRC markers outside stock classes | 0 | 0, 0 | 0, 0 | part-07, top-06 |
-| RTL coverage, lines and branches | >= 90% | 99.5%, 96.7% | 99.6%, 95.8% | part-07, top-06 |
-| mutants caught, all and control | >= 85%, >= 70% | 100%, 80% | 96.7%, 90% | part-07, top-06 |
+| standard-cell power in idle | <= 15% of full load | | 13.6% | signoff-05-clean |
+| standard-cell power, one partition active | <= 40% of full load | | 36.6% | signoff-05-clean |
+| static drop at workload power | 0.4% partition, 2.0% top (aim 1.8%) | 0.318% | 1.399% | signoff-05-clean |
+| drop of both levels at 1.25 x full load | <= 3% per rail | | VDD 1.779%, VSS 1.975% | signoff-05-clean |
+| power over the steady workload | | 21.14 mW (14.03 mW SRAM) | 93.11 mW with four partitions | signoff-05-clean (estimates) |
+| power and drop by workload | doc/power.rst | | die at SS: full load 94.4 mW, idle 7.6 mW, partial 29.8 mW; summed drop of full load at 1.25 x: VDD 1.81%, VSS 1.98% | signoff-05-clean (estimates) |
+| SLVT share, flops LVT or RVT | <= 25% | 7.2% SLVT, flops LVT or RVT | 8.4% SLVT, flops LVT or RVT | signoff-05-clean |
+| scan chains | <= 500 flops | 8 x 354 | 8 x 435, 428, 85 (pclk) | signoff-05-clean, routed netlists |
+| router violations, DRC markers outside stock classes | 0 | 0, 0 | 0, 0 | signoff-05-clean, release-01 |
+| RTL coverage, lines and branches | >= 90% | 100%, 98.9% | 99.6%, 95.8% | signoff-05-clean |
+| mutants caught, all and control | >= 85%, >= 70% | 100%, 85% | 96.7%, 90% | signoff-05-clean |
+| cells, against the planned 24,000 | <= 36,000 | 11,689 | 11,795 own, 58,551 in all levels | signoff-05-clean |
+| die area goal | <= 10,340 and 65,210 um2 | 10,337 um2 | 65,206 um2 | signoff-05-clean |
+| partition aspect and starting utilization | 3:2, 53% | core 119.178 x 79.380 um (1.50), 52.9% at floorplan | | floorplan |
+| channel widths | <= 10 um | | west 9.984, middle 9.990, east 9.990, south 9.972, north 9.990 um; band 48.072 um | floorplan |
+| pin sides | edge west, trigger and APB north, readout east, clock, reset and scan south | edge west, band south | as the limit | floorplan |
+| routing and supply layers | signals to M7 (top) and M6 (partition) | M2 to M6, supply M6 | M2 to M7, supply M8 and M9 | signoff-05-clean |
 
 The die and the partition are fixed with the RTL:
 
 | level | outline | area | utilization |
 |---|---|---|---|
-| `mte_top` | 276.960 x 235.434 um | 65,206 um2 | 71.7% of the core, routed |
+| `mte_top` | 276.960 x 235.434 um | 65,206 um2 | 72% of the core, routed |
 | `mte_part` | 123.498 x 83.700 um, core 119.178 x 79.380 um | 10,337 um2 | 52.9% at floorplan, 56.0% routed |
 
-Cells: 11,699 in the partition and 11,807 in the top's own logic at synthesis, 58,551 in
-all levels together.
+Cells: the first estimate was 22,000 in each partition and 14,000 in the top's own logic,
+102,000 in all. The full function synthesizes to 11,699 in the partition and 11,807 in the
+top's own logic at `COLUMNS_PER_CYCLE` = 4, the largest legal setting and the one nearest the
+estimate, so the planned size was corrected to 12,000 a level (24,000 in the sign-off limits,
+twice that). Nothing was padded or cut; the specification (Planned size) gives the counts.
 
 ## Layouts and maps
 
@@ -86,8 +113,9 @@ no supply pin, and the top lumps each partition's and each SRAM's current at one
 | `mte_part` | ![](doc/images/ir_mte_part_VDD.png) | ![](doc/images/ir_mte_part_VSS.png) |
 | `mte_top` | ![](doc/images/ir_mte_top_VDD.png) | ![](doc/images/ir_mte_top_VSS.png) |
 
-The pictures and maps come from the layouts of part-07 and top-06 (`make pictures`,
-`make ir-total`).
+The pictures and maps come from the layouts of run signoff-05-clean (`make pictures`,
+`make ir-total`), and are byte for byte those of run signoff-04-closure. The maps of the
+three workloads are in [doc/power.rst](doc/power.rst).
 
 ## Using the repository
 
@@ -105,22 +133,26 @@ results go to `build/`, which is never committed.
 | `make place-part`, `make place-top` | synthesis, floorplan and placement of each level |
 | `make flat-timing` | flat timing, clock spread and partition port budgets of both routed levels |
 | `make power-ratio` | standard-cell power of the three workloads at SS and the idle and partial ratios |
+| `make power-workloads` | power of the three workloads by level, cells and SRAMs, each level's drop per workload and rail, with maps |
+| `make handoff` | the hand-off views of both levels, read back in the timer, after `make signoff` |
 | `make ir-total` | the drop of both levels added at 1.25 times full load, with maps |
 | `make scan-shift-part`, `make scan-shift-top` | a pattern shifted through every scan chain |
 | `make check-vt-mix-part`, `make check-vt-mix-top` | SLVT share and flop thresholds |
 | `make check-floorplan-part`, `make check-floorplan-top` | floorplan and scan targets |
 | `make xcheck` | four-state reset simulation |
-| `make flat-timing-fault`, `make power-ratio-fault`, `make ir-total-fault` | each check on its planted faults, after `make signoff` |
+| `make flat-timing-fault`, `make power-ratio-fault`, `make ir-total-fault`, `make power-workloads-fault`, `make handoff-fault` | each check on its planted faults, after `make signoff` |
 | `make pictures` | pictures of both routed levels |
 | `signoff run signoff/mte_part.toml` | sign-off of the partition, then `signoff/mte_top.toml` |
 
-`make signoff` from a clean checkout of 297205c took 41 minutes and gave the same figures as
-part-07, top-06 and signoff-02; it exits with an error on the listed miss after running every
-check (run signoff-03).
+`make signoff` from a clean checkout of commit 25ffce7 took 45 min 36 s on this machine, and
+every check passed (run signoff-05-clean).
 
 ## Documents
 
 - [Specification](doc/specification.rst): the design, its clocking, floorplan and budgets.
 - [Interface](doc/interface.rst): ports, registers, formats, and every outcome where requests meet.
 - [Design review](doc/design_review.rst): the review findings and the tests that cover them.
+- [Power and drop by workload](doc/power.rst): the three workloads' power and drop, with maps.
+- [Integration notes](doc/integration.rst): outline, pins, power hookup, clocks, scan, budgets and the hand-off views.
+- [Release notes](doc/release-1.0.rst): what release 1.0 contains and what is open.
 - [Runs](runs/runs.rst): each run that decided something.
