@@ -176,6 +176,7 @@ module mte_tb;
   random_stream test_random;
   random_stream driver_random;
   random_stream sink_random;
+  random_stream scan_random;
 
   function automatic longint unsigned mix(longint unsigned value);
     value = value + 64'h9e3779b97f4a7c15;
@@ -2615,6 +2616,28 @@ module mte_tb;
   bit run_started = 0;
   bit run_finished = 0;
 
+  // Scan inputs carry no data in func
+  // Both levels time the scan ports for setup in shift alone. In every run but the three
+  // power workloads, each scan input takes a new value from a stream of its own at each
+  // falling clk edge while scan_en is low, so the model's checks fail if a scan input reaches
+  // a register in func. The power workloads hold them at 0, as a chip does. With
+  // +scan_en_pulse=N, scan_en goes high for one cycle from falling edge N, which must fail a
+  // run on a netlist with scan flops.
+  bit     scan_noise = 0;
+  longint scan_en_pulse = -1;
+
+  always @(negedge clk) begin
+    if (scan_en_pulse >= 0 && posedges == scan_en_pulse) begin
+      scan_en <= 1'b1;
+      note("scan_en pulsed high for one cycle (planted fault)");
+    end else if (scan_en_pulse >= 0 && posedges == scan_en_pulse + 1) begin
+      scan_en <= 1'b0;
+    end
+    if (scan_noise && run_started) begin
+      scan_in <= 42'({scan_random.word(), scan_random.word()});
+    end
+  end
+
   task automatic finish_run();
     if (first_flag_cycle >= 0 && first_predicted_pin >= 0) begin
       $display("FIGURE fail_latency_cycles %0d", first_flag_cycle - first_predicted_pin);
@@ -2653,6 +2676,15 @@ module mte_tb;
     driver_random = new(stream_seed);
     stream_seed = mix(base + 2);
     sink_random = new(stream_seed);
+    stream_seed = mix(base + 3);
+    scan_random = new(stream_seed);
+    scan_noise = !(test_name inside {"workload", "idle", "partial"});
+    if (!$value$plusargs("scan_en_pulse=%d", scan_en_pulse)) begin
+      scan_en_pulse = -1;
+    end
+    if (scan_noise) begin
+      $display("mte_tb: scan inputs driven at random in func");
+    end
     pclk_phase_ps = 1 + test_random.below(PCLK_PS - 2);
     for (int ch = 0; ch < 16; ch++) begin
       observed_flags[ch] = 0;
