@@ -209,3 +209,30 @@ power-ratio-fault:
 # The router's timer keeps arrivals on the partitions' hierarchical pins, which the port
 # budget figures read, and takes seconds where OpenSTA takes two minutes a run.
 FLAT_TIMER = laypnr -threads $(FLAT_THREADS) -no_init -no_splash -exit
+
+# Scan inputs in func on the routed netlists
+# The bench drives every scan input at random in func outside the power workloads, and the
+# sign-off command's gate-level runs pass with that noise. Here one run of the routed netlists
+# must pass with the noise alone, and the same run with scan_en pulsed high for one cycle
+# must fail, which shows that a scan input that reaches a register fails the bench.
+SCAN_FUNC_BUILD := build/scan-func
+SCAN_FUNC_RUN = $(SCAN_FUNC_BUILD)/sim/bench +period_ns=0.8889 +test=restart +seed=5 +verilator+rand+reset+2 \
+  +verilator+seed+1 +dump_from_ns=1e12 +dump_to_ns=2e12 +vcd=none
+
+.PHONY: scan-func-fault
+scan-func-fault: $(SIM_CELLS)
+	@mkdir -p $(SCAN_FUNC_BUILD)/sim
+	$(SIMULATOR) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+	  -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(CHECK_THREADS) \
+	  --top-module mte_power_tb --Mdir $(SCAN_FUNC_BUILD)/sim -o bench $(POWER_SOURCES) > $(SCAN_FUNC_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(SCAN_FUNC_BUILD)/build.log; exit 1; }
+	$(SCAN_FUNC_RUN) > $(SCAN_FUNC_BUILD)/noise.log 2>&1; \
+	  grep -q "^BENCH PASS" $(SCAN_FUNC_BUILD)/noise.log || \
+	  { tail -20 $(SCAN_FUNC_BUILD)/noise.log; echo "scan-func-fault: FAIL the routed netlists fail with scan noise alone"; exit 1; }
+	@echo "scan-func-fault: the routed netlists pass test restart with random scan inputs in func"
+	$(SCAN_FUNC_RUN) +scan_en_pulse=3000 > $(SCAN_FUNC_BUILD)/pulse.log 2>&1; \
+	  if grep -q "^BENCH FAIL" $(SCAN_FUNC_BUILD)/pulse.log; then \
+	    grep -m 3 "^ERROR" $(SCAN_FUNC_BUILD)/pulse.log; echo "scan-func-fault: the planted scan_en pulse was caught"; \
+	  else \
+	    tail -20 $(SCAN_FUNC_BUILD)/pulse.log; echo "scan-func-fault: FAIL the bench passed a scan_en pulse in func"; exit 1; \
+	  fi
