@@ -300,6 +300,8 @@ check of the project's own passes on the same layouts. These items remain for th
 * Six mutants of the RTL survive the testbench, each because no stimulus at the top's pins
   can make it change an output. The testbench checks, at the point where each would act,
   the condition that keeps it hidden (run mutants-01-survivors).
-* In ``func`` the scan ports are excluded from setup timing. No testbench run drives
-  ``scan_in`` with random values in ``func``: the sign-off equivalence proofs, made with
-  ``scan_en`` held low, show that ``scan_in`` changes nothing there.
+* In ``func`` the scan ports are excluded from setup timing. The sign-off equivalence
+  proofs, made with ``scan_en`` held low, show that ``scan_in`` changes nothing there, and
+  the testbench drives every scan input at random in ``func`` in all runs but the power
+  workloads, on the RTL and on both routed netlists. Hold the scan inputs steady in
+  ``func`` all the same: the power figures assume it.

@@ -26,7 +26,9 @@ stock classes (run release-01). Closure since the freeze:
 
 - The scan ports are timed for setup in `shift` alone at both levels, because no flop takes
   `scan_in` and nothing reads `scan_out` while `scan_en` is low. The sign-off equivalence
-  proofs with `scan_en` = 0 stand behind the exception (run flat-03-scan-ports).
+  proofs with `scan_en` = 0 stand behind the exception (run flat-03-scan-ports), and the
+  bench drives every scan input at random in `func` in all runs but the power workloads, so
+  the gate-level runs of both routed levels check it too (run scan-func-01).
 - The top's grid lays M7 straps of each net every 5 um over the partitions, the clock tree
   keeps the buffer stage of a moved branch, the route stage repairs the input ports' hold
   against sign-off's earlier reference, and the log SRAMs count at their fixed figure alone.
@@ -140,7 +142,7 @@ results go to `build/`, which is never committed.
 | `make check-vt-mix-part`, `make check-vt-mix-top` | SLVT share and flop thresholds |
 | `make check-floorplan-part`, `make check-floorplan-top` | floorplan and scan targets |
 | `make xcheck` | four-state reset simulation |
-| `make flat-timing-fault`, `make power-ratio-fault`, `make ir-total-fault`, `make power-workloads-fault`, `make handoff-fault` | each check on its planted faults, after `make signoff` |
+| `make flat-timing-fault`, `make power-ratio-fault`, `make ir-total-fault`, `make power-workloads-fault`, `make handoff-fault`, `make scan-func-fault` | each check on its planted faults, after `make signoff` |
 | `make pictures` | pictures of both routed levels |
 | `signoff run signoff/mte_part.toml` | sign-off of the partition, then `signoff/mte_top.toml` |
 
