@@ -143,6 +143,7 @@ results go to `build/`, which is never committed.
 | `make check-floorplan-part`, `make check-floorplan-top` | floorplan and scan targets |
 | `make xcheck` | four-state reset simulation |
 | `make flat-timing-fault`, `make power-ratio-fault`, `make ir-total-fault`, `make power-workloads-fault`, `make handoff-fault`, `make scan-func-fault` | each check on its planted faults, after `make signoff` |
+| `make release` | after `make signoff`: `signoff run --release` at both levels, the DRC check on four further draws at each level, and the number of distinct windows covered (`make -j 3 drc-draws` runs three draws at a time) |
 | `make pictures` | pictures of both routed levels |
 | `signoff run signoff/mte_part.toml` | sign-off of the partition, then `signoff/mte_top.toml` |
 
