@@ -70,7 +70,7 @@ Power and drop
 ==============
 
 The power of each workload, split into standard cells and SRAMs, and the drop of each level,
-workload and rail, with their maps, are in the power page (Sanfordite-MTE power and drop by
+workload and rail, with their maps, are in the power page (Power and drop by
 workload). At full load the sign-off runs give 93.11 mW for the whole die and 21.14 mW for
 a partition, 14.03 mW of it in its SRAMs, and a worst drop of 1.399% (VSS) at the top and
 0.318% (VDD) in a partition at that power. Added at 1.25 times full load, the two levels drop

@@ -2,8 +2,8 @@
 Sanfordite-MTE release 1.0
 ==========================
 
-Release 1.0 is the commit tagged ``release-1.0``. It holds the frozen RTL of ``mte_top`` and its hardened
-partition ``mte_part``, the constraints and layout scripts that build both levels to GDS in
+Release 1.0 is the commit tagged ``release-1.0``. It holds the frozen RTL of ``mte_top`` and
+its hardened partition ``mte_part``, the constraints and layout scripts that build both levels to GDS in
 the ASAP7 kit, the testbench and reference model, and the documents. Nothing that is built is
 committed: you build every result from the checkout.
 
@@ -11,25 +11,26 @@ What you build
 ==============
 
 ``make signoff`` rebuilds both levels from the RTL to GDS, runs the sign-off command on the
-partition and then on the top, and then every check of the project's own. ``make handoff``
-then writes the views that chip integration takes over into ``build/handoff``, one set for
-each level: GDS (the top's with the partitions merged in), LEF abstract, timing models at
-SS, TT and FF, netlist, SPEF, the SDC of ``func`` and ``shift``, and the routed database. The
-integration notes (Sanfordite-MTE integration notes) describe each view and what the block
-needs from the chip. The power page (Sanfordite-MTE power and drop by workload) gives the
-power and drop of the three workloads with their maps.
+partition and then on the top, and then every check of the project's own, the workload power
+and the hand-off (``make handoff``), which writes the views that chip integration takes over
+into ``build/handoff``, one set for each level: GDS (the top's with the partitions merged in),
+LEF abstract, timing models at SS, TT and FF, netlist, SPEF, the SDC of ``func`` and
+``shift``, and the routed database. The integration notes (Sanfordite-MTE integration notes)
+describe each view and what the block needs from the chip. The power page (Power and
+drop by workload) gives the power and drop of the three workloads with their maps.
+``make release``, after ``make signoff``, runs the release bars and the further DRC draws.
 
 Sign-off
 ========
 
-From a clean checkout of commit 25ffce7, ``make signoff`` took 45 min 36 s (run
-signoff-05-clean). The commits after 25ffce7 change documents, records and one check's
-planted-fault target, and no input of a layout or sign-off stage, so the release builds the
-same layouts. Both levels ended with SIGNOFF PASS, every check of the project's own passed,
-and ``signoff/pending`` is empty. ``signoff run --release`` passed at both levels (run
-release-01). On the same build, flat timing, the summed drop, the workload power, the ratio
-check and the hand-off read-back each failed on their planted faults; CI plants the faults of
-the floorplan, Vt, scan shift and reset checks.
+From a clean checkout of commit 588c7d7, ``make signoff`` took 46 min 17 s (run release-01).
+Both levels ended with SIGNOFF PASS, every check of the project's own passed, and
+``signoff/pending`` is empty. ``make release`` then ran ``signoff run --release``, which
+passed at both levels. On the same build, flat timing, the summed drop, the workload power,
+the ratio check, the hand-off read-back and the scan inputs' random drive in ``func`` each
+failed on their planted faults; CI plants the faults of the floorplan, Vt, scan shift and
+reset checks. The layouts are byte for byte those of commit 25ffce7 (run signoff-05-clean),
+and the commits after 588c7d7 change documents and records alone.
 
 ==========================================  =====================  =====================
 figure                                      ``mte_part``           ``mte_top``
@@ -50,8 +51,9 @@ cells                                       11,689                 11,795 own, 5
 die area (goal)                             10,337 um2 (10,340)    65,206 um2 (65,210)
 ==========================================  =====================  =====================
 
-The DRC check runs the kit's flow deck on a sample of 10 um windows. Besides the default
-draw, it ran with four further seeds at each level, each with its own output folder:
+The DRC check runs the kit's flow deck on a sample of windows of about 10 um. Besides the
+default draw, ``make release`` ran it with four further seeds at each level, each with its
+own output folder:
 
 ==========  ===============================  ===============================
 draw        ``mte_part``, 36 of 117 windows  ``mte_top``, 135 of 672 windows
@@ -61,10 +63,12 @@ seed 11     PASS, 0 markers                  PASS, 0 markers
 seed 12     PASS, 0 markers                  PASS, 0 markers
 seed 13     PASS, 0 markers                  PASS, 0 markers
 seed 14     PASS, 0 markers                  PASS, 0 markers
+in all      69 of 117 windows                318 of 672 windows
 ==========  ===============================  ===============================
 
 The markers counted are those outside the rules that stock blocks break too, which the check
-does not judge. The draws may overlap (run release-01).
+does not judge. The five draws covered 59% of the partition's windows and 47% of the top's;
+the rest of each layout was not checked by the deck (run release-01).
 
 Estimates and open items
 ========================

@@ -44,6 +44,6 @@ signoff-04-closure     2026-12-26  f437e47+   sign-off, recorded          +27.4 
 power-03-closure       2026-12-26  25ffce7    power by workload           n/a        n/a    n/a       n/a       n/a                         n/a
 signoff-05-clean       2026-12-26  25ffce7    make signoff, clean clone   +27.4 ps   0      +10.0 ps  0         0                           46,311 um2
 scan-func-01           2026-12-26  25ffce7+   bench and gate-level runs   n/a        n/a    n/a       n/a       n/a                         n/a
-release-01             2026-12-26  25ffce7    release bars, DRC draws     +27.4 ps   0      +10.0 ps  0         0                           46,311 um2
+release-01             2026-12-26  588c7d7    make signoff and release    +27.4 ps   0      +10.0 ps  0         0                           46,311 um2
 =====================  ==========  =========  ==========================  =========  =====  ========  ========  ==========================  =========
 

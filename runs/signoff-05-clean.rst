@@ -61,6 +61,10 @@ exceptions / excepted endpoints  4 / 16          10 / 416
 die area (goal)                  10,337 um2      65,206 um2
 ===============================  ==============  ==============
 
-The checks' planted faults (``make ir-total-fault power-workloads-fault handoff-fault
-power-ratio-fault`` and ``make flat-timing-fault``) were run afterwards on the same build; run
-release-01 gives their results.
+The checks' planted faults (``make ir-total-fault power-workloads-fault handoff-fault`` and
+``make flat-timing-fault``) were run afterwards on the same build, and each check failed on
+its fault with the lines that run release-01 gives. ``make power-ratio-fault`` looked for the
+logs of a stand-alone ratio run, which ``make signoff`` no longer makes, and stopped without
+them; commit 3d7ff66 points it at the ratio run of ``make signoff``, and it then caught its
+fault on this build. ``signoff run --release`` passed at both levels on this build too, and
+seeds 11 to 14 of the DRC check found no marker outside the stock rules.

@@ -17,12 +17,13 @@ each checking four channels, and the spine logic between them.
 [doc/release-1.0.rst](doc/release-1.0.rst)). **The RTL is frozen**, and an RTL change needs a
 reason from a report, a review finding or a failing test, recorded in [runs/](runs/runs.rst).
 
-`make signoff` from a clean checkout of commit 25ffce7 rebuilt both levels to GDS and judged
-them in 45 min 36 s (run signoff-05-clean). `mte_part` ended with SIGNOFF PASS, and
-`mte_top`, with that run as its level below, ended with SIGNOFF PASS too. Every check of the project's own then passed on the same
-layouts, and `signoff/pending` is empty. `signoff run --release` passed at both levels, and
-the DRC check ran on four further draws of windows at each level with no marker outside the
-stock classes (run release-01). Closure since the freeze:
+`make signoff` from a clean checkout of commit 588c7d7 rebuilt both levels to GDS and judged
+them in 46 min 17 s (run release-01). `mte_part` ended with SIGNOFF PASS, and `mte_top`,
+with that run as its level below, ended with SIGNOFF PASS too. Every check of the project's
+own then passed on the same layouts, and `signoff/pending` is empty. `make release` followed:
+`signoff run --release` passed at both levels, and the DRC check ran on four further draws of
+windows at each level with no marker outside the stock classes, covering 69 of the
+partition's 117 windows and 318 of the top's 672 in all. Closure since the freeze:
 
 - The scan ports are timed for setup in `shift` alone at both levels, because no flop takes
   `scan_in` and nothing reads `scan_out` while `scan_en` is low. The sign-off equivalence
@@ -52,42 +53,45 @@ Still open, and not sign-off items:
 - The hand-off SPEF is the router's extraction, which gave the partition about 9% more
   capacitance than the sign-off command's own, and the top's timing models leave out its
   exceptions with `-through` or `-to` (doc/integration.rst).
+- The DRC check runs the deck on sampled windows. The five draws of the release left 48 of
+  the partition's 117 windows and 354 of the top's 672 unchecked by the deck (run
+  release-01).
+- Partial load was measured with one partition active (`u_part3`) and one seed.
 
-Figures come from the layouts of commit 25ffce7 (runs signoff-04-closure and signoff-05-clean,
-which gave the same figures). The commits after it change documents, records and one
-check's planted-fault target, and no input of a layout or sign-off stage, so the release
-builds the same layouts.
+Figures come from commit 588c7d7 (run release-01). Its layouts are byte for byte those of
+commit 25ffce7 (runs signoff-04-closure and signoff-05-clean), which gave the same figures,
+and the commits after 588c7d7 change documents and records alone.
 
 | target | limit | partition | top | run |
 |---|---|---|---|---|
-| setup slack at SS, 5% OCV, 27 ps uncertainty | >= 0 at 0.8889 ns | +27.4 ps | +59.4 ps | signoff-05-clean |
-| hold slack at FF, 8 ps uncertainty | >= 0, and no worse than at freeze | +10.0 ps | +11.8 ps | signoff-05-clean |
-| flat timing, func and shift at SS and FF | >= 0 | | setup +29.7 ps, hold +10.0 ps | signoff-05-clean |
-| clock skew | 80 ps in a partition, 100 ps flat | 23.6 ps; 24.8 ps in each copy, flat | 70.4 ps flat at SS over 15,239 register clock pins | signoff-05-clean |
-| port registers' clock skew | <= 44.4 ps (aim 40 ps) | 13.9 ps | 19.1 ps | signoff-05-clean |
-| clock slew at TT | <= 60 ps | 24.5 ps | 50.1 ps | signoff-05-clean |
-| top port budgets, func: edge in 355 ps, trig out 400 ps, readout 445 ps, APB 4.5 ns | slack >= 0 | | setup +80.6, +127.5, +83.3 (ready +106.7), +4,644.6 ps; hold +18.9, +66.7, +25.8, +16.0 ps | signoff-05-clean, flat |
-| top port budgets, shift: scan in and out 4 ns | slack >= 0 | | setup +5,349.1 and +5,321.0 ps; hold +18.3 and +91.2 ps | signoff-05-clean, flat |
-| partition port budgets | partition's SDC, by mode | | every group, scan ports in shift: 4,430 of 4,480 ps in, 4,457 of 4,510 ps out | signoff-05-clean |
+| setup slack at SS, 5% OCV, 27 ps uncertainty | >= 0 at 0.8889 ns | +27.4 ps | +59.4 ps | release-01 |
+| hold slack at FF, 8 ps uncertainty | >= 0, and no worse than at freeze | +10.0 ps | +11.8 ps | release-01 |
+| flat timing, func and shift at SS and FF | >= 0 | | setup +29.7 ps, hold +10.0 ps | release-01 |
+| clock skew | 80 ps in a partition, 100 ps flat | 23.6 ps; 24.8 ps in each copy, flat | 70.4 ps flat at SS over 15,239 register clock pins | release-01 |
+| port registers' clock skew | <= 44.4 ps (aim 40 ps) | 13.9 ps | 19.1 ps | release-01 |
+| clock slew at TT | <= 60 ps | 24.5 ps | 50.1 ps | release-01 |
+| top port budgets, func: edge in 355 ps, trig out 400 ps, readout 445 ps, APB 4.5 ns | slack >= 0 | | setup +80.6, +127.5, +83.3 (ready +106.7), +4,644.6 ps; hold +18.9, +66.7, +25.8, +16.0 ps | release-01, flat |
+| top port budgets, shift: scan in and out 4 ns | slack >= 0 | | setup +5,349.1 and +5,321.0 ps; hold +18.3 and +91.2 ps | release-01, flat |
+| partition port budgets | partition's SDC, by mode | | every group, scan ports in shift: 4,430 of 4,480 ps in, 4,457 of 4,510 ps out | release-01 |
 | fail-flag latency | <= 12 cycles | 10 cycles | | bench, workload |
 | columns per cycle, record time | 2 to 4, product <= 1,026 | 4, 256 cycles | | bench, workload |
-| standard-cell power in idle | <= 15% of full load | | 13.6% | signoff-05-clean |
-| standard-cell power, one partition active | <= 40% of full load | | 36.6% | signoff-05-clean |
-| static drop at workload power | 0.4% partition, 2.0% top (aim 1.8%) | 0.318% | 1.399% | signoff-05-clean |
-| drop of both levels at 1.25 x full load | <= 3% per rail | | VDD 1.779%, VSS 1.975% | signoff-05-clean |
-| power over the steady workload | | 21.14 mW (14.03 mW SRAM) | 93.11 mW with four partitions | signoff-05-clean (estimates) |
-| power and drop by workload | doc/power.rst | | die at SS: full load 94.4 mW, idle 7.6 mW, partial 29.8 mW; summed drop of full load at 1.25 x: VDD 1.81%, VSS 1.98% | signoff-05-clean (estimates) |
-| SLVT share, flops LVT or RVT | <= 25% | 7.2% SLVT, flops LVT or RVT | 8.4% SLVT, flops LVT or RVT | signoff-05-clean |
-| scan chains | <= 500 flops | 8 x 354 | 8 x 435, 428, 85 (pclk) | signoff-05-clean, routed netlists |
-| router violations, DRC markers outside stock classes | 0 | 0, 0 | 0, 0 | signoff-05-clean, release-01 |
-| RTL coverage, lines and branches | >= 90% | 100%, 98.9% | 99.6%, 95.8% | signoff-05-clean |
-| mutants caught, all and control | >= 85%, >= 70% | 100%, 85% | 96.7%, 90% | signoff-05-clean |
-| cells, against the planned 24,000 | <= 36,000 | 11,689 | 11,795 own, 58,551 in all levels | signoff-05-clean |
-| die area goal | <= 10,340 and 65,210 um2 | 10,337 um2 | 65,206 um2 | signoff-05-clean |
+| standard-cell power in idle | <= 15% of full load | | 13.6% | release-01 |
+| standard-cell power, one partition active | <= 40% of full load | | 36.6% | release-01 |
+| static drop at workload power | 0.4% partition, 2.0% top (aim 1.8%) | 0.318% | 1.399% | release-01 |
+| drop of both levels at 1.25 x full load | <= 3% per rail | | VDD 1.779%, VSS 1.975% | release-01 |
+| power over the steady workload | | 21.14 mW (14.03 mW SRAM) | 93.11 mW with four partitions | release-01 (estimates) |
+| power and drop by workload | doc/power.rst | | die at SS: full load 94.4 mW, idle 7.6 mW, partial 29.8 mW; summed drop of full load at 1.25 x: VDD 1.81%, VSS 1.98% | release-01 (estimates) |
+| SLVT share, flops LVT or RVT | <= 25% | 7.2% SLVT, flops LVT or RVT | 8.4% SLVT, flops LVT or RVT | release-01 |
+| scan chains | <= 500 flops | 8 x 354 | 8 x 435, 428, 85 (pclk) | release-01, routed netlists |
+| router violations, DRC markers outside stock classes | 0 | 0, 0 | 0, 0 | release-01 |
+| RTL coverage, lines and branches | >= 90% | 100%, 98.9% | 99.6%, 95.8% | release-01 |
+| mutants caught, all and control | >= 85%, >= 70% | 100%, 85% | 96.7%, 90% | release-01 |
+| cells, against the planned 24,000 | <= 36,000 | 11,689 | 11,795 own, 58,551 in all levels | release-01 |
+| die area goal | <= 10,340 and 65,210 um2 | 10,337 um2 | 65,206 um2 | release-01 |
 | partition aspect and starting utilization | 3:2, 53% | core 119.178 x 79.380 um (1.50), 52.9% at floorplan | | floorplan |
 | channel widths | <= 10 um | | west 9.984, middle 9.990, east 9.990, south 9.972, north 9.990 um; band 48.072 um | floorplan |
 | pin sides | edge west, trigger and APB north, readout east, clock, reset and scan south | edge west, band south | as the limit | floorplan |
-| routing and supply layers | signals to M7 (top) and M6 (partition) | M2 to M6, supply M6 | M2 to M7, supply M8 and M9 | signoff-05-clean |
+| routing and supply layers | signals to M7 (top) and M6 (partition) | M2 to M6, supply M6 | M2 to M7, supply M8 and M9 | release-01 |
 
 The die and the partition are fixed with the RTL:
 
@@ -116,7 +120,7 @@ no supply pin, and the top lumps each partition's and each SRAM's current at one
 | `mte_top` | ![](doc/images/ir_mte_top_VDD.png) | ![](doc/images/ir_mte_top_VSS.png) |
 
 The pictures and maps come from the layouts of run signoff-05-clean (`make pictures`,
-`make ir-total`), and are byte for byte those of run signoff-04-closure. The maps of the
+`make ir-total`), and are byte for byte those of runs signoff-04-closure and release-01. The maps of the
 three workloads are in [doc/power.rst](doc/power.rst).
 
 ## Using the repository
@@ -147,8 +151,8 @@ results go to `build/`, which is never committed.
 | `make pictures` | pictures of both routed levels |
 | `signoff run signoff/mte_part.toml` | sign-off of the partition, then `signoff/mte_top.toml` |
 
-`make signoff` from a clean checkout of commit 25ffce7 took 45 min 36 s on this machine, and
-every check passed (run signoff-05-clean).
+`make signoff` from a clean checkout of commit 588c7d7 took 46 min 17 s on this machine, and
+every check passed (run release-01).
 
 ## Documents
 
