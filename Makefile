@@ -238,6 +238,7 @@ check-floorplan-fault: $(PART_BUILD)/place.odb
 	fi
 include tools/top.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 # Floorplan and scan targets of the top
 check-floorplan-top: build/mte_top/place.odb
