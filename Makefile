@@ -257,7 +257,8 @@ SIGNOFF_THREADS := 8
 ROUTED_CHECKS := scan-shift-part SCAN_PART_NETLIST=build/mte_part/final/mte_part.v \
   scan-shift-top SCAN_TOP_NETLIST=build/mte_top/final/mte_top.v \
   check-vt-mix-part VT_PART_DEF=build/mte_part/final/mte_part.def \
-  check-vt-mix-top VT_TOP_DEF=build/mte_top/final/mte_top.def
+  check-vt-mix-top VT_TOP_DEF=build/mte_top/final/mte_top.def \
+  check-feed-points FEED_TOP_DEF=build/mte_top/final/mte_top.def
 .PHONY: signoff
 signoff: route-part views-part route-top
 	status=0; \
@@ -295,6 +296,41 @@ ir-total-fault:
 	else \
 	  grep "^ir_total:" $(IR_BUILD)/fault/ir_total.log; \
 	  echo "ir-total-fault: the check failed without a VSS drop"; exit 1; \
+	fi
+
+# Partition feed points against the top's M7 straps
+# The partition's sign-off feeds its current at the points that its configuration lists, which
+# follow the top's straps over the configured instances. Over the other column of partitions the
+# straps stand elsewhere, and those landings are reported only.
+FEED_TOP_DEF ?= build/mte_top/final/mte_top.def
+FEED_PART_LEF ?= $(TOP_PART_LEF)
+FEED_CONFIG ?= signoff/mte_part.toml
+FEED_INSTANCES ?= u_part1 u_part3
+FEED_BUILD := build/feed-points
+feed_check = python3 scripts/check_feed_points.py --top-def $(1) --part-lef $(FEED_PART_LEF) \
+  --config $(FEED_CONFIG) --instances "$(FEED_INSTANCES)" > $(2) 2>&1
+
+.PHONY: check-feed-points check-feed-points-fault
+check-feed-points:
+	@mkdir -p $(FEED_BUILD)
+	$(call feed_check,$(FEED_TOP_DEF),$(FEED_BUILD)/check.log); \
+	  status=$$?; grep "^check_feed_points:" $(FEED_BUILD)/check.log; exit $$status
+
+# The same check on a top with one VDD strap over u_part1 moved must fail on u_part1
+FEED_FAULT_DEF := build/mte_top/final/mte_top.def
+check-feed-points-fault:
+	@mkdir -p $(FEED_BUILD)
+	sed -f tests/cases/feed_points_moved_strap.sed $(FEED_FAULT_DEF) > $(FEED_BUILD)/moved_strap.def
+	@if cmp -s $(FEED_FAULT_DEF) $(FEED_BUILD)/moved_strap.def; then \
+	  echo "check-feed-points-fault: the planted fault did not apply to $(FEED_FAULT_DEF)"; exit 1; \
+	fi
+	if $(call feed_check,$(FEED_BUILD)/moved_strap.def,$(FEED_BUILD)/fault.log); then \
+	  grep "^check_feed_points:" $(FEED_BUILD)/fault.log; \
+	  echo "check-feed-points-fault: the check passed a moved VDD strap"; exit 1; \
+	elif grep "^check_feed_points: FAIL u_part1 VDD: [0-9]* listed points without" $(FEED_BUILD)/fault.log; then \
+	  echo "check-feed-points-fault: the planted fault was caught"; \
+	else \
+	  tail -5 $(FEED_BUILD)/fault.log; echo "check-feed-points-fault: the check failed, but not on u_part1 VDD"; exit 1; \
 	fi
 
 # Flat timing across the hierarchy

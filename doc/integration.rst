@@ -66,6 +66,18 @@ The 3% static drop per rail at 1.25 times full-load power is split as 2.5% for t
 0.5% for a partition. The sign-off command measures each level at its workload's own power,
 so its bars are 2.0% and 0.4%.
 
+The listed crossings are those of ``u_part1`` and ``u_part3``. Over ``u_part0`` and
+``u_part2`` the straps stand 1.512 um further west, and the configuration takes the pattern
+that gave the larger partition drop (run top-07-margin). ``make check-feed-points``, which
+runs inside ``make signoff``, reads the routed top's DEF and the partition's abstract and
+maps every overlap of an M7 strap with an M6 supply pin of the same net into the partition's
+coordinates. Over ``u_part1`` and ``u_part3`` every listed point must have such a landing
+within 5 nm and every landing must have its point. Over every copy each supply pin must be
+crossed and each landing must have a via. The check also fails on any input that it cannot
+read. To check another build, you set ``FEED_TOP_DEF``, ``FEED_PART_LEF`` and ``FEED_CONFIG``
+on the command line. ``make check-feed-points-fault`` moves one VDD strap over ``u_part1``
+by 0.5 um and passes only if the check fails on that copy's VDD points.
+
 Power and drop
 ==============
 
