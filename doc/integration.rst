@@ -240,10 +240,11 @@ Run ``make signoff`` first, then build them all with::
     make handoff
 
 The target runs the router and the timer one session at a time with two threads each, and
-took about two minutes from an empty ``build/handoff`` in run signoff-05-clean. Each stage
+took 2 min 19 s from an empty ``build/handoff`` on the layouts of run release-01. Each stage
 keeps a stamp with the hash of its inputs, so a second call does nothing until a signed-off
-database, a script, a constraint file or a library changes. The signed-off databases are only hashed, never named
-as prerequisites, so the hand-off never starts a layout stage.
+database, a script, a constraint file, a library or sign-off's parasitics change. The
+signed-off databases are only hashed, never named as prerequisites, so the hand-off never
+starts a layout stage.
 
 The views of a level land in ``build/handoff/LEVEL``, where ``LEVEL`` is ``mte_part`` or
 ``mte_top``. The corners ``slow``, ``typical`` and ``fast`` stand for the kit's SS, TT and FF
@@ -257,7 +258,7 @@ File                           Contents
 ``LEVEL.lef``                  Abstract, with every layer in use blocked apart from the pins.
 ``LEVEL_CORNER.lib``           Timing model of the routed level at one corner.
 ``LEVEL.v``                    Final netlist, without fill cells.
-``LEVEL_CORNER.spef``          Parasitics extracted from the final database with the kit's rules.
+``LEVEL_CORNER.spef``          Parasitics of the final database, extracted as sign-off extracts them.
 ``LEVEL_func.sdc``,            Constraints of each signed-off mode.
 ``LEVEL_shift.sdc``
 ``LEVEL.odb``                  Final routed database.
@@ -268,13 +269,107 @@ with, and the copy stops with a ``FAIL`` line if they differ. The top's abstract
 are written the same way. Each model comes from a session that has read only its own
 corner's libraries, and its constraints leave out the driving cell, which would otherwise be
 counted into every arc. The models are timed with the constraints of the layout, which name
-no mode. The writer leaves out the top's exceptions that use ``-through`` or ``-to``, so the
-top's models can be somewhat tighter than the design.
+no mode, and the exceptions that the model writer leaves out are judged in the next section.
 
-The kit's extraction rules hold a single model, so the three SPEF files of a level come from
-one extraction and are identical. The sign-off command extracts on its own and gave the
-partition about 9% less capacitance, so timing on these views can come out a little slower
-than the signed-off figures.
+Each level's parasitics are extracted the way the sign-off command extracts them. The open
+timer runs OpenRCX with the kit's pattern rules, their only process model (index 0) and the
+kit's via resistances, set on the cut layers in ohms: 17.2 on V1 to V3, 11.8 on V4 and V5,
+8.2 on V6 and V7, 6.3 on V8 and V9 and none on V0. The router's own extraction gave about 9%
+more capacitance, and the open timer cannot read the router's database, so the router first
+writes the final database as DEF into ``build/handoff/LEVEL/work``. The rules hold a single
+model, so the three SPEF files of a level are identical.
+
+``scripts/spef_total.py`` then sums the net totals and resistors of every SPEF and compares
+them with ``build/signoff/LEVEL/parasitics/SS.spef`` of the same build. The target fails if
+the total capacitance of any file differs by more than 0.1%, or if either file is missing or
+cannot be parsed, so run ``make signoff`` first. On the layouts of run release-01 the
+hand-off and sign-off files agree apart from their date line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 22 22 30
+
+   * - Level
+     - Nets
+     - Capacitance, hand-off and sign-off
+     - Resistance, hand-off and sign-off
+     - Router's extraction, as handed off in release 1.0
+   * - ``mte_part``
+     - 16,771
+     - 16.9309 pF (+0.00%)
+     - 5,024.0 kohm (+0.00%)
+     - 18.5370 pF (+9.49%), 4,932.2 kohm (-1.83%)
+   * - ``mte_top``
+     - 27,263
+     - 53.5110 pF (+0.00%)
+     - 11,018.7 kohm (+0.00%)
+     - 57.8615 pF (+8.13%), 10,871.2 kohm (-1.34%)
+
+OpenRCX writes no net for an input port that reaches no pin (``ctl_last`` of the partition,
+``apb_addr[0]`` and ``apb_addr[1]`` of the top), where the router's extraction wrote one.
+The read-back lists such ports with the other drivers on nets without a load.
+
+Exceptions in the timing models
+-------------------------------
+
+Every model is timed without a mode, as the layout is, so ``scan_en`` is free and the
+exceptions that apply only in ``func`` are not read at all. The model writer keeps the
+exceptions that use ``-from`` alone (the reset pins' hold exception leaves ``rst_n`` and
+``presetn`` without hold arcs) and leaves out every exception with ``-through`` or ``-to``.
+Neither constraint file uses ``-through``. The table lists each exception with ``-to`` and
+its effect when you time the block through its model. A boundary path runs from a port to a
+register or from a register to a port. The crossings between ``clk`` and ``pclk`` inside the
+top are signed off there and have no arc in the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 12 38
+
+   * - Exception
+     - What it covers at the boundary
+     - Effect
+     - Why
+   * - ``mte_top``: ``set_false_path -setup -to [get_ports scan_out*]``, in ``func``
+     - setup at the 42 scan outputs in ``func``
+     - pessimistic
+     - The model keeps the clock-to-output arcs of ``scan_out``, which ``shift`` and hold
+       need. Where your ``func`` constraints give ``scan_out`` an output delay, you time a
+       setup check that sign-off skips.
+   * - ``mte_top``: ``set_max_delay -ignore_clock_latency -from [get_clocks pclk]
+       -to [get_clocks clk]``
+     - nothing, in any mode
+     - none
+     - No ``pclk`` input reaches a ``clk`` register, and no ``pclk`` register drives a ``clk``
+       output. Models written with and without the exception are the same file.
+   * - ``mte_top``: ``set_max_delay -ignore_clock_latency -from [get_clocks clk]
+       -to [get_clocks pclk]``
+     - without a mode, ``scan_en`` to the scan enables of the ``pclk`` chain; nothing in
+       ``func`` or ``shift``, where ``scan_en`` is held
+     - pessimistic
+     - The model keeps the setup arcs of ``scan_en`` to ``pclk`` (up to 295 ps at SS). A timer
+       without the bound checks them against the nearest ``pclk`` edge, 210 ps after a ``clk``
+       edge, instead of one ``clk`` period. The flat top fails that check by 376 ps at SS
+       and meets the bound by 242 ps, and a chip with the model gives the same failure.
+   * - ``mte_top``: ``set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]``
+     - nothing, in any mode
+     - none
+     - as for the bound from ``pclk`` to ``clk``
+   * - ``mte_top``: ``set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]``
+     - without a mode, hold of ``scan_en`` at the ``pclk`` chain
+     - pessimistic
+     - The model keeps a hold arc of ``scan_en`` to ``pclk`` (30 ps at SS, 12 ps at FF), a
+       check that the block skips.
+   * - ``mte_part``: ``set_false_path -setup -to $scan_outputs``, in ``func``
+     - setup at the eight scan outputs in ``func``
+     - pessimistic
+     - The model keeps their clock-to-output arcs (724 ps at SS). The top's ``func`` sign-off
+       timed setup from them through this model and met it.
+
+None of them is optimistic, so the models are written as before. One use would make the
+bound from ``clk`` to ``pclk`` optimistic. If you bound the crossings between the two clocks
+at the chip with a delay that ignores clock latency, leave ``scan_en`` out of that bound.
+The model's arcs already take off the insertion delay of ``pclk`` inside the top (88 ps at
+SS), so on the model such a bound passes ``scan_en`` with 330 ps where the block has 242 ps.
 
 The SDC files are written from the committed constraints, read with ``SIGNOFF_MODE`` set on
 the routed database at all three corners. Each port budget counts from the register nearest
@@ -286,10 +381,12 @@ After the views are built, each level is read back, and the target fails with li
 begin with ``FAIL`` when a pin of the abstract is missing from the database or differs from
 its terminal in direction, use, layer or shape, when a loaded net has no parasitics at any
 corner, or when a name in either SDC matches nothing. The results are in
-``build/handoff/LEVEL/logs/check_*.log``. The read-back in run signoff-05-clean compared 426
+``build/handoff/LEVEL/logs/check_*.log``, and the comparison with sign-off's parasitics is
+in ``spef_total.log`` beside them. The read-back in run signoff-05-clean compared 426
 pins of the partition and 768 of the top. ``make handoff-fault`` reads the partition's views
 back with one net taken out of the slow SPEF, a port renamed in the ``func`` SDC and a pin
-renamed in the abstract, and passes only if each read-back fails on its own fault.
+renamed in the abstract, and compares a slow SPEF whose first net has lost its total
+capacitance. It passes only if each check fails on its own fault.
 
 Open items
 ==========
@@ -303,11 +400,10 @@ check of the project's own passes on the same layouts. These items remain for th
 * The top's clock slew at TT is 50.1 ps against its 60 ps limit. The leaf buffers of the
   edge-input registers stand in the band up to 40 um from them, because the west channel is
   full. A later ECO near the west channel should keep an eye on it.
-* The hand-off SPEF is the router's extraction, about 9% above the sign-off command's
-  capacitance on the partition, and the top's timing models leave out its ``-through`` and
-  ``-to`` exceptions. With the higher capacitance, setup on the views comes out a little
-  worse than signed off and hold a little better, so check hold at the chip on the
-  sign-off command's parasitics or leave a few picoseconds of margin.
+* The timing models of both levels are still timed on the router's extraction, about 9%
+  above sign-off's capacitance. Timed on the hand-off SPEF instead, the top's model asks up
+  to 12 ps more hold at its inputs at FF (18 ps at SS) and up to 27 ps less setup at SS.
+  Time hold across the block's boundary on the hand-off SPEF, or leave 12 ps of margin there.
 * Partial load was measured with one partition active (``u_part3``) and one seed.
 * Six mutants of the RTL survive the testbench, each because no stimulus at the top's pins
   can make it change an output. The testbench checks, at the point where each would act,

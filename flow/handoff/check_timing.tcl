@@ -23,7 +23,8 @@ link_design $design
 
 # Read the parasitics and count the drivers left without them
 # An output pin that the netlist leaves unconnected, or whose net reaches no other pin, has
-# no wire to extract, and the SPEF leaves its net out. Such pins are listed and not counted.
+# no wire to extract, and the SPEF leaves its net out. So has an input port whose net reaches
+# no pin (the partition's unread ctl_last). Such drivers are listed and not counted.
 read_spef $::env(HANDOFF_SPEF)
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set unannotated {}
@@ -46,6 +47,9 @@ foreach line [split $text \n] {
       lappend unconnected $name
     } elseif {[llength $pin] == 1 && [llength [get_pins -of_objects [$pin net]]] == 1 \
         && [llength [get_ports -quiet -of_objects [$pin net]]] == 0} {
+      lappend unloaded $name
+    } elseif {[llength $pin] == 0 && [llength [get_ports -quiet $name]] == 1 \
+        && [llength [set net [get_nets -quiet $name]]] == 1 && [llength [get_pins -quiet -of_objects $net]] == 0} {
       lappend unloaded $name
     } else {
       lappend unannotated $name
