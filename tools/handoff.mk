@@ -7,7 +7,9 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_PNR = $(PNR) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
 HANDOFF_TIMER := openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
+HANDOFF_TIMER_VERSION := $(shell openroad -version 2>/dev/null)
 handoff_session = $(HANDOFF_PNR) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+handoff_timer_session = $(HANDOFF_TIMER) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 # Libraries and layers by level and corner
 handoff_kit_slow := $(LIB_FILES)
@@ -89,23 +91,35 @@ $(HANDOFF_TOP_LIBS) &: $(HANDOFF_TOP)/stamps/models
 # Stages that both levels share
 # Parasitics in one session, since the kit's rules hold one model for all corners, the
 # constraints of each mode as the committed SDC reads with SIGNOFF_MODE set, and the
-# read-back. Every check runs, and the level fails if any did. The sign-off command extracts
-# on its own, leaves out the net of the unread ctl_last input, and gave the partition about
-# 9% less capacitance, so timing on these views can come out a little slower than the
-# signed-off figures.
+# read-back. Every check runs, and the level fails if any did.
+# The router's own extraction gave the partition about 9% more capacitance than sign-off's
+# OpenRCX, so the open timer extracts, from a DEF of the handed-off database, with the same
+# rules, via resistances and model as sign-off. Each SPEF must then come within 0.1% of the
+# capacitance in the sign-off run of the same build.
+handoff_signoff_spef = build/signoff/$(1)/parasitics/SS.spef
+handoff_spef_total = python3 scripts/spef_total.py --reference $(call handoff_signoff_spef,$(1)) --limit-pct 0.1
+
 define handoff_level
 HANDOFF_$(1)_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef)
 HANDOFF_$(1)_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
 
-$(HANDOFF)/$(1)/stamps/parasitics: $(HANDOFF)/$(1)/$(1).odb flow/handoff/parasitics.tcl \
-  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules FORCE
-	$$(call stamp,$(PNR_VERSION) $(handoff_kit_slow))
+$(HANDOFF)/$(1)/stamps/parasitics: $(HANDOFF)/$(1)/$(1).odb $(filter $(HANDOFF)/%,$(handoff_lefs_$(1))) \
+  flow/handoff/layout_def.tcl flow/handoff/parasitics.tcl $(PLATFORM_DIR)/rcx_patterns.rules FORCE
+	$$(call stamp,$(PNR_VERSION) $(HANDOFF_TIMER_VERSION) $(handoff_lefs_$(1)))
 
 $$(HANDOFF_$(1)_SPEFS) &: $(HANDOFF)/$(1)/stamps/parasitics
-	@mkdir -p $(HANDOFF)/$(1)/logs
-	HANDOFF_ODB=$(HANDOFF)/$(1)/$(1).odb HANDOFF_LIBS="$(handoff_kit_slow)" HANDOFF_SPEFS="$$(HANDOFF_$(1)_SPEFS)" \
-	  $$(call handoff_session,flow/handoff/parasitics.tcl,$(HANDOFF)/$(1)/logs/parasitics.log)
-	@grep -h "^handoff:" $(HANDOFF)/$(1)/logs/parasitics.log
+	@mkdir -p $(HANDOFF)/$(1)/logs $(HANDOFF)/$(1)/work
+	HANDOFF_ODB=$(HANDOFF)/$(1)/$(1).odb HANDOFF_DEF=$(HANDOFF)/$(1)/work/$(1).def \
+	  $$(call handoff_session,flow/handoff/layout_def.tcl,$(HANDOFF)/$(1)/logs/layout_def.log)
+	HANDOFF_LEFS="$(handoff_lefs_$(1))" HANDOFF_DEF=$(HANDOFF)/$(1)/work/$(1).def HANDOFF_SPEFS="$$(HANDOFF_$(1)_SPEFS)" \
+	  $$(call handoff_timer_session,flow/handoff/parasitics.tcl,$(HANDOFF)/$(1)/logs/parasitics.log)
+	@grep -h "^handoff:" $(HANDOFF)/$(1)/logs/layout_def.log $(HANDOFF)/$(1)/logs/parasitics.log
+
+$(HANDOFF)/$(1)/spef.pass: $$(HANDOFF_$(1)_SPEFS) $(call handoff_signoff_spef,$(1)) scripts/spef_total.py
+	@rm -f $$@
+	@$(call handoff_spef_total,$(1)) $$(HANDOFF_$(1)_SPEFS) > $(HANDOFF)/$(1)/logs/spef_total.log 2>&1; \
+	  status=$$$$?; grep -h "^spef_total:" $(HANDOFF)/$(1)/logs/spef_total.log; exit $$$$status
+	@touch $$@
 
 $(HANDOFF)/$(1)/stamps/constraints: $(HANDOFF)/$(1)/$(1).odb constraints/$(1).sdc /opt/signoff/sdc.tcl \
   flow/handoff/constraints.tcl $(filter $(HANDOFF)/%,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs_$(1),$(corner)))) FORCE
@@ -145,13 +159,14 @@ $(HANDOFF)/$(1)/check.pass: $(HANDOFF)/$(1)/stamps/check
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
-handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/check.pass)
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/check.pass $(HANDOFF)/$(level)/spef.pass)
 	@echo "handoff: views of $(HANDOFF_LEVELS) in $(HANDOFF), read back at $(HANDOFF_CORNERS)"
 
 # The read-back must fail on each planted fault
 # One net taken out of the partition's SPEF must fail annotation, a port renamed in its
 # func SDC must fail as a name that matches nothing, and a pin renamed in its abstract
-# must fail the comparison with the database.
+# must fail the comparison with the database. A net without its total must stop the
+# comparison with sign-off's SPEF.
 HANDOFF_FAULT := $(HANDOFF)/fault
 handoff_fault_timing = HANDOFF_DESIGN=mte_part HANDOFF_CORNER=slow HANDOFF_LEFS="$(handoff_lefs_mte_part)" \
   HANDOFF_LIBS="$(call handoff_libs_mte_part,slow)" HANDOFF_NETLIST=$(HANDOFF_PART)/mte_part.v \
@@ -180,3 +195,6 @@ handoff-fault: $(HANDOFF_mte_part_VIEWS)
 	@HANDOFF_DESIGN=mte_part HANDOFF_ODB=$(HANDOFF_PART)/mte_part.odb HANDOFF_LEF=$(HANDOFF_FAULT)/mte_part.lef \
 	  $(HANDOFF_PNR) flow/handoff/check_pins.tcl > $(HANDOFF_FAULT)/pins.log 2>&1; status=$$?; \
 	  $(call handoff_fault_result,$(HANDOFF_FAULT)/pins.log,an abstract pin renamed,^FAIL: mte_part abstract pin cfg_adr\[0\] is not a terminal)
+	sed -f tests/cases/spef_total_net_without_total.sed $(HANDOFF_PART)/mte_part_slow.spef > $(HANDOFF_FAULT)/mte_part_total.spef
+	@$(call handoff_spef_total,mte_part) $(HANDOFF_FAULT)/mte_part_total.spef > $(HANDOFF_FAULT)/spef_total.log 2>&1; status=$$?; \
+	  $(call handoff_fault_result,$(HANDOFF_FAULT)/spef_total.log,a SPEF net without its total,^spef_total: FAIL .*cannot parse '\*D_NET)
