@@ -249,23 +249,34 @@ check-floorplan-top: build/mte_top/place.odb
 	  status=$$?; grep "^check_floorplan" build/mte_top/check_floorplan.log; exit $$status
 .PHONY: check-floorplan-top
 
-# Sign-off of every level
-# Rebuilds both levels from the checkout to GDS, runs the sign-off command on the partition
-# and then on the top, and the project's own checks on the routed layouts. Every step runs
-# even after a failure, and the target fails if any did.
+# Sign-off of release 1.1
+# Rebuilds release 1.0 from its commit and checks its GDS, applies the ECO to its top, runs
+# the sign-off command on the partition as release 1.0 signed it off and on the ECO'd top,
+# and the project's own checks: those of the partition and of the unchanged floorplan and
+# placement in the base's tree, the rest on the ECO'd top here. Every step runs even after
+# a failure, and the target fails if any did.
 SIGNOFF_THREADS := 8
-ROUTED_CHECKS := scan-shift-part SCAN_PART_NETLIST=build/mte_part/final/mte_part.v \
-  scan-shift-top SCAN_TOP_NETLIST=build/mte_top/final/mte_top.v \
+BASE_CHECKS := scan-shift-part SCAN_PART_NETLIST=build/mte_part/final/mte_part.v \
   check-vt-mix-part VT_PART_DEF=build/mte_part/final/mte_part.def \
-  check-vt-mix-top VT_TOP_DEF=build/mte_top/final/mte_top.def \
-  check-feed-points FEED_TOP_DEF=build/mte_top/final/mte_top.def
+  check-floorplan-part check-floorplan-top
+RELEASE_VARS := TOP_DESIGN=$(ECO_DESIGN) XCHECK_TB=$(ECO_SRC)/tb/mte_xcheck_tb.sv \
+  SCAN_TOP_NETLIST=$(ECO_FINAL).v VT_TOP_DEF=$(ECO_FINAL).def FEED_TOP_DEF=$(ECO_FINAL).def \
+  TOP_PART_LEF=$(BASE_PART_VIEWS)/mte_part.lef \
+  FLAT_PART_NETLIST=$(BASE_PART).v FLAT_TOP_NETLIST=$(ECO_FINAL).v \
+  POWER_PART_NETLIST=$(BASE_PART).v POWER_TOP_NETLIST=$(ECO_FINAL).v POWER_SOURCE_DIR=$(ECO_SRC) \
+  PW_DEF_mte_part=$(BASE_PART).def PW_DEF_mte_top=$(ECO_FINAL).def \
+  HANDOFF_PART_FINAL=$(BASE_PART) HANDOFF_PART_VIEWS=$(BASE_BUILD)/mte_part/views \
+  HANDOFF_TOP_PART_VIEWS=$(BASE_PART_VIEWS) HANDOFF_TOP_FINAL=$(ECO_FINAL) \
+  HANDOFF_TOP_STREAM=$(ECO_BUILD)/stamps/stream
+RELEASE_CHECKS := scan-shift-top check-vt-mix-top check-feed-points xcheck flat-timing \
+  power-workloads ir-total handoff
 .PHONY: signoff
-signoff: route-part views-part route-top
+signoff: eco signoff-libs
 	status=0; \
-	signoff run signoff/mte_part.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_part || status=1; \
-	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_top || status=1; \
-	$(MAKE) -k $(ROUTED_CHECKS) || status=1; \
-	$(MAKE) -k xcheck check-floorplan-part check-floorplan-top flat-timing power-workloads ir-total handoff || status=1; \
+	(cd $(BASE_SRC) && signoff run signoff/mte_part.toml -j $(SIGNOFF_THREADS) --out $(CURDIR)/build/signoff/mte_part) || status=1; \
+	signoff run signoff/mte_top_eco.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_top || status=1; \
+	$(BASE_MAKE) -k $(BASE_CHECKS) || status=1; \
+	$(MAKE) -k $(RELEASE_CHECKS) $(RELEASE_VARS) || status=1; \
 	exit $$status
 
 # Static drop of both levels added at 1.25 times full load
@@ -340,9 +351,11 @@ FLAT_BUILD := build/flat
 FLAT_THREADS := 4
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
+FLAT_PART_NETLIST ?= build/mte_part/final/mte_part.v
+FLAT_TOP_NETLIST ?= build/mte_top/final/mte_top.v
 flat_libs = $(if $(filter FF,$(1)),$(FAST_LIB_FILES),$(LIB_FILES)) $(MACRO_LIBS) $(LIB_DIR)/fakeram_256x64.lib
 flat_check = LIBS="$(call flat_libs,$(1))" CORNER=$(1) MODE=$(2) THREADS=$(FLAT_THREADS) SDC=$(3) PART_SDC=$(4) \
-  PART_NETLIST=build/mte_part/final/mte_part.v TOP_NETLIST=build/mte_top/final/mte_top.v \
+  PART_NETLIST=$(FLAT_PART_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
   PART_SPEF=build/signoff/mte_part/parasitics/$(1).spef TOP_SPEF=build/signoff/mte_top/parasitics/$(1).spef \
   $(FLAT_TIMER) scripts/flat_timing.tcl
 
