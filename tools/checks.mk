@@ -2,7 +2,9 @@
 
 SIMULATOR := poppy
 SIM_BUILD := build/sim
-SIM_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/mte_top.json'))['files']))")
+TOP_DESIGN ?= designs/mte_top.json
+XCHECK_TB ?= tb/mte_xcheck_tb.sv
+SIM_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_DESIGN)'))['files']))")
 SIM_MODELS := models/fakeram7_128x64.sv models/fakeregfile_128x64.sv models/fakeram_256x64.sv
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -18,7 +20,7 @@ $(SIM_BUILD)/seq_lvt_cells.v: $(KIT_SEQ_MODEL)
 xcheck: $(SIM_BUILD)/seq_lvt_cells.v
 	@mkdir -p $(SIM_BUILD)/xcheck
 	printf '%s\n' $(SIM_RTL_FILES) > $(SIM_BUILD)/xcheck/rtl.f
-	$(SIMULATOR) sim -f $(SIM_BUILD)/xcheck/rtl.f $(SIM_MODELS) $(SIM_BUILD)/seq_lvt_cells.v tb/mte_xcheck_tb.sv \
+	$(SIMULATOR) sim -f $(SIM_BUILD)/xcheck/rtl.f $(SIM_MODELS) $(SIM_BUILD)/seq_lvt_cells.v $(XCHECK_TB) \
 	  --top mte_xcheck_tb --timescale 1ns/1ps -nospecify > $(SIM_BUILD)/xcheck/xcheck.log 2>&1; \
 	  status=$$?; tail -3 $(SIM_BUILD)/xcheck/xcheck.log; \
 	  grep -qx "XCHECK PASS" $(SIM_BUILD)/xcheck/xcheck.log && [ $$status -eq 0 ]
@@ -150,8 +152,9 @@ POWER_PART_NETLIST ?= build/mte_part/final/mte_part.v
 POWER_TOP_NETLIST ?= build/mte_top/final/mte_top.v
 POWER_SEED := 1
 POWER_LIBS = $(LIB_FILES) $(PART_SIGNOFF_LIBS) $(LIB_DIR)/fakeram_256x64.lib
-POWER_SOURCES = $(SIM_CELLS) $(SIM_MODELS) $(POWER_PART_NETLIST) $(POWER_TOP_NETLIST) rtl/mte_pkg.sv \
-  tb/mte_model.sv tb/mte_tb.sv tb/mte_power_tb.sv
+POWER_SOURCE_DIR ?= .
+POWER_SOURCES = $(SIM_CELLS) $(SIM_MODELS) $(POWER_PART_NETLIST) $(POWER_TOP_NETLIST) $(POWER_SOURCE_DIR)/rtl/mte_pkg.sv \
+  $(addprefix $(POWER_SOURCE_DIR)/tb/,mte_model.sv mte_tb.sv mte_power_tb.sv)
 POWER_RUN = $(POWER_BUILD)/sim/power +period_ns=0.8889 +seed=$(POWER_SEED) +verilator+rand+reset+2 +verilator+seed+1
 
 # Stop the first run once the window's end is printed

@@ -32,6 +32,7 @@ $(BASE_SRC)/Makefile: $(BASE_DIR)/commit
 	rm -rf $(BASE_SRC)
 	mkdir -p $(BASE_SRC)
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
+	@touch $@
 	@echo "base: sources of $(BASE_COMMIT) in $(BASE_SRC)"
 
 # Layout of release 1.0, built by its own make with its own scripts
@@ -107,3 +108,23 @@ $(ECO_FINAL).gds: $(ECO_BUILD)/stamps/stream
 	  STREAM_CELL_GDS="$(CELL_GDS)" STREAM_TECH=$(TOP_PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(call run_stream,flow/top/stream.py,$(ECO_BUILD)/stream.log)
 	@grep "^stream:" $(ECO_BUILD)/stream.log
+
+# The base check must fail on a wrong hash and on a commit missing from the history
+.PHONY: base-fault
+base-fault: base
+	sed 's/^b/0/' $(BASE_HASHES) > $(BASE_DIR)/wrong.sha256
+	@if $(MAKE) --no-print-directory base BASE_HASHES=$(BASE_DIR)/wrong.sha256 > $(BASE_DIR)/fault_hash.log 2>&1; then \
+	  echo "base-fault: the check passed a wrong GDS hash"; exit 1; \
+	elif grep "^base: FAIL the rebuilt layout differs" $(BASE_DIR)/fault_hash.log; then \
+	  echo "base-fault: the wrong hash was caught"; \
+	else \
+	  tail -5 $(BASE_DIR)/fault_hash.log; echo "base-fault: the check failed, but not on the hash"; exit 1; \
+	fi
+	@if $(MAKE) --no-print-directory base BASE_DIR=build/base-fault BASE_COMMIT=0123456789abcdef0123456789abcdef01234567 \
+	    > $(BASE_DIR)/fault_commit.log 2>&1; then \
+	  echo "base-fault: the check passed a commit missing from the history"; exit 1; \
+	elif grep "^base: FAIL commit .* is not in this clone's history" $(BASE_DIR)/fault_commit.log; then \
+	  echo "base-fault: the missing commit was caught"; \
+	else \
+	  tail -5 $(BASE_DIR)/fault_commit.log; echo "base-fault: the check failed, but not on the commit"; exit 1; \
+	fi

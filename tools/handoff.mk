@@ -34,32 +34,37 @@ HANDOFF_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/mte_top_$
 # so that a hand-off never starts a layout rule. The top signed off with the copies of the
 # abstract and models in its own partition folder, which signoff/mte_top.toml names, so
 # these must match them byte for byte.
-HANDOFF_PART_SOURCES := $(PART_FINAL).gds $(PART_FINAL).v $(PART_FINAL).odb $(PART_VIEWS)/mte_part.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(PART_VIEWS)/mte_part_$(corner).lib)
+HANDOFF_PART_FINAL ?= $(PART_FINAL)
+HANDOFF_PART_VIEWS ?= $(PART_VIEWS)
+HANDOFF_TOP_PART_VIEWS ?= $(TOP_PART_VIEWS)
+HANDOFF_PART_SOURCES := $(HANDOFF_PART_FINAL).gds $(HANDOFF_PART_FINAL).v $(HANDOFF_PART_FINAL).odb \
+  $(HANDOFF_PART_VIEWS)/mte_part.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART_VIEWS)/mte_part_$(corner).lib)
 HANDOFF_PART_COPIES := $(addprefix $(HANDOFF_PART)/,$(notdir $(HANDOFF_PART_SOURCES)))
 
 $(HANDOFF_PART)/stamps/copy: tools/handoff.mk FORCE
-	$(call stamp,$(shell sha256sum $(HANDOFF_PART_SOURCES) $(TOP_PART_VIEWS)/mte_part*.l*))
+	$(call stamp,$(shell sha256sum $(HANDOFF_PART_SOURCES) $(HANDOFF_TOP_PART_VIEWS)/mte_part*.l*))
 
 $(HANDOFF_PART_COPIES) &: $(HANDOFF_PART)/stamps/copy
 	@for view in mte_part.lef $(notdir $(HANDOFF_PART_LIBS)); do \
-	  cmp -s $(PART_VIEWS)/$$view $(TOP_PART_VIEWS)/$$view || \
-	    { echo "FAIL: $(PART_VIEWS)/$$view is not the view that the top signed off with"; exit 1; }; \
+	  cmp -s $(HANDOFF_PART_VIEWS)/$$view $(HANDOFF_TOP_PART_VIEWS)/$$view || \
+	    { echo "FAIL: $(HANDOFF_PART_VIEWS)/$$view is not the view that the top signed off with"; exit 1; }; \
 	done
 	cp $(HANDOFF_PART_SOURCES) $(HANDOFF_PART)/
 
 # Top GDS, netlist and database as signed off
 # The top's stream already merged the partition's GDS, with the SRAMs left as empty cells
 # as sign-off reads them. Its stamp must hold the hash of the partition's GDS handed off.
-HANDOFF_TOP_SOURCES := $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).odb
+HANDOFF_TOP_FINAL ?= $(TOP_FINAL)
+HANDOFF_TOP_STREAM ?= $(TOP_BUILD)/stamps/stream
+HANDOFF_TOP_SOURCES := $(HANDOFF_TOP_FINAL).gds $(HANDOFF_TOP_FINAL).v $(HANDOFF_TOP_FINAL).odb
 HANDOFF_TOP_COPIES := $(addprefix $(HANDOFF_TOP)/,$(notdir $(HANDOFF_TOP_SOURCES)))
 
 $(HANDOFF_TOP)/stamps/copy: $(HANDOFF_PART)/mte_part.gds tools/handoff.mk FORCE
-	$(call stamp,$(shell sha256sum $(HANDOFF_TOP_SOURCES) $(TOP_BUILD)/stamps/stream))
+	$(call stamp,$(shell sha256sum $(HANDOFF_TOP_SOURCES) $(HANDOFF_TOP_STREAM)))
 
 $(HANDOFF_TOP_COPIES) &: $(HANDOFF_TOP)/stamps/copy
-	@grep -q "^$$(sha256sum < $(HANDOFF_PART)/mte_part.gds | cut -d' ' -f1) .*mte_part.gds" $(TOP_BUILD)/stamps/stream || \
-	  { echo "FAIL: $(TOP_FINAL).gds was not merged with the partition GDS handed off"; exit 1; }
+	@grep -q "^$$(sha256sum < $(HANDOFF_PART)/mte_part.gds | cut -d' ' -f1) .*mte_part.gds" $(HANDOFF_TOP_STREAM) || \
+	  { echo "FAIL: $(HANDOFF_TOP_FINAL).gds was not merged with the partition GDS handed off"; exit 1; }
 	cp $(HANDOFF_TOP_SOURCES) $(HANDOFF_TOP)/
 
 # Top abstract

@@ -29,7 +29,9 @@ pw_levels = python3 scripts/power_levels.py --workload $(1) --instances $(PW_RUN
 
 # Static drop of one level from its routed layout
 pw_level_lefs = $(TECH_LEF) $(SC_LEFS) $(if $(filter mte_part,$(1)),$(MACRO_LEFS),$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_PART_LEF))
-pw_drop = LEVEL=$(2) WORKLOAD=$(1) LEFS="$(call pw_level_lefs,$(2))" DEF=build/$(2)/final/$(2).def \
+PW_DEF_mte_part ?= build/mte_part/final/mte_part.def
+PW_DEF_mte_top ?= build/mte_top/final/mte_top.def
+pw_drop = LEVEL=$(2) WORKLOAD=$(1) LEFS="$(call pw_level_lefs,$(2))" DEF=$(PW_DEF_$(2)) \
   RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl POWER=$(PW_RUNS)/$(1)/$(2)/power.tsv SUPPLY=$(PW_SUPPLY) OUT=$(PW_RUNS)/$(1)/$(2) \
   $(PW_SOLVER) scripts/power_drop.tcl > $(PW_RUNS)/$(1)/$(2)/drop.log 2>&1; \
   status=$$?; grep "^power_drop: .* loaded\|^power_drop: FAIL\|Worstcase IR drop\|Error" $(PW_RUNS)/$(1)/$(2)/drop.log; \
