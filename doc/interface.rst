@@ -352,9 +352,28 @@ are not changed by reset and are undefined at power up.
 Trigger flags
 =============
 
-``trig_fail[ch]`` is high for one cycle for each record cycle in which channel ch failed, and
-low otherwise. The fail-flag latency is 10 cycles, so for the record cycle presented in cycle
-t the flag is high in cycle t+10.
+``trig_fail[ch]`` is high for one cycle for each record cycle in which channel ch failed and
+``TRIG_EN[ch]`` is 1, and low otherwise. The fail-flag latency is 10 cycles, so for the record
+cycle presented in cycle t the flag is high in cycle t+10.
+
+``TRIG_EN`` acts on the trigger port alone. Fail counts, the event log, ``STATUS`` and the
+fail-flag latency are the same whatever its value, so you can count a channel's failures
+without letting it stop acquisition. ``TRIG_EN`` can be written at any time, during a record
+too. Outside a ``clk`` reset no rule refuses the write.
+
+All 16 bits change together at the ``clk`` edge at which the write's acknowledge rises. That
+is the fifth ``clk`` edge after the request edge (the sixth when the request changes close to
+a ``clk`` edge), where the request edge is the ``pclk`` edge at which the slave raises its
+request, as given under APB access. Because ``trig_fail`` is one register further on, the
+first ``trig_fail`` value masked by the new ``TRIG_EN`` is driven from the next ``clk`` edge,
+the sixth (or seventh) after the request edge, and so always before ``apb_ready`` rises.
+Every ``trig_fail`` value driven from that edge on is masked by the new value and every
+earlier one by the old, whichever record cycle it belongs to.
+
+A ``clk`` reset returns ``TRIG_EN`` to 0xFFFF, together with every other register, at the
+edge given under Resets. A ``pclk`` reset does not change ``TRIG_EN`` itself, because it lives
+in the ``clk`` domain, but a write that is open when ``presetn`` falls may or may not take
+effect, as given under Resets.
 
 Event log
 =========
@@ -417,7 +436,7 @@ are ignored on write. RW registers read back what was written to their fields.
    * - 0x000
      - ``ID``
      - RO
-     - [31:8] 0x4D5445, [7:4] 1, [3:0] CPC (0x4D544514 at CPC = 4)
+     - [31:8] 0x4D5445, [7:4] 2, [3:0] CPC (0x4D544524 at CPC = 4)
    * - 0x004
      - ``CTRL``
      - RW
@@ -443,6 +462,10 @@ are ignored on write. RW registers read back what was written to their fields.
      - ``RECORD_NUMBER``
      - RO
      - [31:0] records started since run was set (0)
+   * - 0x01C
+     - ``TRIG_EN``
+     - RW
+     - [15:0] trigger enables, bit ch for channel ch (0xFFFF)
    * - 0x020
      - ``MASK_ADDR``
      - RW
@@ -558,6 +581,8 @@ effect.
      - OKAY, data 0
    * - write to ``CTRL`` with bit 0 clear
      - always OKAY
+   * - write to ``TRIG_EN`` outside a ``clk`` reset
+     - OKAY
    * - write to ``CTRL`` with bit 0 set while ``CTRL.run`` is 1
      - OKAY, no effect (``RECORD_NUMBER`` is kept)
    * - write to ``COMMAND`` of 0
@@ -570,9 +595,12 @@ The APB port follows APB3. An access has a setup phase (``apb_sel`` high, ``apb_
 and an access phase (``apb_sel`` and ``apb_enable`` high) that is held until ``apb_ready``
 rises. ``apb_rdata`` and ``apb_slverr`` are valid with ``apb_ready``. Every register lives in
 the ``clk`` domain, so each access crosses a four-phase request and acknowledge handshake and
-takes wait states. The slave starts the crossing at the ``pclk`` edge that samples the setup
-phase (the edge of the setup phase under Resets), and raises ``apb_ready`` only at an edge
-that samples the access phase, so every access has at least one wait state.
+takes wait states. The slave starts the crossing at its request edge. That is the ``pclk``
+edge that samples the setup phase (the edge of the setup phase under Resets) or, if it is
+later, the third ``pclk`` edge after the one that sampled ``apb_ready`` of the previous access,
+because the slave first waits to see the previous acknowledge low. The slave raises
+``apb_ready`` only at an edge that samples the access phase, so every access has at least one
+wait state.
 ``apb_rdata`` and ``apb_slverr`` are 0 outside the cycle in which ``apb_ready`` is high.
 Outside resets an access completes within 16 ``pclk`` cycles of its setup phase.
 
@@ -692,7 +720,11 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - refused
    * - ``TIMEBASE``, ``CHAN_EN``
      - a write while checking runs or drains
-     - refused, so C and the enables never change inside a record
+     - refused, so C and the channel enables never change inside a record
+   * - ``TRIG_EN``
+     - a write against flags on their way to ``trig_fail``
+     - each ``trig_fail`` value is masked by the value that ``TRIG_EN`` holds when it is
+       registered, as given under Trigger flags
    * - ``COMMAND``
      - bit 3 together with bit 0 or bit 1
      - both done, in free order

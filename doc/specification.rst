@@ -279,7 +279,8 @@ acquisition on the flag, pipelining cannot absorb this path.
      - flag register in the spine band
    * - 10
      - top
-     - ``trig_fail`` output register at the north pins
+     - ``trig_fail`` output register, masked by ``TRIG_EN``, in the middle channel below the
+       north pins
 
 The flag reaches the trigger port in 10 cycles, against the requirements' limit of 12. The two
 spare cycles are kept for a register that layout may need on a long top route. The partition
@@ -542,7 +543,7 @@ group's load condition, or-ed with ``rst`` where the group is reset.
      - 1,181
    * - ``u_regs``
      - access capture, decode, settings, mask staging, mask read data, acknowledge data
-     - 352
+     - 369
    * - ``u_event_log``
      - record number, status counters, entry, entry reads
      - 223
