@@ -1470,7 +1470,11 @@ module mte_tb;
   task automatic test_partial();
     int partition;
     bring_up(0);
+    // Draw the partition even when one is given, so the seed's later draws stay the same
     partition = test_random.below(4);
+    if ($value$plusargs("partial_partition=%d", partition) && !(partition inside {[0:3]})) begin
+      $fatal(1, "partial: partition %0d does not exist", partition);
+    end
     model.sentinel = 4 * partition + test_random.below(4);
     traffic = TRAFFIC_FULL;
     load_masks(4'(1 << partition), 256, 50);
