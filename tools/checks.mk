@@ -155,15 +155,24 @@ POWER_LIBS = $(LIB_FILES) $(PART_SIGNOFF_LIBS) $(LIB_DIR)/fakeram_256x64.lib
 POWER_SOURCE_DIR ?= .
 POWER_SOURCES = $(SIM_CELLS) $(SIM_MODELS) $(POWER_PART_NETLIST) $(POWER_TOP_NETLIST) $(POWER_SOURCE_DIR)/rtl/mte_pkg.sv \
   $(addprefix $(POWER_SOURCE_DIR)/tb/,mte_model.sv mte_tb.sv mte_power_tb.sv)
-POWER_RUN = $(POWER_BUILD)/sim/power +period_ns=0.8889 +seed=$(POWER_SEED) +verilator+rand+reset+2 +verilator+seed+1
+POWER_RUN = $(POWER_BUILD)/sim/power +period_ns=0.8889 +verilator+rand+reset+2 +verilator+seed+1
+
+# Partial load on each partition alone, from two seeds each
+POWER_PARTIAL_SEEDS := 3 13
+POWER_PARTIAL_RUNS := $(foreach partition,0 1 2 3,$(foreach seed,$(POWER_PARTIAL_SEEDS),partial_u_part$(partition)_seed$(seed)))
+power_partial_args = +seed=$(lastword $(subst _seed, ,$(1))) +partial_partition=$(firstword $(subst _seed, ,$(1)))
+
+# Two runs at a time, each timer with three threads
+POWER_JOBS := 2
+POWER_THREADS := 3
 
 # Stop the first run once the window's end is printed
-power_window = stdbuf -oL $(POWER_RUN) +test=$(2) +dump_from_ns=1e12 +dump_to_ns=2e12 +vcd=none 2>&1 | \
+power_window = stdbuf -oL $(POWER_RUN) +test=$(2) $(3) +dump_from_ns=1e12 +dump_to_ns=2e12 +vcd=none 2>&1 | \
   sed -n '/^FIGURE power_from_ns/p; /^FIGURE power_to_ns/{p;q}' > $(POWER_BUILD)/$(1)_window.log; \
   from=$$(sed -n 's/^FIGURE power_from_ns //p' $(POWER_BUILD)/$(1)_window.log) && \
   to=$$(sed -n 's/^FIGURE power_to_ns //p' $(POWER_BUILD)/$(1)_window.log) && \
   [ -n "$$from" ] && [ -n "$$to" ] && echo "power-ratio: $(1) ($(2)) window $$from to $$to ns"
-power_dump = $(POWER_RUN) +test=$(2) +dump_from_ns=$$from +dump_to_ns=$$to +vcd=$(POWER_BUILD)/$(1)_raw.vcd \
+power_dump = $(POWER_RUN) +test=$(2) $(3) +dump_from_ns=$$from +dump_to_ns=$$to +vcd=$(POWER_BUILD)/$(1)_raw.vcd \
   > $(POWER_BUILD)/$(1)_dump.log 2>&1 && \
   python3 scripts/vcd_window.py $(POWER_BUILD)/$(1)_raw.vcd $(POWER_BUILD)/$(1).vcd --from-ns $$from --to-ns $$to && \
   rm -f $(POWER_BUILD)/$(1)_raw.vcd
@@ -171,41 +180,73 @@ power_timing = WORKLOAD=$(1) LIBS="$(POWER_LIBS)" SDC=constraints/mte_top.sdc \
   PART_NETLIST=$(POWER_PART_NETLIST) TOP_NETLIST=$(POWER_TOP_NETLIST) \
   PART_SPEF=build/signoff/mte_part/parasitics/SS.spef TOP_SPEF=build/signoff/mte_top/parasitics/SS.spef \
   VCD=$(POWER_BUILD)/$(1).vcd SCOPE=mte_power_tb/bench/dut \
-  laypnr -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/power_workload.tcl > $(POWER_BUILD)/$(1).log 2>&1; \
+  laypnr -threads $(POWER_THREADS) -no_init -no_splash -exit scripts/power_workload.tcl > $(POWER_BUILD)/$(1).log 2>&1; \
   status=$$?; grep "^power:" $(POWER_BUILD)/$(1).log; [ $$status -eq 0 ]
 power_judge = python3 scripts/power_ratio.py --full $(1) --idle $(2) --partial $(3)
 
-.PHONY: power-ratio power-ratio-fault
+.PHONY: power-ratio power-ratio-fault power-run-full power-run-idle
 
+# Judge every run, and name the worst partial-load run partial.log and partial.vcd
+# The summary of make power-workloads reads the partial-load figures and dump under those names.
 power-ratio: $(SIM_CELLS)
 	@mkdir -p $(POWER_BUILD)/sim
 	$(SIMULATOR) verilate --binary --timing --trace --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint \
 	  -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(CHECK_THREADS) \
 	  --top-module mte_power_tb --Mdir $(POWER_BUILD)/sim -o power $(POWER_SOURCES) > $(POWER_BUILD)/build.log 2>&1 \
 	  || { tail -20 $(POWER_BUILD)/build.log; exit 1; }
-	$(call power_window,full,workload) && $(call power_dump,full,workload)
-	$(call power_window,idle,idle) && $(call power_dump,idle,idle)
-	$(call power_window,partial,partial) && $(call power_dump,partial,partial)
-	$(call power_timing,full)
-	$(call power_timing,idle)
-	$(call power_timing,partial)
-	$(call power_judge,$(POWER_BUILD)/full.log,$(POWER_BUILD)/idle.log,$(POWER_BUILD)/partial.log) \
-	  > $(POWER_BUILD)/ratio.log; status=$$?; cat $(POWER_BUILD)/ratio.log; exit $$status
+	rm -f $(foreach run,full idle partial $(POWER_PARTIAL_RUNS),$(POWER_BUILD)/$(run).log $(POWER_BUILD)/$(run).vcd)
+	status=0; \
+	$(MAKE) --no-print-directory -k -j $(POWER_JOBS) --output-sync=target \
+	  $(addprefix power-run-,full idle $(POWER_PARTIAL_RUNS)) || status=1; \
+	$(call power_judge,$(POWER_BUILD)/full.log,$(POWER_BUILD)/idle.log,$(POWER_PARTIAL_RUNS:%=$(POWER_BUILD)/%.log)) \
+	  > $(POWER_BUILD)/ratio.log || status=1; \
+	cat $(POWER_BUILD)/ratio.log; \
+	worst=$$(sed -n 's/^power_ratio: partial [0-9.]* mW from \([^ ,]*\).*/\1/p' $(POWER_BUILD)/ratio.log); \
+	if [ -n "$$worst" ]; then \
+	  ln -s $$(basename $$worst) $(POWER_BUILD)/partial.log && \
+	  ln -s $$(basename $$worst .log).vcd $(POWER_BUILD)/partial.vcd || status=1; \
+	fi; \
+	exit $$status
 
-# The same judgement with the full-load figures given for idle must fail
-# It reads the logs of the ratio run inside make signoff (power-workloads), or of another
-# run named by RATIO_FAULT_FROM, and fails plainly when they are missing.
+# One workload run each: its window, its dump, then the timer
+power-run-full:
+	$(call power_window,full,workload,+seed=$(POWER_SEED)) && $(call power_dump,full,workload,+seed=$(POWER_SEED))
+	$(call power_timing,full)
+
+power-run-idle:
+	$(call power_window,idle,idle,+seed=$(POWER_SEED)) && $(call power_dump,idle,idle,+seed=$(POWER_SEED))
+	$(call power_timing,idle)
+
+power-run-partial_u_part%:
+	$(call power_window,partial_u_part$*,partial,$(call power_partial_args,$*)) && \
+	  $(call power_dump,partial_u_part$*,partial,$(call power_partial_args,$*))
+	$(call power_timing,partial_u_part$*)
+
+# The same judgement must fail with the full-load figures given for idle, and again when they
+# are given for one partial-load run. It reads the logs of the ratio run inside make signoff
+# (power-workloads), or of another run named by RATIO_FAULT_FROM, and fails plainly when they
+# are missing.
 RATIO_FAULT_FROM := build/pw/ratio
+RATIO_FAULT_PARTIAL := $(POWER_PARTIAL_RUNS:%=$(RATIO_FAULT_FROM)/%.log)
 power-ratio-fault:
-	@for log in full partial; do [ -s $(RATIO_FAULT_FROM)/$$log.log ] || \
+	@for log in full idle $(POWER_PARTIAL_RUNS); do [ -s $(RATIO_FAULT_FROM)/$$log.log ] || \
 	  { echo "power-ratio-fault: FAIL no $$log.log in $(RATIO_FAULT_FROM); run make signoff first"; exit 1; }; done
-	if $(call power_judge,$(RATIO_FAULT_FROM)/full.log,$(RATIO_FAULT_FROM)/full.log,$(RATIO_FAULT_FROM)/partial.log) \
+	if $(call power_judge,$(RATIO_FAULT_FROM)/full.log,$(RATIO_FAULT_FROM)/full.log,$(RATIO_FAULT_PARTIAL)) \
 	    > $(RATIO_FAULT_FROM)/fault.log; then \
 	  cat $(RATIO_FAULT_FROM)/fault.log; echo "power-ratio-fault: the check passed an idle at full load"; exit 1; \
 	elif grep "^power_ratio: FAIL idle" $(RATIO_FAULT_FROM)/fault.log; then \
 	  echo "power-ratio-fault: the planted fault was caught"; \
 	else \
 	  cat $(RATIO_FAULT_FROM)/fault.log; echo "power-ratio-fault: the check failed, but not on idle"; exit 1; \
+	fi
+	if $(call power_judge,$(RATIO_FAULT_FROM)/full.log,$(RATIO_FAULT_FROM)/idle.log, \
+	    $(RATIO_FAULT_FROM)/full.log $(wordlist 2,$(words $(RATIO_FAULT_PARTIAL)),$(RATIO_FAULT_PARTIAL))) \
+	    > $(RATIO_FAULT_FROM)/partial_fault.log; then \
+	  cat $(RATIO_FAULT_FROM)/partial_fault.log; echo "power-ratio-fault: the check passed a partial-load run at full load"; exit 1; \
+	elif grep "^power_ratio: FAIL partial [0-9.]*% over" $(RATIO_FAULT_FROM)/partial_fault.log; then \
+	  echo "power-ratio-fault: the planted partial-load fault was caught"; \
+	else \
+	  cat $(RATIO_FAULT_FROM)/partial_fault.log; echo "power-ratio-fault: the check failed, but not on partial load"; exit 1; \
 	fi
 
 # Timer of the flat timing check
