@@ -88,8 +88,8 @@ foreach {bit wdata_n kind term_cell term_net fail_d} $trig_bits {
   eco_net eco_trig_enable_d_$bit
   eco_net eco_trig_enable_n_$bit
   eco_cell $enable SDFHx2_ASAP7_75t_R [list $neighbour]
-  eco_pin $enable CLK [[[[$block findInst $neighbour] findITerm CLK] getNet] getName]
-  eco_pin $enable SE [[[[$block findInst $neighbour] findITerm SE] getNet] getName]
+  eco_pin $enable CLK [[[[$block findInst [db_name $neighbour]] findITerm CLK] getNet] getName]
+  eco_pin $enable SE [[[[$block findInst [db_name $neighbour]] findITerm SE] getNet] getName]
   eco_pin $enable D eco_trig_enable_d_$bit
   eco_pin $enable QN eco_trig_enable_n_$bit
   eco_cell eco_trig_enable_next_$bit AOI22x1_ASAP7_75t_R [list $neighbour]

@@ -50,6 +50,16 @@ set eco_cells {}
 set eco_targets [dict create]
 set touched_nets [dict create]
 
+# Escape bus brackets in a name, as the netlist reader stores them
+# A register name such as u_regs.trig_enable[0]$_SDFFE_PP1P_ is one identifier, and written
+# unescaped it would read back as bit 0 of a bus.
+proc db_name {name} {
+  if {[string first "\\\[" $name] >= 0} {
+    return $name
+  }
+  return [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+}
+
 proc touch {net} {
   global touched_nets
   if {$net ne "NULL"} {
@@ -66,7 +76,7 @@ proc eco_cell {name master near} {
   set x 0
   set y 0
   foreach neighbour $near {
-    set inst [$block findInst $neighbour]
+    set inst [$block findInst [db_name $neighbour]]
     if {$inst eq "NULL"} {
       error "eco: no base cell $neighbour to place $name by"
     }
@@ -74,6 +84,7 @@ proc eco_cell {name master near} {
     set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
   }
+  set name [db_name $name]
   set inst [odb::dbInst_create $block $lib_cell $name]
   if {$inst eq "NULL"} {
     error "eco: cell $name exists"
@@ -91,7 +102,7 @@ proc eco_net {name} {
 
 proc eco_pin {instance pin net_name} {
   global block
-  set inst [$block findInst $instance]
+  set inst [$block findInst [db_name $instance]]
   if {$inst eq "NULL"} {
     error "eco: no cell $instance"
   }
