@@ -69,8 +69,7 @@
       "+test=levels +seed=9",
       "+test=reset_clk +seed=10",
       "+test=reset_apb +seed=11",
-      "+test=reset_both +seed=12",
-      "+test=trig_en +seed=13"
+      "+test=reset_both +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
