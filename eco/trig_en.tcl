@@ -147,11 +147,12 @@ foreach {bit wdata_n kind term_cell term_net fail_d} $trig_bits {
 }
 
 # Stitch the new registers into the chain ahead of CHAN_EN bit 4
-# The chain ran from net13972 into that register's scan input.
-set previous net13972
+# The chain ran from net13972 into that register's scan input. The select register, on the
+# later decode clock, comes first, so that no link launches on the settings clock into it.
+eco_pin {u_regs.selected[18]$_DFFE_PP_} SI net13972
+set previous eco_sel_trig_n
 foreach bit {4 5 6 7 14 15 12 13 11 10 9 8 0 1 2 3} {
   eco_pin "u_regs.trig_enable\[$bit\]\$_SDFFE_PP1P_" SI $previous
   set previous eco_trig_enable_n_$bit
 }
-eco_pin {u_regs.selected[18]$_DFFE_PP_} SI $previous
-eco_pin {u_regs.channel_enable[4]$_SDFFE_PP1P_} SI eco_sel_trig_n
+eco_pin {u_regs.channel_enable[4]$_SDFFE_PP1P_} SI $previous
