@@ -596,11 +596,13 @@ and an access phase (``apb_sel`` and ``apb_enable`` high) that is held until ``a
 rises. ``apb_rdata`` and ``apb_slverr`` are valid with ``apb_ready``. Every register lives in
 the ``clk`` domain, so each access crosses a four-phase request and acknowledge handshake and
 takes wait states. The slave starts the crossing at its request edge. That is the ``pclk``
-edge that samples the setup phase (the edge of the setup phase under Resets) or, if it is
-later, the third ``pclk`` edge after the one that sampled ``apb_ready`` of the previous access,
-because the slave first waits to see the previous acknowledge low. The slave raises
-``apb_ready`` only at an edge that samples the access phase, so every access has at least one
-wait state.
+edge that samples the setup phase (the edge of the setup phase under Resets), or the first
+edge at which the slave is ready for a new access, if that is later. The slave is ready from
+the third ``pclk`` edge after the one that sampled ``apb_ready`` of the previous access,
+because it first waits to see the previous acknowledge low, and after a ``pclk`` reset from
+the second edge after the domain leaves reset (the sixth after ``presetn`` rises, or the
+seventh when ``presetn`` changes close to an edge). The slave raises ``apb_ready`` only at an
+edge that samples the access phase, so every access has at least one wait state.
 ``apb_rdata`` and ``apb_slverr`` are 0 outside the cycle in which ``apb_ready`` is high.
 Outside resets an access completes within 16 ``pclk`` cycles of its setup phase.
 
