@@ -128,3 +128,13 @@ base-fault: base
 	else \
 	  tail -5 $(BASE_DIR)/fault_commit.log; echo "base-fault: the check failed, but not on the commit"; exit 1; \
 	fi
+
+# Pictures of the ECO'd top: the die, and the added cells in red over the top's wires
+.PHONY: eco-pictures
+eco-pictures: $(ECO_FINAL).gds
+	IMAGE_GDS=$(ECO_FINAL).gds IMAGE_DEF=$(ECO_FINAL).def IMAGE_PNG=$(ECO_BUILD)/final/mte_top_eco_cells.png \
+	  IMAGE_LEFS="$(SC_LEFS)" $(STREAM_PYTHON) flow/top/eco_image.py > $(ECO_BUILD)/eco_image.log 2>&1 || \
+	  { tail -20 $(ECO_BUILD)/eco_image.log; exit 1; }
+	PLATFORM_DIR=$(TOP_PLATFORM_DIR) PART_LEF=$(BASE_PART_VIEWS)/mte_part.lef IMAGE_DEF=$(ECO_FINAL).def \
+	  IMAGE_PNG=$(ECO_BUILD)/final/mte_top.png $(call run_viewer,flow/top/image.tcl,$(ECO_BUILD)/image.log)
+	@grep "^eco_image:" $(ECO_BUILD)/eco_image.log
