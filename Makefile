@@ -403,8 +403,8 @@ RELEASE_DRAWS := $(foreach level,mte_part mte_top,$(foreach seed,$(DRC_SEEDS),bu
 release: release-bars drc-draws
 
 release-bars:
-	signoff run signoff/mte_part.toml --release -j $(SIGNOFF_THREADS) --out build/release/mte_part
-	signoff run signoff/mte_top.toml --release -j $(SIGNOFF_THREADS) --out build/release/mte_top
+	cd $(BASE_SRC) && signoff run signoff/mte_part.toml --release -j $(SIGNOFF_THREADS) --out $(CURDIR)/build/release/mte_part
+	signoff run signoff/mte_top_eco.toml --release -j $(SIGNOFF_THREADS) --out build/release/mte_top
 
 $(RELEASE_DRAWS): build/drc/%/done: FORCE
 	@mkdir -p $(@D)

@@ -5,8 +5,9 @@ Sanfordite-MTE design review
 The plan was reviewed by readers who had no part in writing it, and who worked concrete cases
 through it step by step. The plan was then fixed as the table shows, and the fixes are part of
 the Sanfordite-MTE specification and the Sanfordite-MTE interface. Findings DR1 to DR12 come
-from the review of the plan, and R1 to R5 from a second review. Test
-names are runs of the top-level testbench (``+test=NAME``).
+from the review of the plan, and R1 to R5 from a second review. T1 to T6 come from the review
+of the release 1.1 change, ``TRIG_EN``, given the requirements, the specification and the
+change. Test names are runs of the top-level testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +138,52 @@ names are runs of the top-level testbench (``+test=NAME``).
        the request is seen low. An access whose acknowledge arrives completes normally with
        its data.
      - ``test=reset_clk``
+   * - T1
+     - The stated edge at which a ``TRIG_EN`` write masks ``trig_fail`` held only for an
+       access that follows the previous one by two idle ``pclk`` cycles or more. With none,
+       the slave still waits to see the previous acknowledge low and raises its request two
+       edges later, so the mask changed 28 ``clk`` edges after the setup phase instead of 6.
+     - high
+     - The interface (APB access) defines the request edge as the later of the setup phase's
+       edge and the first edge at which the slave is ready, after an access and after a
+       ``pclk`` reset, and counts the cycle of effect from it.
+     - ``test=apb``: writes with 0 to 3 idle ``pclk`` cycles after another access and first
+       writes after ``presetn``, each checked against the first masked ``trig_fail`` edge.
+   * - T2
+     - "The write is never refused" was false during a ``clk`` reset, when a ``TRIG_EN``
+       write and read end with ``apb_slverr`` and the write has no effect.
+     - medium
+     - The write is refused only as given under Resets, and the error table reads "OKAY
+       outside a ``clk`` reset".
+     - ``test=reset_clk``: ``TRIG_EN`` accesses in each phase of a ``clk`` reset.
+   * - T3
+     - "A ``pclk`` reset leaves it unchanged" failed for a write open when ``presetn`` falls,
+       which can take effect while the slave is in reset and never get ``apb_ready``.
+     - low
+     - A ``pclk`` reset does not change ``TRIG_EN`` itself, and a write open at the fall may
+       or may not take effect, as given under Resets.
+     - ``test=reset_apb``: writes at several ``pclk`` offsets around the fall, then old or
+       new value and nothing else.
+   * - T4
+     - The change was first made in the released RTL, so make would no longer rebuild the
+       routed top that the ECO edits.
+     - high
+     - The released RTL stays as it is, the change is a patch that make applies to a copy,
+       and the ECO is a script on the rebuilt base with its own sign-off configuration.
+     - ``make base`` (GDS hashes of release 1.0) and the ECO's ``frozen`` and ``equiv``
+       checks in ``make signoff``.
+   * - T5
+     - The ``trig_fail`` registers stand in the middle channel 45 to 60 um below the north
+       pins, and bit 12 in the band, so a plan to route the enables "to the north pins"
+       misses them, and the plan's gated flop count and chain lengths were stale.
+     - low
+     - The ECO places each mask gate beside its ``trig_fail`` register's data pin, found by
+       name, and the plan and integration notes give the new counts.
+     - ``slack`` and flat timing on the ECO'd top, and the scan shift check.
+   * - T6
+     - The shared-resources row "C and the enables never change inside a record" read as
+       false for ``TRIG_EN``, which can change inside a record.
+     - low
+     - The row says "the channel enables", and a row for ``TRIG_EN`` against flags on their
+       way to ``trig_fail`` refers to Trigger flags.
+     - ``test=apb`` (writes inside records)

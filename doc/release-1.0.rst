@@ -2,7 +2,7 @@
 Sanfordite-MTE release 1.0
 ==========================
 
-Release 1.0 is the commit tagged ``release-1.0``. It holds the frozen RTL of ``mte_top`` and
+Release 1.0 is commit 588c7d7 (588c7d7a942daa5268cb367b944980dc5f9506bd). It holds the frozen RTL of ``mte_top`` and
 its hardened partition ``mte_part``, the constraints and layout scripts that build both levels to GDS in
 the ASAP7 kit, the testbench and reference model, and the documents. Nothing that is built is
 committed: you build every result from the checkout.

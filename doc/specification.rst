@@ -812,3 +812,47 @@ many words as that loop is long.
 The FIFO holds 16 words, which leaves 7 for a longer partition latency or an added register on
 the return path. ``rdo_ready`` then only decides when words leave, and a stall of any length
 drops nothing.
+
+Release 1.1 change
+==================
+
+Release 1.1 adds ``TRIG_EN``, one trigger enable per channel, which masks ``trig_fail`` alone
+so that software can count a channel's failures without letting it stop acquisition. The
+register, its timing and its resets are given in the Sanfordite-MTE interface (Trigger flags,
+Registers). ``ID[7:4]`` becomes 2, so that software can tell that the register exists.
+
+The change is made as a functional ECO on the routed top of release 1.0, so that the closed
+timing, clock tree, grid and partitions of that release stand. The released RTL stays as it
+is, so that make rebuilds the base, and the change to the RTL and testbench is a patch that
+make applies to a copy. The partition is not touched: the top keeps the release 1.0
+partition's GDS, views and sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Logic
+     - Cells on the routed top
+   * - select register for offset 0x01C
+     - one scan flop on the decode gate's clock, with its next-state and inverter cells, fed
+       by the base's decode terms for address bits 11:8, 7:4 and 3:0
+   * - acceptance of 0x01C
+     - one NAND and one AND that cut the refusal of an unlisted offset for 0x01C alone
+   * - ``TRIG_EN`` register
+     - 16 scan flops on the settings gate's leaves beside ``CHAN_EN``, each with an AOI22
+       next-state cell, and shared load and hold terms that include ``rst``
+   * - trigger mask
+     - for each bit an inverter beside the register and an AND at the data pin of its
+       ``trig_fail`` register
+   * - read data
+     - for each bit one gate that adds the register to the complement of that bit's read
+       terms, where bit 4 drops the ID term and bit 5 takes it, and a buffer for the select
+       towards the read data registers
+
+That is 88 cells. The new registers join the top chain that held ``CHAN_EN`` bit 4, which
+grows from 435 to 452 flops. eco/trig_en.tcl lists every cell and connection, and
+flow/top/eco.tcl applies the list: new cells at free sites beside the base cells they serve,
+every base cell locked and checked, incremental global and detailed routing of the touched
+nets, and fill restored. The ECO's sign-off configuration keeps the base's ports, placement,
+pins, pin order, outline and clock tree, with the 17 new clock sinks as its one named
+exception, and proves the ECO's netlist equal to a synthesis of the changed RTL.
