@@ -5,7 +5,10 @@ BASE_DIR := build/base
 BASE_SRC := $(BASE_DIR)/src
 BASE_BUILD := $(BASE_SRC)/build
 BASE_HASHES := eco/base.sha256
-BASE_MAKE := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_SRC)
+# The base's make sees only the machine's settings, as in a fresh checkout: a variable given
+# to this make on its command line would otherwise reach it through the environment.
+BASE_MAKE := env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" TERM="$${TERM:-xterm}" \
+  FLOW_HOME="$(FLOW_HOME)" PDK_ROOT="$$PDK_ROOT" PDK="$$PDK" PYTHON_EXE="$$PYTHON_EXE" make -C $(BASE_SRC)
 BASE_PART := $(BASE_BUILD)/mte_part/final/mte_part
 BASE_TOP := $(BASE_BUILD)/mte_top/final/mte_top
 BASE_PART_VIEWS := $(BASE_BUILD)/mte_top/partition
