@@ -9,6 +9,7 @@ PW_SUPPLY := 0.63
 PW_TIMER := laypnr -threads $(PW_THREADS) -no_init -no_splash -exit
 PW_SOLVER := openroad -threads $(PW_THREADS) -no_init -no_splash -exit
 PW_SUMMARY_LOG := $(PW_BUILD)/summary.log
+PW_RUN_NAME ?= release-02
 
 # The ratio check names full load after its ratio, the bench after its test
 pw_dump = $(PW_RATIO)/$(if $(filter workload,$(1)),full,$(1)).vcd
@@ -38,7 +39,8 @@ pw_drop = LEVEL=$(2) WORKLOAD=$(1) LEFS="$(call pw_level_lefs,$(2))" DEF=$(PW_DE
   [ $$status -eq 0 ] && grep -q "^power_drop: .* done" $(PW_RUNS)/$(1)/$(2)/drop.log
 
 pw_summary = OPENBLAS_NUM_THREADS=1 python3 scripts/power_summary.py --runs $(1) --ratio-log $(PW_RATIO)/ratio.log \
-  --supply $(PW_SUPPLY) --maps $(2) --table $(3)
+  --supply $(PW_SUPPLY) --maps $(2) --table $(3) --part-def $(PW_DEF_mte_part) --top-def $(PW_DEF_mte_top) \
+  --run $(PW_RUN_NAME)
 
 .PHONY: power-workloads power-workloads-fault
 
