@@ -31,6 +31,17 @@ def read_toml(path):
         fail(f"cannot read {path}: {error}")
 
 
+# Supply points of a configuration, with those of the files that it includes
+def config_sources(path):
+    data = read_toml(path)
+    sources = dict(data.get("power", {}).get("sources", {}))
+    includes = data.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        for rail, points in config_sources(Path(include)).items():
+            sources.setdefault(rail, points)
+    return sources
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--workload", required=True)
 parser.add_argument("--instances", type=Path, required=True)
@@ -128,7 +139,7 @@ for level, power in level_power.items():
         for name, value in sorted(power.items()):
             stream.write(f"{name}\t{value!r}\n")
     config, size = configs[level]
-    sources = read_toml(config).get("power", {}).get("sources", {})
+    sources = config_sources(config)
     for rail, volts in (("VDD", args.supply), ("VSS", 0.0)):
         points = sources.get(rail)
         if not points:
