@@ -400,11 +400,11 @@ check of the project's own passes on the same layouts. These items remain for th
 * The top's clock slew at TT is 50.1 ps against its 60 ps limit. The leaf buffers of the
   edge-input registers stand in the band up to 40 um from them, because the west channel is
   full. A later ECO near the west channel should keep an eye on it.
-* The timing models of both levels are still timed on the router's extraction, about 9%
-  above sign-off's capacitance. Timed on the hand-off SPEF instead, the top's model asks up
-  to 12 ps more hold at its inputs at FF (18 ps at SS) and up to 27 ps less setup at SS.
-  Time hold across the block's boundary on the hand-off SPEF, or leave 12 ps of margin there.
-* Partial load was measured with one partition active (``u_part3``) and one seed.
+* The top's timing models are timed on the hand-off SPEF, which carries sign-off's
+  extraction. On the router's extraction, about 9% above it, their input hold
+  requirements had come out up to 11.5 ps short at FF. The partition's models stay those
+  that the top signed off with, which the router's extraction timed, so time hold into a
+  partition on its SPEF rather than its model.
 * Six mutants of the RTL survive the testbench, each because no stimulus at the top's pins
   can make it change an output. The testbench checks, at the point where each would act,
   the condition that keeps it hidden (run mutants-01-survivors).
