@@ -80,7 +80,7 @@ $(HANDOFF_TOP)/mte_top.lef: $(HANDOFF_TOP)/stamps/abstract
 # Top timing models, one session for each corner
 # As for the partition, the constraints leave out the driving cell, and name no mode.
 $(HANDOFF_TOP)/stamps/models: $(HANDOFF_TOP)/mte_top.odb $(TOP_SDC) $(HANDOFF_PART_LIBS) \
-  flow/handoff/timing_model.tcl FORCE
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/mte_top_$(corner).spef) flow/handoff/timing_model.tcl FORCE
 	$(call stamp,$(PNR_VERSION) $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs_mte_top,$(corner))))
 
 $(HANDOFF_TOP_LIBS) &: $(HANDOFF_TOP)/stamps/models
@@ -89,7 +89,7 @@ $(HANDOFF_TOP_LIBS) &: $(HANDOFF_TOP)/stamps/models
 	$(foreach corner,$(HANDOFF_CORNERS), \
 	  HANDOFF_DESIGN=mte_top HANDOFF_CORNER=$(corner) HANDOFF_ODB=$(HANDOFF_TOP)/mte_top.odb \
 	  HANDOFF_LIBS="$(call handoff_libs_mte_top,$(corner))" HANDOFF_MODEL_SDC=$(HANDOFF_TOP)/work/model.sdc \
-	  HANDOFF_MODEL=$(HANDOFF_TOP)/mte_top_$(corner).lib \
+	  HANDOFF_MODEL=$(HANDOFF_TOP)/mte_top_$(corner).lib HANDOFF_SPEF=$(HANDOFF_TOP)/mte_top_$(corner).spef \
 	  $(call handoff_session,flow/handoff/timing_model.tcl,$(HANDOFF_TOP)/logs/model_$(corner).log);)
 	@grep -h "^handoff:" $(HANDOFF_TOP)/logs/model_*.log
 
