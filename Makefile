@@ -328,7 +328,7 @@ check-feed-points:
 	  status=$$?; grep "^check_feed_points:" $(FEED_BUILD)/check.log; exit $$status
 
 # The same check on a top with one VDD strap over u_part1 moved must fail on u_part1
-FEED_FAULT_DEF := build/mte_top/final/mte_top.def
+FEED_FAULT_DEF ?= build/mte_top/final/mte_top.def
 check-feed-points-fault:
 	@mkdir -p $(FEED_BUILD)
 	sed -f tests/cases/feed_points_moved_strap.sed $(FEED_FAULT_DEF) > $(FEED_BUILD)/moved_strap.def
@@ -399,8 +399,15 @@ flat-timing-fault:
 DRC_SEEDS := 11 12 13 14
 RELEASE_DRAWS := $(foreach level,mte_part mte_top,$(foreach seed,$(DRC_SEEDS),build/drc/$(level)_seed$(seed)/done))
 
-.PHONY: release release-bars drc-draws
+.PHONY: release release-bars drc-draws release-faults
 release: release-bars drc-draws
+
+# The planted faults of the project's own checks on the release build, after make signoff
+# The floorplan, Vt, scan shift and reset checks plant theirs in CI.
+RELEASE_FAULTS := base-fault check-feed-points-fault flat-timing-fault power-ratio-fault ir-total-fault \
+  power-workloads-fault handoff-fault scan-func-fault
+release-faults:
+	$(MAKE) -k $(RELEASE_FAULTS) $(RELEASE_VARS) FEED_FAULT_DEF=$(ECO_FINAL).def
 
 release-bars:
 	cd $(BASE_SRC) && signoff run signoff/mte_part.toml --release -j $(SIGNOFF_THREADS) --out $(CURDIR)/build/release/mte_part
