@@ -423,3 +423,45 @@ $(RELEASE_DRAWS): build/drc/%/done: FORCE
 drc-draws: $(RELEASE_DRAWS)
 	$(STREAM_PYTHON) scripts/drc_windows.py build/signoff/mte_part/drc $(foreach seed,$(DRC_SEEDS),build/drc/mte_part_seed$(seed)/drc)
 	$(STREAM_PYTHON) scripts/drc_windows.py build/signoff/mte_top/drc $(foreach seed,$(DRC_SEEDS),build/drc/mte_top_seed$(seed)/drc)
+
+# DRC window coverage of one level of release 1.1
+# Runs further DRC draws of DRC_LEVEL (mte_part or mte_top), three at a time, until the draws in
+# build/drc reach every window of the level or COVER_MINUTES are up, then counts their windows
+# with those of COVER_EXTRA. The partition draws run in the base tree, on its layout.
+# A draw starts only if it can end in the time left, at COVER_DRAW_MINUTES a draw, and only
+# while build/drc/DRC_LEVEL.stop is absent. Full coverage writes that file, and you can write it
+# to end the draws early.
+DRC_LEVEL := mte_part
+COVER_SEEDS := $(shell seq 15 80)
+COVER_MINUTES := 120
+COVER_EXTRA :=
+cover_tree_mte_part := $(BASE_SRC)
+cover_config_mte_part := signoff/mte_part.toml
+cover_minutes_mte_part := 8
+cover_tree_mte_top := .
+cover_config_mte_top := signoff/mte_top_eco.toml
+cover_minutes_mte_top := 35
+COVER_DRAW_MINUTES = $(cover_minutes_$(DRC_LEVEL))
+cover_count = $(STREAM_PYTHON) scripts/drc_windows.py $(COVER_EXTRA) $$(for done in build/drc/$(DRC_LEVEL)_seed*/done; do echo $${done%done}drc; done)
+
+.PHONY: drc-cover
+drc-cover:
+	@$(if $(cover_config_$(DRC_LEVEL)),:,echo "drc-cover: FAIL LEVEL=$(DRC_LEVEL) is neither mte_part nor mte_top"; exit 1)
+	@mkdir -p build/drc
+	@rm -f build/drc/$(DRC_LEVEL).stop
+	@export COVER_END=$$(( $$(date +%s) + 60 * $(COVER_MINUTES) )); \
+	printf '%s\n' $(COVER_SEEDS) | xargs -P 3 -n 1 bash -c ' \
+	  out=build/drc/$(DRC_LEVEL)_seed$$0; \
+	  [ -e build/drc/$(DRC_LEVEL).stop ] && exit 0; \
+	  [ $$(( $$(date +%s) + 60 * $(COVER_DRAW_MINUTES) )) -le $$COVER_END ] || { echo "drc-cover: seed $$0 not started, too little time left"; exit 0; }; \
+	  rm -rf $$out; echo "drc-cover: $(DRC_LEVEL) seed $$0 started $$(date +%T)"; \
+	  (cd $(cover_tree_$(DRC_LEVEL)) && signoff run $(cover_config_$(DRC_LEVEL)) --only drc --seed $$0 -j 2 --out $(CURDIR)/$$out) > $$out.log 2>&1; \
+	  status=$$?; echo "drc-cover: $(DRC_LEVEL) seed $$0 ended $$(date +%T): $$(grep "^PASS  drc\|^FAIL  drc" $$out.log)"; \
+	  [ $$status -eq 0 ] && grep -q "^PASS  drc" $$out.log || exit 1; \
+	  touch $$out/done; \
+	  $(cover_count) > $$out.count 2>&1 || { tail -1 $$out.count; exit 1; }; \
+	  grep "windows (" $$out.count; \
+	  if grep -q " 0 uncovered$$" $$out.count; then touch build/drc/$(DRC_LEVEL).stop; fi'; \
+	status=$$?; \
+	$(cover_count) || status=1; \
+	exit $$status
