@@ -29,6 +29,13 @@ Outline and pins
      - west: edge stream and level inputs on M4; south: clock, reset, framer control,
        configuration, readout, fail flags and scan on M5. Supply pins on M6.
 
+.. figure:: images/mte_part_routed.png
+   :width: 70%
+
+   The routed partition: the accumulator banks in facing pairs along the north edge, the two
+   mask banks west of the centre, the edge pins on the west side and the band pins on the
+   south side.
+
 The top routes signals on M2 to M7 and keeps M8 and M9 for supply. The partition routes on M2
 to M6 and leaves M7 and above to the top. The abstracts block every routing layer that the
 level uses apart from its pins.
@@ -134,7 +141,8 @@ every clock gate's test enable is forced on by ``scan_en``.
      - Length
    * - top, on ``clk``
      - bits 0 to 8
-     - 8 chains of 435 flops and one of 428
+     - 7 chains of 435 flops, one of 452 (bit 5, with the 17 registers of the release 1.1
+       ECO) and one of 428
    * - top, on ``pclk``
      - bit 9
      - 85 flops
@@ -142,7 +150,8 @@ every clock gate's test enable is forced on by ``scan_en``.
      - bit 10 + 8p + k
      - 354 flops each
 
-Every chain uses SDFH scan flops, whose output is QN only, so each chain inverts. The two
+Every chain uses SDFH scan flops, whose output is QN only, so each flop inverts and a chain
+of an odd length inverts its data. The two
 asynchronously asserted flops of each reset synchronizer and the SRAMs are not on chains. In
 ``func`` the scan ports carry no data and are timed for hold alone, and you must not read
 ``scan_out`` there.

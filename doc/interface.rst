@@ -599,8 +599,9 @@ takes wait states. The slave starts the crossing at its request edge. That is th
 edge that samples the setup phase (the edge of the setup phase under Resets), or the first
 edge at which the slave is ready for a new access, if that is later. The slave is ready from
 the third ``pclk`` edge after the one that sampled ``apb_ready`` of the previous access,
-because it first waits to see the previous acknowledge low, and after a ``pclk`` reset from
-the second edge after the domain leaves reset (the sixth after ``presetn`` rises, or the
+because it first waits to see the previous acknowledge low (from the next edge after an
+access that it refused at once during a ``clk`` reset, which raised no request), and after a
+``pclk`` reset from the second edge after the domain leaves reset (the sixth after ``presetn`` rises, or the
 seventh when ``presetn`` changes close to an edge). The slave raises ``apb_ready`` only at an
 edge that samples the access phase, so every access has at least one wait state.
 ``apb_rdata`` and ``apb_slverr`` are 0 outside the cycle in which ``apb_ready`` is high.

@@ -8,9 +8,9 @@ gates stop the partitions without an enabled channel, and the top's own logic ta
 what is left, because its input registers and level trackers run at full rate in every
 workload. This page gives the power and the static drop of the three workloads of the
 specification (Workloads): full load, idle and partial load. Every figure is at SS (0.63 V,
-100 C) and comes from run power-03-closure, which ``make power-workloads`` made from the
-routed layouts of commit 25ffce7 and their sign-off parasitics, inside ``make signoff`` from a
-clean checkout. Figures that rest on the
+100 C) and comes from run release-02, which ``make power-workloads`` made from the routed
+layouts of release 1.1 (the partition of release 1.0 and the ECO'd top) and their sign-off
+parasitics, inside ``make signoff`` from a clean checkout. Figures that rest on the
 SRAMs' fixed power or on their typical-only views are marked as estimates.
 
 How the figures are made
@@ -22,9 +22,11 @@ You make every figure with one command::
 
 It runs these steps, three threads at a time, into ``build/pw``:
 
-#. The ratio check (``make power-ratio``) runs the bench tests ``workload``, ``idle`` and
-   ``partial`` (seed 1) on the routed netlists, dumps each test's power window, and judges
-   the idle and partial-load ratios of standard-cell power. Its judgement is reused unchanged.
+#. The ratio check (``make power-ratio``) runs the bench tests ``workload`` and ``idle``
+   (seed 1), and ``partial`` with each partition alone and seeds 3 and 13, on the routed
+   netlists, dumps each test's power window, and judges the idle ratio and the worst of the
+   eight partial-load ratios of standard-cell power. Its judgement is reused unchanged, and
+   the worst partial-load run stands for partial load in the steps below.
 #. The router's timer reads each window's dump with both levels' SS parasitics and writes the
    power of every instance, and the clock and enable activity of every SRAM.
 #. Each SRAM gets its fixed power or none (see SRAM power), and each level gets a power file:
@@ -70,7 +72,7 @@ split into a clock part and an access part. This overstates idle power by at mos
 Note that real banks would leak when stopped. The kit's own views give 0.129 mW of leakage
 per bank, which would add 1.3 mW for each stopped partition.
 
-.. list-table:: SRAM states in the power window, run power-03-closure
+.. list-table:: SRAM states in the power window, run release-02
    :header-rows: 1
 
    * - Workload
@@ -83,17 +85,17 @@ per bank, which would add 1.3 mW for each stopped partition.
      - all 40 stopped
      - both clocked, not accessed
    * - partial load
-     - the 10 of ``u_part3`` clocked and accessed, the other 30 stopped
+     - the 10 of ``u_part1`` clocked and accessed, the other 30 stopped
      - both clocked and accessed
 
 Power
 =====
 
-The partition columns give the busiest copy, which is ``u_part3`` in every workload. In
-partial load it is the one copy whose channels the bench enables. The die adds the top and
-all four copies.
+The partition columns give the busiest copy: ``u_part3`` in full load and idle, and in
+partial load ``u_part1``, the one copy whose channels the bench enables in the worst of the
+eight partial-load runs. The die adds the top and all four copies.
 
-.. list-table:: Power at SS (mW), run power-03-closure
+.. list-table:: Power at SS (mW), run release-02
    :header-rows: 1
 
    * - Workload
@@ -108,11 +110,11 @@ all four copies.
    * - full load
      - 7.243
      - 14.0
-     - 7.159
+     - 7.165
      - 2.8
-     - 35.631
+     - 35.637
      - 58.8
-     - 94.43
+     - 94.44
      - reference
    * - idle
      - 0.150
@@ -121,19 +123,19 @@ all four copies.
      - 2.8
      - 4.845
      - 2.8
-     - 7.64
+     - 7.65
      - 13.6%
    * - partial load
-     - 7.199
+     - 7.216
      - 14.0
-     - 5.362
+     - 5.420
      - 2.8
-     - 13.030
+     - 13.105
      - 16.8
-     - 29.83
-     - 36.6%
+     - 29.91
+     - 36.8%
 
-.. list-table:: Partition copies at SS, cells + SRAMs (mW), run power-03-closure
+.. list-table:: Partition copies at SS, cells + SRAMs (mW), run release-02
    :header-rows: 1
 
    * - Workload
@@ -153,19 +155,45 @@ all four copies.
      - 0.150 + 0.0
    * - partial load
      - 0.156 + 0.0
-     - 0.157 + 0.0
+     - 7.216 + 14.0
      - 0.156 + 0.0
-     - 7.199 + 14.0
+     - 0.157 + 0.0
 
-Standard-cell power in idle is 13.6% of full load (limit 15%) and in partial load
-36.6% (limit 40%), as the ratio check measures them. The stopped partitions take
-0.15 mW each, their clock tree's leakage and the inputs that still switch. The SRAM columns and
+Partial load is measured with each partition's channels enabled alone, from two seeds each.
+The bench draws its partition from the seed and then takes ``+partial_partition=N``, so each
+seed's later draws stay as they were. The ratio check also checks that each run's clocked
+partition is the one it asked for.
+
+.. list-table:: Partial load by partition, standard-cell power at SS, run release-02
+   :header-rows: 1
+
+   * - Partition
+     - Seed 3
+     - Seed 13
+   * - ``u_part0``
+     - 12.601 mW, 35.4%
+     - 12.611 mW, 35.4%
+   * - ``u_part1``
+     - 13.100 mW, 36.8%
+     - 13.105 mW, 36.8%
+   * - ``u_part2``
+     - 12.628 mW, 35.4%
+     - 12.625 mW, 35.4%
+   * - ``u_part3``
+     - 13.051 mW, 36.6%
+     - 13.055 mW, 36.6%
+
+Standard-cell power in idle is 13.6% of full load (limit 15%), and in partial load at most
+36.8% (limit 40%), with ``u_part1`` and seed 13, as the ratio check measures them. The
+seed moves a run by less than 0.01 mW. ``u_part1`` and ``u_part3`` take about 0.5 mW more
+than the other two, all of it in the top's own cells. The stopped partitions take 0.15 mW
+each, their clock tree's leakage and the inputs that still switch. The SRAM columns and
 totals are estimates, because they rest on the fixed figures.
 
 Static drop
 ===========
 
-.. list-table:: Worst static drop (mV, estimates), run power-03-closure
+.. list-table:: Worst static drop (mV, estimates), run release-02
    :header-rows: 1
 
    * - Workload
@@ -198,12 +226,12 @@ Static drop
    * - partial load
      - 2.00
      - 1.15
-     - 6.79
-     - 7.80
-     - 8.79
-     - 8.94
-     - 8.79 (1.40%)
-     - 8.94 (1.42%)
+     - 6.90
+     - 7.77
+     - 8.90
+     - 8.92
+     - 8.90 (1.41%)
+     - 8.92 (1.42%)
 
 The drops are estimates, because they rest on the fixed SRAM figures. Full load is judged at
 1.25 times its power against 3% per rail (18.9 mV). Idle and partial load are judged at
@@ -252,6 +280,23 @@ partition copy or an SRAM shows as one point at its centre, the drop at its supp
      - .. image:: images/ir_mte_top_partial_VDD.png
      - .. image:: images/ir_mte_top_partial_VSS.png
 
+The sign-off runs draw their own maps of full load at each level's sign-off power
+(``make ir-total``), in the same colours, with each partition copy and SRAM lumped at its
+supply pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+   * - ``mte_part``
+     - .. image:: images/ir_mte_part_VDD.png
+     - .. image:: images/ir_mte_part_VSS.png
+   * - ``mte_top``
+     - .. image:: images/ir_mte_top_VDD.png
+     - .. image:: images/ir_mte_top_VSS.png
+
 Sign-off's power figure
 =======================
 
@@ -260,7 +305,7 @@ and adds each macro's ``[power] macro_mw`` to every instance of it, whether or n
 instance is clocked or accessed. Its figures therefore assume every SRAM active through the
 whole window.
 
-.. list-table:: Sign-off's full-load power (mW, estimates), run signoff-05-clean
+.. list-table:: Sign-off's full-load power (mW, estimates), run release-02
    :header-rows: 1
 
    * - Level
