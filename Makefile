@@ -392,15 +392,10 @@ flat-timing-fault:
 	$(call flat_fault,flat_timing_late_register_clock,u_part2 clk arrival spread)
 	$(call flat_fault,flat_timing_tight_edge_budget,u_part[0-3] edge_\* input max)
 
-# The release: sign-off with the release bars, and DRC on four further draws at each level
-# Run after make signoff; each run has its own folder and runs again at every call, and
-# make -j 4 runs four draws at a time.
-# drc_windows.py then counts the distinct windows of the default draw and the four seeds.
-DRC_SEEDS := 11 12 13 14
-RELEASE_DRAWS := $(foreach level,mte_part mte_top,$(foreach seed,$(DRC_SEEDS),build/drc/$(level)_seed$(seed)/done))
-
-.PHONY: release release-bars drc-draws release-faults
-release: release-bars drc-draws
+# The release: sign-off with the release bars, and the own checks' planted faults
+# Run after make signoff. make drc-cover below draws further DRC windows.
+.PHONY: release release-bars release-faults
+release: release-bars release-faults
 
 # The planted faults of the project's own checks on the release build, after make signoff
 # The floorplan, Vt, scan shift and reset checks plant theirs in CI.
@@ -412,17 +407,6 @@ release-faults:
 release-bars:
 	cd $(BASE_SRC) && signoff run signoff/mte_part.toml --release -j $(SIGNOFF_THREADS) --out $(CURDIR)/build/release/mte_part
 	signoff run signoff/mte_top_eco.toml --release -j $(SIGNOFF_THREADS) --out build/release/mte_top
-
-$(RELEASE_DRAWS): build/drc/%/done: FORCE
-	@mkdir -p $(@D)
-	level=$(firstword $(subst _seed, ,$*)); seed=$(lastword $(subst _seed, ,$*)); \
-	signoff run signoff/$$level.toml --only drc --seed $$seed -j 3 --out $(@D) > $(@D).log 2>&1; \
-	status=$$?; grep "^PASS  drc\|^FAIL  drc\|SIGNOFF" $(@D).log; \
-	[ $$status -eq 0 ] && grep -q "^PASS  drc" $(@D).log && touch $@
-
-drc-draws: $(RELEASE_DRAWS)
-	$(STREAM_PYTHON) scripts/drc_windows.py build/signoff/mte_part/drc $(foreach seed,$(DRC_SEEDS),build/drc/mte_part_seed$(seed)/drc)
-	$(STREAM_PYTHON) scripts/drc_windows.py build/signoff/mte_top/drc $(foreach seed,$(DRC_SEEDS),build/drc/mte_top_seed$(seed)/drc)
 
 # DRC window coverage of one level of release 1.1
 # Runs further DRC draws of DRC_LEVEL (mte_part or mte_top), three at a time, until the draws in
