@@ -9,7 +9,8 @@ Commits are of the tree the run started from. The partition's layout runs below 
 from 4168877 with its clock tree, routing and sign-off changes not yet committed (marked
 with a +). The top's runs up to top-05 started from the commit given, with its clock tree,
 routing, stream and sign-off changes not yet committed. From power-01 on, every run started
-from a committed tree. The RTL was frozen with part-07 and top-06.
+from a committed tree. The RTL was frozen with part-07 and top-06. From eco-01-trig-en on,
+the rows are of the ECO'd top of release 1.1, whose partition is that of release 1.0.
 
 =====================  ==========  =========  ==========================  =========  =====  ========  ========  ==========================  =========
 run                    date        commit     stage reached               WNS        TNS    hold      overflow  DRC count                   area
@@ -45,5 +46,7 @@ power-03-closure       2026-12-26  25ffce7    power by workload           n/a   
 signoff-05-clean       2026-12-26  25ffce7    make signoff, clean clone   +27.4 ps   0      +10.0 ps  0         0                           46,311 um2
 scan-func-01           2026-12-26  25ffce7+   bench and gate-level runs   n/a        n/a    n/a       n/a       n/a                         n/a
 release-01             2026-12-26  588c7d7    make signoff and release    +27.4 ps   0      +10.0 ps  0         0                           46,311 um2
+eco-01-trig-en         2026-12-26  7a65a53    ECO, sign-off of the top    +48.2 ps   0      +11.9 ps  0         0                           46,324 um2
+release-02             2026-12-26  62882bb    make signoff and release    +48.2 ps   0      +11.9 ps  0         0                           46,324 um2
 =====================  ==========  =========  ==========================  =========  =====  ========  ========  ==========================  =========
 
