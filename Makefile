@@ -392,6 +392,24 @@ flat-timing-fault:
 	$(call flat_fault,flat_timing_late_register_clock,u_part2 clk arrival spread)
 	$(call flat_fault,flat_timing_tight_edge_budget,u_part[0-3] edge_\* input max)
 
+# Worst paths to the trigger and readout outputs, release 1.0 against the ECO'd top
+# Run after make signoff. The base's top gets its own sign-off extraction in the base's tree,
+# and both tops are timed at SS in func with flat timing's inputs (run eco-02-port-margins).
+PORT_BUILD := build/port-paths
+port_paths = LABEL=$(1) LIBS="$(call flat_libs,SS)" SDC=constraints/mte_top.sdc \
+  PART_NETLIST=$(BASE_PART).v TOP_NETLIST=$(2).v \
+  PART_SPEF=build/signoff/mte_part/parasitics/SS.spef TOP_SPEF=$(3) \
+  $(FLAT_TIMER) scripts/port_paths.tcl > $(PORT_BUILD)/$(1).rpt 2>&1 || \
+  { tail -5 $(PORT_BUILD)/$(1).rpt; exit 1; }; grep "^port_paths:" $(PORT_BUILD)/$(1).rpt
+
+.PHONY: port-paths
+port-paths:
+	mkdir -p $(PORT_BUILD)
+	cd $(BASE_SRC) && signoff run signoff/mte_top.toml --only parasitics -j $(FLAT_THREADS) \
+	  --out $(CURDIR)/$(PORT_BUILD)/base-signoff > $(CURDIR)/$(PORT_BUILD)/base-signoff.log
+	$(call port_paths,base,$(BASE_TOP),$(PORT_BUILD)/base-signoff/parasitics/SS.spef)
+	$(call port_paths,eco,$(ECO_FINAL),build/signoff/mte_top/parasitics/SS.spef)
+
 # The release: sign-off with the release bars, and the own checks' planted faults
 # Run after make signoff. make drc-cover below draws further DRC windows.
 .PHONY: release release-bars release-faults
