@@ -161,8 +161,8 @@ Port budgets
 
 A budget is the share of the cycle that the chip takes outside the block, counted from the
 mean clock arrival at the block's port registers. Inputs are assumed to be driven by a
-``BUFx4_ASAP7_75t_R`` and outputs to drive 10 fF. The slack of each group is the worst in
-run signoff-05-clean.
+``BUFx4_ASAP7_75t_R`` and outputs to drive 10 fF. The slack of each group is the worst on the
+ECO'd top of release 1.1 in run release-02, and run release-03 gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -178,56 +178,65 @@ run signoff-05-clean.
    * - ``edge_data``, ``edge_record_start``
      - 355 ps in
      - ``clk``
-     - +80.6
-     - +18.9
-     - +9,191.7
-     - +18.9
+     - +79.3
+     - +19.2
+     - +9,190.4
+     - +19.2
    * - ``trig_fail``
      - 400 ps out
      - ``clk``
-     - +127.5
-     - +66.7
-     - +9,238.6
-     - +66.7
+     - +86.3
+     - +67.3
+     - +9,197.4
+     - +67.3
    * - ``rdo_ready``
      - 445 ps in
      - ``clk``
-     - +106.7
-     - +25.8
-     - +9,217.8
-     - +25.8
+     - +105.5
+     - +26.1
+     - +9,216.6
+     - +26.1
    * - ``rdo_data``, ``rdo_valid``, ``rdo_last``
      - 445 ps out
      - ``clk``
-     - +83.3
-     - +79.9
-     - +9,194.4
-     - +79.9
+     - +68.6
+     - +80.1
+     - +9,179.7
+     - +80.1
    * - APB inputs and outputs
      - 4.5 ns in and out
      - ``pclk``
-     - +4,644.6
+     - +4,643.2
      - +16.0
-     - +4,644.6
+     - +4,643.2
      - +16.0
    * - ``scan_in``
      - 4 ns in (``shift``)
      - ``clk``, bit 9 ``pclk``
      - not timed
-     - +18.3
-     - +5,349.1
-     - +18.3
+     - +18.6
+     - +5,346.5
+     - +18.6
    * - ``scan_out``
      - 4 ns out (``shift``)
      - ``clk``, bit 9 ``pclk``
      - not timed
-     - +91.2
-     - +5,321.0
-     - +91.2
+     - +91.5
+     - +5,319.9
+     - +91.5
 
-Slacks are in ps, from flat timing across both levels (setup at SS, hold at FF). In
-``func`` the scan ports keep a nominal 10% of the cycle for hold alone. The reset inputs
-have no budget, only the bound to their synchronizers.
+Slacks are in ps, from flat timing across both levels (setup at SS, hold at FF). Each
+budget is measured from the clock pin of the register nearest the mean arrival, so a slack
+also holds the clock reconvergence pessimism that the path shares with that register's clock
+path. On the ECO'd top that register is ``u_part1/u_fail_acc.written_address[46]``, which
+shares 11.3 ps with the readout and trigger paths; on release 1.0 it was
+``u_event_log.column_delay[11]``, which shared 24.8 ps with the readout paths and 44.9 ps
+with ``trig_fail[12]`` (run eco-02-port-margins). Without that credit the worst readout
+and trigger paths of the table keep +57.3 ps and +75.0 ps, against +58.5 ps and +82.6 ps on
+release 1.0. That run lists only the three worst readout paths and the worst trigger
+path, and a path that shares more of the tree with the reference would lose more without
+the credit. In ``func`` the scan ports keep a nominal 10% of the cycle for hold
+alone. The reset inputs have no budget, only the bound to their synchronizers.
 
 SRAM views
 ==========

@@ -95,7 +95,10 @@ Sign-off
 From a clean checkout of commit 62882bb, ``make signoff`` took 48 min 57 s (run release-02).
 Both levels ended with SIGNOFF PASS, every check of the project's own passed, and
 ``signoff/pending`` is empty. ``signoff run --release`` then passed at both levels, and every
-own check failed on its planted fault on the same build (``make release-faults``).
+own check failed on its planted fault on the same build (``make release-faults``). A fresh
+checkout of commit 50e3930, whose later commits change only the DRC-coverage and release
+targets, a DRC script, records and documents, gave the same figures, verdicts and caught
+faults with sign-off command 1.6d (run release-03).
 
 ================================================  ===================  ===================
 figure                                            release 1.0          release 1.1
@@ -134,6 +137,10 @@ Estimates and open items
 * The top's clock slew at TT is 50.1 ps against 60 ps.
 * The partition's timing models are those that the top signed off with, timed on the
   router's extraction. Time hold into a partition on its SPEF.
+* The trigger and readout ports' setup slacks fell by 41.2 ps and 14.7 ps. The rerouted
+  ``trig_fail[12]`` net accounts for 6.4 ps, and the rest comes from the budgets'
+  reference register, which the new registers moved to one that shares less of the clock
+  tree with the port registers (run eco-02-port-margins).
 * The DRC draws have not reached 38 of the partition's windows and 250 of the top's, 154 of
   them wholly over a partition. The draw favours windows with many wires, so a two-in-three
   chance of full coverage would take about 200 partition draws or 100 top draws (run

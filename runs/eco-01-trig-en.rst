@@ -100,4 +100,6 @@ Two port groups lost setup margin in flat timing, both within budget. The output
 ``trig_fail[12]``, whose register stands in the band, runs up the middle channel past the new
 mask gates and is one of the nets that the router moved, and the trigger port's worst slack
 fell from +127.5 ps to +86.3 ps. The readout outputs' worst fell from +83.3 ps to +68.6 ps.
-None of their output nets was rerouted, and the cause of that loss was not traced.
+None of their output nets was rerouted. Run eco-02-port-margins traced both losses: 6.4 ps
+of the trigger's comes from the rerouted net, and the rest of both from the budgets'
+reference register, which moved with the new registers.

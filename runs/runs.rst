@@ -48,5 +48,7 @@ scan-func-01           2026-12-26  25ffce7+   bench and gate-level runs   n/a   
 release-01             2026-12-26  588c7d7    make signoff and release    +27.4 ps   0      +10.0 ps  0         0                           46,311 um2
 eco-01-trig-en         2026-12-26  7a65a53    ECO, sign-off of the top    +48.2 ps   0      +11.9 ps  0         0                           46,324 um2
 release-02             2026-12-26  62882bb    make signoff and release    +48.2 ps   0      +11.9 ps  0         0                           46,324 um2
+release-03             2026-12-26  50e3930    make signoff and release    +48.2 ps   0      +11.9 ps  0         0                           46,324 um2
+eco-02-port-margins    2026-12-26  6a1442b    port paths, both tops       +48.2 ps   0      n/a       n/a       n/a                         n/a
 =====================  ==========  =========  ==========================  =========  =====  ========  ========  ==========================  =========
 

@@ -20,7 +20,9 @@ top of **release 1.0**, commit 588c7d7 ([doc/release-1.0.rst](doc/release-1.0.rs
 `make signoff` rebuilds from the history and checks against its GDS hashes. The RTL of
 release 1.0 stays in `rtl/`, and the change is `eco/trig_en.patch`, applied to a copy.
 
-`make signoff` from a clean checkout of commit 62882bb took 48 min 57 s (run release-02).
+`make signoff` from a clean checkout of commit 62882bb took 48 min 57 s (run release-02), and
+a fresh checkout of commit 50e3930 with sign-off command 1.6d gave the same figures and
+verdicts (run release-03).
 `mte_part`, as release 1.0 built it, and the ECO'd `mte_top` both ended with SIGNOFF PASS,
 every check of the project's own passed, and `signoff/pending` is empty. `signoff run
 --release` then passed at both levels. Closed in release 1.1: the ECO with its equivalence
@@ -36,9 +38,10 @@ Still open, and not sign-off items:
 - The top's clock slew at TT is 50.1 ps against 60 ps (run top-07-margin).
 - The partition's timing models are those that the top signed off with, timed on the
   router's extraction, so time hold into a partition on its SPEF (doc/integration.rst).
-- The ECO moved 356 neighbouring nets aside besides the 161 that it touched, and the
-  trigger and readout ports lost 41 ps and 15 ps of setup margin, within budget (run
-  eco-01-trig-en).
+- The ECO moved 356 neighbouring nets aside besides the 161 that it touched (run
+  eco-01-trig-en). The trigger and readout ports' setup slacks fell by 41 ps and 15 ps,
+  within budget: 6.4 ps of it is the rerouted `trig_fail[12]` net, and the rest is the
+  budgets' reference register, which moved with the new registers (run eco-02-port-margins).
 - The DRC check runs the deck on sampled windows. The draws of the release reached 79 of the
   partition's 117 windows and 422 of the top's 672, all without a marker outside the stock
   classes (run release-02).
