@@ -60,6 +60,7 @@ module mte_top
   logic run_set;
   logic [15:0] channel_enable;
   logic [15:0] timebase;
+  logic [15:0] trig_enable;
   logic record_active;
   logic record_busy;
   logic [31:0] record_number;
@@ -177,6 +178,7 @@ module mte_top
     .run_set           (run_set),
     .channel_enable    (channel_enable),
     .timebase          (timebase),
+    .trig_enable       (trig_enable),
     .record_active     (record_active),
     .record_busy       (record_busy),
     .record_number     (record_number),
@@ -427,12 +429,13 @@ module mte_top
 
   // Fail flags to the trigger
   mte_trigger u_trigger (
-    .clk       (clk),
-    .rst       (rst),
-    .part_flags(part_fail_flags),
-    .flags     (stage9_flags),
-    .any_fail  (stage9_any_fail),
-    .trig_fail (trig_fail)
+    .clk        (clk),
+    .rst        (rst),
+    .part_flags (part_fail_flags),
+    .trig_enable(trig_enable),
+    .flags      (stage9_flags),
+    .any_fail   (stage9_any_fail),
+    .trig_fail  (trig_fail)
   );
 
   // Event log

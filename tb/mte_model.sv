@@ -11,6 +11,8 @@ package mte_model_pkg;
   localparam longint RECORD_SPAN = 1024 * 8192;
   localparam int COUNT_MAX = 65535;
   localparam longint LOST_MAX = 64'hffff_ffff;
+  localparam int FLAG_LATENCY = 10;
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
   // Commits kept for a reset that may have cut them off
   typedef struct {
@@ -27,6 +29,13 @@ package mte_model_pkg;
     bit        run;
     int        step;
     bit [15:0] chan_en;
+
+    // Trigger enables: trig_fail is masked by trig_en_before up to trig_en_from, by trig_en
+    // from trig_en_edge on, and by either in between
+    bit [15:0] trig_en;
+    bit [15:0] trig_en_before;
+    longint    trig_en_from;
+    longint    trig_en_edge;
 
     // Mask fields per column and channel
     bit [3:0] mask [COLUMNS][CHANNELS];
@@ -106,6 +115,10 @@ package mte_model_pkg;
       run = 0;
       step = columns_per_cycle * 8192;
       chan_en = 16'hffff;
+      trig_en = 16'hffff;
+      trig_en_before = 16'hffff;
+      trig_en_from = 0;
+      trig_en_edge = 0;
       records = 0;
     endfunction
 
@@ -122,6 +135,77 @@ package mte_model_pkg;
     function void set_run();
       run = 1;
       records = 0;
+    endfunction
+
+    // Trigger enable write whose request edge came after clk edge request_clk
+    // The acknowledge rises at the fifth clk edge after the request edge, or the sixth when the
+    // request changes close to a clk edge, and trig_fail takes the value one edge later.
+    function void write_trig_en(bit [15:0] value, longint request_clk, bit close);
+      trig_en_before = trig_en;
+      trig_en = value;
+      trig_en_from = request_clk + 6;
+      trig_en_edge = request_clk + (close ? 7 : 6);
+    endfunction
+
+    // Request edge or outcome not known yet: either value from trig_en_from on, until
+    // settle_trig_en gives the request edge or resolve_trig_en the value read back
+    function void delay_trig_en();
+      trig_en_edge = NEVER;
+    endfunction
+
+    function void settle_trig_en(longint request_clk, bit close);
+      trig_en_edge = request_clk + (close ? 7 : 6);
+    endfunction
+
+    function void resolve_trig_en(bit [15:0] value);
+      trig_en = value;
+      trig_en_before = value;
+      trig_en_from = 0;
+      trig_en_edge = 0;
+    endfunction
+
+    function bit trig_en_uncertain(longint drive_edge);
+      return drive_edge >= trig_en_from && drive_edge < trig_en_edge;
+    endfunction
+
+    function void refuse_trig_en();
+      trig_en = trig_en_before;
+    endfunction
+
+    // Enables set for certain, and possibly, in the trig_fail value driven at a clk edge
+    function bit [15:0] trig_en_surely(longint drive_edge);
+      if (drive_edge >= trig_en_edge) begin
+        return trig_en;
+      end
+      if (trig_en_uncertain(drive_edge)) begin
+        return trig_en & trig_en_before;
+      end
+      return trig_en_before;
+    endfunction
+
+    function bit [15:0] trig_en_possibly(longint drive_edge);
+      if (drive_edge >= trig_en_edge) begin
+        return trig_en;
+      end
+      if (trig_en_uncertain(drive_edge)) begin
+        return trig_en | trig_en_before;
+      end
+      return trig_en_before;
+    endfunction
+
+    // Trigger port for the last cycle, driven at drive_edge
+    function bit trigger_matches(bit [15:0] observed, longint drive_edge);
+      if (trig_en_uncertain(drive_edge)) begin
+        return observed == (flags & trig_en) || observed == (flags & trig_en_before);
+      end
+      return observed == (flags & trig_en_surely(drive_edge));
+    endfunction
+
+    function string trigger_expected(longint drive_edge);
+      if (trig_en_uncertain(drive_edge) && trig_en != trig_en_before) begin
+        return $sformatf("%04h or %04h", flags & trig_en_before, flags & trig_en);
+      end
+      return $sformatf("%04h", flags & trig_en_surely(drive_edge));
     endfunction
 
     function void request_stop(longint window_start);
@@ -440,6 +524,7 @@ package mte_model_pkg;
       longint    finish;
       bit [15:0] column_fail [4];
       bit        touched [4];
+      bit [15:0] enables;
 
       flags = '0;
       record_cycle = 0;
@@ -471,7 +556,8 @@ package mte_model_pkg;
         end
 
         // Sentinel quiet inside the stop window: the stop took effect here
-        if (stop_pending && pin >= stop_window_start && flags[sentinel] && !observed[sentinel]) begin
+        enables = trig_en_surely(pin + FLAG_LATENCY);
+        if (stop_pending && pin >= stop_window_start && flags[sentinel] && enables[sentinel] && !observed[sentinel]) begin
           stop_cut = 1;
           apply_stop();
             in_record = 0;

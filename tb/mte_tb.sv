@@ -12,6 +12,7 @@ module mte_tb;
   localparam bit [11:0] REG_STATUS        = 12'h010;
   localparam bit [11:0] REG_COMMAND       = 12'h014;
   localparam bit [11:0] REG_RECORD_NUMBER = 12'h018;
+  localparam bit [11:0] REG_TRIG_EN       = 12'h01c;
   localparam bit [11:0] REG_MASK_ADDR     = 12'h020;
   localparam bit [11:0] REG_MASK_WDATA_LO = 12'h024;
   localparam bit [11:0] REG_MASK_WDATA_HI = 12'h028;
@@ -36,6 +37,9 @@ module mte_tb;
   localparam int LATENCY = 10;
   localparam int RASTER_WORDS = 4096;
   localparam int PCLK_PS = 10000;
+
+  // A request that changes this close to a clk edge may be seen an edge later
+  localparam int CLOSE_PS = 50;
   localparam int HISTORY = 16384;
 
   // Count clear cut: clk edges from the command's first access-phase edge to the rst_n fall
@@ -212,13 +216,50 @@ module mte_tb;
   endfunction
 
   // Clocks and reset bookkeeping
+  realtime last_clk_rise = 0;
+
   always @(posedge clk) begin
     posedges = posedges + 1;
+    last_clk_rise = $realtime;
   end
+
+  realtime last_pclk_rise = 0;
 
   always @(posedge pclk) begin
     pclk_edges = pclk_edges + 1;
+    last_pclk_rise = $realtime;
   end
+
+  // Clock edges close to now, or counted up to a given time
+  function automatic bit clk_close();
+    int phase_ps;
+    phase_ps = int'(($realtime - last_clk_rise) * 1000.0 + 0.5) % clk_period_ps;
+    return phase_ps < CLOSE_PS || clk_period_ps - phase_ps < CLOSE_PS;
+  endfunction
+
+  function automatic bit pclk_close();
+    int phase_ps;
+    phase_ps = int'(($realtime - last_pclk_rise) * 1000.0 + 0.5) % PCLK_PS;
+    return phase_ps < CLOSE_PS || PCLK_PS - phase_ps < CLOSE_PS;
+  endfunction
+
+  function automatic longint clk_edges_at(realtime at);
+    longint at_ps;
+    at_ps = longint'(at * 1000.0 + 0.5);
+    if (at_ps < clk_low_ps) begin
+      return 0;
+    end
+    return (at_ps - clk_low_ps) / clk_period_ps + 1;
+  endfunction
+
+  function automatic bit clk_close_at(realtime at);
+    longint phase_ps;
+    phase_ps = (longint'(at * 1000.0 + 0.5) - clk_low_ps) % clk_period_ps;
+    if (phase_ps < 0) begin
+      phase_ps += clk_period_ps;
+    end
+    return phase_ps < CLOSE_PS || clk_period_ps - phase_ps < CLOSE_PS;
+  endfunction
 
   longint reset_fall_pin = 0;
   longint reset_fall_pclk = 0;
@@ -229,6 +270,10 @@ module mte_tb;
   longint preset_rise_pclk = 0;
   bit     apb_reset_released = 0;
   int     reset_events = 0;
+
+  // First pclk edge at which the slave takes a new access, and whether it may be one later
+  longint slave_ready_pclk = 0;
+  bit     slave_ready_late = 0;
 
   // Driver and sink state touched by the reset monitors
   bit         quiet_force = 1;
@@ -277,6 +322,8 @@ module mte_tb;
     preset_fall_pclk = pclk_edges;
     apb_reset_released = 0;
     reset_events++;
+    slave_ready_pclk = NEVER;
+    slave_ready_late = 0;
   end
 
   // Partitions idle after every clk reset
@@ -294,6 +341,10 @@ module mte_tb;
     preset_rise_pclk = pclk_edges;
     apb_reset_released = 1;
     reset_events++;
+
+    // Ready from the second edge after the domain leaves reset
+    slave_ready_pclk = preset_rise_pclk + 6;
+    slave_ready_late = pclk_close();
   end
 
   // Check the APB response outputs while the slave is in reset
@@ -332,6 +383,20 @@ module mte_tb;
   longint first_flag_cycle = -1;
   longint first_predicted_pin = -1;
   longint observed_flags [16];
+  longint masked_flags [16];
+  longint unmasked_flags [16];
+  int     switch_cycles = 0;
+  bit     switch_early = 0;
+  bit     switch_close = 0;
+
+  // Trigger enable write open when rst_n fell at clk edge cut_fall, with the edges it would
+  // have masked from had it been served
+  bit     cut_watch = 0;
+  longint cut_fall = 0;
+  longint cut_from = 0;
+  longint cut_edge = 0;
+  bit     cut_against_okay = 0;
+  bit     cut_against_error = 0;
   longint records_finished = 0;
   longint record_cycles_seen = 0;
   bit     count_sentinel = 0;
@@ -381,13 +446,15 @@ module mte_tb;
           model.end_uncertain();
         end
         model.cycle(pin_edges[slot], pin_start[slot], pin, observed);
-        if (observed !== model.flags) begin
-          fail($sformatf("trig_fail for the cycle presented at edge %0d (record %0d, cycle %0d, column %0d): seen %04h, expected %04h",
-                         pin + 1, model.records, model.record_index, model.first_column, observed, model.flags));
+        if ($isunknown(observed) || !model.trigger_matches(observed, pin + LATENCY)) begin
+          fail($sformatf("trig_fail for the cycle presented at edge %0d (record %0d, cycle %0d, column %0d): seen %04h, expected %s",
+                         pin + 1, model.records, model.record_index, model.first_column, observed,
+                         model.trigger_expected(pin + LATENCY)));
         end
-        if (model.flags != 16'h0 && first_predicted_pin < 0) begin
+        if ((model.flags & model.trig_en_surely(pin + LATENCY)) != 16'h0 && first_predicted_pin < 0) begin
           first_predicted_pin = pin;
         end
+        count_trigger_enables(pin + LATENCY, observed);
       end
       PIN_CUT: begin
         if (model_mode == PIN_NORMAL) begin
@@ -439,6 +506,39 @@ module mte_tb;
         if (observed[model.sentinel] === 1'b1) begin
           sentinel_flag_cycles++;
         end
+      end
+    end
+  endfunction
+
+  // Failures kept from and passed to the trigger port, and the edges around the last enable write
+  function automatic void count_trigger_enables(longint drive_edge, logic [15:0] observed);
+    bit [15:0] surely;
+    bit [15:0] possibly;
+    surely = model.trig_en_surely(drive_edge);
+    possibly = model.trig_en_possibly(drive_edge);
+    for (int ch = 0; ch < 16; ch++) begin
+      if (model.flags[ch] && !possibly[ch]) begin
+        masked_flags[ch]++;
+      end
+      if (model.flags[ch] && surely[ch]) begin
+        unmasked_flags[ch]++;
+      end
+    end
+    if (drive_edge >= model.trig_en_edge - 2 && drive_edge <= model.trig_en_edge && model.record_cycle && model.flags == 16'hffff) begin
+      switch_cycles++;
+    end
+    if (drive_edge == model.trig_en_edge - 1 && model.trig_en_from < model.trig_en_edge) begin
+      switch_early = observed === (model.flags & model.trig_en);
+    end
+
+    // Edges from the fall of rst_n to the reset against both outcomes of a write open then
+    if (cut_watch && drive_edge >= cut_fall && drive_edge <= cut_fall + 3) begin
+      if (observed !== (model.flags & model.trig_en_before)) begin
+        cut_against_error = 1;
+      end
+      if ((drive_edge < cut_from && observed !== (model.flags & model.trig_en_before)) ||
+          (drive_edge >= cut_edge && observed !== (model.flags & model.trig_en))) begin
+        cut_against_okay = 1;
       end
     end
   endfunction
@@ -719,6 +819,50 @@ module mte_tb;
   longint apb_access_clk = 0;
   bit     apb_in_access = 0;
 
+  // Access between the edge that samples its setup phase and the sight of apb_ready
+  bit     apb_open = 0;
+
+  // Trigger enable writes followed to the pclk edge at which the slave raises the request
+  int     trig_en_access = 0;
+  bit     trig_en_requested = 0;
+  longint trig_en_request_pclk = 0;
+  longint trig_en_request_clk = 0;
+  int     trig_en_request_phase = 0;
+  bit     trig_en_cut = 0;
+
+  task automatic follow_trig_en(int access, bit [15:0] value, longint setup_edge);
+    longint request;
+
+    // Wait for the slave to be ready, unless the access ends first
+    request = setup_edge;
+    while (request < slave_ready_pclk) begin
+      @(posedge pclk);
+      request++;
+      if (access != trig_en_access) begin
+        return;
+      end
+    end
+
+    // Hand the model the clk edge and phase of the request edge
+    trig_en_requested = 1;
+    trig_en_request_pclk = request;
+    trig_en_request_clk = posedges;
+    trig_en_request_phase = int'(($realtime - last_clk_rise) * 1000.0 + 0.5) % clk_period_ps;
+    switch_close = clk_close();
+    switch_cycles = 0;
+    model.write_trig_en(value, posedges, switch_close);
+
+    // A slave that left reset close to a pclk edge may raise it one edge later
+    if (request == slave_ready_pclk && slave_ready_late) begin
+      model.delay_trig_en();
+      @(posedge pclk);
+      if (access == trig_en_access) begin
+        trig_en_request_pclk = request + 1;
+        model.settle_trig_en(posedges, clk_close());
+      end
+    end
+  endtask
+
   always @(posedge pclk) begin
     if (apb_sel && apb_enable && !apb_in_access) begin
       apb_access_clk = posedges;
@@ -730,6 +874,7 @@ module mte_tb;
                               output logic [31:0] rdata, output apb_result_t result);
     int waits;
     int resets_before;
+    bit trig_en_write;
 
     // Setup phase, at once if pclk is low and that was asked for
     if (!(apb_start_now && pclk === 1'b0)) begin
@@ -753,6 +898,21 @@ module mte_tb;
       model.request_stop(apb_setup_clk);
     end
 
+    apb_open = 1;
+
+    // The model takes a trigger enable write from its request edge
+    trig_en_write = write && addr[11:2] == REG_TRIG_EN[11:2];
+    if (trig_en_write) begin
+      if (trig_en_cut) begin
+        fail("testbench: TRIG_EN written before the outcome of a cut write was read");
+      end
+      trig_en_access++;
+      trig_en_requested = 0;
+      fork
+        follow_trig_en(trig_en_access, wdata[15:0], apb_setup_edge);
+      join_none
+    end
+
     // Access phase until ready
     @(negedge pclk);
     waits = 0;
@@ -763,8 +923,19 @@ module mte_tb;
       if (!presetn && !apb_hold_open) begin
         apb_sel = 0;
         apb_enable = 0;
+        apb_open = 0;
         rdata = 'x;
         result = APB_ABORTED;
+
+        // A trigger enable write cut by presetn may or may not take effect
+        if (trig_en_write) begin
+          trig_en_access++;
+          if (!trig_en_requested) begin
+            model.write_trig_en(wdata[15:0], apb_setup_clk, 0);
+          end
+          model.delay_trig_en();
+          trig_en_cut = 1;
+        end
         return;
       end
       if (apb_ready === 1'b1) begin
@@ -776,6 +947,7 @@ module mte_tb;
         fail($sformatf("APB access to %03h never completed", addr));
         apb_sel = 0;
         apb_enable = 0;
+        apb_open = 0;
         rdata = 'x;
         result = APB_ABORTED;
         return;
@@ -786,7 +958,21 @@ module mte_tb;
     if ($isunknown(apb_slverr)) begin
       fail("apb_slverr unknown with apb_ready");
     end
+    apb_open = 0;
+    if (trig_en_write) begin
+      trig_en_access++;
+      if (!trig_en_requested && result == APB_OKAY) begin
+        fail($sformatf("TRIG_EN write ended OKAY before its request edge, pclk edge %0d", apb_setup_edge));
+        model.write_trig_en(wdata[15:0], apb_setup_clk, 0);
+      end else if (trig_en_requested && result == APB_ERROR) begin
+        model.refuse_trig_en();
+      end
+    end
     apb_done_edge = apb_setup_edge + 1 + waits;
+
+    // Ready again from the third edge after the one that samples apb_ready
+    slave_ready_pclk = apb_done_edge + 3;
+    slave_ready_late = 0;
     @(posedge pclk);
     apb_done_clk = posedges;
     if (stop_on_setup) begin
@@ -915,7 +1101,7 @@ module mte_tb;
     repeat (8) @(negedge pclk);
     startup_done = 1;
     read_value(REG_ID, id, "identity");
-    if (id[31:4] !== 28'h4d54451) begin
+    if (id[31:4] !== 28'h4d54452) begin
       fail($sformatf("ID reads %08h", id));
     end
     if (id[3:0] < 2 || id[3:0] > 4) begin
@@ -1183,6 +1369,7 @@ module mte_tb;
     read_expect(REG_CHAN_EN, 32'hffff, what);
     read_expect(REG_TIMEBASE, columns_per_cycle * 8192, what);
     read_expect(REG_RECORD_NUMBER, 0, what);
+    read_expect(REG_TRIG_EN, 32'hffff, what);
     read_expect(REG_MASK_ADDR, 0, what);
     read_expect(REG_MASK_WDATA_HI, 0, what);
     read_expect(REG_LOG_COUNT, 0, what);
@@ -1688,15 +1875,16 @@ module mte_tb;
     bring_up(0);
 
     // Reset values
-    read_expect(REG_ID, 32'h4d544510 | columns_per_cycle, "ID");
-    read_expect(REG_ID | 12'h1, 32'h4d544510 | columns_per_cycle, "ID, byte 1");
-    read_expect(REG_ID | 12'h3, 32'h4d544510 | columns_per_cycle, "ID, byte 3");
+    read_expect(REG_ID, 32'h4d544520 | columns_per_cycle, "ID");
+    read_expect(REG_ID | 12'h1, 32'h4d544520 | columns_per_cycle, "ID, byte 1");
+    read_expect(REG_ID | 12'h3, 32'h4d544520 | columns_per_cycle, "ID, byte 3");
     read_expect(REG_CTRL, 0, "reset value");
     read_expect(REG_CHAN_EN, 32'hffff, "reset value");
     read_expect(REG_TIMEBASE, columns_per_cycle * 8192, "reset value");
     read_expect(REG_STATUS, 0, "reset value");
     read_expect(REG_COMMAND, 0, "write-only read");
     read_expect(REG_RECORD_NUMBER, 0, "reset value");
+    read_expect(REG_TRIG_EN, 32'hffff, "reset value");
     read_expect(REG_MASK_ADDR, 0, "reset value");
     read_expect(REG_MASK_WDATA_LO, 0, "reset value");
     read_expect(REG_MASK_WDATA_HI, 0, "reset value");
@@ -1711,7 +1899,7 @@ module mte_tb;
     note("reset values read");
 
     // Unmapped offsets
-    unmapped = '{12'h01c, 12'h038, 12'h03c, 12'h054, 12'h058, 12'h100, 12'h800, 12'hffc};
+    unmapped = '{12'h05c, 12'h038, 12'h03c, 12'h054, 12'h058, 12'h100, 12'h800, 12'hffc};
     foreach (unmapped[i]) begin
       bit [11:0] offset;
       offset = unmapped[i] | 12'(test_random.below(4));
@@ -1725,7 +1913,7 @@ module mte_tb;
     foreach (read_only[i]) begin
       write_expect(read_only[i], test_random.word() | 32'h1, APB_ERROR, "read-only register");
     end
-    read_expect(REG_ID, 32'h4d544510 | columns_per_cycle, "ID after refused writes");
+    read_expect(REG_ID, 32'h4d544520 | columns_per_cycle, "ID after refused writes");
     read_expect(REG_STATUS, 0, "STATUS after refused writes");
     read_expect(REG_RECORD_NUMBER, 0, "RECORD_NUMBER after refused writes");
     read_expect(REG_LOG_COUNT, 0, "LOG_COUNT after refused writes");
@@ -2250,6 +2438,57 @@ module mte_tb;
     end
   endtask
 
+  // TRIG_EN access judged by its setup edge against the clk reset rules, stored following the register
+  int trig_en_refused = 0;
+  int trig_en_third_okay = 0;
+  int trig_en_third_refused = 0;
+  int trig_en_served = 0;
+
+  task automatic trig_en_around_reset(bit write, bit [15:0] value, inout bit [15:0] stored);
+    logic [31:0] rdata;
+    apb_result_t result;
+    longint      after_fall;
+    longint      after_rise;
+    string       what;
+    apb_access(write, REG_TRIG_EN | 12'(test_random.below(4)), {16'(test_random.word()), value}, rdata, result);
+    after_fall = apb_setup_edge - reset_fall_pclk;
+    after_rise = reset_rise_pclk > reset_fall_pclk ? apb_setup_edge - reset_rise_pclk : -1;
+    what = $sformatf("TRIG_EN %s set up %0d pclk edges after rst_n fell%s", choose(write, "write", "read"), after_fall,
+                     after_rise >= 0 ? $sformatf(" and %0d after it rose", after_rise) : "");
+
+    // Refused inside the reset and up to the second edge after it, served from the fourth
+    if (after_fall < 1) begin
+      fail($sformatf("testbench: %s", what));
+    end else if (after_rise <= 2) begin
+      trig_en_refused++;
+      if (result != APB_ERROR) begin
+        fail($sformatf("%s ended %s, expected SLVERR", what, result_name(result)));
+      end
+    end else if (after_rise == 3) begin
+      if (result == APB_OKAY) begin
+        trig_en_third_okay++;
+      end else begin
+        trig_en_third_refused++;
+      end
+    end else begin
+      trig_en_served++;
+      if (result != APB_OKAY) begin
+        fail($sformatf("%s ended %s, expected OKAY", what, result_name(result)));
+      end
+    end
+
+    // Refused accesses leave the register and return 0
+    if (result == APB_OKAY) begin
+      if (write) begin
+        stored = value;
+      end else if (rdata !== 32'(stored)) begin
+        fail($sformatf("%s read %08h, expected %04h", what, rdata, stored));
+      end
+    end else if (rdata !== 32'h0) begin
+      fail($sformatf("%s refused with apb_rdata %08h", what, rdata));
+    end
+  endtask
+
   // rst_n alone in mid-traffic and across every cycle of a handshake
   task automatic test_reset_clk();
     int          first;
@@ -2354,6 +2593,172 @@ module mte_tb;
       write_mask_word(0, 0, model.mask_word(0, 0));
     end
 
+    // TRIG_EN writes open when rst_n falls, in records where every channel fails in every cycle
+    // The fall comes at a falling clk edge, offset from the write's request edge, so that the
+    // reset reaches the registers exactly at the fourth clk edge after it.
+    fill_mask_words(0, 15, '1);
+    traffic = TRAFFIC_FULL;
+    begin
+      int okay;
+      int refused;
+      int shown;
+      okay = 0;
+      refused = 0;
+      shown = 0;
+      for (int offset = -2; offset <= 24; offset++) begin
+        bit [15:0]   value;
+        longint      request_clk;
+        longint      fall;
+        logic [31:0] rdata;
+        apb_result_t result;
+        bit          open;
+
+        // Records restarted inside the failing words, old enables written well before
+        set_timebase(32'h0800);
+        arm();
+        starts_left = 1000000;
+        restart_every = 150;
+        starts_kind = STARTS_BACK_TO_BACK;
+        set_trig_en(16'(test_random.word()));
+        value = ~model.trig_en;
+        wait_cycles(40);
+
+        // Set up on a pclk edge away from clk edges, with the slave idle
+        @(negedge pclk);
+        while (clk_close_at($realtime + PCLK_PS / 2000.0)) begin
+          @(negedge pclk);
+        end
+        request_clk = clk_edges_at($realtime + PCLK_PS / 2000.0);
+        fall = request_clk + offset;
+        open = 0;
+        apb_start_now = 1;
+        fork
+          apb_access(1, REG_TRIG_EN, {16'(test_random.word()), value}, rdata, result);
+          begin
+            do begin
+              @(negedge clk);
+            end while (posedges < fall);
+            rst_n = 0;
+
+            // Note whether the write already showed, and accept either value up to the reset
+            if (apb_open && pclk_edges >= apb_setup_edge) begin
+              open = 1;
+              cut_fall = posedges;
+              cut_from = model.trig_en_from;
+              cut_edge = model.trig_en_edge;
+              cut_against_okay = 0;
+              cut_against_error = cut_edge <= cut_fall;
+              cut_watch = 1;
+              model.delay_trig_en();
+            end
+
+
+            // Release after at least 64 cycles, quiet around the release
+            wait_cycles(61 + test_random.below(8));
+            quiet_force = 1;
+            wait_cycles(3);
+            avoid_edges();
+            rst_n = 1;
+            @(negedge clk);
+            @(negedge clk);
+            quiet_force = 0;
+          end
+        join
+        cut_watch = 0;
+        starts_kind = STARTS_OFF;
+        starts_left = 0;
+        restart_every = 0;
+        if (!trig_en_requested || trig_en_request_clk != request_clk) begin
+          fail($sformatf("testbench: enable write requested at clk edge %0d, not %0d", trig_en_request_clk, request_clk));
+        end
+
+        // Outcome against the reset rules and against trig_fail up to the reset
+        // The registers are held in reset from the fourth clk edge after the fall, so an OKAY
+        // write whose acknowledge edge is not before it ended without effect.
+        if (apb_setup_edge > reset_fall_pclk) begin
+          if (result != APB_ERROR) begin
+            fail($sformatf("TRIG_EN write set up on the first pclk edge after rst_n fell ended %s", result_name(result)));
+          end
+        end else if (!open) begin
+          if (result != APB_OKAY) begin
+            fail($sformatf("TRIG_EN write completed before rst_n fell ended %s", result_name(result)));
+          end
+        end else if (result == APB_OKAY) begin
+          okay++;
+          if (cut_from - 1 >= cut_fall + 4) begin
+            fail($sformatf("TRIG_EN write ended OKAY without effect: its acknowledge edge %0d clk edges after rst_n fell is not before the reset",
+                           cut_from - 1 - cut_fall));
+          end
+          if (cut_against_okay) begin
+            fail($sformatf("TRIG_EN write ended OKAY, but trig_fail did not show it up to the reset (rst_n %0d clk edges after the request)",
+                           offset));
+          end
+        end else begin
+          refused++;
+          if (cut_against_error) begin
+            fail($sformatf("TRIG_EN write ended %s with effect: trig_fail showed it before the reset (rst_n %0d clk edges after the request)",
+                           result_name(result), offset));
+          end
+        end
+        if (open && cut_edge <= cut_fall + 3) begin
+          shown++;
+        end
+
+        // The reset returns TRIG_EN to 0xFFFF, first access on the fourth pclk edge after the release
+        while (pclk_edges < reset_rise_pclk + 3) begin
+          @(negedge pclk);
+        end
+        apb_start_now = 1;
+        read_expect(REG_TRIG_EN, 32'hffff, $sformatf("TRIG_EN after rst_n fell %0d clk edges after a write's request", offset));
+      end
+      note($sformatf("TRIG_EN writes open when rst_n fell %0d to %0d clk edges after their request: %0d OKAY (%0d shown on trig_fail before the reset), %0d SLVERR",
+                     -2, 24, okay, shown, refused));
+    end
+
+    // TRIG_EN accesses set up inside a clk reset and on the first four pclk edges after it
+    for (int trial = 0; trial < 6; trial++) begin
+      bit [15:0] stored;
+      int        target;
+      target = 1 + trial % 3;
+      stored = 16'(test_random.word());
+      set_trig_en(stored);
+      fork
+        clk_reset_after(test_random.below(PCLK_PS), 128 + test_random.below(16));
+        begin
+          // Write and read inside the reset
+          wait (!rst_n);
+          stored = 16'hffff;
+          trig_en_around_reset(trial < 3, 16'(test_random.word()), stored);
+          trig_en_around_reset(trial >= 3, 16'(test_random.word()), stored);
+
+          // Step past the release bookkeeping, which avoid_edges keeps clear of pclk edges
+          wait (rst_n);
+          #0.001;
+          if (pclk === 1'b1) begin
+            @(negedge pclk);
+          end
+          if (pclk_edges > reset_rise_pclk + target - 1) begin
+            fail($sformatf("testbench: accesses in the clk reset ran past pclk edge %0d after its release", target));
+          end
+          while (pclk_edges < reset_rise_pclk + target - 1) begin
+            @(negedge pclk);
+          end
+          apb_start_now = 1;
+          trig_en_around_reset(trial < 3, 16'(test_random.word()), stored);
+
+          // Write straight after it, then read the register back
+          apb_start_now = 1;
+          trig_en_around_reset(1, 16'(test_random.word()), stored);
+          trig_en_around_reset(0, 0, stored);
+        end
+      join
+    end
+    note($sformatf("TRIG_EN accesses around clk resets: %0d refused inside, %0d OKAY and %0d refused on the third pclk edge after, %0d served from the fourth",
+                   trig_en_refused, trig_en_third_okay, trig_en_third_refused, trig_en_served));
+    if (trig_en_third_okay + trig_en_third_refused == 0) begin
+      fail("testbench: no TRIG_EN access set up on the third pclk edge after a clk reset");
+    end
+
     // Counts after resets: clear, one record, exact raster
     traffic = TRAFFIC_FULL;
     set_enables(16'((16'hf << (4 * first)) | (16'hf << (4 * second))));
@@ -2412,6 +2817,51 @@ module mte_tb;
       stored_low = value;
     end
     note("presetn cut a write in each pclk cycle");
+
+    // TRIG_EN writes with presetn falling in each quarter pclk cycle from a cycle before the
+    // setup phase to the end of the access, the sentinel kept enabled
+    // A cut write leaves the old value or the new one, and trig_fail may show either until a
+    // read tells which.
+    begin
+      bit [15:0] stored;
+      int        kept;
+      int        taken;
+      stored = model.trig_en;
+      kept = 0;
+      taken = 0;
+      for (int quarter = 0; quarter < 24; quarter++) begin
+        bit [15:0] fresh;
+        fresh = 16'(test_random.word()) | 16'(1 << model.sentinel);
+        if (fresh == stored) begin
+          fresh ^= 16'(1 << ((model.sentinel + 1) % 16));
+        end
+        @(negedge pclk);
+        fork
+          apb_access(1, REG_TRIG_EN, {16'(test_random.word()), fresh}, rdata, result);
+          apb_reset_after(quarter * PCLK_PS / 4 + test_random.below(PCLK_PS / 4), 4 + test_random.below(3));
+        join
+
+        // First access after the release reads it back
+        apb_start_now = 1;
+        read_value(REG_TRIG_EN, value, "TRIG_EN after presetn");
+        if (result == APB_OKAY && value !== 32'(fresh)) begin
+          fail($sformatf("TRIG_EN write ended OKAY before or after presetn, but reads %08h, not %04h", value, fresh));
+        end else if (value !== 32'(stored) && value !== 32'(fresh)) begin
+          fail($sformatf("TRIG_EN reads %08h after a write cut by presetn, expected the old %04h or the new %04h", value, stored, fresh));
+        end
+        if (result == APB_ABORTED) begin
+          if (value === 32'(fresh)) begin
+            taken++;
+          end else begin
+            kept++;
+          end
+        end
+        model.resolve_trig_en(value[15:0]);
+        trig_en_cut = 0;
+        stored = value[15:0];
+      end
+      note($sformatf("TRIG_EN writes cut by presetn: %0d took effect, %0d left the old value", taken, kept));
+    end
 
     // Reads cut, and accesses started while presetn is low
     for (int offset = 0; offset <= 18; offset++) begin
@@ -2616,6 +3066,467 @@ module mte_tb;
     readout(0, READY_ALWAYS);
   endtask
 
+  // Trigger enable write, with random bits above the field and in the byte address
+  task automatic set_trig_en(bit [15:0] value);
+    write_expect(REG_TRIG_EN | 12'(test_random.below(4)), {16'(test_random.word()), value}, APB_OKAY, "trigger enables");
+  endtask
+
+  // Log and STATUS against the model, which never masks them
+  task automatic check_log_unmasked(bit [15:0] enables, string what);
+    int picks [$];
+    int masked [$];
+    read_expect(REG_LOG_COUNT, model.log_count, what);
+    read_expect(REG_LOG_LOST, 32'(model.log_lost), what);
+    read_expect(REG_STATUS, 32'({model.log_lost != 0, model.log_count == LOG_DEPTH}) << ST_FULL, what);
+    if (model.log_count == 0) begin
+      return;
+    end
+
+    // First and last entries, and three that hold a masked channel
+    for (int i = 0; i < model.log_count; i++) begin
+      if ((model.log_entry[i][15:0] & ~enables) != 16'h0) begin
+        masked.push_back(i);
+      end
+    end
+    picks = '{0, model.log_count - 1};
+    for (int i = 0; i < 3 && masked.size() > 0; i++) begin
+      picks.push_back(masked[test_random.below(masked.size())]);
+    end
+    foreach (picks[i]) begin
+      write_expect(REG_LOG_INDEX, picks[i], APB_OKAY, "log index");
+      read_expect(REG_LOG_DATA_LO, model.log_entry[picks[i]][31:0], what);
+      read_expect(REG_LOG_DATA_HI, model.log_entry[picks[i]][63:32], what);
+    end
+  endtask
+
+  // Register, masking of each channel, writes inside records and across both resets
+  task automatic test_trig_en();
+    bit [15:0]   value;
+    bit [15:0]   stages [$];
+    int          order [16];
+    logic [31:0] status;
+    int          away;
+    int          sixth;
+    int          seventh;
+
+    // Reset value, then every bit read back high and low
+    read_expect(REG_TRIG_EN, 32'hffff, "TRIG_EN after power-up");
+    for (int b = 0; b < 16; b++) begin
+      set_trig_en(16'(1 << b));
+      read_expect(REG_TRIG_EN | 12'(test_random.below(4)), 32'(1 << b), "walking one");
+      value = ~16'(1 << b);
+      set_trig_en(value);
+      read_expect(REG_TRIG_EN, value, "walking zero");
+    end
+    for (int i = 0; i < 16; i++) begin
+      value = 16'(test_random.word());
+      set_trig_en(value);
+      read_expect(REG_TRIG_EN, value, "random enables");
+    end
+
+    // Neighbouring registers keep their own values
+    write_expect(REG_RECORD_NUMBER, 32'hffffffff, APB_ERROR, "RECORD_NUMBER beside TRIG_EN");
+    write_expect(REG_MASK_ADDR, 32'h3ff, APB_OKAY, "mask address beside TRIG_EN");
+    read_expect(REG_TRIG_EN, value, "TRIG_EN after writes beside it");
+    set_trig_en(16'h0);
+    read_expect(REG_MASK_ADDR, 32'h3ff, "mask address after a TRIG_EN write");
+    read_expect(REG_CHAN_EN, 32'hffff, "enables after a TRIG_EN write");
+    read_expect(REG_TIMEBASE, columns_per_cycle * 8192, "timebase after a TRIG_EN write");
+    read_expect(REG_CTRL, 0, "CTRL after a TRIG_EN write");
+    read_expect(REG_RECORD_NUMBER, 0, "RECORD_NUMBER after a TRIG_EN write");
+    note("TRIG_EN reset value and read-back checked");
+
+    // Random masks at one column per cycle, so every record fills the log
+    model.sentinel = test_random.below(16);
+    traffic = TRAFFIC_FULL;
+    load_masks(4'hf, 256, 50);
+    set_timebase(32'h2000);
+
+    // Write while a count clear keeps the block busy
+    begin
+      longint issued;
+      count_clear_running = 1;
+      write_expect(REG_COMMAND, 1, APB_OKAY, "count clear");
+      model.clear_counts();
+      issued = apb_done_clk;
+      value = 16'(test_random.word());
+      set_trig_en(value);
+      if (apb_setup_clk - issued >= 100) begin
+        fail($sformatf("testbench: enable write %0d cycles after the count clear command", apb_setup_clk - issued));
+      end
+      read_expect(REG_TRIG_EN, value, "enables written during a count clear");
+      wait_idle("count clear");
+      count_clear_running = 0;
+    end
+    clear_log();
+
+    // Each channel masked alone in random order, then none, random sets and all
+    for (int ch = 0; ch < 16; ch++) begin
+      order[ch] = ch;
+    end
+    for (int i = 15; i > 0; i--) begin
+      int j;
+      int swap;
+      j = test_random.below(i + 1);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    foreach (order[i]) begin
+      stages.push_back(~16'(1 << order[i]));
+    end
+    stages.push_back(16'h0000);
+    for (int i = 0; i < 4; i++) begin
+      stages.push_back(16'(test_random.word()));
+    end
+    stages.push_back(16'hffff);
+
+    foreach (stages[i]) begin
+      longint masked_before [16];
+      longint unmasked_before [16];
+      longint observed_before [16];
+      bit     during_record;
+
+      // Random sets are written inside the record, the rest before it
+      during_record = i > 16 && i % 2 == 1;
+      if (!during_record) begin
+        set_trig_en(stages[i]);
+      end
+      for (int ch = 0; ch < 16; ch++) begin
+        masked_before[ch] = masked_flags[ch];
+        unmasked_before[ch] = unmasked_flags[ch];
+        observed_before[ch] = observed_flags[ch];
+      end
+      arm();
+      fork
+        run_records(1);
+        begin
+          wait_cycles(20 + test_random.below(200));
+          read_value(REG_STATUS, status, "STATUS during a masked record");
+          if (status[ST_BUSY:ST_RUN] !== 3'b111 || status[ST_CLEAR:ST_READOUT] !== 2'b00) begin
+            fail($sformatf("STATUS %08h during a record with TRIG_EN %04h", status, stages[i]));
+          end
+          // Leave the slave idle before a write timed against the record, because one set up
+          // right after the previous access starts its crossing a pclk cycle late
+          if (during_record) begin
+            wait_cycles(40);
+            set_trig_en(stages[i]);
+          end
+        end
+      join
+      disarm();
+      wait_idle("masked record");
+
+      // Failures on masked and enabled channels, none flagged while masked throughout
+      for (int ch = 0; ch < 16; ch++) begin
+        if (!stages[i][ch] && masked_flags[ch] == masked_before[ch]) begin
+          fail($sformatf("testbench: channel %0d never failed while TRIG_EN %04h masked it", ch, stages[i]));
+        end
+        if (stages[i][ch] && unmasked_flags[ch] == unmasked_before[ch]) begin
+          fail($sformatf("testbench: channel %0d never failed while TRIG_EN %04h enabled it", ch, stages[i]));
+        end
+        if (!during_record && !stages[i][ch] && observed_flags[ch] != observed_before[ch]) begin
+          fail($sformatf("channel %0d flagged %0d times with TRIG_EN %04h", ch, observed_flags[ch] - observed_before[ch], stages[i]));
+        end
+      end
+      check_log_unmasked(stages[i], $sformatf("log under TRIG_EN %04h", stages[i]));
+      note($sformatf("record with TRIG_EN %04h%s, %0d log entries, %0d lost", stages[i], choose(during_record, " written inside it", ""),
+                     model.log_count, model.log_lost));
+      clear_log();
+    end
+
+    // Counts of every stage, with a write while the raster streams
+    fork
+      readout(0, READY_RANDOM);
+      begin
+        wait (rdo_words >= 512);
+        value = 16'(test_random.word());
+        set_trig_en(value);
+        read_expect(REG_TRIG_EN, value, "enables written during a readout");
+        if (!rdo_expect) begin
+          fail("testbench: readout ended before the enable write");
+        end
+      end
+    join
+
+    // Writes inside records where every channel fails in every cycle, so that each bit of
+    // trig_fail shows the edge at which the new value takes over
+    fill_mask_words(0, 15, '1);
+    set_timebase(32'h0800);
+    set_trig_en(16'hffff);
+    arm();
+    away = 0;
+    sixth = 0;
+    seventh = 0;
+    for (int trial = 0; trial < 40; trial++) begin
+      bit [15:0] previous;
+      start_now = 1;
+      wait_cycles(14 + test_random.below(40));
+      previous = model.trig_en;
+      value = trial % 5 == 4 ? 16'(test_random.word()) : ~previous;
+      set_trig_en(value);
+      if (switch_cycles != 3) begin
+        fail($sformatf("testbench: enable write %0d met %0d of 3 record cycles failing on every channel", trial, switch_cycles));
+      end else if (!switch_close) begin
+        away++;
+      end else if (switch_early) begin
+        sixth++;
+      end else begin
+        seventh++;
+      end
+    end
+    note($sformatf("new enables from the sixth clk edge after %0d setup phases away from a clk edge; %0d close to one, at the sixth %0d times",
+                   away, sixth + seventh, sixth));
+
+    // Writes 0 to 3 idle pclk cycles after a refused CHAN_EN write, a CHAN_EN read or a TRIG_EN write
+    // The scoreboard holds trig_fail to the old enables before the sixth clk edge after the
+    // request edge and to the new ones from it, with one edge either way only close to a clk edge.
+    begin
+      int       trials [4];
+      int       near_edge [4];
+      int       late [4];
+      bit [3:0] quarters [4];
+      for (int gap = 0; gap < 4; gap++) begin
+        trials[gap] = 0;
+        near_edge[gap] = 0;
+        late[gap] = 0;
+        quarters[gap] = '0;
+      end
+      for (int trial = 0; trial < 36; trial++) begin
+        int     gap;
+        longint previous;
+        longint ready;
+        gap = trial % 4;
+
+        // Restart the record, then the access before the write
+        start_now = 1;
+        wait_cycles(2 + test_random.below(12));
+        case (trial / 4 % 3)
+          0: write_expect(REG_CHAN_EN, test_random.word(), APB_ERROR, "channel enables while running");
+          1: read_expect(REG_CHAN_EN, model.chan_en, "channel enables while running");
+          default: set_trig_en(~model.trig_en);
+        endcase
+        previous = apb_done_edge;
+        repeat (gap) @(negedge pclk);
+        apb_start_now = 1;
+        set_trig_en(~model.trig_en);
+
+        // Check the request edge: the setup edge, or the third after the last apb_ready if later
+        ready = previous + 3;
+        if (apb_setup_edge != previous + 1 + gap) begin
+          fail($sformatf("testbench: enable write set up %0d pclk edges after the last access, not %0d", apb_setup_edge - previous, gap + 1));
+        end
+        if (trig_en_request_pclk != (apb_setup_edge > ready ? apb_setup_edge : ready)) begin
+          fail($sformatf("testbench: enable write taken from pclk edge %0d after the last access", trig_en_request_pclk - previous));
+        end
+        if (switch_cycles != 3) begin
+          fail($sformatf("testbench: enable write %0d idle cycles after an access met %0d of 3 record cycles failing on every channel",
+                         gap, switch_cycles));
+        end
+
+        // Count the cases
+        trials[gap]++;
+        quarters[gap][4 * trig_en_request_phase / clk_period_ps] = 1'b1;
+        if (switch_close) begin
+          near_edge[gap]++;
+        end
+        if (trig_en_request_pclk > apb_setup_edge) begin
+          late[gap]++;
+        end
+      end
+      for (int gap = 0; gap < 4; gap++) begin
+        note($sformatf("%0d enable writes %0d idle pclk cycles after an access, %0d requested after the setup edge, %0d close to a clk edge, in %0d quarters of the clk cycle",
+                       trials[gap], gap, late[gap], near_edge[gap], $countones(quarters[gap])));
+      end
+    end
+
+    // First write after presetn set up inside the reset and held, or on the fifth or sixth pclk
+    // edge after the rise
+    for (int trial = 0; trial < 9; trial++) begin
+      int setup_after;
+      setup_after = 4 + trial % 3;
+      start_now = 1;
+
+      // Move presetn well away from pclk edges, so that the slave is ready from the sixth edge
+      @(negedge pclk);
+      if (setup_after == 4) begin
+        fork
+          apb_reset_after(1000 + test_random.below(3000), 4 + test_random.below(2));
+          begin
+            wait (!presetn);
+            @(negedge pclk);
+            while (pclk_edges < preset_fall_pclk + 2) begin
+              @(negedge pclk);
+            end
+            apb_start_now = 1;
+            apb_hold_open = 1;
+            set_trig_en(~model.trig_en);
+            apb_hold_open = 0;
+          end
+        join
+      end else begin
+        apb_reset_after(1000 + test_random.below(3000), 4 + test_random.below(2));
+        @(negedge pclk);
+        while (pclk_edges < preset_rise_pclk + setup_after - 1) begin
+          @(negedge pclk);
+        end
+        apb_start_now = 1;
+        set_trig_en(~model.trig_en);
+      end
+
+      // Check the request edge and the records around the switch
+      if (setup_after == 4 ? apb_setup_edge < preset_fall_pclk + 3 || apb_setup_edge > preset_rise_pclk + 4 :
+          apb_setup_edge - preset_rise_pclk != setup_after) begin
+        fail($sformatf("testbench: first write after presetn set up on pclk edge %0d after the release", apb_setup_edge - preset_rise_pclk));
+      end
+      if (trig_en_request_pclk - preset_rise_pclk != 6) begin
+        fail($sformatf("testbench: first write after presetn taken from pclk edge %0d after the release", trig_en_request_pclk - preset_rise_pclk));
+      end
+      if (switch_cycles != 3) begin
+        fail($sformatf("testbench: first write after presetn met %0d of 3 record cycles failing on every channel", switch_cycles));
+      end
+      note($sformatf("first write after presetn set up %s, request %sclose to a clk edge",
+                     setup_after == 4 ? "inside the reset" : $sformatf("on pclk edge %0d", setup_after), choose(switch_close, "", "not ")));
+    end
+    wait_cycles(40);
+    set_trig_en(16'hffff);
+    wait_cycles(20);
+    disarm();
+    wait_idle("records with enable writes");
+    readout(1, READY_ALWAYS);
+
+    // presetn alone while records run under a mask, first read set up inside the pclk reset or
+    // on the first edge after it
+    set_timebase(columns_per_cycle * 8192);
+    value = 16'(test_random.word()) | 16'(1 << model.sentinel);
+    set_trig_en(value);
+    arm();
+    starts_left = 1000000;
+    starts_kind = STARTS_BACK_TO_BACK;
+    for (int trial = 0; trial < 8; trial++) begin
+      bit first_write;
+      first_write = trial >= 4;
+      if (trial == 4) begin
+        starts_left = 0;
+        while (drv_active) begin
+          @(negedge clk);
+        end
+      end
+      wait_cycles(50 + test_random.below(200));
+      apb_reset_after(test_random.below(PCLK_PS), 4 + test_random.below(3));
+      @(negedge pclk);
+      if (trial % 2 == 1) begin
+        while (pclk_edges < preset_rise_pclk + 4) begin
+          @(negedge pclk);
+        end
+      end
+      apb_start_now = 1;
+
+      // Writes only once records have stopped, because the slave may start the crossing of
+      // a write set up this close to presetn later than the edge that samples its setup phase
+      if (first_write) begin
+        value = 16'(test_random.word()) | 16'(1 << model.sentinel);
+        set_trig_en(value);
+      end else begin
+        read_expect(REG_TRIG_EN, value, "first read after presetn");
+      end
+      if (trial % 2 == 1 && apb_setup_edge - preset_rise_pclk != 5) begin
+        fail($sformatf("testbench: first access after presetn set up on pclk edge %0d after the release", apb_setup_edge - preset_rise_pclk));
+      end
+      if (first_write) begin
+        read_expect(REG_TRIG_EN, value, "first write after presetn");
+      end
+    end
+    starts_kind = STARTS_OFF;
+    disarm();
+    wait_idle("presetn trials");
+    note("TRIG_EN kept through presetn, first accesses after it served");
+
+    // rst_n alone returns TRIG_EN to 0xFFFF, first access on the fourth pclk edge after the release
+    for (int trial = 0; trial < 7; trial++) begin
+      longint      setup_after;
+      logic [31:0] rdata;
+      apb_result_t result;
+      bit [15:0]   previous;
+      bit          first_write;
+      previous = trial % 3 == 0 ? 16'h0 : 16'(test_random.word()) | 16'(1 << model.sentinel);
+      set_trig_en(previous);
+      if (trial % 3 == 2) begin
+        arm();
+        starts_left = 1000000;
+        starts_kind = STARTS_BACK_TO_BACK;
+        wait_cycles(100 + test_random.below(300));
+      end
+      clk_reset(64 + test_random.below(8));
+      starts_kind = STARTS_OFF;
+      starts_left = 0;
+
+      // The last trial sets up on the third edge, which may be refused
+      while (pclk_edges < reset_rise_pclk + (trial == 6 ? 2 : 3)) begin
+        @(negedge pclk);
+      end
+      apb_start_now = 1;
+      value = 16'(test_random.word());
+      first_write = trial % 2 == 1 || trial == 6;
+      if (!first_write) begin
+        apb_access(0, REG_TRIG_EN, 0, rdata, result);
+      end else begin
+        apb_access(1, REG_TRIG_EN, {16'(test_random.word()), value}, rdata, result);
+      end
+      setup_after = apb_setup_edge - reset_rise_pclk;
+      if (setup_after != (trial == 6 ? 3 : 4)) begin
+        fail($sformatf("testbench: first access after the clk reset set up on pclk edge %0d", setup_after));
+      end
+      if (result != APB_OKAY && setup_after >= 4) begin
+        fail($sformatf("TRIG_EN access set up on pclk edge %0d after a clk reset ended %s", setup_after, result_name(result)));
+      end
+      if (!first_write) begin
+        if (result == APB_OKAY && rdata !== 32'hffff) begin
+          fail($sformatf("TRIG_EN reads %08h in the first access after a clk reset", rdata));
+        end
+      end else begin
+        read_expect(REG_TRIG_EN, result == APB_OKAY ? value : 16'hffff, $sformatf("TRIG_EN after a first write that ended %s",
+                    result_name(result)));
+      end
+      read_expect(REG_TRIG_EN, model.trig_en, "TRIG_EN after a clk reset");
+      note($sformatf("clk reset %0d with TRIG_EN %04h%s, first %s on pclk edge %0d after the release ended %s", trial, previous,
+                     choose(trial % 3 == 2, " during records", ""), choose(first_write, "write", "read"), setup_after,
+                     result_name(result)));
+    end
+
+    // One record under the enables left by the last write
+    arm();
+    run_records(1);
+    disarm();
+    wait_idle("record after clk resets");
+
+    // Both resets together
+    set_trig_en(16'h0);
+    fork
+      clk_reset_after(test_random.below(20000), 64);
+      apb_reset_after(test_random.below(20000), 4);
+    join
+    while (pclk_edges < reset_rise_pclk + 4 || pclk_edges < preset_rise_pclk + 5) begin
+      @(negedge pclk);
+    end
+    read_expect(REG_TRIG_EN, 32'hffff, "TRIG_EN after both resets");
+    check_reset_values("both resets");
+    arm();
+    run_records(1);
+    disarm();
+    wait_idle("record after both resets");
+    readout(1, READY_RANDOM);
+  endtask
+
+  // Assert both resets again, so that a further test starts from reset values
+  task automatic reset_again();
+    avoid_edges();
+    quiet_force = 1;
+    rst_n = 0;
+    presetn = 0;
+    bring_up(0);
+  endtask
+
   // Main
   bit run_started = 0;
   bit run_finished = 0;
@@ -2692,6 +3603,8 @@ module mte_tb;
     pclk_phase_ps = 1 + test_random.below(PCLK_PS - 2);
     for (int ch = 0; ch < 16; ch++) begin
       observed_flags[ch] = 0;
+      masked_flags[ch] = 0;
+      unmasked_flags[ch] = 0;
       drv_level[ch] = 0;
     end
     model = new(4);
@@ -2767,6 +3680,9 @@ module mte_tb;
     wait (run_started);
     if (test_name == "apb") begin
       test_apb();
+      note("both resets, then the TRIG_EN checks");
+      reset_again();
+      test_trig_en();
       run_finished = 1;
     end
   end
@@ -2829,8 +3745,17 @@ module mte_tb;
 
   initial begin
     wait (run_started);
+    if (test_name == "trig_en") begin
+      bring_up(0);
+      test_trig_en();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
     if (!(test_name inside {"workload", "idle", "partial", "timebase", "restart", "apb", "readout", "log", "levels", "reset_clk",
-                            "reset_apb", "reset_both", "clear_cut"})) begin
+                            "reset_apb", "reset_both", "clear_cut", "trig_en"})) begin
       fail({"no test named ", test_name});
       run_finished = 1;
     end
