@@ -49,7 +49,8 @@ base: $(BASE_SRC)/Makefile
 	@echo "base: the layout of $(BASE_COMMIT) equals run release-01"
 
 # Changed RTL and testbench
-# The frozen sources stay as they are, and the ECO's patch is applied to a copy.
+# Release 1.1's change is folded into rtl/ and tb/. The ECO's copy of the sources is checked
+# to hold the whole of the change's patch, which must apply in reverse.
 $(ECO_BUILD)/stamps/src: $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCH) FORCE
 	$(call stamp,eco sources)
 
@@ -57,9 +58,10 @@ $(ECO_SRC)/patched: $(ECO_BUILD)/stamps/src
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
-	patch -s -d $(ECO_SRC) -p1 < $(ECO_PATCH)
+	@patch -s --dry-run -R -f -d $(ECO_SRC) -p1 < $(ECO_PATCH) > $(ECO_BUILD)/patch_check.log 2>&1 || \
+	  { cat $(ECO_BUILD)/patch_check.log; echo "eco-src: FAIL rtl/ and tb/ do not hold the change of $(ECO_PATCH)"; exit 1; }
 	@touch $@
-	@echo "eco-src: $(ECO_PATCH) applied in $(ECO_SRC)"
+	@echo "eco-src: rtl/ and tb/ hold the change of $(ECO_PATCH), copied to $(ECO_SRC)"
 
 eco-src: $(ECO_SRC)/patched
 
