@@ -171,13 +171,25 @@ VIEW_SCRIPTS := $(addprefix $(PART_FLOW)/,abstract.tcl timing_model.tcl)
 VIEW_FILES := $(PART_VIEWS)/$(PART).lef $(foreach corner,slow typical fast,$(PART_VIEWS)/$(PART)_$(corner).lib)
 views-part: $(VIEW_FILES)
 
-$(PART_BUILD)/stamps/views: $(PART_BUILD)/route.odb $(PART_SDC) $(VIEW_SCRIPTS) FORCE
-	$(call stamp,$(PNR_VERSION) $(LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIBS))
+# The models are timed on an extraction with sign-off's rules, as the top's copies are.
+VIEW_EXTRACT_SCRIPTS := flow/handoff/layout_def.tcl flow/handoff/parasitics.tcl
+VIEW_TIMER := openroad -threads $(THREADS) -no_init -no_splash -exit
 
-view_env = DESIGN=$(PART) VIEW_ODB=$(PART_FINAL).odb VIEW_DIR=$(PART_VIEWS) VIEW_SDC=$(PART_VIEWS)/model.sdc
+$(PART_BUILD)/stamps/views: $(PART_BUILD)/route.odb $(PART_SDC) $(VIEW_SCRIPTS) $(VIEW_EXTRACT_SCRIPTS) \
+  $(PLATFORM_DIR)/rcx_patterns.rules FORCE
+	$(call stamp,$(PNR_VERSION) $(shell openroad -version 2>/dev/null) $(LIB_FILES) $(TYPICAL_LIB_FILES) \
+	  $(FAST_LIB_FILES) $(MACRO_LIBS) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS))
+
+view_env = DESIGN=$(PART) VIEW_ODB=$(PART_FINAL).odb VIEW_DIR=$(PART_VIEWS) VIEW_SDC=$(PART_VIEWS)/model.sdc \
+  VIEW_SPEF=$(PART_VIEWS)/$(PART).spef
 
 $(VIEW_FILES) &: $(PART_BUILD)/stamps/views
 	@mkdir -p $(PART_VIEWS)
+	HANDOFF_ODB=$(PART_FINAL).odb HANDOFF_DEF=$(PART_VIEWS)/$(PART).def \
+	  $(call run_layout,flow/handoff/layout_def.tcl,$(PART_BUILD)/logs/views_def.log)
+	HANDOFF_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" HANDOFF_DEF=$(PART_VIEWS)/$(PART).def \
+	  HANDOFF_SPEFS=$(PART_VIEWS)/$(PART).spef $(VIEW_TIMER) flow/handoff/parasitics.tcl \
+	  > $(PART_BUILD)/logs/views_parasitics.log 2>&1 || { tail -20 $(PART_BUILD)/logs/views_parasitics.log; exit 1; }
 	grep -v '^ *set_driving_cell' $(PART_SDC) > $(PART_VIEWS)/model.sdc
 	$(view_env) $(call run_layout,$(PART_FLOW)/abstract.tcl,$(PART_BUILD)/logs/views_abstract.log)
 	$(view_env) VIEW_CORNER=slow VIEW_LIBS="$(LIB_FILES)" \

@@ -14,7 +14,12 @@ set ::clock_tree_built 1
 read_sdc $::env(PART_MODEL_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Time on sign-off's extraction
+# The router's own extraction gave about 9% more capacitance than the SPEF that sign-off
+# and the top's hand-off read, and the models then differed from the partition as signed off.
+read_spef $::env(PART_SPEF)
+puts "timing model: timed on $::env(PART_SPEF)"
 
 # Write the model
 set corner $::env(PART_CORNER)
