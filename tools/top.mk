@@ -43,7 +43,7 @@ TOP_MACRO_LIBS = $(TOP_LIB_DIR)/fakeram_256x64.lib $(TOP_PART_SLOW_LIB)
 .PHONY: part-views synth-top floorplan-top place-top cts-top route-top images-top
 
 part_model = PART_ODB=$(TOP_PART_ODB) PART_VIEWS=$(TOP_PART_VIEWS) PART_CORNER=$(1) \
-  PART_MODEL_SDC=$(TOP_PART_VIEWS)/model.sdc PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
+  PART_MODEL_SDC=$(TOP_PART_VIEWS)/model.sdc PLATFORM_DIR=$(TOP_PLATFORM_DIR) PART_SPEF=$(TOP_PART_SPEF) \
   PART_LIBS="$(call top_libs,$(2),LVT RVT SLVT) $(TOP_PART_SRAM_LIBS)" \
   $(LAYPNR_TOP) -log $(TOP_PART_VIEWS)/model_$(1).log flow/top/timing_model.tcl > /dev/null
 
@@ -51,13 +51,26 @@ part-views: $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB)
 
 # Take the views from the partition's database
 # The partition's outputs are hashed into the stamp rather than named as prerequisites, so
-# that a top build never starts the partition's own rules.
-$(TOP_BUILD)/stamps/part-views: constraints/mte_part.sdc flow/top/abstract.tcl flow/top/timing_model.tcl FORCE
-	$(call stamp,$(shell sha256sum $(TOP_PART_ODB)) $(PNR_VERSION) $(TOP_PART_SRAM_LIBS))
+# that a top build never starts the partition's own rules. The models are timed on the
+# partition's extraction with sign-off's rules, made by the open timer from a DEF of the
+# database as for the hand-off.
+TOP_PART_SPEF := $(TOP_PART_VIEWS)/mte_part.spef
+TOP_PART_EXTRACT_LEFS := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+TOP_PART_TIMER := openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
+
+$(TOP_BUILD)/stamps/part-views: constraints/mte_part.sdc flow/top/abstract.tcl flow/top/timing_model.tcl \
+  flow/handoff/layout_def.tcl flow/handoff/parasitics.tcl $(TOP_PLATFORM_DIR)/rcx_patterns.rules FORCE
+	$(call stamp,$(shell sha256sum $(TOP_PART_ODB)) $(PNR_VERSION) $(shell openroad -version 2>/dev/null) \
+	  $(TOP_PART_SRAM_LIBS) $(TOP_PART_EXTRACT_LEFS))
 
 $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_PART_TYPICAL_LIB) $(TOP_PART_FAST_LIB) &: $(TOP_BUILD)/stamps/part-views
 	@mkdir -p $(TOP_PART_VIEWS)
 	@echo "part-views: from $(TOP_PART_ODB)"
+	@HANDOFF_ODB=$(TOP_PART_ODB) HANDOFF_DEF=$(TOP_PART_VIEWS)/mte_part.def \
+	  $(LAYPNR_TOP) -log $(TOP_PART_VIEWS)/layout_def.log flow/handoff/layout_def.tcl > /dev/null
+	@HANDOFF_LEFS="$(TOP_PART_EXTRACT_LEFS)" HANDOFF_DEF=$(TOP_PART_VIEWS)/mte_part.def HANDOFF_SPEFS=$(TOP_PART_SPEF) \
+	  $(TOP_PART_TIMER) flow/handoff/parasitics.tcl > $(TOP_PART_VIEWS)/parasitics.log 2>&1 || \
+	  { tail -20 $(TOP_PART_VIEWS)/parasitics.log; exit 1; }
 	@grep -v '^ *set_driving_cell' constraints/mte_part.sdc > $(TOP_PART_VIEWS)/model.sdc
 	@PART_ODB=$(TOP_PART_ODB) PART_VIEWS=$(TOP_PART_VIEWS) \
 	  $(LAYPNR_TOP) -log $(TOP_PART_VIEWS)/abstract.log flow/top/abstract.tcl > /dev/null
