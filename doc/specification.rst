@@ -321,7 +321,8 @@ Memories
      - entry k in bank k mod 2
 
 That makes 42 SRAMs. Each sits behind a wrapper (``mte_mask_ram``, ``mte_acc_ram``,
-``mte_log_ram``) that holds the macro and wiring only. The PDK ships no usable simulation model
+``mte_log_ram``) that holds the macro and wiring only, and in the log bank's case the bank's
+clock gate. The PDK ships no usable simulation model
 for them, so the project writes its own from the LEF pins in ``models/``. A single-port macro
 leaves its read data unchanged in a write cycle, and the 1R1W macro returns the old word when
 it reads and writes one address at the same edge. All signal pins lie on the macro's west edge
@@ -497,6 +498,26 @@ reset, like the root gates, so the registers are clocked through the reset. The 
 is small (about 140 flops), so the enable loses little of its cycle. The long nets to the
 eastern partitions are driven from these registers and stay still while they are gated.
 
+A second gate per partition, beside the distribution gate, clocks the position bits of that
+partition's stage 1 input registers. Outside records only the valid and level bits of each
+8-bit slot (bits 7 and 6) are needed, by the level trackers, so those 128 flops stay on ``clk``.
+The position bits (5:0) of the partition's 16 slots, 96 flops, sit behind the gate. Its enable
+is the framer's ``position_enable`` or-ed with ``rst``. ``position_enable`` is the record term
+of the root gate's demand. It is high while the partition has an enabled channel and either
+the distribution gate's enable is high or ``edge_record_start`` is high at the pin while
+``CTRL.run`` is set or being set.
+
+The gate therefore passes edge 1 of a record, at which stage 1 takes the record's first edges,
+and every edge at which the distribution gate passes. Two kinds of edge are passed without need.
+At a record's last distribution load, also when a stop ends the record, stage 1 takes edges that
+are never distributed unless a new record starts there. A start at the pin in a cycle in which a
+``CTRL`` write clears ``run`` opens the gate for one edge without a record. In every other cycle
+outside reset the gate is closed, so it stays closed in idle. Stage 2 pairs each slot's position
+bits with valid and level bits that stage 1 takes in every cycle, so the position gate must pass
+every edge before an edge at which the distribution gate loads. The pin term ends the
+``edge_record_start`` input path at these four gate enables too, and the gates stand in the west
+channel with the registers they clock.
+
 Workloads
 ---------
 
@@ -519,10 +540,64 @@ Workloads
      - 40% of full load
 
 Armed probes still see signals, so idle and partial load carry full-rate edges. In idle the
-four root gates, the four distribution gates and the register-group gates below are off, and
-the top runs only its input registers, level trackers, framer, the register file's control and
-the APB crossing. In partial load one root gate and one distribution gate are open. Power and
-the two ratios are judged at SS, like every other target.
+four root gates, the four distribution gates, the four stage 1 position gates, the two log
+bank gates and the register-group gates below are off. The top then runs only the 128 valid and
+level input registers, the record-start register, the level trackers, the framer, the register
+file's control and the APB crossing. In partial load one root gate, one distribution gate and
+one position gate are open during records. Power and the two ratios are judged at SS, like
+every other target.
+
+Idle power
+----------
+
+Release 1.1 drew 4.845 mW of standard-cell power in idle, 13.6% of its 35.637 mW at full load,
+and the two log banks added 2.8 mW, since they were clocked in every cycle (run
+power-04-idle-breakdown). The edge input path took 2.50 mW of the top's 4.245 mW. The gates
+below were derived from that run's tables, with full load held at its figure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Change
+     - Cells saved (mW)
+     - Die cells (mW)
+     - Die idle (mW)
+     - Idle ratio
+   * - none (release 1.1)
+     - 0
+     - 4.845
+     - 7.645
+     - 13.6%
+   * - clock gate per log bank
+     - 0.025
+     - 4.820
+     - 4.820
+     - 13.5%
+   * - stage 1 position bits gated outside records
+     - 0.960
+     - 3.885
+     - 6.685
+     - 10.9%
+   * - both
+     - 0.986
+     - 3.859
+     - 3.859
+     - 10.8%
+   * - edge hold buffers replaced by earlier input register clocks
+     - 0.365
+     - 4.480
+     - 7.280
+     - 12.6%
+
+The release goals are at most 5.0 mW of die idle power and an idle ratio of at most 12.5%.
+The log bank gates take 2.8 mW off die idle power because a stopped bank counts at 0 mW. The
+kit's leakage of a stopped bank is 0.129 mW, which the power page gives in a second column.
+The position gates save the flops' own power (0.574 mW), their share of the clock leaves
+(0.200 mW) and the downstream nets that fall still (0.188 mW). The input nets, their buffers
+and the hold buffers keep toggling with the probes' edges. Input hold on the edge bits is
+therefore met in the layout by clocking the stage 1 registers ahead of the mean clock arrival,
+within the port registers' limit of 44.4 ps, instead of by delay buffers.
 
 Register-group gating
 ---------------------
@@ -549,6 +624,13 @@ group's load condition, or-ed with ``rst`` where the group is reset.
      - 223
 
 Without them, the idle power was 19.9% of full load and the partial-load power 41.1%.
+
+Each event log bank also has a clock gate, placed in its wrapper (``mte_log_ram``) beside the
+macro. The gate's enable is the bank's access enable, the macro's ``ce_in``, which is high in a
+cycle in which the bank is written or read. Its test enable is ``scan_en``. The macro's clock
+pin therefore sees a rising edge only at the end of a cycle that accesses the bank, and both
+banks stop in idle and in records without failures. The gate holds no flops, and it is not
+opened in reset because the macro has no reset and nothing reads it then.
 
 Power grid
 ----------
