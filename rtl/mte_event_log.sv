@@ -190,6 +190,7 @@ module mte_event_log
   end
 
   // Log banks
+  // The bank enables also gate the macros' clocks in the wrappers.
   for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
     assign bank_write[bank] = write_valid && write_bank == bank[0];
     assign bank_enable[bank] = bank_write[bank] || (read_go && read_entry[0] == bank[0]);
@@ -198,6 +199,7 @@ module mte_event_log
 
   mte_log_ram u_bank0 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .enable    (bank_enable[0]),
     .write     (bank_write[0]),
     .address   (bank_address[0]),
@@ -207,6 +209,7 @@ module mte_event_log
 
   mte_log_ram u_bank1 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .enable    (bank_enable[1]),
     .write     (bank_write[1]),
     .address   (bank_address[1]),

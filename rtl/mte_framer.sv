@@ -20,6 +20,7 @@ module mte_framer
   input  logic [3:0]  access_request,
   output logic [3:0]  ctl_gate_en,
   output logic [3:0]  distribute_enable,
+  output logic [3:0]  position_enable,
 
   // Record control at stage 2
   output logic        ctl_active,
@@ -59,6 +60,7 @@ module mte_framer
   logic [MULTIPLY_W/2-1:0]            high_sum;
   logic [MULTIPLY_W-1:0]              product;
   logic [4:0]                         drain_count;
+  logic [3:0]                         record_demand;
   logic [3:0]                         demand;
   logic [3:0][4:0]                    hold_count;
 
@@ -204,13 +206,25 @@ module mte_framer
   // Open for the edge that loads a record cycle into stage 2.
   assign distribute_enable = partition_enabled & {4{active_next}};
 
+  // Record demand of each partition
+  // The pin term is high in the cycle before stage 1 takes a record's first edges, and
+  // the record term in the cycle before each edge that distributes a record cycle. A start
+  // in the cycle that sets run is honoured, so that write counts too.
+  for (p = 0; p < PARTITIONS; p++) begin : gen_demand
+    assign record_demand[p] = partition_enabled[p] &&
+      (active_next || ((run || run_set) && edge_record_start));
+  end
+
+  // Stage 1 position gates
+  // Each is open for every edge at which stage 1 takes edges that the next edge distributes,
+  // and for the one edge after a record's last cycle.
+  assign position_enable = record_demand;
+
   // Partition root gate enables
   // The pin term opens a gate in the cycle before the record's first edges reach the
-  // partition's pins. A start in the cycle that sets run is honoured, so that write opens
-  // the gate too. Every demand holds the gate open for the drain after it.
+  // partition's pins. Every demand holds the gate open for the drain after it.
   for (p = 0; p < PARTITIONS; p++) begin : gen_gate
-    assign demand[p] = access_request[p] ||
-      (partition_enabled[p] && (active_next || ((run || run_set) && edge_record_start)));
+    assign demand[p] = access_request[p] || record_demand[p];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -253,5 +267,11 @@ module mte_framer
 
   base_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
     !ctl_active || 24'(ctl_base) < 24'(COLUMNS << STEP_FRAC));
+
+  // Check that stage 1 took new positions at the edge before every distribution
+  for (p = 0; p < PARTITIONS; p++) begin : gen_position_check
+    position_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+      !distribute_enable[p] || $past(position_enable[p]));
+  end
 
 endmodule

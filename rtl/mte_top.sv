@@ -68,6 +68,7 @@ module mte_top
   // Record path
   logic record_start;
   logic [3:0] distribute_enable;
+  logic [3:0] position_enable;
   logic [3:0][127:0] part_edge_data;
   logic [3:0][3:0] part_edge_level;
   logic [3:0][3:0] part_edge_known;
@@ -213,6 +214,7 @@ module mte_top
     .edge_data        (edge_data),
     .edge_record_start(edge_record_start),
     .record_start     (record_start),
+    .position_enable  (position_enable),
     .distribute_enable(distribute_enable),
     .part_edge_data   (part_edge_data),
     .part_edge_level  (part_edge_level),
@@ -232,6 +234,7 @@ module mte_top
     .access_request   (register_gate_request | readout_gate_request),
     .ctl_gate_en      (ctl_gate_en),
     .distribute_enable(distribute_enable),
+    .position_enable  (position_enable),
     .ctl_active       (ctl_active),
     .ctl_first        (ctl_first),
     .ctl_last         (ctl_last),
