@@ -13,19 +13,6 @@ set block [ord::get_db_block]
 # Price clock wires as M5
 set_wire_rc -clock -layer M5
 
-# Take the log SRAMs off the clock
-# The tree builder would put them on the partitions' macro tree and clock them well
-# ahead of the registers around them. They join the register tree once it is built.
-set log_rams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
-    continue
-  }
-  lappend log_rams $inst
-  [$inst findITerm clk] disconnect
-}
-puts "cts: [llength $log_rams] log SRAM clock pins taken off the tree"
-
 # Build the trees
 # The trunk leaves the clock pin at the south end of the middle channel and climbs it to the
 # band, where the tree fans out to the top's registers and the partitions' clock pins. The
@@ -87,68 +74,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $rehung clock buffers hung one stage higher"
-
-# Hang each log SRAM on a buffer of its own
-# The buffer hangs on the leaf net of the nearest register that clk reaches through buffers
-# alone, so the SRAM is clocked one buffer after its registers. Hung on the leaf net
-# directly, the SRAM's clock pin slowed the edges of every register there. Hung on the net
-# above the leaf buffer, one SRAM was clocked 100 ps ahead of the other. Once the log's own
-# registers were gated, the nearest free-running register was on pclk, so the root is
-# checked too.
-proc ungated {net} {
-  while 1 {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "clk"} {
-          return 1
-        }
-      }
-      return 0
-    }
-    set master [[$driver getInst] getMaster]
-    if {![string match BUF* [$master getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-foreach inst $log_rams {
-  set ram_pin [$inst findITerm clk]
-  lassign [pin_centre $ram_pin] ram_x ram_y
-  set best_distance 1e18
-  set best_net NULL
-  foreach candidate [$block getInsts] {
-    if {![[$candidate getMaster] isSequential] || [[$candidate getMaster] isBlock]} {
-      continue
-    }
-    set clock_pin [$candidate findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-      continue
-    }
-    set driver [[$clock_pin getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
-        || ![ungated [$clock_pin getNet]]} {
-      continue
-    }
-    lassign [pin_centre $clock_pin] x y
-    set distance [expr {abs($x - $ram_x) + abs($y - $ram_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best_net [$clock_pin getNet]
-    }
-  }
-  $ram_pin connect $best_net
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list "[$inst getName]/clk"] \
-    -location [list [ord::dbu_to_microns $ram_x] [ord::dbu_to_microns $ram_y]] \
-    -buffer_name log_ram_clock -net_name log_ram_clock_net
-  puts [format "cts: %s/clk on a buffer behind %s, %.1f um from its register" [$inst getName] \
-    [$best_net getName] [ord::dbu_to_microns $best_distance]]
-}
 
 # Give a tree to every gate that got none
 # The tree builder leaves a gate with few registers driving them bare, and sign-off
