@@ -261,34 +261,49 @@ check-floorplan-top: build/mte_top/place.odb
 	  status=$$?; grep "^check_floorplan" build/mte_top/check_floorplan.log; exit $$status
 .PHONY: check-floorplan-top
 
-# Sign-off of release 1.1
-# Rebuilds release 1.0 from its commit and checks its GDS, applies the ECO to its top, runs
-# the sign-off command on the partition as release 1.0 signed it off and on the ECO'd top,
-# and the project's own checks: those of the partition and of the unchanged floorplan and
-# placement in the base's tree, the rest on the ECO'd top here. Every step runs even after
-# a failure, and the target fails if any did.
+# Partition GDS against release 1.0
+# The partition is not rebuilt for a release after 1.0, so its GDS must equal that of run
+# release-01 byte for byte.
+PART_GDS_HASHES ?= eco/base.sha256
+.PHONY: check-part-gds check-part-gds-fault
+check-part-gds: $(PART_FINAL).gds
+	@expected=$$(awk '$$2 == "mte_part/final/mte_part.gds" { print $$1 }' $(PART_GDS_HASHES)); \
+	  actual=$$(sha256sum < $(PART_FINAL).gds | cut -d' ' -f1); \
+	  if [ -z "$$expected" ]; then echo "check_part_gds: FAIL no partition hash in $(PART_GDS_HASHES)"; exit 1; \
+	  elif [ "$$actual" = "$$expected" ]; then echo "check_part_gds: PASS $(PART_FINAL).gds is release 1.0's ($$actual)"; \
+	  else echo "check_part_gds: FAIL $(PART_FINAL).gds is $$actual, release 1.0's is $$expected"; exit 1; fi
+
+# The same check against a changed hash must fail
+check-part-gds-fault: $(PART_FINAL).gds
+	@mkdir -p build/part-gds
+	sed 's/^b/0/' $(PART_GDS_HASHES) > build/part-gds/wrong.sha256
+	@if $(MAKE) --no-print-directory check-part-gds PART_GDS_HASHES=build/part-gds/wrong.sha256 > build/part-gds/fault.log 2>&1; then \
+	  echo "check-part-gds-fault: the check passed a wrong hash"; exit 1; \
+	elif grep "^check_part_gds: FAIL .* release 1.0's is" build/part-gds/fault.log; then \
+	  echo "check-part-gds-fault: the wrong hash was caught"; \
+	else \
+	  cat build/part-gds/fault.log; echo "check-part-gds-fault: the check failed, but not on the hash"; exit 1; \
+	fi
+
+# Sign-off of every level
+# Rebuilds both levels from the checkout to GDS, checks the partition's GDS against release
+# 1.0, runs the sign-off command on the partition and then on the top, and the project's own
+# checks on the routed layouts. Every step runs even after a failure, and the target fails if
+# any did.
 SIGNOFF_THREADS := 8
-BASE_CHECKS := scan-shift-part SCAN_PART_NETLIST=build/mte_part/final/mte_part.v \
+ROUTED_CHECKS := check-part-gds scan-shift-part SCAN_PART_NETLIST=build/mte_part/final/mte_part.v \
+  scan-shift-top SCAN_TOP_NETLIST=build/mte_top/final/mte_top.v \
   check-vt-mix-part VT_PART_DEF=build/mte_part/final/mte_part.def \
-  check-floorplan-part check-floorplan-top
-RELEASE_VARS := TOP_DESIGN=$(ECO_DESIGN) XCHECK_TB=$(ECO_SRC)/tb/mte_xcheck_tb.sv \
-  SCAN_TOP_NETLIST=$(ECO_FINAL).v VT_TOP_DEF=$(ECO_FINAL).def FEED_TOP_DEF=$(ECO_FINAL).def \
-  TOP_PART_LEF=$(BASE_PART_VIEWS)/mte_part.lef \
-  FLAT_PART_NETLIST=$(BASE_PART).v FLAT_TOP_NETLIST=$(ECO_FINAL).v \
-  POWER_PART_NETLIST=$(BASE_PART).v POWER_TOP_NETLIST=$(ECO_FINAL).v POWER_SOURCE_DIR=$(ECO_SRC) \
-  PW_DEF_mte_part=$(BASE_PART).def PW_DEF_mte_top=$(ECO_FINAL).def \
-  HANDOFF_PART_FINAL=$(BASE_PART) HANDOFF_PART_VIEWS=$(BASE_BUILD)/mte_part/views \
-  HANDOFF_TOP_PART_VIEWS=$(BASE_PART_VIEWS) HANDOFF_TOP_FINAL=$(ECO_FINAL) \
-  HANDOFF_TOP_STREAM=$(ECO_BUILD)/stamps/stream
-RELEASE_CHECKS := scan-shift-top check-vt-mix-top check-feed-points xcheck flat-timing \
-  power-workloads ir-total handoff
+  check-vt-mix-top VT_TOP_DEF=build/mte_top/final/mte_top.def
+OWN_CHECKS := xcheck check-floorplan-part check-floorplan-top check-feed-points flat-timing power-workloads \
+  ir-total handoff
 .PHONY: signoff
-signoff: eco signoff-libs
+signoff: route-part views-part route-top signoff-libs
 	status=0; \
-	(cd $(BASE_SRC) && signoff run signoff/mte_part.toml -j $(SIGNOFF_THREADS) --out $(CURDIR)/build/signoff/mte_part) || status=1; \
-	signoff run signoff/mte_top_eco.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_top || status=1; \
-	$(BASE_MAKE) -k $(BASE_CHECKS) || status=1; \
-	$(MAKE) -k $(RELEASE_CHECKS) $(RELEASE_VARS) || status=1; \
+	signoff run signoff/mte_part.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_part || status=1; \
+	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_top || status=1; \
+	$(MAKE) -k $(ROUTED_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 # Static drop of both levels added at 1.25 times full load
@@ -404,12 +419,12 @@ flat-timing-fault:
 	$(call flat_fault,flat_timing_late_register_clock,u_part2 clk arrival spread)
 	$(call flat_fault,flat_timing_tight_edge_budget,u_part[0-3] edge_\* input max)
 
-# Worst paths to the trigger and readout outputs, release 1.0 against the ECO'd top
-# Run after make signoff. The base's top gets its own sign-off extraction in the base's tree,
-# and both tops are timed at SS in func with flat timing's inputs (run eco-02-port-margins).
+# Worst paths to the trigger and readout outputs
+# Run after make signoff. The top is timed at SS in func with flat timing's inputs, and the
+# report names the register that the port budgets count from (run eco-02-port-margins).
 PORT_BUILD := build/port-paths
 port_paths = LABEL=$(1) LIBS="$(call flat_libs,SS)" SDC=constraints/mte_top.sdc \
-  PART_NETLIST=$(BASE_PART).v TOP_NETLIST=$(2).v \
+  PART_NETLIST=$(PART_FINAL).v TOP_NETLIST=$(2).v \
   PART_SPEF=build/signoff/mte_part/parasitics/SS.spef TOP_SPEF=$(3) \
   $(FLAT_TIMER) scripts/port_paths.tcl > $(PORT_BUILD)/$(1).rpt 2>&1 || \
   { tail -5 $(PORT_BUILD)/$(1).rpt; exit 1; }; grep "^port_paths:" $(PORT_BUILD)/$(1).rpt
@@ -417,10 +432,7 @@ port_paths = LABEL=$(1) LIBS="$(call flat_libs,SS)" SDC=constraints/mte_top.sdc 
 .PHONY: port-paths
 port-paths:
 	mkdir -p $(PORT_BUILD)
-	cd $(BASE_SRC) && signoff run signoff/mte_top.toml --only parasitics -j $(FLAT_THREADS) \
-	  --out $(CURDIR)/$(PORT_BUILD)/base-signoff > $(CURDIR)/$(PORT_BUILD)/base-signoff.log
-	$(call port_paths,base,$(BASE_TOP),$(PORT_BUILD)/base-signoff/parasitics/SS.spef)
-	$(call port_paths,eco,$(ECO_FINAL),build/signoff/mte_top/parasitics/SS.spef)
+	$(call port_paths,top,$(TOP_FINAL),build/signoff/mte_top/parasitics/SS.spef)
 
 # The release: sign-off with the release bars, and the own checks' planted faults
 # Run after make signoff. make drc-cover below draws further DRC windows.
@@ -429,19 +441,19 @@ release: release-bars release-faults
 
 # The planted faults of the project's own checks on the release build, after make signoff
 # The floorplan, Vt, scan shift and reset checks plant theirs in CI.
-RELEASE_FAULTS := base-fault check-feed-points-fault flat-timing-fault power-ratio-fault ir-total-fault \
+RELEASE_FAULTS := check-part-gds-fault check-feed-points-fault flat-timing-fault power-ratio-fault ir-total-fault \
   power-workloads-fault handoff-fault scan-func-fault
 release-faults:
-	$(MAKE) -k $(RELEASE_FAULTS) $(RELEASE_VARS) FEED_FAULT_DEF=$(ECO_FINAL).def
+	$(MAKE) -k $(RELEASE_FAULTS)
 
 release-bars:
-	cd $(BASE_SRC) && signoff run signoff/mte_part.toml --release -j $(SIGNOFF_THREADS) --out $(CURDIR)/build/release/mte_part
-	signoff run signoff/mte_top_eco.toml --release -j $(SIGNOFF_THREADS) --out build/release/mte_top
+	signoff run signoff/mte_part.toml --release -j $(SIGNOFF_THREADS) --out build/release/mte_part
+	signoff run signoff/mte_top.toml --release -j $(SIGNOFF_THREADS) --out build/release/mte_top
 
-# DRC window coverage of one level of release 1.1
+# DRC window coverage of one level
 # Runs further DRC draws of DRC_LEVEL (mte_part or mte_top), three at a time, until the draws in
 # build/drc reach every window of the level or COVER_MINUTES are up, then counts their windows
-# with those of COVER_EXTRA. The partition draws run in the base tree, on its layout.
+# with those of COVER_EXTRA.
 # A draw starts only if it can end in the time left, at COVER_DRAW_MINUTES a draw, and only
 # while build/drc/DRC_LEVEL.stop is absent. Full coverage writes that file, and you can write it
 # to end the draws early.
@@ -449,11 +461,11 @@ DRC_LEVEL := mte_part
 COVER_SEEDS := $(shell seq 15 80)
 COVER_MINUTES := 120
 COVER_EXTRA :=
-cover_tree_mte_part := $(BASE_SRC)
+cover_tree_mte_part := .
 cover_config_mte_part := signoff/mte_part.toml
 cover_minutes_mte_part := 8
 cover_tree_mte_top := .
-cover_config_mte_top := signoff/mte_top_eco.toml
+cover_config_mte_top := signoff/mte_top.toml
 cover_minutes_mte_top := 35
 COVER_DRAW_MINUTES = $(cover_minutes_$(DRC_LEVEL))
 cover_count = $(STREAM_PYTHON) scripts/drc_windows.py $(COVER_EXTRA) $$(for done in build/drc/$(DRC_LEVEL)_seed*/done; do echo $${done%done}drc; done)
