@@ -99,8 +99,9 @@ foreach inst [$block getInsts] {
 
 # Strengthen the leaf buffers with slow edges
 # A few leaves behind the clock gates still gave edges over sign-off's 60 ps at TT once
-# routed. Each leaf buffer whose output edge is over 40 ps at SS on the placement takes
-# the strongest buffer.
+# routed. Each leaf buffer whose output edge is over 32 ps at SS on the placement takes
+# the strongest buffer. At 40 ps, a BUFx4 leaf behind a band gate kept its edge and gave
+# 67.6 ps at TT.
 estimate_parasitics -placement
 set strengthened 0
 foreach inst [$block getInsts] {
@@ -108,7 +109,7 @@ foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf* [$inst getName]] || $master eq "BUFx12f_ASAP7_75t_L"} {
     continue
   }
-  if {[get_property [get_pins [$inst getName]/Y] slew_max] > 40} {
+  if {[get_property [get_pins [$inst getName]/Y] slew_max] > 32} {
     replace_cell [$inst getName] BUFx12f_ASAP7_75t_L
     incr strengthened
   }
@@ -120,6 +121,197 @@ puts "cts: $strengthened leaf buffers strengthened"
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# Clock the edge input registers ahead of the mean
+# Input hold counts from the registers' mean clock arrival, and the stage 1 registers at the
+# tree's west end came 14 to 29 ps after it at SS. Their hold buffers toggled with the probes'
+# edges in every workload (1,283 of them, 0.365 mW in idle in run power-04-idle-breakdown).
+# The edge input registers and the position gates on each leaf net therefore move to a new
+# buffer beside them, hung in turn on the leaf's input net and the two nets above it. The
+# buffer is small and the climb short, because buffers of the leaf's size loaded the nets
+# above enough to clock the framer's gate-enable registers beside the partitions 47 ps later,
+# and small buffers hung higher up loaded the root until every register came 86 ps later. Each try is
+# timed, and the group keeps the highest net at which its earliest register stays within
+# edge_limit ps of the mean at both corners, which leaves room under the port registers'
+# limit of 44.4 ps for the routed wires. A position gate counts by the registers it clocks.
+set edge_limit 30.0
+proc is_edge_input {name} {
+  expr {[string match {u_edge_in.valid_stage1*} $name] || [string match {u_edge_in.level_stage1*} $name]
+    || [string match {u_edge_in.record_start*} $name] || [string match {u_edge_in.gen_position*.u_icg} $name]}
+}
+proc clock_arrivals {pins corner} {
+  set times {}
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    set at [string first "(clk ^) r " $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + 10}] end] %f:%f early late] == 2} {
+      lappend times [expr {($early + $late) / 2}]
+    }
+  }
+  return $times
+}
+proc timed_pins {iterm} {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return [list [get_pins "[$inst getName]/CLK"]]
+  }
+  set pins {}
+  set front [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set load_inst [$load getInst]
+        if {[string match BUF* [[$load_inst getMaster] getName]]} {
+          lappend next [[$load_inst findITerm Y] getNet]
+        } elseif {[$load isClocked]} {
+          lappend pins [get_pins "[$load_inst getName]/[[$load getMTerm] getName]"]
+        }
+      }
+    }
+    set front $next
+  }
+  return $pins
+}
+estimate_parasitics -placement
+set means {}
+dict for {corner pins} [::clock_arrival::sinks clk] {
+  dict set means $corner [::clock_arrival::mean $pins]
+}
+set edge_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![is_edge_input [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf [[$clock_pin getNet] getFirstOutput]
+  if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+    continue
+  }
+  dict lappend edge_leaves [[$leaf getInst] getName] $clock_pin
+}
+set moved_pins 0
+dict for {leaf_name clock_pins} $edge_leaves {
+  set leaf [$block findInst $leaf_name]
+  set leaf_input [[$leaf findITerm A] getNet]
+
+  # Split the edge loads off to a buffer of their own beside them
+  set load_pins {}
+  set timed {}
+  set x 0
+  set y 0
+  foreach clock_pin $clock_pins {
+    lappend load_pins "[[$clock_pin getInst] getName]/CLK"
+    lappend timed {*}[timed_pins $clock_pin]
+    lassign [centre [$clock_pin getBBox]] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set count [llength $clock_pins]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $load_pins \
+    -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
+    -buffer_name clkbuf_edge -net_name clknet_edge
+  set buffer_input [[[[[lindex $clock_pins 0] getNet] getFirstOutput] getInst] findITerm A]
+
+  # Try the leaf's own input net and the two nets above it
+  set chosen NULL
+  set chosen_range ""
+  set net $leaf_input
+  set level 0
+  while {$net ne "NULL" && $level < 3} {
+    incr level
+    $buffer_input disconnect
+    $buffer_input connect $net
+    estimate_parasitics -placement
+    set fits 1
+    set range {}
+    foreach corner {slow fast} {
+      set offsets [lsort -real [lmap time [clock_arrivals $timed $corner] { expr {$time - [dict get $means $corner]} }]]
+      lappend range [format "%s %+.1f to %+.1f ps" $corner [lindex $offsets 0] [lindex $offsets end]]
+      if {![llength $offsets] || [lindex $offsets 0] < -$edge_limit} {
+        set fits 0
+      }
+    }
+    if {!$fits} {
+      break
+    }
+    set chosen $net
+    set chosen_range [join $range ", "]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$chosen eq "NULL"} {
+    set chosen $leaf_input
+    set chosen_range "none within the limit"
+  }
+  $buffer_input disconnect
+  $buffer_input connect $chosen
+  incr moved_pins $count
+  puts "cts: $count edge input clock pins of $leaf_name on a buffer hung on [$chosen getName], $chosen_range"
+}
+puts "cts: $moved_pins edge input clock pins on buffers of their own"
+
+# Hang the leaves of late registers one stage higher
+# The framer's gate-enable registers beside the partitions' clock pins sit at the end of the
+# deepest branch, and one came 54.5 ps after the mean at SS against the port registers' limit
+# of 44.4 ps. A leaf buffer whose registers all come more than late_limit ps after the mean
+# at SS moves to the net above its driver, which takes out one buffer stage.
+set late_limit 35.0
+estimate_parasitics -placement
+set sink_arrivals [dict get [::clock_arrival::sinks clk] slow]
+set mean_slow [::clock_arrival::mean $sink_arrivals]
+set late_leaves [dict create]
+dict for {pin time} $sink_arrivals {
+  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict lappend late_leaves [[$driver getInst] getName] [expr {$time - $mean_slow}]
+  }
+}
+set raised 0
+dict for {leaf_name offsets} $late_leaves {
+  if {[tcl::mathfunc::min {*}$offsets] <= $late_limit} {
+    continue
+  }
+  set leaf [$block findInst $leaf_name]
+  if {![string match BUF* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  set above [[[$leaf findITerm A] getNet] getFirstOutput]
+  if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} {
+    continue
+  }
+  set target [[[$above getInst] findITerm A] getNet]
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect $target
+  incr raised
+  puts [format "cts: %s hung on %s, its %d registers %.1f ps or more after the mean" $leaf_name \
+    [$target getName] [llength $offsets] [tcl::mathfunc::min {*}$offsets]]
+}
+puts "cts: $raised leaf buffers of late registers hung one stage higher"
+
+# Report the edge input registers against the mean at both corners
+estimate_parasitics -placement
+dict for {corner pins} [::clock_arrival::sinks clk] {
+  set mean [::clock_arrival::mean $pins]
+  set offsets {}
+  dict for {pin time} $pins {
+    set name [get_full_name [$pin instance]]
+    if {[is_edge_input $name] || [string match {u_edge_in.gen_position*} $name]} {
+      lappend offsets [expr {$time - $mean}]
+    }
+  }
+  set offsets [lsort -real $offsets]
+  puts [format "cts: %s edge input registers %+.1f to %+.1f ps from the mean of %.1f ps, %d registers" $corner \
+    [lindex $offsets 0] [lindex $offsets end] $mean [llength $offsets]]
+}
 
 # Repair setup and hold at both corners
 # A hold margin of 10 ps covers the fast corner's gap to extracted wires.

@@ -55,14 +55,17 @@ foreach corner {slow fast} {
 # stood 6 ps ahead of this session's reference at FF, and its capture clocks came 4 ps
 # later, so it gave the scan and edge inputs up to 10 ps less hold. Their short paths also
 # lost up to 9 ps more than the rest between the global routes and extraction. The earlier
-# arrival holds for the repair alone, since the database keeps no constraint.
+# arrival holds for the repair alone, since the database keeps no constraint. The edge data
+# inputs take 8 ps only, because their registers are clocked ahead of the mean instead, and
+# 8 ps covers the gap seen at sign-off's reference register (2.2 ps short without it).
 set early_inputs {}
-foreach port [get_ports {edge_* rdo_ready scan_in*}] {
+foreach port [get_ports {edge_record_start rdo_ready scan_in*}] {
   if {[get_full_name $port] ne "scan_in\[9\]"} {
     lappend early_inputs $port
   }
 }
 set_input_delay {*}$clk_outside -min -20 $early_inputs
+set_input_delay {*}$clk_outside -min -8 [get_ports edge_data*]
 set_input_delay {*}$pclk_outside -min -20 [get_ports {scan_in[9]}]
 
 # Repair timing on the global routes
