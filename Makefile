@@ -304,7 +304,32 @@ signoff: route-part views-part route-top signoff-libs
 	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_top || status=1; \
 	$(MAKE) -k $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) release-goals || status=1; \
 	exit $$status
+
+# Power goals of release 1.2
+# Release 1.1 (run release-02) drew 7.65 mW of die power in idle, 13.6% of full load in
+# standard cells, at most 36.8% in partial load and 94.44 mW at full load. Read after
+# make power-workloads.
+release_goals = python3 scripts/release_goals.py --runs $(1) --ratio-log $(2) --idle-die-mw $(3) \
+  --idle-ratio-pct 12.5 --partial-ratio-pct 36.8 --full-die-mw 94.44
+
+.PHONY: release-goals release-goals-fault
+release-goals:
+	@mkdir -p build/release-goals
+	$(call release_goals,build/pw/runs,build/pw/ratio/ratio.log,5.0) > build/release-goals/goals.log 2>&1; \
+	  status=$$?; cat build/release-goals/goals.log; exit $$status
+
+# The same judgement with the die idle goal at 1 mW must fail on it
+release-goals-fault:
+	@mkdir -p build/release-goals
+	@if $(call release_goals,build/pw/runs,build/pw/ratio/ratio.log,1.0) > build/release-goals/fault.log 2>&1; then \
+	  cat build/release-goals/fault.log; echo "release-goals-fault: the check passed a 1 mW idle goal"; exit 1; \
+	elif grep "^release_goals: die idle power .*: FAIL" build/release-goals/fault.log; then \
+	  echo "release-goals-fault: the planted fault was caught"; \
+	else \
+	  cat build/release-goals/fault.log; echo "release-goals-fault: the check failed, but not on idle power"; exit 1; \
+	fi
 
 # Static drop of both levels added at 1.25 times full load
 # Adds each rail's worst drop at the top and in a partition from the sign-off runs, and draws
@@ -441,7 +466,7 @@ release: release-bars release-faults
 
 # The planted faults of the project's own checks on the release build, after make signoff
 # The floorplan, Vt, scan shift and reset checks plant theirs in CI.
-RELEASE_FAULTS := check-part-gds-fault check-feed-points-fault flat-timing-fault power-ratio-fault ir-total-fault \
+RELEASE_FAULTS := check-part-gds-fault release-goals-fault check-feed-points-fault flat-timing-fault power-ratio-fault ir-total-fault \
   power-workloads-fault handoff-fault scan-func-fault
 release-faults:
 	$(MAKE) -k $(RELEASE_FAULTS)

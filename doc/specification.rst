@@ -541,9 +541,11 @@ Workloads
 
 Armed probes still see signals, so idle and partial load carry full-rate edges. In idle the
 four root gates, the four distribution gates, the four stage 1 position gates, the two log
-bank gates and the register-group gates below are off. The top then runs only the 128 valid and
-level input registers, the record-start register, the level trackers, the framer, the register
-file's control and the APB crossing. In partial load one root gate, one distribution gate and
+bank gates and the register-group gates below are off. The top then clocks only the 128 valid
+and level input registers, the record-start register, the level trackers, the framer, the
+trigger flag registers, the event log's column delay and read control, the band return
+registers, the readout's control, the reset distribution, the register file's control and the
+APB crossing. In partial load one root gate, one distribution gate and
 one position gate are open during records. Power and the two ratios are judged at SS, like
 every other target.
 
@@ -584,7 +586,7 @@ below were derived from that run's tables, with full load held at its figure:
      - 3.859
      - 3.859
      - 10.8%
-   * - edge hold buffers replaced by earlier input register clocks
+   * - every edge hold buffer taken out
      - 0.365
      - 4.480
      - 7.280
@@ -594,10 +596,13 @@ The release goals are at most 5.0 mW of die idle power and an idle ratio of at m
 The log bank gates take 2.8 mW off die idle power because a stopped bank counts at 0 mW. The
 kit's leakage of a stopped bank is 0.129 mW, which the power page gives in a second column.
 The position gates save the flops' own power (0.574 mW), their share of the clock leaves
-(0.200 mW) and the downstream nets that fall still (0.188 mW). The input nets, their buffers
-and the hold buffers keep toggling with the probes' edges. Input hold on the edge bits is
-therefore met in the layout by clocking the stage 1 registers ahead of the mean clock arrival,
-within the port registers' limit of 44.4 ps, instead of by delay buffers.
+(0.200 mW) and the downstream nets that fall still (0.188 mW), less the 0.002 mW that the four
+closed gates draw. The input nets, their buffers and the hold buffers keep toggling with the
+probes' edges, so the two gates' figures assume the 1,283 edge hold buffers of release 1.1.
+The last row is the most that fewer hold buffers can save. The layout therefore clocks the
+stage 1 registers and the position gates as early as the port registers' limit of 44.4 ps
+allows, so that input hold needs fewer delay buffers. The number that remain is a figure of
+the layout, not of this derivation.
 
 Register-group gating
 ---------------------
@@ -627,8 +632,9 @@ Without them, the idle power was 19.9% of full load and the partial-load power 4
 
 Each event log bank also has a clock gate, placed in its wrapper (``mte_log_ram``) beside the
 macro. The gate's enable is the bank's access enable, the macro's ``ce_in``, which is high in a
-cycle in which the bank is written or read. Its test enable is ``scan_en``. The macro's clock
-pin therefore sees a rising edge only at the end of a cycle that accesses the bank, and both
+cycle in which the bank is written or read. Its test enable is ``scan_en``, which opens it in
+``shift``. In ``func`` the macro's clock pin sees a rising edge only at the end of a cycle that
+accesses the bank, and both
 banks stop in idle and in records without failures. The gate holds no flops, and it is not
 opened in reset because the macro has no reset and nothing reads it then.
 

@@ -235,6 +235,8 @@ def named_unit(name):
     parts = [re.sub(r"(\[\d+\])*(\$.*)?$", "", part) for part in name.split(".")]
     if parts[0] == "u_edge_in":
         return {"edge_stage1": "u_edge_in stage 1", "record_start": "u_edge_in stage 1",
+                "valid_stage1": "u_edge_in stage 1", "level_stage1": "u_edge_in stage 1",
+                "gen_position": "u_edge_in stage 1",
                 "level": "u_edge_in level trackers", "known": "u_edge_in level trackers",
                 "gen_distribute": "u_edge_in distribution"}.get(parts[1])
     if parts[0] in ("u_clk_reset_sync", "u_pclk_reset_sync", "rst", "part_rst"):
@@ -256,6 +258,12 @@ def register_group(name):
     match = re.match(r"u_edge_in\.edge_stage1\[(\d+)\]$", base)
     if match:
         return "u_edge_in.edge_stage1 " + ("position [5:0]" if int(match.group(1)) % 8 < 6 else "valid, level [7:6]")
+
+    # Release 1.2 splits stage 1 into its valid and level bits and each partition's positions
+    if re.match(r"u_edge_in\.(valid|level)_stage1\[\d+\]$", base):
+        return "u_edge_in.edge_stage1 valid, level [7:6]"
+    if re.match(r"u_edge_in\.gen_position\[\d+\]\.position\[\d+\]$", base):
+        return "u_edge_in.edge_stage1 position [5:0]"
     return re.sub(r"\[\d+\]", "[*]", re.sub(r"\[\d+\]$", "", base))
 
 
@@ -303,8 +311,20 @@ def first_registers(port):
 
 # Check that every edge input reaches its own stage 1 register alone
 edge_ports = sorted((port for port in ports if port.startswith("edge_data[")), key=lambda port: int(port[10:-1]))
+def stage1_register(bit):
+    if f"u_edge_in.edge_stage1[{bit}]$_DFF_P_" in classes:
+        return f"u_edge_in.edge_stage1[{bit}]$_DFF_P_"
+    slot, offset = divmod(bit, 8)
+    if offset == 7:
+        return f"u_edge_in.valid_stage1[{slot}]$_DFF_P_"
+    if offset == 6:
+        return f"u_edge_in.level_stage1[{slot}]$_DFF_P_"
+    partition, part_slot = divmod(slot, 16)
+    return f"u_edge_in.gen_position[{partition}].position[{6 * part_slot + offset}]$_DFF_P_"
+
+
 for port in edge_ports:
-    expected = [(f"u_edge_in.edge_stage1[{port[10:-1]}]$_DFF_P_", "D")]
+    expected = [(stage1_register(int(port[10:-1])), "D")]
     if first_registers(port) != expected:
         failures.append(f"{port} reaches {first_registers(port)} through its buffers")
 print(f"power_breakdown: {len(port_chain)} buffers on input ports, {len(output_chain)} cells driving output"
