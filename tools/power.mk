@@ -80,3 +80,26 @@ power-workloads-fault:
 	  grep "^power_summary:" $(PW_FAULT)/summary.log; \
 	  echo "power-workloads-fault: the check failed, but not on full-load VSS"; exit 1; \
 	fi
+
+# Power of the top's placed design, before detailed routing
+# The placed netlist with its clock tree runs the full-load and idle tests as for the ratio
+# check, and the router's timer reads the dumps on placement estimates. Run it as
+# make power-placed POWER_BUILD=build/power-placed POWER_TOP_NETLIST=build/mte_top/cts.v.
+PLACED_ODB ?= $(TOP_BUILD)/cts.odb
+PLACED_LIBS = $(LIB_FILES) $(LIB_DIR)/fakeram_256x64.lib $(TOP_PART_SLOW_LIB)
+power_placed = WORKLOAD=$(1) LIBS="$(PLACED_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/mte_top.sdc \
+  ODB=$(PLACED_ODB) VCD=$(POWER_BUILD)/$(1).vcd SCOPE=mte_power_tb/bench/dut \
+  laypnr -threads $(POWER_THREADS) -no_init -no_splash -exit scripts/power_placed.tcl > $(POWER_BUILD)/$(1)_placed.log 2>&1; \
+  status=$$?; grep "^power_placed:" $(POWER_BUILD)/$(1)_placed.log; [ $$status -eq 0 ]
+
+.PHONY: power-placed
+power-placed: $(SIM_CELLS)
+	@mkdir -p $(POWER_BUILD)/sim
+	$(SIMULATOR) verilate --binary --timing --trace --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+	  -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(CHECK_THREADS) \
+	  --top-module mte_power_tb --Mdir $(POWER_BUILD)/sim -o power $(POWER_SOURCES) > $(POWER_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(POWER_BUILD)/build.log; exit 1; }
+	$(call power_window,full,workload,+seed=$(POWER_SEED)) && $(call power_dump,full,workload,+seed=$(POWER_SEED))
+	$(call power_window,idle,idle,+seed=$(POWER_SEED)) && $(call power_dump,idle,idle,+seed=$(POWER_SEED))
+	$(call power_placed,full)
+	$(call power_placed,idle)
