@@ -51,5 +51,6 @@ release-02               2026-12-26  62882bb    make signoff and release        
 release-03               2026-12-26  50e3930    make signoff and release             +48.2 ps   0      +11.9 ps  0         0                           46,324 um2
 eco-02-port-margins      2026-12-26  6a1442b    port paths, both tops                +48.2 ps   0      n/a       n/a       n/a                         n/a
 power-04-idle-breakdown  2026-12-26  63523d1    power analysis, release 1.1 layouts  n/a        n/a    n/a       n/a       n/a                         n/a
+tests-01-gates           2026-12-26  f324d98+   gate checks and function checks      n/a        n/a    n/a       n/a       n/a                         n/a
 =======================  ==========  =========  ===================================  =========  =====  ========  ========  ==========================  ==========
 

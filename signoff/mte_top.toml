@@ -36,3 +36,11 @@ name = "mte_part"
 lef = "build/mte_top/partition/mte_part.lef"
 gds = "build/mte_part/final/mte_part.gds"
 lib = { slow = "build/mte_top/partition/mte_part_slow.lib", typical = "build/mte_top/partition/mte_part_typical.lib", fast = "build/mte_top/partition/mte_part_fast.lib" }
+
+# Event log and clock gate runs, with the gate checks bound in
+# The checks bind into the log SRAM model and the clock gate cell, which the design check does
+# not allow in the design's own bench, so they run here, under coverage and mutants.
+[[extra_bench]]
+top = "mte_gate_tb"
+files = ["tests/bench/mte_gate_checks.sv", "tests/bench/mte_gate_tb.sv"]
+plusargs = ["+test=idle +seed=3", "+test=first_cycle +seed=1", "+test=log_resets +seed=2"]
