@@ -7,6 +7,8 @@ through it step by step. The plan was then fixed as the table shows, and the fix
 the Sanfordite-MTE specification and the Sanfordite-MTE interface. Findings DR1 to DR12 come
 from the review of the plan, and R1 to R5 from a second review. T1 to T6 come from the review
 of the release 1.1 change, ``TRIG_EN``, given the requirements, the specification and the
+change. G1 to G6 come from the review of the release 1.2 change, the clock gates of the log
+banks and of the stage 1 position bits, given the requirements, the specification and the
 change. Test names are runs of the top-level testbench (``+test=NAME``).
 
 .. list-table::
@@ -187,3 +189,79 @@ change. Test names are runs of the top-level testbench (``+test=NAME``).
      - The row says "the channel enables", and a row for ``TRIG_EN`` against flags on their
        way to ``trig_fail`` refers to Trigger flags.
      - ``test=apb`` (writes inside records)
+   * - G1
+     - Idle power says that input hold on the edge bits is met by clocking the stage 1
+       registers ahead of the mean clock arrival instead of by delay buffers, one sentence after
+       it says that the hold buffers keep toggling. The row that the release goals rest on
+       (both gates, 3.859 mW and 10.8%) counts the 1,283 hold buffers as kept. Run
+       power-04-idle-breakdown left open whether the port registers' limit of 44.4 ps allows
+       the earlier clocks, and notes that top-06, which clocked the west column's input
+       registers about 45 ps ahead of the mean, left 1 ps of that limit. A layout that follows
+       the sentence can miss the port register skew limit, and the release's figures then
+       describe another layout.
+     - medium
+     - Fixed in the specification (Idle power): the two gates' figures assume the 1,283
+       hold buffers, and the last row is the most that fewer can save. The earlier clocks
+       are a layout step of their own, timed at both corners with the position gates in the
+       clock path and held 30 ps inside the mean on the placement. The routed top keeps
+       981 edge hold buffers and a port register skew of 43.3 ps (run top-08-idle-gates).
+     - flat timing on the routed top (port register skew and input hold at FF), and the
+       count of hold buffers on ``edge_data`` in the idle breakdown
+   * - G2
+     - The parts that Idle power gives for the position gates (0.574, 0.200 and 0.188 mW)
+       add up to 0.962 mW, against 0.960 mW in its table, because the 0.002 mW that the four
+       closed gates draw is left out.
+     - low
+     - Fixed. The text names the 0.002 mW of the closed gates.
+     - the idle breakdown of release 1.2 against the table
+   * - G3
+     - Workloads says that in idle the top runs only the valid and level registers, the
+       record-start register, the level trackers, the framer, the register file's control and
+       the APB crossing. The trigger's flag registers, the event log's ``column_delay``,
+       ``first_delay`` and read control, the band return registers, the readout's control and
+       the reset distribution are clocked in every idle cycle too. Run
+       power-04-idle-breakdown gives 0.076 mW for ``column_delay``, 0.042 mW for
+       ``u_trigger`` and 0.045 mW for the band registers.
+     - low
+     - Fixed. Workloads names them.
+     - ``test=idle`` power per instance
+   * - G4
+     - ``scripts/power_breakdown.py``, which made the figures of Idle power, still looks for
+       ``u_edge_in.edge_stage1[N]``. The change splits that register into ``valid_stage1``,
+       ``level_stage1`` and ``gen_position[p].position``, so on a release 1.2 netlist all 512
+       edge bits fail the script's check that each reaches its own stage 1 register, and none
+       of the new registers falls in the stage 1 unit. The savings cannot then be measured
+       with the script that predicted them.
+     - low
+     - Fixed. The script maps each edge bit to its valid, level or position register, and
+       splits the stage 1 rows by them.
+     - ``scripts/power_breakdown.py`` on the routed release 1.2 top, ending with PASS
+   * - G5
+     - Nothing fails when a new gate stays open. With ``position_enable`` tied to ``4'hF`` in
+       ``mte_framer.sv``, or the bank gate's enable tied to 1 in ``mte_log_ram.sv``, each of
+       the twelve top testbench runs gives the same result as the unchanged RTL. The idle
+       ratio script judges only the requirements' 15%, which release 1.1 met at 13.6%, and no
+       check measures the release goals of 12.5% and 5.0 mW, so a top that lost either gate
+       would pass. Mutants of these enables survive for the same reason.
+     - medium
+     - Fixed in part. The gate checks of run tests-01-gates count every log SRAM clock edge
+       without ``ce_in`` and every gate edge in idle, and fail on either. The design check
+       does not allow a ``bind`` in the locked testbench, so they run in the extra
+       testbench (coverage and mutants) and not in the twelve locked runs or at a release,
+       and partial load is not watched. ``make release-goals`` judges the goals of 12.5%,
+       5.0 mW, 36.8% and 94.44 mW.
+     - the extra testbench's ``idle``, ``first_cycle`` and ``log_resets`` runs with a gate
+       held open in each (run tests-01-gates), ``make release-goals`` and
+       ``make release-goals-fault``
+   * - G6
+     - The log bank paragraph and Idle power rest on the power page, which still says that
+       the log banks are clocked from ``clk`` in every workload, counts them as clocked in
+       idle, and has no column for the kit's 0.129 mW leakage of a stopped bank that the
+       specification says it gives. The paragraph also says that the macro's clock pin sees
+       an edge only in a cycle that accesses the bank, which holds in ``func`` alone, because
+       ``scan_en`` opens the gate in ``shift``.
+     - low
+     - Fixed. The paragraph names ``func``, and the power page gives release 1.2's SRAM
+       states and the stopped banks' leakage.
+     - ``make power-workloads`` on the release 1.2 layouts, with the clock activity of each
+       log SRAM in idle
