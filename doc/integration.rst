@@ -415,14 +415,17 @@ check of the project's own passes on the same layouts. These items remain for th
 * The 42 SRAMs are the kit's example macros (see SRAM views). Every timing path through
   them, every power figure and every drop figure is an estimate until the chip's memories
   and their views replace them, and the timing must then be run again at both levels.
-* The top's clock slew at TT is 50.1 ps against its 60 ps limit. The leaf buffers of the
-  edge-input registers stand in the band up to 40 um from them, because the west channel is
-  full. A later ECO near the west channel should keep an eye on it.
-* The top's timing models are timed on the hand-off SPEF, which carries sign-off's
-  extraction. On the router's extraction, about 9% above it, their input hold
-  requirements had come out up to 11.5 ps short at FF. The partition's models stay those
-  that the top signed off with, which the router's extraction timed, so time hold into a
-  partition on its SPEF rather than its model.
+* The top's port registers come within 43.3 ps of their mean clock arrival against the
+  44.4 ps limit, because the edge input registers are clocked ahead of the mean to save
+  their hold buffers (run top-08-idle-gates). A later ECO near the west channel or the
+  framer's gate-enable registers should keep an eye on it.
+* Both levels' timing models are timed on sign-off's extraction, which the hand-off SPEF
+  carries, and the top of release 1.2 was built and signed off with the partition's models
+  timed that way. On the router's extraction, about 9% above it, the top's models had come
+  out with input hold requirements up to 11.5 ps short at FF. Against the partition models
+  that releases 1.0 and 1.1 signed off with (``scripts/lib_compare.py`` at 20 ps and 5 fF),
+  output delays are 0.7 to 7.5 ps shorter at SS and up to 3.1 ps at FF, setup requirements
+  move by -9.6 to +5.0 ps at SS, and hold requirements by -2.2 to +1.3 ps at FF.
 * Six mutants of the RTL survive the testbench, each because no stimulus at the top's pins
   can make it change an output. The testbench checks, at the point where each would act,
   the condition that keeps it hidden (run mutants-01-survivors).

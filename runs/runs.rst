@@ -10,7 +10,9 @@ from 4168877 with its clock tree, routing and sign-off changes not yet committed
 with a +). The top's runs up to top-05 started from the commit given, with its clock tree,
 routing, stream and sign-off changes not yet committed. From power-01 on, every run started
 from a committed tree. The RTL was frozen with part-07 and top-06. From eco-01-trig-en on,
-the rows are of the ECO'd top of release 1.1, whose partition is that of release 1.0.
+the rows are of the ECO'd top of release 1.1, whose partition is that of release 1.0. From
+rtl-01-idle-gates on, they are of release 1.2, whose top is built again from its changed RTL
+with the same partition.
 
 =======================  ==========  =========  ===================================  =========  =====  ========  ========  ==========================  ==========
 run                      date        commit     stage reached                        WNS        TNS    hold      overflow  DRC count                   area
@@ -52,5 +54,7 @@ release-03               2026-12-26  50e3930    make signoff and release        
 eco-02-port-margins      2026-12-26  6a1442b    port paths, both tops                +48.2 ps   0      n/a       n/a       n/a                         n/a
 power-04-idle-breakdown  2026-12-26  63523d1    power analysis, release 1.1 layouts  n/a        n/a    n/a       n/a       n/a                         n/a
 tests-01-gates           2026-12-26  f324d98+   gate checks and function checks      n/a        n/a    n/a       n/a       n/a                         n/a
+rtl-01-idle-gates        2026-12-26  f324d98    RTL and bench, release 1.2           n/a        n/a    n/a       n/a       n/a                         n/a
+top-08-idle-gates        2026-12-26  1b3098c    sign-off timing, top                 +36.2 ps   0      +6.0 ps   0         n/a                         46,350 um2
 =======================  ==========  =========  ===================================  =========  =====  ========  ========  ==========================  ==========
 
