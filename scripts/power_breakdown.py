@@ -17,7 +17,7 @@ PARTITIONS = "partitions u_part0 to u_part3"
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--runs", type=Path, default=Path("build/pw/runs"))
-parser.add_argument("--netlist", type=Path, default=Path("build/eco/final/mte_top.v"))
+parser.add_argument("--netlist", type=Path, default=Path("build/mte_top/final/mte_top.v"))
 parser.add_argument("--lef", type=Path, nargs="+", default=[
     *(FLOW_LEF / f"asap7sc7p5t_28_{tag}_1x_220121a.lef" for tag in ("R", "L", "SL")),
     FLOW_LEF / "fakeram_256x64.lef",

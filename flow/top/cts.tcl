@@ -124,20 +124,25 @@ set_propagated_clock [all_clocks]
 
 # Clock the edge input registers ahead of the mean
 # Input hold counts from the registers' mean clock arrival, and the stage 1 registers at the
-# tree's west end came 14 to 29 ps after it at SS. Their hold buffers toggled with the probes'
+# tree's west end came 14 to 29 ps after it at SS. Their hold buffers toggle with the probes'
 # edges in every workload (1,283 of them, 0.365 mW in idle in run power-04-idle-breakdown).
-# The edge input registers and the position gates on each leaf net therefore move to a new
-# buffer beside them, hung in turn on the leaf's input net and the two nets above it. The
+# The edge input registers, the position gates, the level trackers and the distribution gates
+# on each leaf net therefore move to a new buffer beside them, hung in turn on the leaf's
+# input net and the two nets above it. Each try is timed, and the group keeps the highest net
+# at which its earliest register stays within edge_limit ps of the mean at both corners,
+# which leaves room under the port registers' limit of 44.4 ps for the routed wires. A gate
+# counts by the registers it clocks. The trackers and distribution gates move too, because
+# with stage 1 alone ahead, 2,170 hold buffers on its outputs drew 0.47 mW at full load. The
 # buffer is small and the climb short, because buffers of the leaf's size loaded the nets
-# above enough to clock the framer's gate-enable registers beside the partitions 47 ps later,
-# and small buffers hung higher up loaded the root until every register came 86 ps later. Each try is
-# timed, and the group keeps the highest net at which its earliest register stays within
-# edge_limit ps of the mean at both corners, which leaves room under the port registers'
-# limit of 44.4 ps for the routed wires. A position gate counts by the registers it clocks.
+# above enough to clock the framer's gate-enable registers 47 ps later, and small buffers
+# hung higher up loaded the root until every register came 86 ps later (run
+# top-08-idle-gates).
 set edge_limit 30.0
 proc is_edge_input {name} {
   expr {[string match {u_edge_in.valid_stage1*} $name] || [string match {u_edge_in.level_stage1*} $name]
-    || [string match {u_edge_in.record_start*} $name] || [string match {u_edge_in.gen_position*.u_icg} $name]}
+    || [string match {u_edge_in.record_start*} $name] || [string match {u_edge_in.gen_position*.u_icg} $name]
+    || [string match {u_edge_in.level\[*} $name] || [string match {u_edge_in.known\[*} $name]
+    || [string match {u_edge_in.gen_distribute*.u_icg} $name]}
 }
 proc clock_arrivals {pins corner} {
   set times {}
@@ -260,9 +265,9 @@ puts "cts: $moved_pins edge input clock pins on buffers of their own"
 # Hang the leaves of late registers one stage higher
 # The framer's gate-enable registers beside the partitions' clock pins sit at the end of the
 # deepest branch, and one came 54.5 ps after the mean at SS against the port registers' limit
-# of 44.4 ps. A leaf buffer whose registers all come more than late_limit ps after the mean
+# of 44.4 ps. At a threshold of 35 ps another still came 45.0 ps after it. A leaf buffer whose registers all come more than late_limit ps after the mean
 # at SS moves to the net above its driver, which takes out one buffer stage.
-set late_limit 35.0
+set late_limit 30.0
 estimate_parasitics -placement
 set sink_arrivals [dict get [::clock_arrival::sinks clk] slow]
 set mean_slow [::clock_arrival::mean $sink_arrivals]
