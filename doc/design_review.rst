@@ -204,7 +204,8 @@ change. Test names are runs of the top-level testbench (``+test=NAME``).
        hold buffers, and the last row is the most that fewer can save. The earlier clocks
        are a layout step of their own, timed at both corners with the position gates in the
        clock path and held 30 ps inside the mean on the placement. The routed top keeps
-       981 edge hold buffers and a port register skew of 43.3 ps (run top-08-idle-gates).
+       1,707 edge hold buffers (2,880 in all) and a port register skew of 41.8 ps (run
+       top-08-idle-gates).
      - flat timing on the routed top (port register skew and input hold at FF), and the
        count of hold buffers on ``edge_data`` in the idle breakdown
    * - G2

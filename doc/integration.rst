@@ -415,7 +415,7 @@ check of the project's own passes on the same layouts. These items remain for th
 * The 42 SRAMs are the kit's example macros (see SRAM views). Every timing path through
   them, every power figure and every drop figure is an estimate until the chip's memories
   and their views replace them, and the timing must then be run again at both levels.
-* The top's port registers come within 43.3 ps of their mean clock arrival against the
+* The top's port registers come within 41.8 ps of their mean clock arrival against the
   44.4 ps limit, because the edge input registers are clocked ahead of the mean to save
   their hold buffers (run top-08-idle-gates). A later ECO near the west channel or the
   framer's gate-enable registers should keep an eye on it.

@@ -51,6 +51,16 @@ at both corners, timed on placement estimates. The route stage repairs the edge 
   registers all come more than 35 ps after the mean at SS now hangs on the net above its
   driver (28 leaves), which passed.
 
+That build signed off its timing, and the full sign-off of its clean checkout (commit
+224763b) passed every check but one of the project's own: die power at full load came to
+94.89 mW against release 1.2's goal of 94.44 mW. The top's cells drew 7.62 mW at full load
+against 7.165 mW in release 1.1. Of the 0.455 mW, 0.36 mW was hold buffers on internal nets
+(2,170, against 1,217), on the paths from the early stage 1 registers to the level trackers
+and the distribution registers, and 0.16 mW the position gates' own subtrees. The trackers
+and the distribution gates now move ahead with stage 1. With the late-leaf threshold at
+35 ps, ``u_framer.ctl_gate_en[0]`` then came 45.0 ps after the mean, and at 30 ps (33 leaves)
+the build passed.
+
 The same builds showed a clock edge of 67.6 ps at TT (limit 60 ps) behind a band gate, where
 a BUFx4 leaf had kept its size under the 40 ps threshold for strengthening. The threshold is
 now 32 ps at SS on the placement.
@@ -60,25 +70,29 @@ Results
 
 Sign-off timing of the routed top (``--only timing``), release 1.1 from run release-02:
 
-=====================================  ===========  ============  ============  ============
-figure                                 release 1.1  first build   leaf size     final
-=====================================  ===========  ============  ============  ============
-edge hold buffers (position, v/l)      1,283        2,335         1,046         981
-                                                    (1,799, 536)  (835, 211)    (758, 223)
-setup slack, SS                        +48.2 ps     +30.2 (route) +91.4 ps      +36.2 ps
-hold slack, FF                         +11.9 ps     +7.0 (route)  -2.2 ps       +6.0 ps
-port register skew                     19.1 ps      not run       65.5 ps       43.3 ps
-clock slew, TT                         50.1 ps      not run       67.6 ps       38.9 ps
-=====================================  ===========  ============  ============  ============
+=====================================  ===========  ============  ============  ============  ============
+figure                                 release 1.1  first build   leaf size     stage 1 only  final
+=====================================  ===========  ============  ============  ============  ============
+edge hold buffers (position, v/l)      1,283        2,335         1,046         981           1,707
+                                                    (1,799, 536)  (835, 211)    (758, 223)    (1,367, 340)
+all hold buffers                       2,503        3,209         2,658         3,155         2,880
+setup slack, SS                        +48.2 ps     +30.2 (route) +91.4 ps      +36.2 ps      +62.6 ps
+hold slack, FF                         +11.9 ps     +7.0 (route)  -2.2 ps       +6.0 ps       +11.7 ps
+port register skew                     19.1 ps      not run       65.5 ps       43.3 ps       41.8 ps
+clock slew, TT                         50.1 ps      not run       67.6 ps       38.9 ps       45.3 ps
+top cells, placement, full / idle      n/a          n/a           n/a           6.566 / 2.476 6.366 / 2.496
+=====================================  ===========  ============  ============  ============  ============
 
 The first build was not signed off, and its figures are the route stage's own extraction.
-The final build's edge input registers sit -24.0 to +4.7 ps from the mean at SS and -7.8 to
-+17.7 ps at FF on the placement (tree stage report). The whole sign-off of the final build
-is run release-04.
+The top cells on placement come from ``make power-placed`` (the tree stage's netlist and
+database, placement estimates), not from sign-off's extraction. The whole sign-off of the
+final build is run release-04.
 
 What was not met
 ----------------
 
-Hold buffers remain on 981 edge paths. The position registers' subtrees behind their gates
-spread over about 25 ps at SS, so a higher hang for the whole subtree would take its
-earliest register past the limit. Port register skew keeps 1.1 ps of its 44.4 ps limit.
+Hold buffers remain on 1,707 edge paths, more than in release 1.1, because the trackers and
+distribution gates that now move with stage 1 share its leaves and hold the groups lower in
+the tree. The position registers' subtrees behind their gates spread over about 25 ps at SS,
+so a higher hang for a whole subtree would take its earliest register past the limit. The
+power of all hold buffers together is what release 1.2 judges, in run release-04.
