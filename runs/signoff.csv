@@ -21,36 +21,17 @@ mte_top,bench_fail_latency_cycles,10
 mte_top,bench_power_from_ns,148399
 mte_top,bench_power_to_ns,150232
 mte_top,bench_record_cycles,256
-mte_top,cell_area_um2,3383.95
+mte_top,cell_area_um2,3383
 mte_top,core_area_um2,64569.5
 mte_top,die_area_um2,65205.8
 mte_top,excepted_endpoints,416
 mte_top,exceptions,10
-mte_top,hold_slack_ns,0.01178
+mte_top,hold_slack_ns,0.011719
 mte_top,max_delays_ns,10.8889
 mte_top,period_ns,0.8889
-mte_top,power_mw,93.1126
+mte_top,power_mw,92.6514
 mte_top,record_columns,1024
-mte_top,setup_slack_ns,0.059426
-mte_top,synth_cells,11807
-mte_top,timed_endpoints,18794
-mte_top,wire_length_um,320129
-mte_top_eco,bench_columns_per_cycle,4
-mte_top_eco,bench_fail_latency_cycles,10
-mte_top_eco,bench_power_from_ns,148399
-mte_top_eco,bench_power_to_ns,150232
-mte_top_eco,bench_record_cycles,256
-mte_top_eco,cell_area_um2,3397.33
-mte_top_eco,core_area_um2,64569.5
-mte_top_eco,die_area_um2,65205.8
-mte_top_eco,excepted_endpoints,416
-mte_top_eco,exceptions,10
-mte_top_eco,hold_slack_ns,0.011887
-mte_top_eco,max_delays_ns,10.8889
-mte_top_eco,period_ns,0.8889
-mte_top_eco,power_mw,93.1148
-mte_top_eco,record_columns,1024
-mte_top_eco,setup_slack_ns,0.048239
-mte_top_eco,synth_cells,11900
-mte_top_eco,timed_endpoints,18862
-mte_top_eco,wire_length_um,322556
+mte_top,setup_slack_ns,0.062576
+mte_top,synth_cells,11912
+mte_top,timed_endpoints,18874
+mte_top,wire_length_um,307688
