@@ -18,8 +18,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Time on sign-off's extraction
 # The router's own extraction gave about 9% more capacitance than the SPEF that sign-off
 # and the top's hand-off read, and the models then differed from the partition as signed off.
-read_spef $::env(PART_SPEF)
-puts "timing model: timed on $::env(PART_SPEF)"
+# A placed partition, which CI's top placement uses, has no wires to extract, so it takes
+# the router's estimates.
+if {$::env(PART_SPEF) ne ""} {
+  read_spef $::env(PART_SPEF)
+  puts "timing model: timed on $::env(PART_SPEF)"
+} else {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  puts "timing model: placed partition, timed on the router's estimates"
+}
 
 # Write the model
 set corner $::env(PART_CORNER)
