@@ -43,7 +43,7 @@ TOP_MACRO_LIBS = $(TOP_LIB_DIR)/fakeram_256x64.lib $(TOP_PART_SLOW_LIB)
 .PHONY: part-views synth-top floorplan-top place-top cts-top route-top images-top
 
 part_model = PART_ODB=$(TOP_PART_ODB) PART_VIEWS=$(TOP_PART_VIEWS) PART_CORNER=$(1) \
-  PART_MODEL_SDC=$(TOP_PART_VIEWS)/model.sdc PLATFORM_DIR=$(TOP_PLATFORM_DIR) PART_SPEF=$(TOP_PART_SPEF) \
+  PART_MODEL_SDC=$(TOP_PART_VIEWS)/model.sdc PLATFORM_DIR=$(TOP_PLATFORM_DIR) PART_SPEF=$(TOP_PART_SPEF_USED) \
   PART_LIBS="$(call top_libs,$(2),LVT RVT SLVT) $(TOP_PART_SRAM_LIBS)" \
   $(LAYPNR_TOP) -log $(TOP_PART_VIEWS)/model_$(1).log flow/top/timing_model.tcl > /dev/null
 
@@ -55,6 +55,8 @@ part-views: $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB)
 # partition's extraction with sign-off's rules, made by the open timer from a DEF of the
 # database as for the hand-off.
 TOP_PART_SPEF := $(TOP_PART_VIEWS)/mte_part.spef
+TOP_PART_ROUTED = $(filter build/mte_part/final/mte_part.odb,$(TOP_PART_ODB))
+TOP_PART_SPEF_USED = $(if $(TOP_PART_ROUTED),$(TOP_PART_SPEF))
 TOP_PART_EXTRACT_LEFS := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 TOP_PART_TIMER := openroad -threads $(TOP_THREADS) -no_init -no_splash -exit
 
@@ -66,11 +68,15 @@ $(TOP_BUILD)/stamps/part-views: constraints/mte_part.sdc flow/top/abstract.tcl f
 $(TOP_PART_LEF) $(TOP_PART_SLOW_LIB) $(TOP_PART_TYPICAL_LIB) $(TOP_PART_FAST_LIB) &: $(TOP_BUILD)/stamps/part-views
 	@mkdir -p $(TOP_PART_VIEWS)
 	@echo "part-views: from $(TOP_PART_ODB)"
-	@HANDOFF_ODB=$(TOP_PART_ODB) HANDOFF_DEF=$(TOP_PART_VIEWS)/mte_part.def \
-	  $(LAYPNR_TOP) -log $(TOP_PART_VIEWS)/layout_def.log flow/handoff/layout_def.tcl > /dev/null
-	@HANDOFF_LEFS="$(TOP_PART_EXTRACT_LEFS)" HANDOFF_DEF=$(TOP_PART_VIEWS)/mte_part.def HANDOFF_SPEFS=$(TOP_PART_SPEF) \
-	  $(TOP_PART_TIMER) flow/handoff/parasitics.tcl > $(TOP_PART_VIEWS)/parasitics.log 2>&1 || \
-	  { tail -20 $(TOP_PART_VIEWS)/parasitics.log; exit 1; }
+	@rm -f $(TOP_PART_SPEF)
+	@if [ -n "$(TOP_PART_ROUTED)" ]; then \
+	  HANDOFF_ODB=$(TOP_PART_ODB) HANDOFF_DEF=$(TOP_PART_VIEWS)/mte_part.def \
+	    $(LAYPNR_TOP) -log $(TOP_PART_VIEWS)/layout_def.log flow/handoff/layout_def.tcl > /dev/null && \
+	  HANDOFF_LEFS="$(TOP_PART_EXTRACT_LEFS)" HANDOFF_DEF=$(TOP_PART_VIEWS)/mte_part.def HANDOFF_SPEFS=$(TOP_PART_SPEF) \
+	    $(TOP_PART_TIMER) flow/handoff/parasitics.tcl > $(TOP_PART_VIEWS)/parasitics.log 2>&1 && \
+	  [ -s $(TOP_PART_SPEF) ] || \
+	    { tail -20 $(TOP_PART_VIEWS)/parasitics.log; echo "part-views: FAIL no SPEF of $(TOP_PART_ODB)"; exit 1; }; \
+	fi
 	@grep -v '^ *set_driving_cell' constraints/mte_part.sdc > $(TOP_PART_VIEWS)/model.sdc
 	@PART_ODB=$(TOP_PART_ODB) PART_VIEWS=$(TOP_PART_VIEWS) \
 	  $(LAYPNR_TOP) -log $(TOP_PART_VIEWS)/abstract.log flow/top/abstract.tcl > /dev/null
