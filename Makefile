@@ -310,9 +310,10 @@ signoff: route-part views-part route-top signoff-libs
 # Power goals of release 1.2
 # Release 1.1 (run release-02) drew 7.65 mW of die power in idle, 13.6% of full load in
 # standard cells, at most 36.8% in partial load and 94.44 mW at full load. Read after
-# make power-workloads.
+# make power-workloads. A goal that tb/pending lists as release-goals:KEY is open while it
+# misses, and the row must go once it is met.
 release_goals = python3 scripts/release_goals.py --runs $(1) --ratio-log $(2) --idle-die-mw $(3) \
-  --idle-ratio-pct 12.5 --partial-ratio-pct 36.8 --full-die-mw 94.44
+  --idle-ratio-pct 12.5 --partial-ratio-pct 36.8 --full-die-mw 94.44 --pending tb/pending
 
 .PHONY: release-goals release-goals-fault
 release-goals:

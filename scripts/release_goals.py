@@ -35,7 +35,18 @@ def main():
     parser.add_argument("--idle-ratio-pct", type=float, required=True)
     parser.add_argument("--partial-ratio-pct", type=float, required=True)
     parser.add_argument("--full-die-mw", type=float, required=True)
+    parser.add_argument("--pending", type=Path, help="pending list whose release-goals rows are open")
     args = parser.parse_args()
+
+    # Read the goals that the pending list holds open
+    open_goals = {}
+    if args.pending:
+        if not args.pending.is_file():
+            sys.exit(f"release_goals: FAIL no {args.pending}")
+        for line in args.pending.read_text().splitlines():
+            fields = line.split(None, 1)
+            if fields and fields[0].startswith("release-goals:"):
+                open_goals[fields[0].split(":", 1)[1]] = fields[1] if len(fields) > 1 else ""
 
     if not args.ratio_log.is_file():
         sys.exit(f"release_goals: FAIL no {args.ratio_log}; run make power-workloads first")
@@ -44,19 +55,34 @@ def main():
     full_cells, full_srams = levels(args.runs, "workload")
 
     figures = [
-        ("die idle power", idle_cells + idle_srams, args.idle_die_mw, "mW"),
-        ("standard-cell idle ratio", ratio(log, r"^power_ratio: idle ([0-9.]+)% of full load"), args.idle_ratio_pct, "%"),
-        ("standard-cell partial-load ratio, worst run",
+        ("idle_die_mw", "die idle power", idle_cells + idle_srams, args.idle_die_mw, "mW"),
+        ("idle_ratio_pct", "standard-cell idle ratio",
+         ratio(log, r"^power_ratio: idle ([0-9.]+)% of full load"), args.idle_ratio_pct, "%"),
+        ("partial_ratio_pct", "standard-cell partial-load ratio, worst run",
          ratio(log, r"^power_ratio: partial ([0-9.]+)% of full load in"), args.partial_ratio_pct, "%"),
-        ("die full-load power", full_cells + full_srams, args.full_die_mw, "mW"),
+        ("full_die_mw", "die full-load power", full_cells + full_srams, args.full_die_mw, "mW"),
     ]
+    unknown = set(open_goals) - {key for key, *_ in figures}
+    if unknown:
+        sys.exit(f"release_goals: FAIL {args.pending} names no such goal: {', '.join(sorted(unknown))}")
+
+    # Judge each goal, a pending one as open while it misses
     failures = 0
-    for name, value, goal, unit in figures:
-        verdict = "pass" if value <= goal else "FAIL"
-        failures += verdict == "FAIL"
+    opened = 0
+    for key, name, value, goal, unit in figures:
+        if value <= goal and key in open_goals:
+            verdict = "FAIL, met but still pending: take the row out"
+        elif value <= goal:
+            verdict = "pass"
+        elif key in open_goals:
+            verdict = f"open ({args.pending}: {open_goals[key]})"
+        else:
+            verdict = "FAIL"
+        failures += verdict.startswith("FAIL")
+        opened += verdict.startswith("open")
         print(f"release_goals: {name} {value:.3f} {unit}, goal at most {goal:g} {unit}: {verdict}")
     print(f"release_goals: idle die power is {idle_cells:.3f} mW of cells and {idle_srams:.3f} mW of clocked SRAMs")
-    print("release_goals: FAIL" if failures else "release_goals: PASS")
+    print("release_goals: FAIL" if failures else "release_goals: OPEN" if opened else "release_goals: PASS")
     return 1 if failures else 0
 
 
