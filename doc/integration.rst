@@ -141,8 +141,7 @@ every clock gate's test enable is forced on by ``scan_en``.
      - Length
    * - top, on ``clk``
      - bits 0 to 8
-     - 7 chains of 435 flops, one of 452 (bit 5, with the 17 registers of the release 1.1
-       ECO) and one of 428
+     - 8 chains of 437 flops and one of 429
    * - top, on ``pclk``
      - bit 9
      - 85 flops
@@ -162,7 +161,9 @@ Port budgets
 A budget is the share of the cycle that the chip takes outside the block, counted from the
 mean clock arrival at the block's port registers. Inputs are assumed to be driven by a
 ``BUFx4_ASAP7_75t_R`` and outputs to drive 10 fF. The slack of each group is the worst on the
-ECO'd top of release 1.1 in run release-02, and run release-03 gave the same figures.
+top of release 1.2 in run release-04. The edge inputs' setup slack is 35.5 ps, against
+79.3 ps in release 1.1, because their registers are now clocked ahead of the mean to save
+hold buffers, and their hold slack rose from 19.2 ps to 46.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -178,64 +179,60 @@ ECO'd top of release 1.1 in run release-02, and run release-03 gave the same fig
    * - ``edge_data``, ``edge_record_start``
      - 355 ps in
      - ``clk``
-     - +79.3
-     - +19.2
-     - +9,190.4
-     - +19.2
+     - +35.5
+     - +46.7
+     - +9,146.6
+     - +46.7
    * - ``trig_fail``
      - 400 ps out
      - ``clk``
-     - +86.3
-     - +67.3
-     - +9,197.4
-     - +67.3
+     - +159.5
+     - +45.4
+     - +9,270.6
+     - +45.4
    * - ``rdo_ready``
      - 445 ps in
      - ``clk``
-     - +105.5
-     - +26.1
-     - +9,216.6
-     - +26.1
+     - +34.5
+     - +64.1
+     - +9,145.6
+     - +64.1
    * - ``rdo_data``, ``rdo_valid``, ``rdo_last``
      - 445 ps out
      - ``clk``
-     - +68.6
-     - +80.1
-     - +9,179.7
-     - +80.1
+     - +106.2
+     - +36.6
+     - +9,217.3
+     - +36.6
    * - APB inputs and outputs
      - 4.5 ns in and out
      - ``pclk``
-     - +4,643.2
-     - +16.0
-     - +4,643.2
-     - +16.0
+     - +4,634.1
+     - +14.4
+     - +4,634.1
+     - +14.4
    * - ``scan_in``
      - 4 ns in (``shift``)
      - ``clk``, bit 9 ``pclk``
      - not timed
-     - +18.6
-     - +5,346.5
-     - +18.6
+     - +59.7
+     - +5,318.1
+     - +59.7
    * - ``scan_out``
      - 4 ns out (``shift``)
      - ``clk``, bit 9 ``pclk``
      - not timed
-     - +91.5
-     - +5,319.9
-     - +91.5
+     - +51.2
+     - +5,371.0
+     - +51.2
 
 Slacks are in ps, from flat timing across both levels (setup at SS, hold at FF). Each
 budget is measured from the clock pin of the register nearest the mean arrival, so a slack
 also holds the clock reconvergence pessimism that the path shares with that register's clock
-path. On the ECO'd top that register is ``u_part1/u_fail_acc.written_address[46]``, which
-shares 11.3 ps with the readout and trigger paths; on release 1.0 it was
-``u_event_log.column_delay[11]``, which shared 24.8 ps with the readout paths and 44.9 ps
-with ``trig_fail[12]`` (run eco-02-port-margins). Without that credit the worst readout
-and trigger paths of the table keep +57.3 ps and +75.0 ps, against +58.5 ps and +82.6 ps on
-release 1.0. That run lists only the three worst readout paths and the worst trigger
-path, and a path that shares more of the tree with the reference would lose more without
-the credit. In ``func`` the scan ports keep a nominal 10% of the cycle for hold
+path. ``make port-paths`` names that register and the worst readout and trigger paths with
+the credit that each takes. On release 1.1's ECO'd top the credit was 11.3 ps on those paths
+and up to 44.9 ps on release 1.0's (run eco-02-port-margins); it was not measured again for
+release 1.2. In ``func`` the scan ports keep a nominal 10% of the cycle for hold
 alone. The reset inputs have no budget, only the bound to their synchronizers.
 
 SRAM views
@@ -300,8 +297,9 @@ model, so the three SPEF files of a level are identical.
 ``scripts/spef_total.py`` then sums the net totals and resistors of every SPEF and compares
 them with ``build/signoff/LEVEL/parasitics/SS.spef`` of the same build. The target fails if
 the total capacitance of any file differs by more than 0.1%, or if either file is missing or
-cannot be parsed, so run ``make signoff`` first. On the layouts of run release-01 the
-hand-off and sign-off files agree apart from their date line.
+cannot be parsed, so run ``make signoff`` first. On the layouts of run release-04 the
+hand-off and sign-off files agree in their totals, as the table gives. The router's column is
+of release 1.0's top, whose nets differ from release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -318,9 +316,9 @@ hand-off and sign-off files agree apart from their date line.
      - 5,024.0 kohm (+0.00%)
      - 18.5370 pF (+9.49%), 4,932.2 kohm (-1.83%)
    * - ``mte_top``
-     - 27,263
-     - 53.5110 pF (+0.00%)
-     - 11,018.7 kohm (+0.00%)
+     - 26,726
+     - 50.4671 pF (+0.00%)
+     - 10,604.2 kohm (+0.00%)
      - 57.8615 pF (+8.13%), 10,871.2 kohm (-1.34%)
 
 OpenRCX writes no net for an input port that reaches no pin (``ctl_last`` of the partition,

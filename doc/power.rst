@@ -5,12 +5,12 @@ Power and drop by workload
 Sanfordite-MTE draws most of its power in the four partitions while records run. Each active
 copy takes about 21 mW, two thirds of it in its ten SRAMs. In idle and partial load the root
 gates stop the partitions without an enabled channel, and the top's own logic takes most of
-what is left, because its input registers and level trackers run at full rate in every
-workload. This page gives the power and the static drop of the three workloads of the
+what is left, because its valid and level input registers and level trackers run at full
+rate in every workload. This page gives the power and the static drop of the three workloads of the
 specification (Workloads): full load, idle and partial load. Every figure is at SS (0.63 V,
-100 C) and comes from run release-02, which ``make power-workloads`` made from the routed
-layouts of release 1.1 (the partition of release 1.0 and the ECO'd top) and their sign-off
-parasitics, inside ``make signoff`` from a clean checkout. Figures that rest on the
+100 C) and comes from run release-04, which ``make power-workloads`` made from the routed
+layouts of release 1.2 (the partition of release 1.0 and the top built from the gated RTL)
+and their sign-off parasitics, inside ``make signoff`` from a clean checkout. Figures that rest on the
 SRAMs' fixed power or on their typical-only views are marked as estimates.
 
 How the figures are made
@@ -64,15 +64,15 @@ apart from the switching of the nets that they drive.
 An SRAM whose clock pin toggles in the power window counts at its figure, whether or not it
 is accessed. An SRAM whose clock is stopped counts 0 mW. The mask and accumulator banks are
 clocked from the partition's root gate, which idle and partial load hold closed in a
-partition without an enabled channel, so their clock does not toggle. With no clock edge and
-no power group of their own, nothing in the views draws power, and the figures are given for
-an active bank. The log banks are clocked from ``clk`` itself in every workload. In idle they
-are not accessed, and they still count at 1.4 mW each, because the fixed figure cannot be
-split into a clock part and an access part. This overstates idle power by at most 2.8 mW.
-Note that real banks would leak when stopped. The kit's own views give 0.129 mW of leakage
-per bank, which would add 1.3 mW for each stopped partition.
+partition without an enabled channel, so their clock does not toggle. The log banks are
+clocked through their own gates, which pass an edge only in a cycle that writes or reads the
+bank, so they stop in idle and count 0 mW there. With no clock edge and no power group of
+their own, nothing in the views draws power, and the figures are given for an active bank.
+Real banks leak when stopped. The kit's own views give 0.129 mW of leakage per bank, which
+the second total of the power table adds for every stopped bank (1.29 mW for each stopped
+partition and 0.258 mW for the two log banks).
 
-.. list-table:: SRAM states in the power window, run release-02
+.. list-table:: SRAM states in the power window, run release-04
    :header-rows: 1
 
    * - Workload
@@ -83,7 +83,7 @@ per bank, which would add 1.3 mW for each stopped partition.
      - both clocked and accessed
    * - idle
      - all 40 stopped
-     - both clocked, not accessed
+     - both stopped
    * - partial load
      - the 10 of ``u_part1`` clocked and accessed, the other 30 stopped
      - both clocked and accessed
@@ -95,7 +95,7 @@ The partition columns give the busiest copy: ``u_part3`` in full load and idle, 
 partial load ``u_part1``, the one copy whose channels the bench enables in the worst of the
 eight partial-load runs. The die adds the top and all four copies.
 
-.. list-table:: Power at SS (mW), run release-02
+.. list-table:: Power at SS (mW), run release-04
    :header-rows: 1
 
    * - Workload
@@ -106,36 +106,40 @@ eight partial-load runs. The die adds the top and all four copies.
      - Die cells
      - Die SRAMs (estimate)
      - Die total (estimate)
+     - Die total with stopped banks' leakage (estimate)
      - Cells against full load
    * - full load
      - 7.243
      - 14.0
-     - 7.165
+     - 7.383
      - 2.8
-     - 35.637
+     - 35.855
      - 58.8
-     - 94.44
+     - 94.66
+     - 94.66
      - reference
    * - idle
-     - 0.150
+     - 0.151
      - 0.0
-     - 4.245
-     - 2.8
-     - 4.845
-     - 2.8
-     - 7.65
-     - 13.6%
+     - 3.273
+     - 0.0
+     - 3.873
+     - 0.0
+     - 3.87
+     - 9.29
+     - 10.8%
    * - partial load
      - 7.216
      - 14.0
-     - 5.420
+     - 4.738
      - 2.8
-     - 13.105
+     - 12.423
      - 16.8
-     - 29.91
-     - 36.8%
+     - 29.22
+     - 33.09
+     - 34.6%
 
-.. list-table:: Partition copies at SS, cells + SRAMs (mW), run release-02
+.. list-table:: Partition copies at SS, cells + SRAMs (mW), run release-04
    :header-rows: 1
 
    * - Workload
@@ -145,14 +149,14 @@ eight partial-load runs. The die adds the top and all four copies.
      - u_part3
    * - full load
      - 7.107 + 14.0
-     - 7.087 + 14.0
+     - 7.088 + 14.0
      - 7.034 + 14.0
      - 7.243 + 14.0
    * - idle
      - 0.150 + 0.0
      - 0.150 + 0.0
      - 0.150 + 0.0
-     - 0.150 + 0.0
+     - 0.151 + 0.0
    * - partial load
      - 0.156 + 0.0
      - 7.216 + 14.0
@@ -164,28 +168,30 @@ The bench draws its partition from the seed and then takes ``+partial_partition=
 seed's later draws stay as they were. The ratio check also checks that each run's clocked
 partition is the one it asked for.
 
-.. list-table:: Partial load by partition, standard-cell power at SS, run release-02
+.. list-table:: Partial load by partition, standard-cell power at SS, run release-04
    :header-rows: 1
 
    * - Partition
      - Seed 3
      - Seed 13
    * - ``u_part0``
-     - 12.601 mW, 35.4%
-     - 12.611 mW, 35.4%
+     - 12.000 mW, 33.5%
+     - 12.008 mW, 33.5%
    * - ``u_part1``
-     - 13.100 mW, 36.8%
-     - 13.105 mW, 36.8%
+     - 12.419 mW, 34.6%
+     - 12.424 mW, 34.6%
    * - ``u_part2``
-     - 12.628 mW, 35.4%
-     - 12.625 mW, 35.4%
+     - 11.970 mW, 33.4%
+     - 11.963 mW, 33.4%
    * - ``u_part3``
-     - 13.051 mW, 36.6%
-     - 13.055 mW, 36.6%
+     - 12.396 mW, 34.6%
+     - 12.397 mW, 34.6%
 
-Standard-cell power in idle is 13.6% of full load (limit 15%), and in partial load at most
-36.8% (limit 40%), with ``u_part1`` and seed 13, as the ratio check measures them. The
-seed moves a run by less than 0.01 mW. ``u_part1`` and ``u_part3`` take about 0.5 mW more
+Standard-cell power in idle is 10.8% of full load (limit 15%, release goal 12.5%), and in
+partial load at most 34.6% (limit 40%), with ``u_part1`` and seed 13, as the ratio check
+measures them. Release 1.1 gave 13.6% and 36.8% (run release-02). The log SRAMs stop in
+idle, so die power in idle is 3.87 mW, or 9.29 mW with the kit's leakage of the 42 stopped
+banks. The seed moves a run by less than 0.01 mW. ``u_part1`` and ``u_part3`` take about 0.4 mW more
 than the other two, all of it in the top's own cells. The stopped partitions take 0.15 mW
 each, their clock tree's leakage and the inputs that still switch. The SRAM columns and
 totals are estimates, because they rest on the fixed figures.
@@ -193,7 +199,7 @@ totals are estimates, because they rest on the fixed figures.
 Static drop
 ===========
 
-.. list-table:: Worst static drop (mV, estimates), run release-02
+.. list-table:: Worst static drop (mV, estimates), run release-04
    :header-rows: 1
 
    * - Workload
@@ -208,21 +214,21 @@ Static drop
    * - full load
      - 2.00
      - 1.15
-     - 7.13
-     - 8.82
-     - 9.13
-     - 9.97
-     - 11.42 (1.81%) at x1.25
-     - 12.46 (1.98%) at x1.25
+     - 8.11
+     - 11.32
+     - 10.11
+     - 12.47
+     - 12.64 (2.01%) at x1.25
+     - 15.58 (2.47%) at x1.25
    * - idle
      - 0.28
-     - 0.40
-     - 5.02
-     - 6.11
-     - 5.30
-     - 6.51
-     - 5.30 (0.84%)
-     - 6.51 (1.03%)
+     - 0.41
+     - 4.62
+     - 4.52
+     - 4.90
+     - 4.93
+     - 4.90 (0.78%)
+     - 4.93 (0.78%)
    * - partial load
      - 2.00
      - 1.15
@@ -239,17 +245,21 @@ their own power against the same limit. The sign-off bars of each level (0.4% in
 partition and 2.0% at the top, at the workload's own power) hold only for full load and are
 not judged here.
 
-Full load is the worst case on both rails, at 1.81% (VDD) and 1.98% (VSS) of the supply. The
-sign-off runs' own drops give 1.78% and 1.98% (``make ir-total``). Both runs count the log
-banks at 1.4 mW each and every partition copy at about 21.2 mW. They differ in the top's own
-cells: 7.16 mW here and 5.74 mW in the top's sign-off run, because the timer here sees the
-partitions' netlists behind their pins and counts the switching of the boundary nets into the
-top. The top's worst VDD drop lies in the west channel, among the input registers' slew
-buffers, and its worst VSS drop at the supply pin of ``u_part0``. In partial load the one
+Full load is the worst case on both rails, at 2.01% (VDD) and 2.47% (VSS) of the supply,
+against 1.81% and 1.98% in release 1.1. The sign-off runs' own drops give 1.78% and 1.97%
+(``make ir-total``). Both runs count the log banks at 1.4 mW each and every partition copy at
+about 21.2 mW. They differ in the top's own cells: 7.38 mW here and 5.28 mW in the top's
+sign-off run, because the timer here sees the partitions' netlists behind their pins and
+counts the switching of the boundary nets into the top. The top's worst VDD drop lies in the
+west channel, among the edge input registers' buffers (8.1 mV), and its worst VSS drop at the
+die's south-west corner, at a slew buffer of the edge inputs (11.3 mV), where release 1.1's
+was at the supply pin of ``u_part0``. The west channel holds 1,707 hold buffers on the edge
+inputs in release 1.2 against 1,283, which the corner's rows, far from a bump, feed. In partial load the one
 active copy draws about as much as in full load, so the partition's drop is the same, and the
 top's worst drop moves to that copy's supply pins. In idle the top's worst drop is in the west
-channel on both rails (5.0 mV on VDD, 6.1 mV on VSS at its south end), because the input
-registers and level trackers there run at full rate in every workload.
+channel on both rails (4.6 mV on VDD, 4.5 mV on VSS), because the valid and level input
+registers, the level trackers and the edge inputs' buffers there run at full rate in every
+workload.
 
 Each map shows the worst drop per 1 um bin of one level, from dark blue (0) through green and
 yellow to red at the level's sign-off bar at the workload's own power (2.52 mV in a partition,
@@ -305,7 +315,7 @@ and adds each macro's ``[power] macro_mw`` to every instance of it, whether or n
 instance is clocked or accessed. Its figures therefore assume every SRAM active through the
 whole window.
 
-.. list-table:: Sign-off's full-load power (mW, estimates), run release-02
+.. list-table:: Sign-off's full-load power (mW, estimates), run release-04
    :header-rows: 1
 
    * - Level
@@ -317,7 +327,7 @@ whole window.
      - 14.03
      - 2 x 1.0 and 8 x 1.5 from ``macro_mw``, and 0.03 of switching on the banks' outputs
    * - ``mte_top``
-     - 93.11
+     - 92.65
      - 87.38
      - 4 x 21.14 (each partition copy at the partition run's own power) and 2 x 1.4 from
        ``macro_mw``
