@@ -55,6 +55,8 @@ eco-02-port-margins      2026-12-26  6a1442b    port paths, both tops           
 power-04-idle-breakdown  2026-12-26  63523d1    power analysis, release 1.1 layouts  n/a        n/a    n/a       n/a       n/a                         n/a
 tests-01-gates           2026-12-26  f324d98+   gate checks and function checks      n/a        n/a    n/a       n/a       n/a                         n/a
 rtl-01-idle-gates        2026-12-26  f324d98    RTL and bench, release 1.2           n/a        n/a    n/a       n/a       n/a                         n/a
-top-08-idle-gates        2026-12-26  54744c3    sign-off timing, top                 +62.6 ps   0      +11.7 ps  0         n/a                         46,350 um2
+top-08-idle-gates        2026-12-26  54744c3    sign-off timing, top                 +62.6 ps   0      +11.7 ps  0         n/a                         46,310 um2
+release-04               2026-12-26  cc1bdf5    make signoff and release             +62.6 ps   0      +11.7 ps  0         0                           46,310 um2
+power-05-idle-breakdown  2026-12-26  cc1bdf5    power analysis, release 1.2          n/a        n/a    n/a       n/a       n/a                         n/a
 =======================  ==========  =========  ===================================  =========  =====  ========  ========  ==========================  ==========
 

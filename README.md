@@ -9,69 +9,66 @@ failures per column and channel in 16-bit saturating counters that software read
 raster. The top level `mte_top` holds four copies of the hardened partition `mte_part`,
 each checking four channels, and the spine logic between them.
 
-<img src="doc/images/mte_top_routed.png" width="420" alt="The routed top level of release 1.1: four partitions, the spine band with the two log SRAMs, and the edge-input registers in the west channel">
+<img src="doc/images/mte_top_routed.png" width="420" alt="The routed top level of release 1.2: four partitions, the spine band with the two log SRAMs, and the edge-input registers in the west channel">
 
 ## Status
 
-**Release 1.1** is commit 62882bb (release notes in [doc/release-1.1.rst](doc/release-1.1.rst));
-the commits after it change the DRC coverage and release targets, records and documents alone.
-It adds `TRIG_EN`, a per-channel trigger enable, as a functional ECO of 88 cells on the routed
-top of **release 1.0**, commit 588c7d7 ([doc/release-1.0.rst](doc/release-1.0.rst)), which
-`make signoff` rebuilds from the history and checks against its GDS hashes. The RTL of
-release 1.0 stays in `rtl/`, and the change is `eco/trig_en.patch`, applied to a copy.
+**Release 1.2** is commit 7b6f963 (release notes in [doc/release-1.2.rst](doc/release-1.2.rst)).
+It cuts idle power with a clock gate for each log SRAM and gates for the stage 1 position
+bits, on a top built again from its RTL, and the partition's timing models are now timed on
+sign-off's extraction. Ports and registers are those of **release 1.1**, commit 62882bb
+([doc/release-1.1.rst](doc/release-1.1.rst)), which added `TRIG_EN`; **release 1.0** is
+commit 588c7d7 ([doc/release-1.0.rst](doc/release-1.0.rst)). To rebuild either, check out
+its commit and run `make signoff` there. The partition's GDS is release 1.0's, byte for byte.
 
-`make signoff` from a clean checkout of commit 62882bb took 48 min 57 s (run release-02), and
-a fresh checkout of commit 50e3930 with sign-off command 1.6d gave the same figures and
-verdicts (run release-03).
-`mte_part`, as release 1.0 built it, and the ECO'd `mte_top` both ended with SIGNOFF PASS,
-every check of the project's own passed, and `signoff/pending` is empty. `signoff run
---release` then passed at both levels. Closed in release 1.1: the ECO with its equivalence
-proof and `frozen` checks (0 cells moved), the hand-off SPEF with sign-off's extraction, a
-check of the partition's feed points against the top's straps, partial load on each
-partition with two seeds, and further DRC draws (run release-02).
+`make signoff` from a clean checkout of commit cc1bdf5 took 63 min 32 s (run release-04). Both
+levels ended with SIGNOFF PASS, with the locked testbench and limits compared, and every
+check of the project's own passed. Of release 1.2's own power goals, die idle power
+(3.87 mW, goal 5.0 mW), the idle ratio (10.8%, goal 12.5%) and partial load (34.6%, goal at
+most release 1.1's 36.8%) are met. Die power at full load is 94.66 mW against the goal of
+release 1.1's 94.44 mW, and that goal stays open in `tb/pending` (run top-08-idle-gates).
+`signoff run --release` then passed at both levels (run release-04).
 
 Still open, and not sign-off items:
 
+- Die power at full load is 0.22 mW over release 1.1's: the position gates' own subtrees and
+  the hold buffers that remain on the edge input paths (`tb/pending`).
 - Power, drop and every path through an SRAM rest on the kit's example SRAMs, with
   typical-only views, no layout and the specification's fixed power figures, so they are
   estimates.
-- The top's clock slew at TT is 50.1 ps against 60 ps (run top-07-margin).
-- The partition's timing models are those that the top signed off with, timed on the
-  router's extraction, so time hold into a partition on its SPEF (doc/integration.rst).
-- The ECO moved 356 neighbouring nets aside besides the 161 that it touched (run
-  eco-01-trig-en). The trigger and readout ports' setup slacks fell by 41 ps and 15 ps,
-  within budget: 6.4 ps of it is the rerouted `trig_fail[12]` net, and the rest is the
-  budgets' reference register, which moved with the new registers (run eco-02-port-margins).
-- The DRC check runs the deck on sampled windows. The draws of the release reached 79 of the
-  partition's 117 windows and 422 of the top's 672, all without a marker outside the stock
-  classes (run release-02).
+- The port registers come within 41.8 ps of their mean clock arrival, against 44.4 ps,
+  because the edge input registers are clocked ahead of the mean to save hold buffers.
+- The gate checks run in an extra testbench, because the sign-off design check allows no
+  `bind` in the locked testbench, so they count in coverage and mutants but not at a release
+  (run tests-01-gates).
+- The DRC check runs the deck on sampled windows: the draws of the release reached 84 of the partition's 117 windows and 280 of the top's 672, every draw without a marker outside the stock classes (run release-04).
 
 | target | limit | partition | top | run |
 |---|---|---|---|---|
-| setup slack at SS, 5% OCV, 27 ps uncertainty | >= 0 at 0.8889 ns | +27.4 ps | +48.2 ps | release-02 |
-| hold slack at FF, 8 ps uncertainty | >= 0 | +10.0 ps | +11.9 ps | release-02 |
-| flat timing, func and shift at SS and FF | >= 0 | | setup +29.7 ps, hold +10.0 ps | release-02 |
-| clock skew | 80 ps in a partition, 100 ps flat | 23.6 ps | 70.4 ps flat at SS over 15,256 register clock pins | release-02 |
-| port registers' clock skew | <= 44.4 ps (aim 40 ps) | 13.9 ps | 19.1 ps | release-02 |
-| clock slew at TT | <= 60 ps | 24.5 ps | 50.1 ps | release-02 |
-| top port budgets, func: edge in 355 ps, trig out 400 ps, readout 445 ps, APB 4.5 ns | slack >= 0 | | setup +79.3, +86.3, +68.6 (ready +105.5), +4,643.2 ps; hold +19.2, +67.3, +80.1 (ready +26.1), +16.0 ps | release-02, flat |
-| top port budgets, shift: scan in and out 4 ns | slack >= 0 | | setup +5,346.5 and +5,319.9 ps; hold +18.6 and +91.5 ps | release-02, flat |
+| setup slack at SS, 5% OCV, 27 ps uncertainty | >= 0 at 0.8889 ns | +27.4 ps | +62.6 ps | release-04 |
+| hold slack at FF, 8 ps uncertainty | >= 0 | +10.0 ps | +11.7 ps | release-04 |
+| flat timing, func and shift at SS and FF | >= 0 | | setup +29.7 ps, hold +10.0 ps | release-04 |
+| clock skew | 80 ps in a partition, 100 ps flat | 23.6 ps | 90.5 ps flat at SS over 15,256 register clock pins | release-04 |
+| port registers' clock skew | <= 44.4 ps | 13.9 ps | 41.8 ps | release-04 |
+| clock slew at TT | <= 60 ps | 24.5 ps | 45.3 ps | release-04 |
+| top port budgets, func: edge in 355 ps, trig out 400 ps, readout 445 ps, APB 4.5 ns | slack >= 0 | | setup +35.5, +159.5, +106.2 (ready +34.5), +4,634.1 ps; hold +46.7, +45.4, +36.6 (ready +64.1), +14.4 ps | release-04, flat |
+| top port budgets, shift: scan in and out 4 ns | slack >= 0 | | setup +5,318.1 and +5,371.0 ps; hold +59.7 and +51.2 ps | release-04, flat |
 | fail-flag latency | <= 12 cycles | 10 cycles | | bench, workload |
 | columns per cycle, record time | 2 to 4, product <= 1,026 | 4, 256 cycles | | bench, workload |
-| standard-cell power in idle | <= 15% of full load | | 13.6% | release-02 |
-| standard-cell power, one partition active | <= 40% of full load | | at most 36.8% (each partition, seeds 3 and 13) | release-02 |
-| static drop at workload power | 0.4% partition, 2.0% top | 0.318% | 1.399% | release-02 |
-| drop of both levels at 1.25 x full load | <= 3% per rail | | VDD 1.779%, VSS 1.975% | release-02 |
-| power at SS, full load | | 21.14 mW | 93.11 mW, die 94.4 mW by workload | release-02 (estimates) |
-| SLVT share, flops LVT or RVT | <= 25% | 7.2% | 8.4% | release-02 |
-| scan chains | <= 500 flops | 8 x 354 | 7 x 435, 452, 428, 85 (pclk) | release-02 |
-| router violations, DRC markers outside stock classes | 0 | 0, 0 | 0, 0 | release-02 |
-| RTL coverage, lines and branches | >= 90% | 100%, 98.9% | 99.6%, 95.9% | release-02 |
-| mutants caught, all and control | >= 85%, >= 70% | 100%, 85% | 96.7%, 90% | release-02 |
-| ECO: cells added, moved, nets rerouted | 0 moved | | 88, 0, 517 | release-02 |
-| cells | <= 36,000 | 11,689 | 11,888 own, 58,644 in all levels | release-02 |
-| channel widths, pin sides, routing layers | 10 um; sides as planned; signals to M7 (top), M6 (partition) | as planned, M2 to M6 | west 9.984, middle 9.990, east 9.990, south 9.972, north 9.990 um; M2 to M7 | release-02, floorplan check |
-| die area goal | <= 10,340 and 65,210 um2 | 10,337 um2 | 65,206 um2 | release-02 |
+| standard-cell power in idle | <= 15% of full load (release goal 12.5%) | | 10.8% | release-04 |
+| standard-cell power, one partition active | <= 40% of full load | | at most 34.6% (each partition, seeds 3 and 13) | release-04 |
+| die power in idle (release goal 5.0 mW) | | | 3.87 mW, log SRAMs stopped | release-04 (estimate) |
+| static drop at workload power | 0.4% partition, 2.0% top | 0.318% | 1.397% | release-04 |
+| drop of both levels at 1.25 x full load | <= 3% per rail | | VDD 1.778%, VSS 1.973% | release-04 |
+| power at SS, full load | | 21.14 mW | 92.65 mW, die 94.66 mW by workload | release-04 (estimates) |
+| SLVT share, flops LVT or RVT | <= 25% | 7.2% | 5.2% | release-04 |
+| scan chains | <= 500 flops | 8 x 354 | 8 x 437, 429, 85 (pclk) | release-04 |
+| router violations, DRC markers outside stock classes | 0 | 0, 0 | 0, 0 | release-04 |
+| RTL coverage, lines and branches | >= 90% | 100%, 98.9% | 99.6%, 95.9% | release-04 |
+| mutants caught, all and control | >= 85%, >= 70% | 100%, 85% | 96.7%, 90% | release-04 |
+| cells | <= 36,000 | 11,689 | 11,900 own, 58,656 in all levels | release-04 |
+| channel widths, pin sides, routing layers | 10 um; sides as planned; signals to M7 (top), M6 (partition) | as planned, M2 to M6 | west 9.984, middle 9.990, east 9.990, south 9.972, north 9.990 um; M2 to M7 | release-04, floorplan check |
+| die area goal | <= 10,340 and 65,210 um2 | 10,337 um2 | 65,206 um2 | release-04 |
 
 ## Using the repository
 
@@ -84,10 +81,10 @@ release notes list the other targets.
 
 ## Documents
 
-- [Specification](doc/specification.rst): the design, its clocking, floorplan and budgets, and the release 1.1 change.
+- [Specification](doc/specification.rst): the design, its clocking, gating, floorplan and budgets, and the release 1.1 change.
 - [Interface](doc/interface.rst): ports, registers, formats, and every outcome where requests meet.
 - [Design review](doc/design_review.rst): the review findings and the tests that cover them.
 - [Power and drop by workload](doc/power.rst): the three workloads' power and drop, with maps.
 - [Integration notes](doc/integration.rst): outline, pins, power hookup, clocks, scan, budgets and the hand-off views.
-- Release notes: [1.1](doc/release-1.1.rst), [1.0](doc/release-1.0.rst).
+- Release notes: [1.2](doc/release-1.2.rst), [1.1](doc/release-1.1.rst), [1.0](doc/release-1.0.rst).
 - [Runs](runs/runs.rst): each run that decided something.
