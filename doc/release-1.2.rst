@@ -138,4 +138,5 @@ Estimates and open items
 * The DRC check runs the deck on sampled windows: the draws of the release reached 84 of the partition's 117 windows and 280 of the top's 672, every draw without a marker outside the stock classes (run release-04).
 * Three mutants of the top and three of the partition survive, each with its written reason
   (run mutants-01-survivors). The new record-demand mutant, which holds the new gates open,
-  is caught by the gate checks.
+  is caught by the gate checks in ``make signoff`` and survives the release bars, which run
+  the locked testbench alone.

@@ -100,8 +100,11 @@ planted fault, on the same build after the pull::
   handoff-fault: a SPEF without one net was caught (and the SDC port, the abstract pin, the SPEF total)
   scan-func-fault: the planted scan_en pulse was caught
 
-The release bars ran the twelve locked testbench runs alone (no extra testbench), and the
-top's mutants passed there as in ``make signoff``.
+The release bars ran the twelve locked testbench runs alone, without the extra testbench.
+The top's mutants passed there too, but mutant 93, which holds ``record_demand`` and so the
+new gates open, survived, where ``make signoff`` had it caught by the gate checks::
+
+  note: survivor 93 (control): rtl/mte_framer.sv:214: 'active_next || ((run || run_set) && edge_record_start)' stuck at 1 in 'assign record_demand[p] = partition_enabled[p] &&', in the logic of u_framer.record_demand
 
 DRC
 ---
@@ -125,7 +128,7 @@ What failed or went unchecked
 * The release goal on die power at full load is missed by 0.22 mW and held open in
   ``tb/pending``.
 * The gate checks of run tests-01-gates ran in coverage and mutants only, not at the release
-  bars and not on the netlists.
+  bars and not on the netlists, so mutant 93 survives the release bars.
 * The run was not repeated on the final commit, whose later changes touch CI's placed
   partition views (a routed partition's views were compared byte for byte), the release
   goals' pending rows, records and documents.
