@@ -39,8 +39,10 @@ Still open, and not sign-off items:
 - The port registers come within 41.8 ps of their mean clock arrival, against 44.4 ps,
   because the edge input registers are clocked ahead of the mean to save hold buffers.
 - The gate checks run in an extra testbench, because the sign-off design check allows no
-  `bind` in the locked testbench, so they count in coverage and mutants but not at a release
-  (run tests-01-gates).
+  `bind` in the locked testbench, so they count in coverage and mutants but not at a release,
+  where the mutant that holds the new gates open survives (runs tests-01-gates, release-04).
+- Input hold on the edge bits still takes delay buffers: 1,707 against release 1.1's 1,283,
+  because the gated position registers are clocked later (run top-08-idle-gates).
 - The DRC check runs the deck on sampled windows: the draws of the release reached 84 of the partition's 117 windows and 280 of the top's 672, every draw without a marker outside the stock classes (run release-04).
 
 | target | limit | partition | top | run |
