@@ -23,7 +23,9 @@ its commit and run `make signoff` there. The partition's GDS is release 1.0's, b
 
 `make signoff` from a clean checkout of commit cc1bdf5 took 63 min 32 s (run release-04). Both
 levels ended with SIGNOFF PASS, with the locked testbench and limits compared, and every
-check of the project's own passed. Of release 1.2's own power goals, die idle power
+check of the project's own passed but the release goals' check, which commit 7b6f963 then
+let read `tb/pending`; run again on the same build it ended OPEN. Commits after 7b6f963
+change records and documents alone. Of release 1.2's own power goals, die idle power
 (3.87 mW, goal 5.0 mW), the idle ratio (10.8%, goal 12.5%) and partial load (34.6%, goal at
 most release 1.1's 36.8%) are met. Die power at full load is 94.66 mW against the goal of
 release 1.1's 94.44 mW, and that goal stays open in `tb/pending` (run top-08-idle-gates).
