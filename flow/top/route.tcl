@@ -68,10 +68,46 @@ set_input_delay {*}$clk_outside -min -20 $early_inputs
 set_input_delay {*}$clk_outside -min -8 [get_ports edge_data*]
 set_input_delay {*}$pclk_outside -min -20 [get_ports {scan_in[9]}]
 
+# Size up the leaf clock buffers whose edges the routes slowed
+# The tree stage strengthens leaves by their edges on the placement. A leaf whose output
+# edge on the global routes is over route_leaf_edge ps at SS takes the next larger buffer
+# until it is within it. Sign-off's limit is 60 ps at TT. On the routed top of run
+# release-04, leaf edges at TT were 0.66 to 0.91 times those at SS (median 0.73), so 48 ps at
+# SS keeps a leaf under about 44 ps at TT.
+global_route -start_incremental
+set route_leaf_edge 48.0
+set leaf_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_leaf* $name]} {
+    continue
+  }
+  set at [lsearch $leaf_sizes [[$inst getMaster] getName]]
+  if {$at < 0 || [get_property [get_pins $name/Y] slew_max] <= $route_leaf_edge} {
+    continue
+  }
+  set before [get_property [get_pins $name/Y] slew_max]
+  while {$at < [llength $leaf_sizes] - 1 && [get_property [get_pins $name/Y] slew_max] > $route_leaf_edge} {
+    incr at
+    replace_cell $name [lindex $leaf_sizes $at]
+  }
+  puts [format "route: leaf %s from %.1f ps to %.1f ps as %s" $name $before \
+    [get_property [get_pins $name/Y] slew_max] [lindex $leaf_sizes $at]]
+  incr resized
+}
+puts "route: $resized leaf buffers sized up on the global routes"
+
 # Repair timing on the global routes
 # Hold is repaired 15 ps past zero, because the fast corner lost about 6 ps between the
-# global routes and extraction.
-global_route -start_incremental
+# global routes and extraction. The repair buffers for the limits of Liberty and the
+# constraints alone: the router's own settings for this step come from the file that
+# TOP_ROUTE_SETTINGS names, which turns off its buffering against crosstalk (run
+# top-09-full-load).
+if {[info exists ::env(TOP_ROUTE_SETTINGS)] && $::env(TOP_ROUTE_SETTINGS) ne ""} {
+  source $::env(TOP_ROUTE_SETTINGS)
+  puts "route: settings from $::env(TOP_ROUTE_SETTINGS)"
+}
 repair_design
 repair_timing -setup -hold -hold_margin 15
 detailed_placement
