@@ -85,10 +85,13 @@ power-workloads-fault:
 # The placed netlist with its clock tree runs the full-load and idle tests as for the ratio
 # check, and the router's timer reads the dumps on placement estimates. Run it as
 # make power-placed POWER_BUILD=build/power-placed POWER_TOP_NETLIST=build/mte_top/cts.v.
+# For the routed top, add PLACED_ODB=build/mte_top/final/mte_top.odb and
+# PLACED_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules, with the final netlist.
 PLACED_ODB ?= $(TOP_BUILD)/cts.odb
+PLACED_RC_RULES ?=
 PLACED_LIBS = $(LIB_FILES) $(LIB_DIR)/fakeram_256x64.lib $(TOP_PART_SLOW_LIB)
 power_placed = WORKLOAD=$(1) LIBS="$(PLACED_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/mte_top.sdc \
-  ODB=$(PLACED_ODB) VCD=$(POWER_BUILD)/$(1).vcd SCOPE=mte_power_tb/bench/dut \
+  ODB=$(PLACED_ODB) RC_RULES=$(PLACED_RC_RULES) VCD=$(POWER_BUILD)/$(1).vcd SCOPE=mte_power_tb/bench/dut \
   laypnr -threads $(POWER_THREADS) -no_init -no_splash -exit scripts/power_placed.tcl > $(POWER_BUILD)/$(1)_placed.log 2>&1; \
   status=$$?; grep "^power_placed:" $(POWER_BUILD)/$(1)_placed.log; [ $$status -eq 0 ]
 
