@@ -46,6 +46,15 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # the two nets alternate every 5 um, which also gives each channel a strap of each net.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {5.0 - 0.544}] -pitch 10.0 \
   -offset [expr {2.5 - $core_x}]
+
+# One more VSS strap at the core's west edge
+# West of VSS's first strap at 7.5 um its rails ran 7 um to a dead end under the edge input
+# logic, the die's densest column, and the workloads' drop analysis found 17.7 mV on VSS at
+# the north-west corner against 6 mV under the strap (run top-09-full-load). A VSS strap
+# 1 um from the die's edge feeds those rails from both ends.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.0 -offset [expr {1.0 - $core_x}] \
+  -nets VSS -number_of_straps 1
+
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset $mesh_y_offset
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
