@@ -21,17 +21,17 @@ mte_top,bench_fail_latency_cycles,10
 mte_top,bench_power_from_ns,148399
 mte_top,bench_power_to_ns,150232
 mte_top,bench_record_cycles,256
-mte_top,cell_area_um2,2979.34
+mte_top,cell_area_um2,2930.86
 mte_top,core_area_um2,64569.5
 mte_top,die_area_um2,65205.8
 mte_top,excepted_endpoints,416
 mte_top,exceptions,10
-mte_top,hold_slack_ns,0.011504
+mte_top,hold_slack_ns,0.012421
 mte_top,max_delays_ns,10.8889
 mte_top,period_ns,0.8889
-mte_top,power_mw,92.0659
+mte_top,power_mw,91.9187
 mte_top,record_columns,1024
-mte_top,setup_slack_ns,0.077641
+mte_top,setup_slack_ns,0.055983
 mte_top,synth_cells,11912
 mte_top,timed_endpoints,18874
-mte_top,wire_length_um,283870
+mte_top,wire_length_um,293760

@@ -47,13 +47,18 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {5.0 - 0.544}] -pitch 10.0 \
   -offset [expr {2.5 - $core_x}]
 
-# One more VSS strap at the core's west edge
-# West of VSS's first strap at 7.5 um its rails ran 7 um to a dead end under the edge input
+# One more strap of each net in the west channel
+# The channel's rails end at the partitions' halo, 8.8 um from the die's edge, and each net
+# had one M7 strap there: VSS at 7.5 um, with its rails running 7 um west to a dead end, and
+# VDD at 2.5 um, with its rails running 6 um east to one. The channel holds the edge input
 # logic, the die's densest column, and the workloads' drop analysis found 17.7 mV on VSS at
-# the north-west corner against 6 mV under the strap (run top-09-full-load). A VSS strap
-# 1 um from the die's edge feeds those rails from both ends.
+# the north-west corner and then, with the VSS strap below, 14.6 mV on VDD at the south-west
+# corner (run top-09-full-load). A VSS strap 1 um and a VDD strap 6 um from the die's edge
+# leave no rail more than 2.3 um beyond a strap of its net.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.0 -offset [expr {1.0 - $core_x}] \
   -nets VSS -number_of_straps 1
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.0 -offset [expr {6.0 - $core_x}] \
+  -nets VDD -number_of_straps 1
 
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset $mesh_y_offset
