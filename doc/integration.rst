@@ -57,7 +57,9 @@ the rails and to the partitions.
      - Grid
    * - ``mte_top``
      - M1 and M2 rails; M7 straps 0.544 um wide, each net every 10 um in the band and
-       channels and every 5 um over the partitions; M8 and M9 mesh; bumps on M9
+       channels and every 5 um over the partitions, and in the west channel one more strap of
+       each net, VSS 1 um and VDD 6 um from the die's edge (release 1.2); M8 and M9 mesh;
+       bumps on M9
    * - ``mte_part``
      - M1 rails, M5 and M6 straps; 15 M6 supply pins of each net, 0.288 um wide, 5.4 um apart
 

@@ -58,6 +58,6 @@ rtl-01-idle-gates        2026-12-26  f324d98    RTL and bench, release 1.2      
 top-08-idle-gates        2026-12-26  54744c3    sign-off timing, top                 +62.6 ps   0      +11.7 ps  0         n/a                         46,310 um2
 release-04               2026-12-26  cc1bdf5    make signoff and release             +62.6 ps   0      +11.7 ps  0         0                           46,310 um2
 power-05-idle-breakdown  2026-12-26  cc1bdf5    power analysis, release 1.2          n/a        n/a    n/a       n/a       n/a                         n/a
-top-09-full-load         2026-12-27  229df9f    sign-off trials and record, top      +77.6 ps   0      +11.5 ps  0         0                           45,906 um2
+top-09-full-load         2026-12-27  a4f8a5f    sign-off trials and record, top      +56.0 ps   0      +12.4 ps  0         0                           45,857 um2
 =======================  ==========  =========  ===================================  =========  =====  ========  ========  ==========================  ==========
 
