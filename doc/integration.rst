@@ -163,9 +163,10 @@ Port budgets
 A budget is the share of the cycle that the chip takes outside the block, counted from the
 mean clock arrival at the block's port registers. Inputs are assumed to be driven by a
 ``BUFx4_ASAP7_75t_R`` and outputs to drive 10 fF. The slack of each group is the worst on the
-top of release 1.2 in run release-04. The edge inputs' setup slack is 35.5 ps, against
-79.3 ps in release 1.1, because their registers are now clocked ahead of the mean to save
-hold buffers, and their hold slack rose from 19.2 ps to 46.7 ps.
+top of release 1.2 in run release-05. The edge inputs' setup slack is 104.4 ps and their
+hold slack 24.9 ps, against 79.3 ps and 19.2 ps in release 1.1. The first top of release 1.2
+(run release-04) gave 35.5 ps and 46.7 ps, with its port registers within 41.8 ps of their
+mean clock arrival; in release-05 they come within 35.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -181,52 +182,52 @@ hold buffers, and their hold slack rose from 19.2 ps to 46.7 ps.
    * - ``edge_data``, ``edge_record_start``
      - 355 ps in
      - ``clk``
-     - +35.5
-     - +46.7
-     - +9,146.6
-     - +46.7
+     - +104.4
+     - +24.9
+     - +9,215.5
+     - +24.9
    * - ``trig_fail``
      - 400 ps out
      - ``clk``
-     - +159.5
-     - +45.4
-     - +9,270.6
-     - +45.4
+     - +81.8
+     - +70.9
+     - +9,192.9
+     - +70.9
    * - ``rdo_ready``
      - 445 ps in
      - ``clk``
-     - +34.5
-     - +64.1
-     - +9,145.6
-     - +64.1
+     - +53.3
+     - +54.1
+     - +9,164.4
+     - +54.1
    * - ``rdo_data``, ``rdo_valid``, ``rdo_last``
      - 445 ps out
      - ``clk``
-     - +106.2
-     - +36.6
-     - +9,217.3
-     - +36.6
+     - +72.6
+     - +86.9
+     - +9,183.7
+     - +86.9
    * - APB inputs and outputs
      - 4.5 ns in and out
      - ``pclk``
-     - +4,634.1
-     - +14.4
-     - +4,634.1
-     - +14.4
+     - +4,731.9
+     - +14.7
+     - +4,731.9
+     - +14.7
    * - ``scan_in``
      - 4 ns in (``shift``)
      - ``clk``, bit 9 ``pclk``
      - not timed
-     - +59.7
-     - +5,318.1
-     - +59.7
+     - +30.7
+     - +5,400.1
+     - +30.7
    * - ``scan_out``
      - 4 ns out (``shift``)
      - ``clk``, bit 9 ``pclk``
      - not timed
-     - +51.2
-     - +5,371.0
-     - +51.2
+     - +101.8
+     - +5,397.3
+     - +101.8
 
 Slacks are in ps, from flat timing across both levels (setup at SS, hold at FF). Each
 budget is measured from the clock pin of the register nearest the mean arrival, so a slack
@@ -299,7 +300,7 @@ model, so the three SPEF files of a level are identical.
 ``scripts/spef_total.py`` then sums the net totals and resistors of every SPEF and compares
 them with ``build/signoff/LEVEL/parasitics/SS.spef`` of the same build. The target fails if
 the total capacitance of any file differs by more than 0.1%, or if either file is missing or
-cannot be parsed, so run ``make signoff`` first. On the layouts of run release-04 the
+cannot be parsed, so run ``make signoff`` first. On the layouts of run release-05 the
 hand-off and sign-off files agree in their totals, as the table gives. The router's column is
 of release 1.0's top, whose nets differ from release 1.2's.
 
@@ -318,9 +319,9 @@ of release 1.0's top, whose nets differ from release 1.2's.
      - 5,024.0 kohm (+0.00%)
      - 18.5370 pF (+9.49%), 4,932.2 kohm (-1.83%)
    * - ``mte_top``
-     - 26,726
-     - 50.4671 pF (+0.00%)
-     - 10,604.2 kohm (+0.00%)
+     - 21,232
+     - 48.9439 pF (+0.00%)
+     - 9,219.4 kohm (+0.00%)
      - 57.8615 pF (+8.13%), 10,871.2 kohm (-1.34%)
 
 OpenRCX writes no net for an input port that reaches no pin (``ctl_last`` of the partition,

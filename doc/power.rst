@@ -8,7 +8,7 @@ gates stop the partitions without an enabled channel, and the top's own logic ta
 what is left, because its valid and level input registers and level trackers run at full
 rate in every workload. This page gives the power and the static drop of the three workloads of the
 specification (Workloads): full load, idle and partial load. Every figure is at SS (0.63 V,
-100 C) and comes from run release-04, which ``make power-workloads`` made from the routed
+100 C) and comes from run release-05, which ``make power-workloads`` made from the routed
 layouts of release 1.2 (the partition of release 1.0 and the top built from the gated RTL)
 and their sign-off parasitics, inside ``make signoff`` from a clean checkout. Figures that rest on the
 SRAMs' fixed power or on their typical-only views are marked as estimates.
@@ -72,7 +72,7 @@ Real banks leak when stopped. The kit's own views give 0.129 mW of leakage per b
 the second total of the power table adds for every stopped bank (1.29 mW for each stopped
 partition and 0.258 mW for the two log banks).
 
-.. list-table:: SRAM states in the power window, run release-04
+.. list-table:: SRAM states in the power window, run release-05
    :header-rows: 1
 
    * - Workload
@@ -95,7 +95,7 @@ The partition columns give the busiest copy: ``u_part3`` in full load and idle, 
 partial load ``u_part1``, the one copy whose channels the bench enables in the worst of the
 eight partial-load runs. The die adds the top and all four copies.
 
-.. list-table:: Power at SS (mW), run release-04
+.. list-table:: Power at SS (mW), run release-05
    :header-rows: 1
 
    * - Workload
@@ -106,40 +106,36 @@ eight partial-load runs. The die adds the top and all four copies.
      - Die cells
      - Die SRAMs (estimate)
      - Die total (estimate)
-     - Die total with stopped banks' leakage (estimate)
      - Cells against full load
    * - full load
      - 7.243
      - 14.0
-     - 7.383
+     - 6.563
      - 2.8
-     - 35.855
+     - 35.037
      - 58.8
-     - 94.66
-     - 94.66
+     - 93.84
      - reference
    * - idle
-     - 0.151
+     - 0.150
      - 0.0
-     - 3.273
+     - 2.617
      - 0.0
-     - 3.873
+     - 3.216
      - 0.0
-     - 3.87
-     - 9.29
-     - 10.8%
+     - 3.22
+     - 9.2%
    * - partial load
      - 7.216
      - 14.0
-     - 4.738
+     - 4.025
      - 2.8
-     - 12.423
+     - 11.710
      - 16.8
-     - 29.22
-     - 33.09
-     - 34.6%
+     - 28.51
+     - 33.4%
 
-.. list-table:: Partition copies at SS, cells + SRAMs (mW), run release-04
+.. list-table:: Partition copies at SS, cells + SRAMs (mW), run release-05
    :header-rows: 1
 
    * - Workload
@@ -148,7 +144,7 @@ eight partial-load runs. The die adds the top and all four copies.
      - u_part2
      - u_part3
    * - full load
-     - 7.107 + 14.0
+     - 7.108 + 14.0
      - 7.088 + 14.0
      - 7.034 + 14.0
      - 7.243 + 14.0
@@ -156,7 +152,7 @@ eight partial-load runs. The die adds the top and all four copies.
      - 0.150 + 0.0
      - 0.150 + 0.0
      - 0.150 + 0.0
-     - 0.151 + 0.0
+     - 0.150 + 0.0
    * - partial load
      - 0.156 + 0.0
      - 7.216 + 14.0
@@ -168,29 +164,29 @@ The bench draws its partition from the seed and then takes ``+partial_partition=
 seed's later draws stay as they were. The ratio check also checks that each run's clocked
 partition is the one it asked for.
 
-.. list-table:: Partial load by partition, standard-cell power at SS, run release-04
+.. list-table:: Partial load by partition, standard-cell power at SS, run release-05
    :header-rows: 1
 
    * - Partition
      - Seed 3
      - Seed 13
    * - ``u_part0``
-     - 12.000 mW, 33.5%
-     - 12.008 mW, 33.5%
+     - 11.258 mW, 32.1%
+     - 11.266 mW, 32.2%
    * - ``u_part1``
-     - 12.419 mW, 34.6%
-     - 12.424 mW, 34.6%
+     - 11.704 mW, 33.4%
+     - 11.710 mW, 33.4%
    * - ``u_part2``
-     - 11.970 mW, 33.4%
-     - 11.963 mW, 33.4%
+     - 11.305 mW, 32.3%
+     - 11.301 mW, 32.3%
    * - ``u_part3``
-     - 12.396 mW, 34.6%
-     - 12.397 mW, 34.6%
+     - 11.649 mW, 33.2%
+     - 11.652 mW, 33.3%
 
-Standard-cell power in idle is 10.8% of full load (limit 15%, release goal 12.5%), and in
-partial load at most 34.6% (limit 40%), with ``u_part1`` and seed 13, as the ratio check
+Standard-cell power in idle is 9.2% of full load (limit 15%, release goal 12.5%), and in
+partial load at most 33.4% (limit 40%), with ``u_part1`` and seed 13, as the ratio check
 measures them. Release 1.1 gave 13.6% and 36.8% (run release-02). The log SRAMs stop in
-idle, so die power in idle is 3.87 mW, or 9.29 mW with the kit's leakage of the 42 stopped
+idle, so die power in idle is 3.22 mW, or 8.63 mW with the kit's leakage of the 42 stopped
 banks. The seed moves a run by less than 0.01 mW. ``u_part1`` and ``u_part3`` take about 0.4 mW more
 than the other two, all of it in the top's own cells. The stopped partitions take 0.15 mW
 each, their clock tree's leakage and the inputs that still switch. The SRAM columns and
@@ -199,7 +195,7 @@ totals are estimates, because they rest on the fixed figures.
 Static drop
 ===========
 
-.. list-table:: Worst static drop (mV, estimates), run release-04
+.. list-table:: Worst static drop (mV, estimates), run release-05
    :header-rows: 1
 
    * - Workload
@@ -214,30 +210,30 @@ Static drop
    * - full load
      - 2.00
      - 1.15
-     - 8.11
-     - 11.32
-     - 10.11
-     - 12.47
-     - 12.64 (2.01%) at x1.25
-     - 15.58 (2.47%) at x1.25
+     - 6.94
+     - 8.80
+     - 8.94
+     - 9.95
+     - 11.18 (1.77%) at x1.25
+     - 12.44 (1.97%) at x1.25
    * - idle
      - 0.28
-     - 0.41
-     - 4.62
-     - 4.52
-     - 4.90
-     - 4.93
-     - 4.90 (0.78%)
-     - 4.93 (0.78%)
+     - 0.40
+     - 5.02
+     - 2.96
+     - 5.30
+     - 3.36
+     - 5.30 (0.84%)
+     - 3.36 (0.53%)
    * - partial load
      - 2.00
      - 1.15
      - 6.90
      - 7.77
-     - 8.90
-     - 8.92
-     - 8.90 (1.41%)
-     - 8.92 (1.42%)
+     - 8.89
+     - 8.91
+     - 8.89 (1.41%)
+     - 8.91 (1.41%)
 
 The drops are estimates, because they rest on the fixed SRAM figures. Full load is judged at
 1.25 times its power against 3% per rail (18.9 mV). Idle and partial load are judged at
@@ -245,21 +241,22 @@ their own power against the same limit. The sign-off bars of each level (0.4% in
 partition and 2.0% at the top, at the workload's own power) hold only for full load and are
 not judged here.
 
-Full load is the worst case on both rails, at 2.01% (VDD) and 2.47% (VSS) of the supply,
+Full load is the worst case on both rails, at 1.77% (VDD) and 1.97% (VSS) of the supply,
 against 1.81% and 1.98% in release 1.1. The sign-off runs' own drops give 1.78% and 1.97%
 (``make ir-total``). Both runs count the log banks at 1.4 mW each and every partition copy at
-about 21.2 mW. They differ in the top's own cells: 7.38 mW here and 5.28 mW in the top's
+about 21.2 mW. They differ in the top's own cells: 6.56 mW here and 4.54 mW in the top's
 sign-off run, because the timer here sees the partitions' netlists behind their pins and
-counts the switching of the boundary nets into the top. The top's worst VDD drop lies in the
-west channel, among the edge input registers' buffers (8.1 mV), and its worst VSS drop at the
-die's south-west corner, at a slew buffer of the edge inputs (11.3 mV), where release 1.1's
-was at the supply pin of ``u_part0``. The west channel holds 1,707 hold buffers on the edge
-inputs in release 1.2 against 1,283, which the corner's rows, far from a bump, feed. In partial load the one
-active copy draws about as much as in full load, so the partition's drop is the same, and the
-top's worst drop moves to that copy's supply pins. In idle the top's worst drop is in the west
-channel on both rails (4.6 mV on VDD, 4.5 mV on VSS), because the valid and level input
-registers, the level trackers and the edge inputs' buffers there run at full rate in every
-workload.
+counts the switching of the boundary nets into the top. The top's worst drop lies at the
+supply pins of the partition copies, 6.9 mV on VDD at ``u_part1`` and 8.8 mV on VSS at
+``u_part0``, as in release 1.1. The west channel, which holds the edge inputs' registers and
+buffers, has one more M7 strap of each net in release 1.2: with one strap of each net there,
+rails ran up to 7 um beyond a strap of their net, and the workloads' analysis found up to
+17.7 mV in the channel's corner rows (run top-09-full-load). In partial load the one active
+copy draws about as much as in full load, so the partition's drop is the same, and the top's
+worst drop moves to that copy's supply pins. In idle the top's worst VDD drop is 5.0 mV in the
+band between the two log banks and its worst VSS drop 3.0 mV in the west channel, beside
+the edge input registers, the level trackers and their buffers, which run at full rate in
+every workload.
 
 Each map shows the worst drop per 1 um bin of one level, from dark blue (0) through green and
 yellow to red at the level's sign-off bar at the workload's own power (2.52 mV in a partition,
@@ -315,7 +312,7 @@ and adds each macro's ``[power] macro_mw`` to every instance of it, whether or n
 instance is clocked or accessed. Its figures therefore assume every SRAM active through the
 whole window.
 
-.. list-table:: Sign-off's full-load power (mW, estimates), run release-04
+.. list-table:: Sign-off's full-load power (mW, estimates), run release-05
    :header-rows: 1
 
    * - Level
@@ -327,7 +324,7 @@ whole window.
      - 14.03
      - 2 x 1.0 and 8 x 1.5 from ``macro_mw``, and 0.03 of switching on the banks' outputs
    * - ``mte_top``
-     - 92.65
+     - 91.92
      - 87.38
      - 4 x 21.14 (each partition copy at the partition run's own power) and 2 x 1.4 from
        ``macro_mw``
