@@ -650,6 +650,12 @@ use M1 rails and M5 and M6 straps, with M5 crossing the SRAMs' M4 supply stripes
 partition's drop analysis takes its sources at the M7 landing points, so the drop along its M6
 counts in its own share.
 
+In the channels the top's rails run only between the partitions' halos, so a rail there is
+fed by the straps that cross it in the channel. The west channel, which holds the edge input
+registers and their buffers, has one more M7 strap of each net (VSS 1 um and VDD 6 um from
+the die's edge, release 1.2), so that no rail there runs more than about 2.3 um beyond a
+strap of its net (run top-09-full-load).
+
 The requirements allow a static drop of 3% per rail at 1.25 times full-load power. Because the
 drops of the two levels add, the limit is split as 2.5% at the top and 0.5% in a partition.
 The top takes the larger share because its M9, M8 and M7 carry the whole die's current from
