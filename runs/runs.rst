@@ -59,5 +59,6 @@ top-08-idle-gates        2026-12-26  54744c3    sign-off timing, top            
 release-04               2026-12-26  cc1bdf5    make signoff and release             +62.6 ps   0      +11.7 ps  0         0                           46,310 um2
 power-05-idle-breakdown  2026-12-26  cc1bdf5    power analysis, release 1.2          n/a        n/a    n/a       n/a       n/a                         n/a
 top-09-full-load         2026-12-27  a4f8a5f    sign-off trials and record, top      +56.0 ps   0      +12.4 ps  0         0                           45,857 um2
+power-06-idle-breakdown  2026-12-27  a4f8a5f    power analysis, release 1.2          n/a        n/a    n/a       n/a       n/a                         n/a
+release-05               2026-12-27  a4f8a5f    make signoff and release             +56.0 ps   0      +12.4 ps  0         0                           45,857 um2
 =======================  ==========  =========  ===================================  =========  =====  ========  ========  ==========================  ==========
-
