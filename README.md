@@ -13,66 +13,64 @@ each checking four channels, and the spine logic between them.
 
 ## Status
 
-**Release 1.2** is commit 7b6f963 (release notes in [doc/release-1.2.rst](doc/release-1.2.rst)).
+**Release 1.2** is commit a4f8a5f (release notes in [doc/release-1.2.rst](doc/release-1.2.rst)).
 It cuts idle power with a clock gate for each log SRAM and gates for the stage 1 position
-bits, on a top built again from its RTL, and the partition's timing models are now timed on
-sign-off's extraction. Ports and registers are those of **release 1.1**, commit 62882bb
-([doc/release-1.1.rst](doc/release-1.1.rst)), which added `TRIG_EN`; **release 1.0** is
-commit 588c7d7 ([doc/release-1.0.rst](doc/release-1.0.rst)). To rebuild either, check out
+bits, on a top built again from its RTL without the router's crosstalk cures and with one
+more M7 strap of each net in the west channel, and the partition's timing models are now
+timed on sign-off's extraction. Ports and registers are those of **release 1.1**, commit
+62882bb ([doc/release-1.1.rst](doc/release-1.1.rst)), which added `TRIG_EN`; **release 1.0**
+is commit 588c7d7 ([doc/release-1.0.rst](doc/release-1.0.rst)). To rebuild either, check out
 its commit and run `make signoff` there. The partition's GDS is release 1.0's, byte for byte.
 
-`make signoff` from a clean checkout of commit cc1bdf5 took 63 min 32 s (run release-04). Both
-levels ended with SIGNOFF PASS, with the locked testbench and limits compared, and every
-check of the project's own passed but the release goals' check, which commit 7b6f963 then
-let read `tb/pending`; run again on the same build it ended OPEN. Commits after 7b6f963
-change records and documents alone. Of release 1.2's own power goals, die idle power
-(3.87 mW, goal 5.0 mW), the idle ratio (10.8%, goal 12.5%) and partial load (34.6%, goal at
-most release 1.1's 36.8%) are met. Die power at full load is 94.66 mW against the goal of
-release 1.1's 94.44 mW, and that goal stays open in `tb/pending` (run top-08-idle-gates).
-`signoff run --release` then passed at both levels (run release-04).
+`make signoff` from a clean checkout of commit a4f8a5f took 54 min 32 s and ended with exit 0
+(run release-05). Both levels ended with SIGNOFF PASS, with the locked testbench and limits
+compared and `tb/pending` empty, and every check of the project's own passed. All four of
+release 1.2's own power goals are met: die idle power 3.22 mW (goal 5.0 mW), the idle ratio
+9.2% (goal 12.5%), partial load at most 33.4% (goal at most release 1.1's 36.8%) and die
+power at full load 93.84 mW (goal at most release 1.1's 94.44 mW). `make release` then ran `signoff run --release` at both levels and every own check on its planted fault, and passed (run release-05).
+Commits after a4f8a5f change records and documents alone; the figures below are from run
+release-05.
 
 Still open, and not sign-off items:
 
-- Die power at full load is 0.22 mW over release 1.1's: the position gates' own subtrees and
-  the hold buffers that remain on the edge input paths (`tb/pending`).
 - Power, drop and every path through an SRAM rest on the kit's example SRAMs, with
   typical-only views, no layout and the specification's fixed power figures, so they are
   estimates.
-- The port registers come within 41.8 ps of their mean clock arrival, against 44.4 ps,
-  because the edge input registers are clocked ahead of the mean to save hold buffers.
 - The gate checks run in an extra testbench, because the sign-off design check allows no
   `bind` in the locked testbench, so they count in coverage and mutants but not at a release,
-  where the mutant that holds the new gates open survives (runs tests-01-gates, release-04).
-- Input hold on the edge bits still takes delay buffers: 1,707 against release 1.1's 1,283,
-  because the gated position registers are clocked later (run top-08-idle-gates).
-- The DRC check runs the deck on sampled windows: the draws of the release reached 84 of the partition's 117 windows and 280 of the top's 672, every draw without a marker outside the stock classes (run release-04).
+  where the mutant that holds the new gates open survives (runs tests-01-gates, release-05).
+- Input hold on the edge bits still takes delay buffers: 1,268, against release 1.1's 1,283
+  (run power-06-idle-breakdown).
+- The port registers come within 35.2 ps of their mean clock arrival, against 44.4 ps,
+  because the edge input registers are clocked ahead of the mean to save hold buffers.
+- The DRC check runs the deck on sampled windows: the draws of the release reached 81 of the partition's 117 windows and 269 of the top's 672, every draw without a marker outside the stock classes (run release-05, which lists the windows not reached).
 
 | target | limit | partition | top | run |
 |---|---|---|---|---|
-| setup slack at SS, 5% OCV, 27 ps uncertainty | >= 0 at 0.8889 ns | +27.4 ps | +62.6 ps | release-04 |
-| hold slack at FF, 8 ps uncertainty | >= 0 | +10.0 ps | +11.7 ps | release-04 |
-| flat timing, func and shift at SS and FF | >= 0 | | setup +29.7 ps, hold +10.0 ps | release-04 |
-| clock skew | 80 ps in a partition, 100 ps flat | 23.6 ps | 90.5 ps flat at SS over 15,256 register clock pins | release-04 |
-| port registers' clock skew | <= 44.4 ps | 13.9 ps | 41.8 ps | release-04 |
-| clock slew at TT | <= 60 ps | 24.5 ps | 45.3 ps | release-04 |
-| top port budgets, func: edge in 355 ps, trig out 400 ps, readout 445 ps, APB 4.5 ns | slack >= 0 | | setup +35.5, +159.5, +106.2 (ready +34.5), +4,634.1 ps; hold +46.7, +45.4, +36.6 (ready +64.1), +14.4 ps | release-04, flat |
-| top port budgets, shift: scan in and out 4 ns | slack >= 0 | | setup +5,318.1 and +5,371.0 ps; hold +59.7 and +51.2 ps | release-04, flat |
+| setup slack at SS, 5% OCV, 27 ps uncertainty | >= 0 at 0.8889 ns | +27.4 ps | +56.0 ps | release-05 |
+| hold slack at FF, 8 ps uncertainty | >= 0 | +10.0 ps | +12.4 ps | release-05 |
+| flat timing, func and shift at SS and FF | >= 0 | | setup +29.7 ps, hold +10.0 ps | release-05 |
+| clock skew | 80 ps in a partition, 100 ps flat | 23.6 ps | 69.9 ps flat at SS over 15,256 register clock pins | release-05 |
+| port registers' clock skew | <= 44.4 ps | 13.9 ps | 35.2 ps | release-05 |
+| clock slew at TT | <= 60 ps | 24.5 ps | 41.1 ps | release-05 |
+| top port budgets, func: edge in 355 ps, trig out 400 ps, readout 445 ps, APB 4.5 ns | slack >= 0 | | setup +104.4, +81.8, +72.6 (ready +53.3), +4,731.9 ps; hold +24.9, +70.9, +86.9 (ready +54.1), +14.7 ps | release-05, flat |
+| top port budgets, shift: scan in and out 4 ns | slack >= 0 | | setup +5,400.1 and +5,397.3 ps; hold +30.7 and +101.8 ps | release-05, flat |
 | fail-flag latency | <= 12 cycles | 10 cycles | | bench, workload |
 | columns per cycle, record time | 2 to 4, product <= 1,026 | 4, 256 cycles | | bench, workload |
-| standard-cell power in idle | <= 15% of full load (release goal 12.5%) | | 10.8% | release-04 |
-| standard-cell power, one partition active | <= 40% of full load | | at most 34.6% (each partition, seeds 3 and 13) | release-04 |
-| die power in idle (release goal 5.0 mW) | | | 3.87 mW, log SRAMs stopped | release-04 (estimate) |
-| static drop at workload power | 0.4% partition, 2.0% top | 0.318% | 1.397% | release-04 |
-| drop of both levels at 1.25 x full load | <= 3% per rail | | VDD 1.778%, VSS 1.973% | release-04 |
-| power at SS, full load | | 21.14 mW | 92.65 mW, die 94.66 mW by workload | release-04 (estimates) |
-| SLVT share, flops LVT or RVT | <= 25% | 7.2% | 5.2% | release-04 |
-| scan chains | <= 500 flops | 8 x 354 | 8 x 437, 429, 85 (pclk) | release-04 |
-| router violations, DRC markers outside stock classes | 0 | 0, 0 | 0, 0 | release-04 |
-| RTL coverage, lines and branches | >= 90% | 100%, 98.9% | 99.6%, 95.9% | release-04 |
-| mutants caught, all and control | >= 85%, >= 70% | 100%, 85% | 96.7%, 90% | release-04 |
-| cells | <= 36,000 | 11,689 | 11,900 own, 58,656 in all levels | release-04 |
-| channel widths, pin sides, routing layers | 10 um; sides as planned; signals to M7 (top), M6 (partition) | as planned, M2 to M6 | west 9.984, middle 9.990, east 9.990, south 9.972, north 9.990 um; M2 to M7 | release-04, floorplan check |
-| die area goal | <= 10,340 and 65,210 um2 | 10,337 um2 | 65,206 um2 | release-04 |
+| standard-cell power in idle | <= 15% of full load (release goal 12.5%) | | 9.2% | release-05 |
+| standard-cell power, one partition active | <= 40% of full load | | at most 33.4% (each partition, seeds 3 and 13) | release-05 |
+| die power in idle (release goal 5.0 mW) | | | 3.22 mW, log SRAMs stopped | release-05 (estimate) |
+| static drop at workload power | 0.4% partition, 2.0% top | 0.318% | 1.395% | release-05 |
+| drop of both levels at 1.25 x full load | <= 3% per rail | | VDD 1.778%, VSS 1.969% (workloads' own power: 1.774%, 1.975%) | release-05 |
+| power at SS, full load (release goal: die at most 94.44 mW) | | 21.14 mW | 91.92 mW, die 93.84 mW by workload | release-05 (estimates) |
+| SLVT share, flops LVT or RVT | <= 25% | 7.2% | 1.1% | release-05 |
+| scan chains | <= 500 flops | 8 x 354 | 8 x 437, 429, 85 (pclk) | release-05 |
+| router violations, DRC markers outside stock classes | 0 | 0, 0 | 0, 0 | release-05 |
+| RTL coverage, lines and branches | >= 90% | 100%, 98.9% | 99.6%, 95.9% | release-05 |
+| mutants caught, all and control | >= 85%, >= 70% | 100%, 85% | 96.7%, 90% | release-05 |
+| cells | <= 36,000 | 11,689 | 11,900 own, 58,656 in all levels | release-05 |
+| channel widths, pin sides, routing layers | 10 um; sides as planned; signals to M7 (top), M6 (partition) | as planned, M2 to M6 | west 9.984, middle 9.990, east 9.990, south 9.972, north 9.990 um; M2 to M7 | release-05, floorplan check |
+| die area goal | <= 10,340 and 65,210 um2 | 10,337 um2 | 65,206 um2 | release-05 |
 
 ## Using the repository
 
