@@ -203,9 +203,10 @@ change. Test names are runs of the top-level testbench (``+test=NAME``).
      - Fixed in the specification (Idle power): the two gates' figures assume the 1,283
        hold buffers, and the last row is the most that fewer can save. The earlier clocks
        are a layout step of their own, timed at both corners with the position gates in the
-       clock path and held 30 ps inside the mean on the placement. The routed top keeps
+       clock path and held 30 ps inside the mean on the placement. The first routed top kept
        1,707 edge hold buffers (2,880 in all) and a port register skew of 41.8 ps (run
-       top-08-idle-gates).
+       top-08-idle-gates); the released top keeps 1,268 (2,553 in all) and 35.2 ps (runs
+       power-06-idle-breakdown, release-05).
      - flat timing on the routed top (port register skew and input hold at FF), and the
        count of hold buffers on ``edge_data`` in the idle breakdown
    * - G2
