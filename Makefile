@@ -477,22 +477,24 @@ release-bars:
 	signoff run signoff/mte_top.toml --release -j $(SIGNOFF_THREADS) --out build/release/mte_top
 
 # DRC window coverage of one level
-# Runs further DRC draws of DRC_LEVEL (mte_part or mte_top), three at a time, until the draws in
-# build/drc reach every window of the level or COVER_MINUTES are up, then counts their windows
-# with those of COVER_EXTRA.
-# A draw starts only if it can end in the time left, at COVER_DRAW_MINUTES a draw, and only
+# Runs further DRC draws of DRC_LEVEL (mte_part or mte_top), COVER_JOBS at a time with two
+# threads each, until the draws in build/drc reach every window of the level or COVER_MINUTES
+# are up, then counts their windows with those of COVER_EXTRA.
+# A draw starts only if it can end in the time left, at COVER_DRAW_MINUTES a draw (run
+# release-05's draws took 9 to 11 minutes on the partition and 43 on the top), and only
 # while build/drc/DRC_LEVEL.stop is absent. Full coverage writes that file, and you can write it
 # to end the draws early.
 DRC_LEVEL := mte_part
 COVER_SEEDS := $(shell seq 15 80)
+COVER_JOBS := 3
 COVER_MINUTES := 120
 COVER_EXTRA :=
 cover_tree_mte_part := .
 cover_config_mte_part := signoff/mte_part.toml
-cover_minutes_mte_part := 8
+cover_minutes_mte_part := 11
 cover_tree_mte_top := .
 cover_config_mte_top := signoff/mte_top.toml
-cover_minutes_mte_top := 35
+cover_minutes_mte_top := 45
 COVER_DRAW_MINUTES = $(cover_minutes_$(DRC_LEVEL))
 cover_count = $(STREAM_PYTHON) scripts/drc_windows.py $(COVER_EXTRA) $$(for done in build/drc/$(DRC_LEVEL)_seed*/done; do echo $${done%done}drc; done)
 
@@ -502,7 +504,7 @@ drc-cover:
 	@mkdir -p build/drc
 	@rm -f build/drc/$(DRC_LEVEL).stop
 	@export COVER_END=$$(( $$(date +%s) + 60 * $(COVER_MINUTES) )); \
-	printf '%s\n' $(COVER_SEEDS) | xargs -P 3 -n 1 bash -c ' \
+	printf '%s\n' $(COVER_SEEDS) | xargs -P $(COVER_JOBS) -n 1 bash -c ' \
 	  out=build/drc/$(DRC_LEVEL)_seed$$0; \
 	  [ -e build/drc/$(DRC_LEVEL).stop ] && exit 0; \
 	  [ $$(( $$(date +%s) + 60 * $(COVER_DRAW_MINUTES) )) -le $$COVER_END ] || { echo "drc-cover: seed $$0 not started, too little time left"; exit 0; }; \
