@@ -84,7 +84,9 @@ limits compared at both levels and ``tb/pending`` empty. Every check of the proj
 passed, among them the partition's GDS against run release-01's hash, the workloads' drop
 at 1.25 times full load, and all four of the release's power goals. ``make release`` then ran
 ``signoff run --release`` at both levels and every own check's planted fault on the same
-build (run release-05). The later commits change records and documents alone.
+build (run release-05). The later commits change records, documents and the DRC draw
+target alone. A clean checkout of commit 90f4374, built again on a newly started machine,
+gave the same sign-off figures (run release-06-drc-cover).
 
 ================================================  ===================  ===================
 figure                                            release 1.1          release 1.2
@@ -137,7 +139,10 @@ Estimates and open items
 * The SRAMs are the kit's example macros, with typical-only timing views and no layout.
   Every power and drop figure, and every path through an SRAM, is an estimate until the
   chip's memories replace them.
-* The DRC check runs the deck on sampled windows: the draws of the release reached 81 of the partition's 117 windows and 269 of the top's 672, every draw without a marker outside the stock classes (run release-05, which lists the windows not reached).
+* The DRC check runs the deck on sampled windows. Further draws of the release's layouts
+  reached 86 of the partition's 117 windows and 590 of the top's 672, every draw without a
+  marker outside the stock classes, and 31 and 82 windows have not been run through the deck
+  (run release-06-drc-cover, which lists them).
 * Three mutants of the top and three of the partition survive, each with its written reason
   (run mutants-01-survivors). The new record-demand mutant, which holds the new gates open,
   is caught by the gate checks in ``make signoff`` and survives the release bars, which run

@@ -61,4 +61,5 @@ power-05-idle-breakdown  2026-12-26  cc1bdf5    power analysis, release 1.2     
 top-09-full-load         2026-12-27  a4f8a5f    sign-off trials and record, top      +56.0 ps   0      +12.4 ps  0         0                           45,857 um2
 power-06-idle-breakdown  2026-12-27  a4f8a5f    power analysis, release 1.2          n/a        n/a    n/a       n/a       n/a                         n/a
 release-05               2026-12-27  a4f8a5f    make signoff and release             +56.0 ps   0      +12.4 ps  0         0                           45,857 um2
+release-06-drc-cover     2026-12-27  90f4374    make signoff and DRC draws           +56.0 ps   0      +12.4 ps  0         0                           45,857 um2
 =======================  ==========  =========  ===================================  =========  =====  ========  ========  ==========================  ==========

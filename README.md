@@ -28,8 +28,10 @@ compared and `tb/pending` empty, and every check of the project's own passed. Al
 release 1.2's own power goals are met: die idle power 3.22 mW (goal 5.0 mW), the idle ratio
 9.2% (goal 12.5%), partial load at most 33.4% (goal at most release 1.1's 36.8%) and die
 power at full load 93.84 mW (goal at most release 1.1's 94.44 mW). `make release` then ran `signoff run --release` at both levels and every own check on its planted fault, and passed (run release-05).
-Commits after a4f8a5f change records and documents alone; the figures below are from run
-release-05.
+Commits after a4f8a5f change records, documents and the DRC draw target alone; the figures
+below are from run release-05. A clean checkout of commit 90f4374, built again on a newly
+started machine, gave the same sign-off figures and passed `make signoff` in 57 min 13 s (run
+release-06-drc-cover).
 
 Still open, and not sign-off items:
 
@@ -43,7 +45,10 @@ Still open, and not sign-off items:
   (run power-06-idle-breakdown).
 - The port registers come within 35.2 ps of their mean clock arrival, against 44.4 ps,
   because the edge input registers are clocked ahead of the mean to save hold buffers.
-- The DRC check runs the deck on sampled windows: the draws of the release reached 81 of the partition's 117 windows and 269 of the top's 672, every draw without a marker outside the stock classes (run release-05, which lists the windows not reached).
+- The DRC check runs the deck on sampled windows. Further draws of the release's layouts
+  reached 86 of the partition's 117 windows and 590 of the top's 672, every draw without a
+  marker outside the stock classes, and 31 and 82 windows have not been run through the deck
+  (run release-06-drc-cover, which lists them).
 
 | target | limit | partition | top | run |
 |---|---|---|---|---|
@@ -65,7 +70,7 @@ Still open, and not sign-off items:
 | power at SS, full load (release goal: die at most 94.44 mW) | | 21.14 mW | 91.92 mW, die 93.84 mW by workload | release-05 (estimates) |
 | SLVT share, flops LVT or RVT | <= 25% | 7.2% | 1.1% | release-05 |
 | scan chains | <= 500 flops | 8 x 354 | 8 x 437, 429, 85 (pclk) | release-05 |
-| router violations, DRC markers outside stock classes | 0 | 0, 0 | 0, 0 | release-05 |
+| router violations, DRC markers outside stock classes | 0 | 0, 0 (86 of 117 windows drawn) | 0, 0 (590 of 672 windows drawn) | release-05, release-06-drc-cover |
 | RTL coverage, lines and branches | >= 90% | 100%, 98.9% | 99.6%, 95.9% | release-05 |
 | mutants caught, all and control | >= 85%, >= 70% | 100%, 85% | 96.7%, 90% | release-05 |
 | cells | <= 36,000 | 11,689 | 11,900 own, 58,656 in all levels | release-05 |
