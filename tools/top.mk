@@ -138,8 +138,15 @@ $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_PART_SLOW_LIB) 
   $(addprefix flow/top/,corners.tcl cts.tcl) FORCE
 	$(call stamp,$(PNR_VERSION) $(TOP_LAYOUT_LIBS) $(TOP_FAST_LIBS) $(TOP_DONT_USE) $(TOP_WIDE_THREADS))
 
+# Balance the tree on the slow model
+# The tree builder takes the partitions' insertion delay from the models of the corner read
+# last, the fast one, and so clocked the partitions' registers 80 ps after the top's at SS
+# (flat spread 121 ps, run trial-03-period). The tree stage reads the slow model at both
+# corners, and the route stage repairs hold again on the fast one.
+TOP_TREE_FAST_LIBS = $(call top_libs,FF,LVT RVT SLVT) $(TOP_LIB_DIR)/fakeram_256x64.lib $(TOP_PART_SLOW_LIB)
+
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts
-	@$(TOP_CORNER_ENV) $(LAYPNR_TOP_WIDE) -log $(TOP_BUILD)/cts.log flow/top/cts.tcl > /dev/null \
+	@$(TOP_CORNER_ENV) TOP_FAST_LIBS="$(TOP_TREE_FAST_LIBS)" $(LAYPNR_TOP_WIDE) -log $(TOP_BUILD)/cts.log flow/top/cts.tcl > /dev/null \
 	  || { tail -40 $(TOP_BUILD)/cts.log; exit 1; }
 	@grep "^cts:\|CTS-0911\|^Design area" $(TOP_BUILD)/cts.log
 
