@@ -460,6 +460,25 @@ port-paths:
 	mkdir -p $(PORT_BUILD)
 	$(call port_paths,top,$(TOP_FINAL),build/signoff/mte_top/parasitics/SS.spef)
 
+# Worst paths by group at SS
+# Times both routed levels flat in func, on parasitics extracted here with sign-off's rules,
+# and reports the worst path into each unit and port group (run trial-03-period).
+GROUP_BUILD := build/path-groups
+GROUP_LEFS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TOP_PART_LEF)
+
+.PHONY: path-groups
+path-groups:
+	mkdir -p $(GROUP_BUILD)
+	HANDOFF_LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" HANDOFF_DEF=$(PART_FINAL).def HANDOFF_SPEFS=$(GROUP_BUILD)/mte_part.spef \
+	  $(VIEW_TIMER) flow/handoff/parasitics.tcl > $(GROUP_BUILD)/part_parasitics.log 2>&1
+	HANDOFF_LEFS="$(GROUP_LEFS)" HANDOFF_DEF=$(TOP_FINAL).def HANDOFF_SPEFS=$(GROUP_BUILD)/mte_top.spef \
+	  $(VIEW_TIMER) flow/handoff/parasitics.tcl > $(GROUP_BUILD)/top_parasitics.log 2>&1
+	LIBS="$(call flat_libs,SS)" CORNER=SS THREADS=$(FLAT_THREADS) SDC=constraints/mte_top.sdc \
+	  PART_NETLIST=$(PART_FINAL).v TOP_NETLIST=$(TOP_FINAL).v \
+	  PART_SPEF=$(GROUP_BUILD)/mte_part.spef TOP_SPEF=$(GROUP_BUILD)/mte_top.spef \
+	  $(FLAT_TIMER) scripts/path_groups.tcl > $(GROUP_BUILD)/groups.rpt 2>&1 || { tail -5 $(GROUP_BUILD)/groups.rpt; exit 1; }
+	@grep "^path_groups:" $(GROUP_BUILD)/groups.rpt
+
 # The release: sign-off with the release bars, and the own checks' planted faults
 # Run after make signoff. make drc-cover below draws further DRC windows.
 .PHONY: release release-bars release-faults

@@ -14,7 +14,7 @@ if {[info exists SIGNOFF_MODE]} {
 if {$mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
 } else {
-  create_clock -name clk -period 888.9 [get_ports clk]
+  create_clock -name clk -period 800 [get_ports clk]
 }
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -48,16 +48,17 @@ set_load 18 [all_outputs]
 # budget is the top's share of the cycle, counted from the mean clock arrival at this
 # partition's registers. Each is the most that the routed top gave any of the four
 # partitions at SS, rounded up with 30 to 70 ps to spare, and the partition has the rest.
-# The early budgets hold at FF with at least 10 ps to spare.
+# The early budgets hold at FF with at least 10 ps to spare. The edge and band budgets were
+# cut for the 0.800 ns clock from what the trial's routed top gave (run trial-03-period).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Edge stream, west side
 # The eastern partitions take their edges from distribution registers in the west channel,
-# over about 200 um of band and middle channel, and got them up to 569 ps after the mean.
+# over about 200 um of band and middle channel, and got them up to 411 ps after the mean.
 # The western partitions sit across a channel of 10 um from those registers.
 set edge_inputs [get_ports {edge_*}]
-set_input_delay {*}$outside -max 620 $edge_inputs
+set_input_delay {*}$outside -max 460 $edge_inputs
 set_input_delay {*}$outside -min -5 $edge_inputs
 
 # Scan enable
@@ -76,9 +77,9 @@ set_input_delay {*}$outside -min -5 $reset_inputs
 
 # Spine band inputs, south side
 # Framer control, configuration and readout requests fan out from the spine to all four
-# partitions and arrived up to 501 ps after the mean.
+# partitions and arrived up to 424 ps after the mean.
 set band_inputs [get_ports {ctl_active ctl_first ctl_last ctl_base* ctl_step* ctl_chan_en* cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_clear rdo_valid rdo_col* rdo_clear}]
-set_input_delay {*}$outside -max 560 $band_inputs
+set_input_delay {*}$outside -max 470 $band_inputs
 set_input_delay {*}$outside -min -5 $band_inputs
 
 # Root clock gate enable
@@ -101,14 +102,14 @@ set_output_delay {*}$outside -min -40 $band_outputs
 # Scan chain ports
 # The chains carry data only in shift, where the tester takes four tenths of the cycle at
 # the top's scan ports, and the routed top delivered the chains up to 4,430 ps after the
-# mean in and took up to 4,457 ps out. Synthesis and layout keep the tighter functional
-# budgets, so that the chain ends stay near their pins.
+# mean in and took up to 4,457 ps out. Synthesis and layout keep the edge input and band
+# output budgets, so that the chain ends stay near their pins.
 if {$mode eq "shift"} {
   set scan_input_budget 4480
   set scan_output_budget 4510
 } else {
-  set scan_input_budget 620
-  set scan_output_budget 590
+  set scan_input_budget 460
+  set scan_output_budget 420
 }
 set scan_inputs [get_ports scan_in*]
 set_input_delay {*}$outside -max $scan_input_budget $scan_inputs

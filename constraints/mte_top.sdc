@@ -15,7 +15,7 @@ if {[info exists SIGNOFF_MODE]} {
 if {$mode eq "shift"} {
   set clk_period 10000
 } else {
-  set clk_period 888.9
+  set clk_period 800
 }
 set pclk_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]

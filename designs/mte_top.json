@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.8889,
-      "target_ns": 0.8889
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "pclk",

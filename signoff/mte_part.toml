@@ -52,7 +52,7 @@ load_ff = 18.0
 
 [[timing.port]]
 name = ["edge_*"]
-input_ns = [-0.005, 0.62]
+input_ns = [-0.005, 0.46]
 
 [[timing.port]]
 name = ["ctl_gate_en"]
@@ -61,15 +61,15 @@ input_ns = [-0.02, 0.34]
 [[timing.port]]
 name = ["ctl_active", "ctl_first", "ctl_last", "ctl_base*", "ctl_step*", "ctl_chan_en*", "cfg_valid", "cfg_write",
   "cfg_addr*", "cfg_wdata*", "cfg_clear", "rdo_valid", "rdo_col*", "rdo_clear"]
-input_ns = [-0.005, 0.56]
+input_ns = [-0.005, 0.47]
 
 [[timing.port]]
 name = ["scan_in*"]
-input_ns = [-0.005, 0.62]
+input_ns = [-0.005, 0.46]
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [-0.04, 0.59]
+output_ns = [-0.04, 0.42]
 
 # Supply feed points
 # Over the partitions the top lays M7 straps of each net every 5 um, VDD at 1.25 + 5k um and

@@ -1,1 +1,1 @@
-s/^  set clk_period 888.9$/  set clk_period 500/
+s/^  set clk_period 800$/  set clk_period 500/
