@@ -199,6 +199,7 @@ foreach inst [$block getInsts] {
   dict lappend edge_leaves [[$leaf getInst] getName] $clock_pin
 }
 set moved_pins 0
+set loaded_nets {}
 dict for {leaf_name clock_pins} $edge_leaves {
   set leaf [$block findInst $leaf_name]
   set leaf_input [[$leaf findITerm A] getNet]
@@ -257,6 +258,7 @@ dict for {leaf_name clock_pins} $edge_leaves {
   }
   $buffer_input disconnect
   $buffer_input connect $chosen
+  lappend loaded_nets $chosen
   incr moved_pins $count
   puts "cts: $count edge input clock pins of $leaf_name on a buffer hung on [$chosen getName], $chosen_range"
 }
@@ -296,11 +298,31 @@ dict for {leaf_name offsets} $late_leaves {
   set input [$leaf findITerm A]
   $input disconnect
   $input connect $target
+  lappend loaded_nets $target
   incr raised
   puts [format "cts: %s hung on %s, its %d registers %.1f ps or more after the mean" $leaf_name \
     [$target getName] [llength $offsets] [tcl::mathfunc::min {*}$offsets]]
 }
 puts "cts: $raised leaf buffers of late registers hung one stage higher"
+
+# Strengthen the drivers of the nets that took new loads
+# The two steps above judge each move alone, and the buffers that they hang on a net add
+# up. At 0.800 ns, 17 of them on one BUFx6f branch clocked 79 edge input registers up to
+# 68 ps after the mean (run trial-03-period). Each such driver takes the strongest buffer.
+set strengthened 0
+foreach net [lsort -unique $loaded_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [[$inst getMaster] getName] eq "BUFx12f_ASAP7_75t_L"} {
+    continue
+  }
+  replace_cell [$inst getName] BUFx12f_ASAP7_75t_L
+  incr strengthened
+}
+puts "cts: $strengthened drivers of loaded clock nets strengthened"
 
 # Report the edge input registers against the mean at both corners
 estimate_parasitics -placement
