@@ -155,7 +155,7 @@ POWER_LIBS = $(LIB_FILES) $(PART_SIGNOFF_LIBS) $(LIB_DIR)/fakeram_256x64.lib
 POWER_SOURCE_DIR ?= .
 POWER_SOURCES = $(SIM_CELLS) $(SIM_MODELS) $(POWER_PART_NETLIST) $(POWER_TOP_NETLIST) $(POWER_SOURCE_DIR)/rtl/mte_pkg.sv \
   $(addprefix $(POWER_SOURCE_DIR)/tb/,mte_model.sv mte_tb.sv mte_power_tb.sv)
-POWER_RUN = $(POWER_BUILD)/sim/power +period_ns=0.8889 +verilator+rand+reset+2 +verilator+seed+1
+POWER_RUN = $(POWER_BUILD)/sim/power +period_ns=0.8 +verilator+rand+reset+2 +verilator+seed+1
 
 # Partial load on each partition alone, from two seeds each
 POWER_PARTIAL_SEEDS := 3 13
@@ -260,7 +260,7 @@ FLAT_TIMER = laypnr -threads $(FLAT_THREADS) -no_init -no_splash -exit
 # must pass with the noise alone, and the same run with scan_en pulsed high for one cycle
 # must fail, which shows that a scan input that reaches a register fails the bench.
 SCAN_FUNC_BUILD := build/scan-func
-SCAN_FUNC_RUN = $(SCAN_FUNC_BUILD)/sim/bench +period_ns=0.8889 +test=restart +seed=5 +verilator+rand+reset+2 \
+SCAN_FUNC_RUN = $(SCAN_FUNC_BUILD)/sim/bench +period_ns=0.8 +test=restart +seed=5 +verilator+rand+reset+2 \
   +verilator+seed+1 +dump_from_ns=1e12 +dump_to_ns=2e12 +vcd=none
 
 .PHONY: scan-func-fault

@@ -24,8 +24,10 @@ pw_instances = WORKLOAD=$(1) LIBS="$(POWER_LIBS)" SDC=constraints/mte_top.sdc \
   status=$$?; grep "^power_instances:" $(PW_RUNS)/$(1)/instances.log; [ $$status -eq 0 ]
 
 # Power of each level with the SRAMs at their figures, and the feed points
+# The SRAM figures hold at 1.125 GHz and scale with the clock, 1.25 / 1.125.
+PW_SRAM_CLOCK_SCALE := 1.1111
 pw_levels = python3 scripts/power_levels.py --workload $(1) --instances $(PW_RUNS)/$(1)/instances.tsv \
-  --srams $(PW_RUNS)/$(1)/srams.tsv --supply $(PW_SUPPLY) --out $(PW_RUNS)/$(1) > $(PW_RUNS)/$(1)/levels.log 2>&1; \
+  --srams $(PW_RUNS)/$(1)/srams.tsv --supply $(PW_SUPPLY) --sram-clock-scale $(PW_SRAM_CLOCK_SCALE) --out $(PW_RUNS)/$(1) > $(PW_RUNS)/$(1)/levels.log 2>&1; \
   status=$$?; cat $(PW_RUNS)/$(1)/levels.log; [ $$status -eq 0 ]
 
 # Static drop of one level from its routed layout
