@@ -53,6 +53,7 @@ parser.add_argument("--top-limits", type=Path, default=Path("signoff/mte_top.lim
 parser.add_argument("--part-source-um", type=float, default=0.544)
 parser.add_argument("--top-source-um", type=float, default=1.5)
 parser.add_argument("--supply", type=float, default=0.63)
+parser.add_argument("--sram-clock-scale", type=float, default=1.0)
 parser.add_argument("--out", type=Path, required=True)
 args = parser.parse_args()
 
@@ -62,7 +63,11 @@ for path in (args.part_limits, args.top_limits):
     figures_mw.update(read_toml(path).get("power", {}).get("macro_mw", {}))
 if not figures_mw:
     fail("no [power] macro_mw in the limits files")
-print("power_levels: SRAM figures " + ", ".join(f"{cell} {mw} mW" for cell, mw in sorted(figures_mw.items())))
+# Scale the SRAM figures with the clock
+# The figures hold at 1.125 GHz and are dynamic power, so a faster clock scales them.
+figures_mw = {cell: mw * args.sram_clock_scale for cell, mw in figures_mw.items()}
+print("power_levels: SRAM figures " + ", ".join(f"{cell} {mw:.3f} mW" for cell, mw in sorted(figures_mw.items()))
+      + f", scaled by {args.sram_clock_scale:.4f} with the clock (estimate)")
 
 # Decide each SRAM's power
 # A bank whose clock toggles in the window counts at its figure, accessed or not. A bank

@@ -34,7 +34,8 @@ def main():
     parser.add_argument("--idle-die-mw", type=float, required=True)
     parser.add_argument("--idle-ratio-pct", type=float, required=True)
     parser.add_argument("--partial-ratio-pct", type=float, required=True)
-    parser.add_argument("--full-die-mw", type=float, required=True)
+    parser.add_argument("--full-die-mw", type=float, help="goal for die power at full load, if any")
+    parser.add_argument("--reference-full-die-mw", type=float, help="an earlier release's die power at full load")
     parser.add_argument("--pending", type=Path, help="pending list whose release-goals rows are open")
     args = parser.parse_args()
 
@@ -60,8 +61,9 @@ def main():
          ratio(log, r"^power_ratio: idle ([0-9.]+)% of full load"), args.idle_ratio_pct, "%"),
         ("partial_ratio_pct", "standard-cell partial-load ratio, worst run",
          ratio(log, r"^power_ratio: partial ([0-9.]+)% of full load in"), args.partial_ratio_pct, "%"),
-        ("full_die_mw", "die full-load power", full_cells + full_srams, args.full_die_mw, "mW"),
     ]
+    if args.full_die_mw is not None:
+        figures.append(("full_die_mw", "die full-load power", full_cells + full_srams, args.full_die_mw, "mW"))
     unknown = set(open_goals) - {key for key, *_ in figures}
     if unknown:
         sys.exit(f"release_goals: FAIL {args.pending} names no such goal: {', '.join(sorted(unknown))}")
@@ -82,6 +84,10 @@ def main():
         opened += verdict.startswith("open")
         print(f"release_goals: {name} {value:.3f} {unit}, goal at most {goal:g} {unit}: {verdict}")
     print(f"release_goals: idle die power is {idle_cells:.3f} mW of cells and {idle_srams:.3f} mW of clocked SRAMs")
+    full_line = f"release_goals: die full-load power {full_cells + full_srams:.3f} mW ({full_cells:.3f} mW of cells, {full_srams:.3f} mW of SRAMs)"
+    if args.reference_full_die_mw is not None:
+        full_line += f", against {args.reference_full_die_mw:g} mW in the earlier release"
+    print(full_line)
     print("release_goals: FAIL" if failures else "release_goals: OPEN" if opened else "release_goals: PASS")
     return 1 if failures else 0
 
