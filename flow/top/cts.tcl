@@ -130,14 +130,15 @@ set_propagated_clock [all_clocks]
 # on each leaf net therefore move to a new buffer beside them, hung in turn on the leaf's
 # input net and the two nets above it. Each try is timed, and the group keeps the highest net
 # at which its earliest register stays within edge_limit ps of the mean at both corners,
-# which leaves room under the port registers' limit of 44.4 ps for the routed wires. A gate
+# which leaves room under the port registers' limit of 40 ps (5% of 0.800 ns) for the routed
+# wires. At 30 ps, four registers came 40.1 ps ahead once routed (run trial-03-period). A gate
 # counts by the registers it clocks. The trackers and distribution gates move too, because
 # with stage 1 alone ahead, 2,170 hold buffers on its outputs drew 0.47 mW at full load. The
 # buffer is small and the climb short, because buffers of the leaf's size loaded the nets
 # above enough to clock the framer's gate-enable registers 47 ps later, and small buffers
 # hung higher up loaded the root until every register came 86 ps later (run
 # top-08-idle-gates).
-set edge_limit 30.0
+set edge_limit 25.0
 proc is_edge_input {name} {
   expr {[string match {u_edge_in.valid_stage1*} $name] || [string match {u_edge_in.level_stage1*} $name]
     || [string match {u_edge_in.record_start*} $name] || [string match {u_edge_in.gen_position*.u_icg} $name]
