@@ -86,7 +86,7 @@ $(PART_LAYOUT): export BUILD_DIR := $(PART_BUILD)
 $(PART_LAYOUT): export DONT_USE_CELLS := $(DONT_USE_CELLS)
 
 FLOORPLAN_SCRIPTS := $(addprefix $(PART_FLOW)/,setup.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
-PLACE_SCRIPTS := $(addprefix $(PART_FLOW)/,setup.tcl place.tcl scan_stitch.tcl)
+PLACE_SCRIPTS := $(addprefix $(PART_FLOW)/,setup.tcl place.tcl scan_stitch.tcl spares.tcl)
 REPAIR_SCRIPTS := $(addprefix $(PART_FLOW)/,setup.tcl repair.tcl)
 
 $(PART_BUILD)/stamps/floorplan: $(PART_NETLIST) $(PART_SDC) $(FLOORPLAN_SCRIPTS) FORCE
@@ -101,7 +101,7 @@ $(PART_BUILD)/stamps/place: $(PART_BUILD)/floorplan.odb $(PART_SDC) $(PLACE_SCRI
 
 $(PART_BUILD)/place.odb: $(PART_BUILD)/stamps/place
 	$(call run_layout,$(PART_FLOW)/place.tcl,$(PART_BUILD)/logs/place.log)
-	@grep "^place:\|^scan stitch" $(PART_BUILD)/logs/place.log
+	@grep "^place:\|^scan stitch\|^spares:" $(PART_BUILD)/logs/place.log
 
 $(PART_BUILD)/stamps/repair: $(PART_BUILD)/place.odb $(PART_SDC) $(REPAIR_SCRIPTS) FORCE
 	$(call stamp,$(PNR_VERSION) $(LIB_FILES) $(MACRO_LIBS) $(DONT_USE_CELLS))

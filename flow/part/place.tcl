@@ -19,6 +19,9 @@ global_placement -timing_driven -density 0.65
 source [file join $flow_dir scan_stitch.tcl]
 global_placement -incremental -timing_driven -density 0.65
 
+# Add the spare groups, legalized and locked
+source [file join $flow_dir spares.tcl]
+
 # Legalize
 detailed_placement
 check_placement

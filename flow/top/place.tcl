@@ -212,6 +212,9 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 buffer_ports
 global_placement -incremental -timing_driven -routability_driven -density 0.65
 
+# Add the spare groups, legalized and locked
+source [file join [file dirname [info script]] spares.tcl]
+
 # Repair slew, load and long wires, then setup
 # Setup is repaired 30 ps past zero, because the routes to the stage 9 and log registers in
 # the band run longer than the placement's estimate.
