@@ -114,10 +114,11 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_PART_LEF) $(TOP_PART
 
 place-top: $(TOP_BUILD)/place.odb
 
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb $(addprefix flow/top/,load.tcl place.tcl scan_stitch.tcl)
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb $(addprefix flow/top/,load.tcl place.tcl scan_stitch.tcl spares.tcl) \
+  flow/part/spares.tcl
 	@$(TOP_LAYOUT_ENV) $(LAYPNR_TOP) -log $(TOP_BUILD)/place.log flow/top/place.tcl > /dev/null \
 	  || { tail -40 $(TOP_BUILD)/place.log; exit 1; }
-	@grep "^place:\|^scan stitch\|^Design area" $(TOP_BUILD)/place.log
+	@grep "^place:\|^scan stitch\|^spares:\|^Design area" $(TOP_BUILD)/place.log
 
 # Clock tree, routing and the final views
 # These stages time both corners and route with more threads. Each runs again only when
