@@ -261,6 +261,49 @@ check-floorplan-top: build/mte_top/place.odb
 	  status=$$?; grep "^check_floorplan" build/mte_top/check_floorplan.log; exit $$status
 .PHONY: check-floorplan-top
 
+# Spare cells of both levels
+# Each level's place stage lists its spare groups in spares.txt. The check reads a level's DEF
+# and fails on a listed spare that is missing, off its group's box or has an input that no tie
+# cell drives, and on spares outside 1 to 2% of the level's cells.
+SPARES_BUILD := build/spares
+SPARES_LEVELS := mte_part mte_top
+SPARES_DEF_mte_part ?= $(PART_FINAL).def
+SPARES_DEF_mte_top ?= build/mte_top/final/mte_top.def
+spares_check = python3 scripts/check_spares.py --level $(1) --def $(2) --list build/$(1)/spares.txt \
+  --lefs "$(SC_LEFS)" > $(3) 2>&1
+
+.PHONY: check-spares check-spares-fault
+check-spares:
+	@mkdir -p $(SPARES_BUILD)
+	@status=0; \
+	$(foreach level,$(SPARES_LEVELS), \
+	  $(call spares_check,$(level),$(SPARES_DEF_$(level)),$(SPARES_BUILD)/$(level).log) || status=1; \
+	  grep "^check_spares:" $(SPARES_BUILD)/$(level).log;) \
+	exit $$status
+
+# The same check must fail on each planted fault in the first level's DEF
+# One spare removed, one moved 20 um east and one input cut from its tie.
+SPARES_FAULT_LEVEL = $(firstword $(SPARES_LEVELS))
+spares_fault = sed -f tests/cases/$(1).sed $(SPARES_DEF_$(SPARES_FAULT_LEVEL)) > $(SPARES_BUILD)/fault/$(1).def && \
+  if cmp -s $(SPARES_DEF_$(SPARES_FAULT_LEVEL)) $(SPARES_BUILD)/fault/$(1).def; then \
+    echo "check-spares-fault: $(1) did not apply"; exit 1; \
+  fi && \
+  if $(call spares_check,$(SPARES_FAULT_LEVEL),$(SPARES_BUILD)/fault/$(1).def,$(SPARES_BUILD)/fault/$(1).log); then \
+    grep "^check_spares:" $(SPARES_BUILD)/fault/$(1).log; \
+    echo "check-spares-fault: the check passed $(1)"; exit 1; \
+  elif grep "^check_spares: FAIL $(SPARES_FAULT_LEVEL): $(2)" $(SPARES_BUILD)/fault/$(1).log; then \
+    echo "check-spares-fault: $(1) was caught"; \
+  else \
+    grep "^check_spares:" $(SPARES_BUILD)/fault/$(1).log; \
+    echo "check-spares-fault: $(1) failed, but not on $(2)"; exit 1; \
+  fi
+
+check-spares-fault:
+	@mkdir -p $(SPARES_BUILD)/fault
+	$(call spares_fault,spares_removed,spare_g03_nor2_1 .* is missing)
+	$(call spares_fault,spares_moved,spare_g05_dff_1 stands)
+	$(call spares_fault,spares_floating_input,spare_g02_nand2_1/B is floating)
+
 # Sign-off of every level
 # Rebuilds both levels from the checkout to GDS, runs the sign-off command on the partition
 # and then on the top, and the project's own checks on the routed layouts. Every step runs
@@ -271,7 +314,7 @@ ROUTED_CHECKS := scan-shift-part SCAN_PART_NETLIST=build/mte_part/final/mte_part
   check-vt-mix-part VT_PART_DEF=build/mte_part/final/mte_part.def \
   check-vt-mix-top VT_TOP_DEF=build/mte_top/final/mte_top.def
 OWN_CHECKS := xcheck check-floorplan-part check-floorplan-top check-feed-points flat-timing power-workloads \
-  ir-total handoff
+  ir-total handoff check-spares
 .PHONY: signoff
 signoff: route-part views-part route-top signoff-libs
 	status=0; \
@@ -464,7 +507,7 @@ release: release-bars release-faults
 # The planted faults of the project's own checks on the release build, after make signoff
 # The floorplan, Vt, scan shift and reset checks plant theirs in CI.
 RELEASE_FAULTS := release-goals-fault check-feed-points-fault flat-timing-fault power-ratio-fault ir-total-fault \
-  power-workloads-fault handoff-fault scan-func-fault
+  power-workloads-fault handoff-fault scan-func-fault check-spares-fault
 release-faults:
 	$(MAKE) -k $(RELEASE_FAULTS)
 
