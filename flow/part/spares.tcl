@@ -198,7 +198,8 @@ puts $report "# group anchor_x_um anchor_y_um half_box_um"
 puts $report "# instance master x_um y_um"
 set worst 0.0
 foreach {name anchor_x anchor_y members} $spare_groups {
-  puts $report [format "group %s %.3f %.3f %.1f" $name [expr {$anchor_x / $dbu}] [expr {$anchor_y / $dbu}] $spare_half_box]
+  puts $report [format "group %s %.3f %.3f %.1f" $name [expr {$anchor_x / double($dbu)}] \
+    [expr {$anchor_y / double($dbu)}] $spare_half_box]
   foreach inst $members {
     $inst setPlacementStatus FIRM
     lassign [$inst getLocation] x y
