@@ -251,6 +251,7 @@ check-floorplan-fault: $(PART_BUILD)/place.odb
 include tools/top.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/xtalk.mk
 
 # Floorplan and scan targets of the top
 check-floorplan-top: build/mte_top/place.odb
@@ -313,7 +314,7 @@ ROUTED_CHECKS := scan-shift-part SCAN_PART_NETLIST=build/mte_part/final/mte_part
   scan-shift-top SCAN_TOP_NETLIST=build/mte_top/final/mte_top.v \
   check-vt-mix-part VT_PART_DEF=build/mte_part/final/mte_part.def \
   check-vt-mix-top VT_TOP_DEF=build/mte_top/final/mte_top.def
-OWN_CHECKS := xcheck check-floorplan-part check-floorplan-top check-feed-points flat-timing power-workloads \
+OWN_CHECKS := xcheck check-floorplan-part check-floorplan-top check-feed-points flat-timing coupled-timing power-workloads \
   ir-total handoff check-spares
 .PHONY: signoff
 signoff: route-part views-part route-top signoff-libs
@@ -506,8 +507,8 @@ release: release-bars release-faults
 
 # The planted faults of the project's own checks on the release build, after make signoff
 # The floorplan, Vt, scan shift and reset checks plant theirs in CI.
-RELEASE_FAULTS := release-goals-fault check-feed-points-fault flat-timing-fault power-ratio-fault ir-total-fault \
-  power-workloads-fault handoff-fault scan-func-fault check-spares-fault
+RELEASE_FAULTS := release-goals-fault check-feed-points-fault flat-timing-fault coupled-timing-fault power-ratio-fault \
+  ir-total-fault power-workloads-fault handoff-fault scan-func-fault check-spares-fault
 release-faults:
 	$(MAKE) -k $(RELEASE_FAULTS)
 
