@@ -127,11 +127,27 @@ route-part: $(PART_FINAL).gds
 
 ROUTE_SCRIPTS := $(addprefix $(PART_FLOW)/,corners.tcl route.tcl)
 
-$(PART_BUILD)/stamps/route: $(PART_BUILD)/cts.odb $(PART_SDC) $(ROUTE_SCRIPTS) FORCE
-	$(call stamp,$(PNR_VERSION) $(LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIBS) $(DONT_USE_CELLS) $(FILL_CELLS))
+# Repair with coupling counted
+# With COUPLED_REPAIR=1 the route stages of both levels repair with the router's model of
+# switching neighbours, on the global routes and again on the detailed routes, so that make
+# coupled-timing can pass (run xtalk-01-coupled). Hold on the global routes then takes 4 ps
+# of margin in the partition and 6 ps in the top instead of 10 and 15, because the timing
+# already counts what neighbours take. Release 1.2 was built without it.
+COUPLED_REPAIR := 0
+COUPLED_ROUTE_SETTINGS := $(if $(filter 1,$(COUPLED_REPAIR)),tools/coupled_repair.tcl)
+COUPLED_ROUTED_REPAIR := $(if $(filter 1,$(COUPLED_REPAIR)),tools/coupled_routed_repair.tcl)
+COUPLED_PART_HOLD_MARGIN := $(if $(filter 1,$(COUPLED_REPAIR)),4)
+COUPLED_TOP_HOLD_MARGIN := $(if $(filter 1,$(COUPLED_REPAIR)),6)
+
+$(PART_BUILD)/stamps/route: $(PART_BUILD)/cts.odb $(PART_SDC) $(ROUTE_SCRIPTS) $(COUPLED_ROUTE_SETTINGS) \
+  $(COUPLED_ROUTED_REPAIR) FORCE
+	$(call stamp,$(PNR_VERSION) $(LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIBS) $(DONT_USE_CELLS) $(FILL_CELLS) \
+	  $(COUPLED_PART_HOLD_MARGIN))
 
 $(PART_BUILD)/route.odb: $(PART_BUILD)/stamps/route
-	$(call run_layout,$(PART_FLOW)/route.tcl,$(PART_BUILD)/logs/route.log)
+	ROUTE_SETTINGS="$(COUPLED_ROUTE_SETTINGS)" ROUTED_REPAIR="$(COUPLED_ROUTED_REPAIR)" \
+	  ROUTE_HOLD_MARGIN="$(COUPLED_PART_HOLD_MARGIN)" \
+	  $(call run_layout,$(PART_FLOW)/route.tcl,$(PART_BUILD)/logs/route.log)
 	@grep "^route:\|DRT-9910\|^Design area" $(PART_BUILD)/logs/route.log
 
 # The route stage writes the final database and DEF beside its own

@@ -126,9 +126,10 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb $(addprefix flow/top/,load.tc
 TOP_WIDE_THREADS := 6
 TOP_FAST_LIBS = $(call top_libs,FF,LVT RVT SLVT) $(TOP_LIB_DIR)/fakeram_256x64.lib $(TOP_PART_FAST_LIB)
 TOP_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
-TOP_ROUTE_SETTINGS := tools/top_route_settings.tcl
+TOP_ROUTE_SETTINGS := tools/top_route_settings.tcl $(COUPLED_ROUTE_SETTINGS)
 TOP_CORNER_ENV = $(TOP_LAYOUT_ENV) TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_THREADS=$(TOP_WIDE_THREADS) \
-  TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_ROUTE_SETTINGS=$(TOP_ROUTE_SETTINGS)
+  TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_ROUTE_SETTINGS="$(TOP_ROUTE_SETTINGS)" ROUTED_REPAIR="$(COUPLED_ROUTED_REPAIR)" \
+  ROUTE_HOLD_MARGIN="$(COUPLED_TOP_HOLD_MARGIN)"
 LAYPNR_TOP_WIDE := laypnr -threads $(TOP_WIDE_THREADS) -no_init -no_splash -exit
 TOP_FINAL := $(TOP_BUILD)/final/mte_top
 TOP_PART_GDS := build/mte_part/final/mte_part.gds
@@ -154,8 +155,9 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts
 route-top: $(TOP_FINAL).gds
 
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/cts.odb $(TOP_SDC) $(addprefix flow/top/,corners.tcl route.tcl) \
-  $(TOP_ROUTE_SETTINGS) FORCE
-	$(call stamp,$(PNR_VERSION) $(TOP_LAYOUT_LIBS) $(TOP_FAST_LIBS) $(TOP_DONT_USE) $(TOP_FILL_CELLS) $(TOP_WIDE_THREADS))
+  $(TOP_ROUTE_SETTINGS) $(COUPLED_ROUTED_REPAIR) FORCE
+	$(call stamp,$(PNR_VERSION) $(TOP_LAYOUT_LIBS) $(TOP_FAST_LIBS) $(TOP_DONT_USE) $(TOP_FILL_CELLS) $(TOP_WIDE_THREADS) \
+	  $(COUPLED_TOP_HOLD_MARGIN))
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/stamps/route
 	@$(TOP_CORNER_ENV) $(LAYPNR_TOP_WIDE) -log $(TOP_BUILD)/route.log flow/top/route.tcl > /dev/null \

@@ -193,9 +193,22 @@ foreach corner {slow fast} {
 }
 
 # Repair timing on the global routes
+# ROUTE_SETTINGS may name files of the router's own settings for the repair, such as timing
+# with coupling counted (run xtalk-01-coupled). Timing with coupling counted already pays for
+# what switching neighbours take from hold, so such a run sets a smaller ROUTE_HOLD_MARGIN.
 global_route -start_incremental
+if {[info exists ::env(ROUTE_SETTINGS)]} {
+  foreach settings $::env(ROUTE_SETTINGS) {
+    source $settings
+    puts "route: settings from $settings"
+  }
+}
 repair_design
-repair_timing -setup -hold -hold_margin 10
+set hold_margin 10
+if {[info exists ::env(ROUTE_HOLD_MARGIN)] && $::env(ROUTE_HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(ROUTE_HOLD_MARGIN)
+}
+repair_timing -setup -hold -hold_margin $hold_margin
 
 # Give a buffer to every output whose net also feeds logic
 # Sign-off wants a port kept apart from logic, and repair can leave an output on the net of
@@ -247,6 +260,13 @@ puts "route: $antennas antenna violations on the global routes"
 # Route in detail
 detailed_route -output_drc $out/reports/route_drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+
+# Repair again on the detailed routes, where ROUTED_REPAIR names a step for it
+# The step ends the settings of ROUTE_SETTINGS, so that the views are timed without them.
+if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
+  source $::env(ROUTED_REPAIR)
+  puts "route: repaired on the detailed routes by $::env(ROUTED_REPAIR)"
+}
 set antennas [check_antennas -report_file $out/reports/route_antennas.rpt]
 puts "route: $antennas antenna violations after detailed routing"
 if {$antennas > 0} {

@@ -103,13 +103,20 @@ puts "route: $resized leaf buffers sized up on the global routes"
 # global routes and extraction. The repair buffers for the limits of Liberty and the
 # constraints alone: the router's own settings for this step come from the file that
 # TOP_ROUTE_SETTINGS names, which turns off its buffering against crosstalk (run
-# top-09-full-load).
-if {[info exists ::env(TOP_ROUTE_SETTINGS)] && $::env(TOP_ROUTE_SETTINGS) ne ""} {
-  source $::env(TOP_ROUTE_SETTINGS)
-  puts "route: settings from $::env(TOP_ROUTE_SETTINGS)"
+# top-09-full-load). A run whose settings time with coupling counted sets a smaller
+# ROUTE_HOLD_MARGIN, because that timing already pays for what neighbours take from hold.
+if {[info exists ::env(TOP_ROUTE_SETTINGS)]} {
+  foreach settings $::env(TOP_ROUTE_SETTINGS) {
+    source $settings
+    puts "route: settings from $settings"
+  }
 }
 repair_design
-repair_timing -setup -hold -hold_margin 15
+set hold_margin 15
+if {[info exists ::env(ROUTE_HOLD_MARGIN)] && $::env(ROUTE_HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(ROUTE_HOLD_MARGIN)
+}
+repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $results/route_congestion_repair.rpt
@@ -124,6 +131,13 @@ foreach corner {slow fast} {
 # Route in detail
 detailed_route -output_drc $results/route_drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# Repair again on the detailed routes, where ROUTED_REPAIR names a step for it
+# The step ends the settings of TOP_ROUTE_SETTINGS that time with coupling counted.
+if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
+  source $::env(ROUTED_REPAIR)
+  puts "route: repaired on the detailed routes by $::env(ROUTED_REPAIR)"
+}
 
 # Take the blockages out again
 foreach obstruction $keep_outs {
