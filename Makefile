@@ -128,12 +128,12 @@ route-part: $(PART_FINAL).gds
 ROUTE_SCRIPTS := $(addprefix $(PART_FLOW)/,corners.tcl route.tcl)
 
 # Repair with coupling counted
-# With COUPLED_REPAIR=1 the route stages of both levels repair with the router's model of
-# switching neighbours, on the global routes and again on the detailed routes, so that make
-# coupled-timing can pass (run xtalk-01-coupled). Hold on the global routes then takes 4 ps
-# of margin in the partition and 6 ps in the top instead of 10 and 15, because the timing
-# already counts what neighbours take. Release 1.2 was built without it.
-COUPLED_REPAIR := 0
+# The route stages of both levels repair with the router's model of switching neighbours, on
+# the global routes and again on the detailed routes, because without it the coupled timing
+# of the layouts misses (run xtalk-01-coupled). Hold on the global routes then takes 4 ps of
+# margin in the partition and 6 ps in the top instead of 10 and 15, because the timing
+# already counts what neighbours take. COUPLED_REPAIR=0 repairs as release 1.2 did.
+COUPLED_REPAIR := 1
 COUPLED_ROUTE_SETTINGS := $(if $(filter 1,$(COUPLED_REPAIR)),tools/coupled_repair.tcl)
 COUPLED_ROUTED_REPAIR := $(if $(filter 1,$(COUPLED_REPAIR)),tools/coupled_routed_repair.tcl)
 COUPLED_PART_HOLD_MARGIN := $(if $(filter 1,$(COUPLED_REPAIR)),4)
