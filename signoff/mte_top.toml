@@ -44,3 +44,12 @@ lib = { slow = "build/mte_top/partition/mte_part_slow.lib", typical = "build/mte
 top = "mte_gate_tb"
 files = ["tests/bench/mte_gate_checks.sv", "tests/bench/mte_gate_tb.sv"]
 plusargs = ["+test=idle +seed=3", "+test=first_cycle +seed=1", "+test=log_resets +seed=2"]
+
+# Cases that the move to 1.25 GHz must keep, with probes on the accumulator banks and root gates
+# The probes bind into the accumulator SRAM model and the clock gate cell, so these runs stand
+# beside the gate checks rather than in the design's own bench.
+[[extra_bench]]
+top = "mte_timing_tb"
+files = ["tb/mte_model.sv", "tests/bench/mte_timing_probes.sv", "tests/bench/mte_timing_tb.sv"]
+plusargs = ["+test=forward +seed=1", "+test=saturate +seed=2", "+test=gate_open +seed=3", "+test=readout_toggle +seed=4",
+  "+test=trigger +seed=5"]
