@@ -9,7 +9,10 @@ from the review of the plan, and R1 to R5 from a second review. T1 to T6 come fr
 of the release 1.1 change, ``TRIG_EN``, given the requirements, the specification and the
 change. G1 to G6 come from the review of the release 1.2 change, the clock gates of the log
 banks and of the stage 1 position bits, given the requirements, the specification and the
-change. Test names are runs of the top-level testbench (``+test=NAME``).
+change. V1 to V5 are not review findings. They are the cases that must have a test before the
+RTL is retimed for the move of ``clk`` from 1.125 GHz to 1.25 GHz, each a run of the timing
+testbench ``tests/bench/mte_timing_tb.sv`` (run tests-02-timing-cases). Other test names are
+runs of the top-level testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +270,49 @@ change. Test names are runs of the top-level testbench (``+test=NAME``).
        states and the stopped banks' leakage.
      - ``make power-workloads`` on the release 1.2 layouts, with the clock activity of each
        log SRAM in idle
+   * - V1
+     - A retimed read-increment-write can read an accumulator word before the previous
+       commit's write of it has landed. Records of one cycle commit columns 0 to 3 in
+       consecutive cycles, so a forwarding path that misses the shortest distance loses a count
+       in every such commit.
+     - high
+     - Test added. Records of one, two and three cycles with random fail bits are counted
+       against the model, and a probe on the accumulator SRAM pins counts the reads whose word
+       was still being written, by distance.
+     - timing testbench ``test=forward``, which fails with the bypass of the word being
+       written removed
+   * - V2
+     - A count that reaches 65,535 while its word is forwarded can wrap to 0 if the limit is
+       applied to the bank's read data alone.
+     - medium
+     - Test added. 65,544 records of one cycle leave counts of 65,533, 65,534 and 65,535, the
+       last reached up to 9 commits before the end, with every read forwarded from the
+       previous cycle.
+     - timing testbench ``test=saturate``, which fails with wrapping counts and with the
+       bypass removed
+   * - V3
+     - A root gate that opens one edge late misses edge 2, at which the partition loads C and
+       3C, so the record's first cycle is checked at the previous timebase.
+     - high
+     - Test added. Sixteen records start with every root gate shut, each at a new timebase and
+       with pulses whose verdict depends on it. A probe on each gate checks the enable low
+       before edge 1 and high before edges 2 and 3, the edges passed from edge 2 on, and no
+       edge for a partition without an enabled channel.
+     - timing testbench ``test=gate_open``, which fails with the pin term taken out of the
+       root gate demand
+   * - V4
+     - A retimed output or skid register can drop or repeat a readout word when ``rdo_ready``
+       changes in every cycle, which stalls of several cycles do not show.
+     - medium
+     - Test added. Seven full records give every readout word its own value, and three
+       readouts run with ``rdo_ready`` toggling in every cycle, the second with clear.
+     - timing testbench ``test=readout_toggle``, which fails with the skid register left out
+       of the output load
+   * - V5
+     - A retimed flag or mask register moves ``trig_fail`` off its 10-cycle latency, or moves
+       the ``TRIG_EN`` switch off the sixth ``clk`` edge after the request edge.
+     - high
+     - Test added. 48 ``TRIG_EN`` writes are made during records of one to eight cycles, and
+       every channel fails in the four cycles around each switch edge. Every ``trig_fail``
+       value is compared exactly.
+     - timing testbench ``test=trigger``, which fails with the flag or the mask one cycle late

@@ -138,8 +138,12 @@ module mte_timing_tb;
   longint last_rise_ps = 0;
   longint pclk_edges = 0;
 
+  // Take the time into a real first, because a cast of $realtime in one expression gives
+  // whole nanoseconds under Verilator
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0 + 0.5);
+    realtime now;
+    now = $realtime;
+    return $rtoi(now * 1000.0 + 0.5);
   endfunction
 
   always @(posedge clk) begin
@@ -505,9 +509,10 @@ module mte_timing_tb;
     rdata = apb_rdata;
     result = apb_slverr === 1'b1 ? APB_ERROR : APB_OKAY;
 
-    // Completion edge; a write that sets run lets the plan start from here
+    // Completion edge, counted here because the edge counter moves at that same edge
+    // A write that sets run lets the plan start from here.
+    apb_ready_edge = pclk_edges + 1;
     @(posedge pclk);
-    apb_ready_edge = pclk_edges;
     completion_edge = posedges;
     if (arm_pending) begin
       arm_pending = 0;
@@ -660,7 +665,8 @@ module mte_timing_tb;
 
   // Stream the raster and check every word in order
   task automatic readout(bit clear, ready_t kind, int phase);
-    int waited;
+    int    waited;
+    string how;
     rdo_words = 0;
     rdo_stalls = 0;
     ready_changes = 0;
@@ -680,8 +686,16 @@ module mte_timing_tb;
     end
     wait_cycles(40);
     wait_not_busy("readout");
-    note($sformatf("raster read out%s with rdo_ready %s: %0d words, %0d stalled cycles, %0d changes of rdo_ready",
-                   clear ? " with clear" : "", kind == READY_TOGGLE ? "toggling" : "high", rdo_words, rdo_stalls, ready_changes));
+    how = "raster read out";
+    if (clear) begin
+      how = {how, " with clear"};
+    end
+    if (kind == READY_TOGGLE) begin
+      how = {how, " with rdo_ready toggling"};
+    end else begin
+      how = {how, " with rdo_ready high"};
+    end
+    note($sformatf("%s: %0d words, %0d stalled cycles, %0d changes of rdo_ready", how, rdo_words, rdo_stalls, ready_changes));
     ready_kind = READY_ALWAYS;
   endtask
 
@@ -870,6 +884,7 @@ module mte_timing_tb;
   // Records that start with the partitions' root gates shut, each at a new timebase
   task automatic test_gate_open();
     int        steps [8] = '{32'h8000, 32'h6000, 32'h5000, 32'h3800, 32'h2001, 32'h4a3d, 32'h1000, 32'h5fff};
+    string     start_names [2] = '{"some cycles after run was set", "in the first cycle after run was set"};
     int        previous_step;
     int        opened;
     int        kept_shut;
@@ -887,6 +902,7 @@ module mte_timing_tb;
       int  step;
       int  length;
       int  sensitive;
+      int  when;
       bit  at_once;
 
       // Timebase and enables, written while every gate is shut
@@ -930,9 +946,9 @@ module mte_timing_tb;
           kept_shut++;
         end
       end
+      when = at_once ? 1 : 0;
       note($sformatf("record %0d: timebase %04h after %04h, enables %04h, %0d cycles, start %s, %0d channels fail only at the new timebase",
-                     trial + 1, step, previous_step, enables, length, at_once ? "in the first cycle after run was set" : "later",
-                     sensitive));
+                     trial + 1, step, previous_step, enables, length, start_names[when], sensitive));
       disarm();
       wait_cycles(40);
       previous_step = step;
