@@ -89,7 +89,7 @@ module mte_gate_tb;
   // Run settings
   string test_name = "";
   int    seed = 1;
-  int    clk_period_ps = 889;
+  int    clk_period_ps = 800;
   int    clk_low_ps = 445;
   int    pclk_phase_ps = 1;
 
@@ -850,7 +850,7 @@ module mte_gate_tb;
       seed = 1;
     end
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 0.8889;
+      period_ns = 0.8;
     end
     clk_period_ps = int'(period_ns * 1000.0 + 0.5);
     clk_low_ps = clk_period_ps - clk_period_ps / 2;
