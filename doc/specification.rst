@@ -32,7 +32,7 @@ Clocks, resets and modes
      - Period
      - Domain
    * - ``clk``
-     - 0.8889 ns (1.125 GHz)
+     - 0.800 ns (1.25 GHz); release 1.2 is the 0.8889 ns (1.125 GHz) grade
      - everything except the APB slave
    * - ``pclk``
      - 10 ns (100 MHz), asynchronous to ``clk``
@@ -705,6 +705,85 @@ own checks. Every flop uses LVT or RVT, and SLVT cells make up at most 25% of th
 The testbench runs ``workload``, ``idle`` and ``partial`` give the activity for the three
 workloads above.
 
+Spare cells
+===========
+
+Both levels carry groups of spare gates so that a later fix of the control logic can be made
+by changing metal and via masks alone. A group is placed, tied and locked after global
+placement and then kept through every later step. It contains eleven RVT cells of normal drive
+and one tie cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Kind
+     - Cell
+     - In a group
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+   * - AND-OR
+     - ``AO21x1_ASAP7_75t_R``
+     - 1
+   * - AND-OR-invert
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+   * - flop
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - 1
+   * - tie
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+
+The flop is the plain twin of the scan flop that the flow uses. It is not on a scan chain, and
+a fix that uses it must either stitch it or accept one flop without scan. Every input of the
+group, the flop's clock among them, is tied low through the group's tie cell, and every output
+is left open. The number of groups follows from the placement, so that the spare cells make
+up 1.5% of the level's placed cells before the clock tree and repair add theirs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Level
+     - Groups
+     - Cells
+     - Share of the routed level's cells
+   * - ``mte_part``
+     - 15
+     - 180
+     - 1.13% of 15,860
+   * - ``mte_top`` own logic
+     - 21
+     - 252
+     - 1.36% of 18,522
+
+A group is placed in each tile of a grid over the core that holds at least 150 placed cells
+(30 um tiles in the partition and 55 um tiles in the top), and the remaining groups are placed
+by the registers of the control units. Those units are ``mte_part_ctl`` and
+``mte_mask_fetch`` in the partition, and ``mte_framer``, ``mte_regs``, ``mte_trigger``,
+``mte_event_log``, ``mte_readout`` and ``mte_apb_slave`` in the top. Every cell of a group must
+stand within 5 um of its group's anchor in both directions. ``make check-spares`` checks every
+group in both routed layouts, and ``make check-spares-fault`` must see it fail on a removed
+spare, a moved spare and a floating input.
+
+The spare cells and their ties count in every power figure, because they are in the final
+netlists. At TT the 180 spares of a partition leak 0.019 uW, 0.13% of the partition's
+standard-cell leakage, and the top's 252 leak 0.026 uW, 0.6% of its own (run spares-01).
+
 Sizes and margins
 =================
 
@@ -764,7 +843,7 @@ mask read data is registered straight away. The worst case is the accumulator pa
    * - Item
      - ps
    * - ``clk`` period
-     - 888.9
+     - 800
    * - setup uncertainty
      - -27
    * - SRAM read, 218 ps with the 10% derate
@@ -773,7 +852,7 @@ mask read data is registered straight away. The worst case is the accumulator pa
      - -80
    * - left for the forwarding multiplexer, the wires from the bank pins and the capture
        flop's setup
-     - 542
+     - 453
 
 The macro's input setup of 50 ps (55 ps with derate) bounds the other side, where the mask
 addresses are formed from the stage 3 registers.
@@ -792,7 +871,7 @@ partition insertion delay earlier.
    * - Item
      - ps
    * - ``clk`` period
-     - 888.9
+     - 800
    * - setup uncertainty
      - -27
    * - partition insertion delay, by which the gate's clock leads the enable flop's
@@ -803,7 +882,7 @@ partition insertion delay earlier.
    * - gate enable setup (estimate)
      - -30
    * - left for the enable flop's clock-to-output and its wire to the gate
-     - about 500
+     - about 410
 
 The flop stands beside the pin and its logic lies before it, so the path is a flop and a short
 wire. The figures are re-derived from the clock tree once it is built.
@@ -816,8 +895,13 @@ arrival at that partition's registers. An input budget bounds the latest (or ear
 arrival at the pin, and an output budget the delay that the top's capture puts after the pin.
 The budgets were set from the routed top: each is the most that the top gave any of the four
 partitions at SS, rounded up with 30 to 70 ps to spare, and the partition closes its own
-timing against them. The flat timing check measures them again on every routed build. The
-last column gives the worst figure of the routed top at RTL freeze (run signoff-02).
+timing against them. The flat timing check measures them again on every routed build.
+
+For the 0.800 ns clock the edge and band input budgets were set again from the trial's routed
+top (run trial-03-period), because 620 ps of edge budget left the partition 153 ps of the
+cycle, too little for the hold buffers on its edge inputs. The other budgets stand, since the
+top gave them with room to spare. The last column gives the worst figure of that routed top,
+once its tree was balanced on the slow model.
 
 .. list-table::
    :header-rows: 1
@@ -826,27 +910,27 @@ last column gives the worst figure of the routed top at RTL freeze (run signoff-
    * - Ports
      - Late (ps)
      - Early (ps)
-     - Worst given by the top
+     - Worst given by the top at 0.800 ns
    * - ``edge_*``
-     - 620
+     - 460
      - -5
-     - 502 late, 8 early
+     - 411 late, 10 early
    * - ``rst``
      - 240
      - -5
-     - 189, 48
+     - 177, 15
    * - ``ctl_gate_en``
      - 340
      - -20
-     - 148, 43
+     - 246, 18
    * - other ``ctl_*``, ``cfg_*`` and ``rdo_*`` inputs
-     - 560
+     - 470
      - -5
-     - 507, 58
+     - 424, 16
    * - ``scan_in``
-     - 620
+     - 460
      - -5
-     - 555, 26
+     - carries data in ``shift`` only
    * - ``scan_en``
      - 240
      - -5
@@ -854,19 +938,20 @@ last column gives the worst figure of the routed top at RTL freeze (run signoff-
    * - ``fail_flags``, ``cfg_*`` and ``rdo_*`` outputs
      - 420
      - -40
-     - 332, -20
+     - 260, -2
    * - ``scan_out``
-     - 590
+     - 420
      - -40
-     - 656 (partition 1, over budget), 138
+     - carries data in ``shift`` only
 
 The eastern partitions take their edges from distribution registers in the west channel,
 about 200 um away, and the configuration and readout requests fan out from the band to all
 four partitions, so both take more than half the cycle. Every such path ends at a register
 or a root gate close to the pin inside the partition. The root gate's enable meets the gate
 at the clock pin, a whole insertion delay before the registers' clock, so an early enable
-costs no hold. The scan outputs join the top's scan ports on the south side, and only the
-``func`` mode, in which no chain shifts, times them at the functional period.
+costs no hold. In ``shift`` the scan ports take 4,480 ps in and 4,510 ps out. In ``func`` no
+chain shifts and only their hold is timed, and the layout holds them to the edge input and
+band output budgets, so that the chain ends stay near their pins.
 
 Accumulator drain
 -----------------

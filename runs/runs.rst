@@ -12,7 +12,8 @@ routing, stream and sign-off changes not yet committed. From power-01 on, every 
 from a committed tree. The RTL was frozen with part-07 and top-06. From eco-01-trig-en on,
 the rows are of the ECO'd top of release 1.1, whose partition is that of release 1.0. From
 rtl-01-idle-gates on, they are of release 1.2, whose top is built again from its changed RTL
-with the same partition.
+with the same partition. From trial-03-period on, they are of release 1.3, whose levels are
+both built again at 0.800 ns.
 
 =======================  ==========  =========  ===================================  =========  =====  ========  ========  ==========================  ==========
 run                      date        commit     stage reached                        WNS        TNS    hold      overflow  DRC count                   area
@@ -62,4 +63,6 @@ top-09-full-load         2026-12-27  a4f8a5f    sign-off trials and record, top 
 power-06-idle-breakdown  2026-12-27  a4f8a5f    power analysis, release 1.2          n/a        n/a    n/a       n/a       n/a                         n/a
 release-05               2026-12-27  a4f8a5f    make signoff and release             +56.0 ps   0      +12.4 ps  0         0                           45,857 um2
 release-06-drc-cover     2026-12-27  90f4374    make signoff and DRC draws           +56.0 ps   0      +12.4 ps  0         0                           45,857 um2
+trial-03-period          2026-12-27  65eaf8c    detailed route, flat timing at SS    +26.6 ps   0      +11.2 ps  0         n/a                         n/a
+spares-01                2026-12-27  a67116f    sign-off checks, partition           +25.5 ps   0      +8.9 ps   0         n/a                         5,349 um2
 =======================  ==========  =========  ===================================  =========  =====  ========  ========  ==========================  ==========
