@@ -201,6 +201,7 @@ foreach inst [$block getInsts] {
 }
 set moved_pins 0
 set loaded_nets {}
+set edge_chains [dict create]
 dict for {leaf_name clock_pins} $edge_leaves {
   set leaf [$block findInst $leaf_name]
   set leaf_input [[$leaf findITerm A] getNet]
@@ -222,6 +223,17 @@ dict for {leaf_name clock_pins} $edge_leaves {
     -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
     -buffer_name clkbuf_edge -net_name clknet_edge
   set buffer_input [[[[[lindex $clock_pins 0] getNet] getFirstOutput] getInst] findITerm A]
+  set chain {}
+  set net $leaf_input
+  while {$net ne "NULL"} {
+    lappend chain [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  dict set edge_chains [[$buffer_input getInst] getName] $chain
 
   # Try the leaf's own input net and the two nets above it
   set chosen NULL
@@ -325,6 +337,82 @@ foreach net [lsort -unique $loaded_nets] {
 }
 puts "cts: $strengthened drivers of loaded clock nets strengthened"
 
+# Trim each edge input group to the port registers' limit
+# The edge input step judges a group before the later moves and the strengthened drivers
+# shift it, so at 0.800 ns groups ended up to 38.8 ps ahead of the mean on the placement, and
+# six registers 43.8 ps after it once routed, against 40 ps (run clock-01-port-skew). Sizing
+# a group's buffer down made it earlier still, because the smaller input sped up the net
+# above. For a few rounds, a group whose earliest register comes more than trim_limit ps
+# ahead of the mean at either corner moves one net down its chain towards its old leaf, and
+# one whose latest comes more than trim_limit ps after it moves one net up. A move is timed
+# and kept only if it brings the group's farthest register nearer the mean.
+set trim_limit 25.0
+proc group_offsets {timed means} {
+  set offsets {}
+  foreach corner {slow fast} {
+    lappend offsets {*}[lmap time [clock_arrivals $timed $corner] { expr {$time - [dict get $means $corner]} }]
+  }
+  return $offsets
+}
+proc farthest {offsets} {
+  expr {max(-[tcl::mathfunc::min {*}$offsets], [tcl::mathfunc::max {*}$offsets])}
+}
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set means {}
+  dict for {corner pins} [::clock_arrival::sinks clk] {
+    dict set means $corner [::clock_arrival::mean $pins]
+  }
+  set trimmed 0
+  dict for {name chain} $edge_chains {
+    set inst [$block findInst $name]
+    set input [$inst findITerm A]
+    set timed {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend timed {*}[timed_pins $iterm]
+      }
+    }
+    set offsets [group_offsets $timed $means]
+    if {![llength $offsets]} {
+      continue
+    }
+    set earliest [tcl::mathfunc::min {*}$offsets]
+    set latest [tcl::mathfunc::max {*}$offsets]
+    set index [lsearch -exact $chain [[$input getNet] getName]]
+    if {$index < 0 || ($earliest < -$trim_limit && $latest > $trim_limit)} {
+      continue
+    } elseif {$earliest < -$trim_limit} {
+      set next [expr {$index - 1}]
+    } elseif {$latest > $trim_limit} {
+      set next [expr {$index + 1}]
+    } else {
+      continue
+    }
+    if {$next < 0 || $next >= [llength $chain]} {
+      continue
+    }
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect [$block findNet [lindex $chain $next]]
+    estimate_parasitics -placement
+    set moved [group_offsets $timed $means]
+    if {[llength $moved] && [farthest $moved] < [farthest $offsets]} {
+      incr trimmed
+      puts [format "cts: round %d, %s from %s to %s, %+.1f to %+.1f ps now %+.1f to %+.1f ps" $round $name \
+        [$old_net getName] [lindex $chain $next] $earliest $latest \
+        [tcl::mathfunc::min {*}$moved] [tcl::mathfunc::max {*}$moved]]
+    } else {
+      $input disconnect
+      $input connect $old_net
+    }
+  }
+  puts "cts: round $round, $trimmed edge input groups trimmed"
+  if {!$trimmed} {
+    break
+  }
+}
+
 # Report the edge input registers against the mean at both corners
 estimate_parasitics -placement
 dict for {corner pins} [::clock_arrival::sinks clk] {
@@ -333,12 +421,17 @@ dict for {corner pins} [::clock_arrival::sinks clk] {
   dict for {pin time} $pins {
     set name [get_full_name [$pin instance]]
     if {[is_edge_input $name] || [string match {u_edge_in.gen_position*} $name]} {
-      lappend offsets [expr {$time - $mean}]
+      set driver [[[[ord::get_db_block] findITerm [get_full_name $pin]] getNet] getFirstOutput]
+      set driver_name [expr {$driver eq "NULL" ? "none" : [[$driver getInst] getName]}]
+      lappend offsets [list [expr {$time - $mean}] $name $driver_name]
     }
   }
-  set offsets [lsort -real $offsets]
+  set offsets [lsort -real -index 0 $offsets]
   puts [format "cts: %s edge input registers %+.1f to %+.1f ps from the mean of %.1f ps, %d registers" $corner \
-    [lindex $offsets 0] [lindex $offsets end] $mean [llength $offsets]]
+    [lindex $offsets 0 0] [lindex $offsets end 0] $mean [llength $offsets]]
+  foreach entry [concat [lrange $offsets 0 2] [lrange $offsets end-2 end]] {
+    puts [format "cts: %s   %+.1f ps %s behind %s" $corner {*}$entry]
+  }
 }
 
 # Repair setup and hold at both corners
