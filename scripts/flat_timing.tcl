@@ -66,12 +66,25 @@ if {![regexp {Clock clk\M.*?([-0-9.]+)\s+setup skew} $skew_text -> tool_skew]} {
 # Every register clock pin of clk counts, in the partitions too, except the SRAMs, whose
 # clock pins are no sinks of the register tree. The latest rising arrival at each pin is used.
 # A register that no rising clock edge reaches is untimed, so the check fails on it instead of
-# passing it unseen. Every register of the design is rising-edge.
+# passing it unseen. Every register of the design is rising-edge. The spare flops alone have
+# their clock tied low, and they are counted apart.
+proc is_tied_spare {pin} {
+  if {![string match {*spare_g*_dff_*} [get_full_name [$pin instance]]]} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[string match TIELO* [get_property [$driver instance] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set earliest ""
 set latest ""
 set sinks 0
 set part_sinks 0
 set unclocked {}
+set tied_spares 0
 array set part_arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[string match fake* [get_property [$pin instance] ref_name]]} {
@@ -100,6 +113,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     }
     $paths finish
   }
+  if {!$clocked && [is_tied_spare $pin]} {
+    incr tied_spares
+    continue
+  }
   if {!$clocked} {
     lappend unclocked [get_full_name $pin]
   }
@@ -121,6 +138,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 
 # Print the figures
 set failures {}
+puts [format "flat_timing: %s %s %d spare flops with their clock tied low, left out" $corner $mode $tied_spares]
 puts [format "flat_timing: %s %s %d register clock pins without a clock" $corner $mode [llength $unclocked]]
 foreach name [lrange [lsort $unclocked] 0 4] {
   puts "flat_timing:   unclocked $name"
