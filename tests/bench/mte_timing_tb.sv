@@ -553,10 +553,30 @@ module mte_timing_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Root gates held open through reset
+  // The clk reset reaches the partitions' gate enables after the third edge, so every edge
+  // from the sixth on must pass each root gate while rst_n is low.
+  function automatic void check_reset_gates();
+    for (int p = 0; p < 4; p++) begin
+      int held;
+      held = 0;
+      for (longint k = 6; k <= posedges; k++) begin
+        if (!mte_probe_pkg::gate_passed(p, k)) begin
+          held++;
+        end
+      end
+      if (held != 0) begin
+        fail($sformatf("partition %0d root gate held back %0d of clk edges 6 to %0d in reset", p, held, posedges));
+      end
+    end
+    note($sformatf("root gates checked open for clk edges 6 to %0d in reset", posedges));
+  endfunction
+
   task automatic bring_up();
     logic [31:0] id;
     apb_result_t result;
     repeat (70) @(negedge clk);
+    check_reset_gates();
     #((clk_period_ps / 4) / 1000.0);
     rst_n = 1;
     repeat (2) @(negedge pclk);
