@@ -39,6 +39,74 @@ xcheck-fault: $(SIM_BUILD)/seq_lvt_cells.v
 	  grep -m3 "X on\|XCHECK" $(SIM_BUILD)/xcheck-fault/xcheck.log; echo "xcheck-fault: the planted fault was caught"; \
 	fi
 
+# Timing cases of the move to 1.25 GHz
+# The five runs of the timing testbench, with the seeds that sign-off gives them, on the RTL
+# in four states. Sign-off runs the same cases in Verilator under coverage and mutants.
+TIMING_BUILD := $(SIM_BUILD)/timing
+TIMING_BENCH := tb/mte_model.sv tests/bench/mte_timing_probes.sv tests/bench/mte_timing_tb.sv
+TIMING_RUNS := $(shell python3 -c "import tomllib; \
+  config = tomllib.load(open('signoff/mte_top.toml', 'rb')); \
+  print(*[p.replace('+test=', '').replace(' +seed=', ':') for b in config['extra_bench'] \
+    if b['top'] == 'mte_timing_tb' for p in b['plusargs']])")
+TIMING_TESTS := $(foreach run,$(TIMING_RUNS),$(firstword $(subst :, ,$(run))))
+timing_seed = $(patsubst $(1):%,%,$(filter $(1):%,$(TIMING_RUNS)))
+
+# One run, which passes on exit 0 with BENCH PASS as its last line, and leaves its wall time in seconds
+# Arguments: file list, test, log
+timing_run = start=$$(date +%s%N); \
+  $(SIMULATOR) sim -f $(1) $(SIM_MODELS) $(SIM_BUILD)/seq_lvt_cells.v $(TIMING_BENCH) --top mte_timing_tb \
+    --timescale 1ns/1ps -nospecify --seed $(call timing_seed,$(2)) --threads $(CHECK_THREADS) \
+    --build-threads $(CHECK_THREADS) +test=$(2) +seed=$(call timing_seed,$(2)) +period_ns=0.8 > $(3) 2>&1; \
+  status=$$?; centiseconds=$$(( ($$(date +%s%N) - start) / 10000000 )); \
+  seconds=$$(printf '%d.%02d' $$((centiseconds / 100)) $$((centiseconds % 100))); \
+  [ $$status -eq 0 ] && [ "$$(tail -1 $(3))" = "BENCH PASS" ]
+
+.PHONY: timing-cases timing-cases-fault
+timing-cases: $(SIM_BUILD)/seq_lvt_cells.v
+	@[ "$(TIMING_TESTS)" = "forward saturate gate_open readout_toggle trigger" ] || \
+	  { echo "timing-cases: FAIL sign-off lists '$(TIMING_RUNS)' for the timing testbench"; exit 1; }
+	@mkdir -p $(TIMING_BUILD)
+	printf '%s\n' $(SIM_RTL_FILES) > $(TIMING_BUILD)/rtl.f
+	@failed=0; \
+	$(foreach test,$(TIMING_TESTS), \
+	  if $(call timing_run,$(TIMING_BUILD)/rtl.f,$(test),$(TIMING_BUILD)/$(test).log); then \
+	    echo "timing-cases: $(test) seed $(call timing_seed,$(test)) passed in $$seconds s"; \
+	  else \
+	    grep -m3 "ERROR\|Error" $(TIMING_BUILD)/$(test).log; \
+	    echo "timing-cases: FAIL $(test) seed $(call timing_seed,$(test)) after $$seconds s"; \
+	    failed=$$((failed + 1)); \
+	  fi;) \
+	echo "timing-cases: $$(( $(words $(TIMING_TESTS)) - failed )) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The same runs on designs with planted faults must fail
+# Each fault goes into its own copy of the RTL, and its test must fail with the given message.
+# Arguments: case file, test, message
+timing_fault_dir = $(TIMING_BUILD)/fault/$(basename $(notdir $(1)))_$(2)
+timing_fault = rm -rf $(timing_fault_dir) && mkdir -p $(timing_fault_dir) && cp -r rtl $(timing_fault_dir)/rtl && \
+  $(if $(filter %.sed,$(1)),sed -i -f $(1) $(timing_fault_dir)/rtl/*.sv,patch -s -d $(timing_fault_dir) -p1 < $(1)) && \
+  if diff -rq rtl $(timing_fault_dir)/rtl > /dev/null; then \
+    echo "timing-cases-fault: $(notdir $(1)) did not apply"; exit 1; \
+  fi && \
+  printf '$(timing_fault_dir)/%s\n' $(SIM_RTL_FILES) > $(timing_fault_dir)/rtl.f && \
+  if $(call timing_run,$(timing_fault_dir)/rtl.f,$(2),$(timing_fault_dir)/$(2).log); then \
+    echo "timing-cases-fault: FAIL $(2) passed with $(notdir $(1))"; exit 1; \
+  elif grep -m1 "$(3)" $(timing_fault_dir)/$(2).log; then \
+    echo "timing-cases-fault: $(2) caught $(notdir $(1)) in $$seconds s"; \
+  else \
+    tail -5 $(timing_fault_dir)/$(2).log; \
+    echo "timing-cases-fault: FAIL $(2) failed with $(notdir $(1)), but not on '$(3)'"; exit 1; \
+  fi
+
+timing-cases-fault: $(SIM_BUILD)/seq_lvt_cells.v
+	$(call timing_fault,tests/cases/timing_forward_no_bypass.sed,forward,forward: readout word)
+	$(call timing_fault,tests/cases/timing_saturate_wrapping_count.sed,saturate,saturate: readout word)
+	$(call timing_fault,tests/cases/timing_forward_no_bypass.sed,saturate,saturate: readout word)
+	$(call timing_fault,tests/cases/timing_gate_open_no_pin_term.sed,gate_open,gate_open: partition [0-3] root gate enable)
+	$(call timing_fault,tests/cases/timing_readout_toggle_no_skid_load.sed,readout_toggle,readout_toggle: readout word)
+	$(call timing_fault,tests/cases/timing_trigger_late_flag.patch,trigger,trigger: trig_fail)
+	$(call timing_fault,tests/cases/timing_trigger_late_mask.patch,trigger,trigger: trig_fail)
+	$(call timing_fault,tests/cases/timing_reset_gate_shut.sed,forward,forward: partition [0-3] root gate held back [0-9]* of clk edges)
+
 # Tools that the build and CI need
 CI_COMMANDS := gatesyn laypnr poppy eqcheck openroad verilator yosys klayout signoff python3
 .PHONY: ci-tools
