@@ -66,4 +66,5 @@ release-06-drc-cover     2026-12-27  90f4374    make signoff and DRC draws      
 trial-03-period          2026-12-27  65eaf8c    detailed route, flat timing at SS    +26.6 ps   0      +11.2 ps  0         n/a                         n/a
 spares-01                2026-12-27  a67116f    sign-off checks, partition           +25.5 ps   0      +8.9 ps   0         n/a                         5,349 um2
 clock-01-port-skew       2026-12-27  0cd997d+   detailed route, sign-off clocks      +45.0 ps   0      +11.3 ps  0         n/a                         n/a
+tests-02-timing-cases    2026-12-27  873a558    timing cases, faults and mutants     n/a        n/a    n/a       n/a       n/a                         n/a
 =======================  ==========  =========  ===================================  =========  =====  ========  ========  ==========================  ==========
