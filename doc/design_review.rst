@@ -280,16 +280,18 @@ runs of the top-level testbench (``+test=NAME``).
        against the model, and a probe on the accumulator SRAM pins counts the reads whose word
        was still being written, by distance.
      - timing testbench ``test=forward``, which fails with the bypass of the word being
-       written removed
+       written removed (wrong counts in columns 0 to 3 of every partition, run
+       tests-02-timing-cases and ``make timing-cases-fault``)
    * - V2
      - A count that reaches 65,535 while its word is forwarded can wrap to 0 if the limit is
        applied to the bank's read data alone.
      - medium
      - Test added. 65,544 records of one cycle leave counts of 65,533, 65,534 and 65,535, the
-       last reached up to 9 commits before the end, with every read forwarded from the
-       previous cycle.
+       last reached up to 9 commits before the end. Every read of a word after its first
+       is forwarded from the previous cycle's commit, as the probe counts.
      - timing testbench ``test=saturate``, which fails with wrapping counts and with the
-       bypass removed
+       bypass removed (wrong counts in columns 0 to 3 of every partition with either, run
+       tests-02-timing-cases and ``make timing-cases-fault``)
    * - V3
      - A root gate that opens one edge late misses edge 2, at which the partition loads C and
        3C, so the record's first cycle is checked at the previous timebase.
@@ -297,9 +299,13 @@ runs of the top-level testbench (``+test=NAME``).
      - Test added. Sixteen records start with every root gate shut, each at a new timebase and
        with pulses whose verdict depends on it. A probe on each gate checks the enable low
        before edge 1 and high before edges 2 and 3, the edges passed from edge 2 on, and no
-       edge for a partition without an enabled channel.
+       edge for a partition without an enabled channel. Every run of the testbench also
+       checks that each root gate passes every ``clk`` edge from the sixth while ``rst_n``
+       is low.
      - timing testbench ``test=gate_open``, which fails with the pin term taken out of the
-       root gate demand
+       root gate demand (enable low before edge 2 and edge 2 held back, run
+       tests-02-timing-cases and ``make timing-cases-fault``). Every run fails when reset no
+       longer holds the root gates open.
    * - V4
      - A retimed output or skid register can drop or repeat a readout word when ``rdo_ready``
        changes in every cycle, which stalls of several cycles do not show.
@@ -307,7 +313,8 @@ runs of the top-level testbench (``+test=NAME``).
      - Test added. Seven full records give every readout word its own value, and three
        readouts run with ``rdo_ready`` toggling in every cycle, the second with clear.
      - timing testbench ``test=readout_toggle``, which fails with the skid register left out
-       of the output load
+       of the output load (readout words repeated from word 1 on, run
+       tests-02-timing-cases and ``make timing-cases-fault``)
    * - V5
      - A retimed flag or mask register moves ``trig_fail`` off its 10-cycle latency, or moves
        the ``TRIG_EN`` switch off the sixth ``clk`` edge after the request edge.
@@ -315,4 +322,7 @@ runs of the top-level testbench (``+test=NAME``).
      - Test added. 48 ``TRIG_EN`` writes are made during records of one to eight cycles, and
        every channel fails in the four cycles around each switch edge. Every ``trig_fail``
        value is compared exactly.
-     - timing testbench ``test=trigger``, which fails with the flag or the mask one cycle late
+     - timing testbench ``test=trigger``, which fails with the flags one cycle late at
+       ``trig_fail`` and with ``TRIG_EN`` one cycle late at the mask (4,697 wrong
+       ``trig_fail`` values with late flags, and one at each of the 48 switches with the late
+       mask, run tests-02-timing-cases and ``make timing-cases-fault``)
