@@ -430,167 +430,7 @@ the partition control unit and the mask fetch. In the top four groups stand in t
 inside the edge-stream fence, and the rest in the spine band and the middle channel by the
 framer, the register file, the trigger, the event log, the readout and the APB slave.
 
-.. list-table:: Partition spare groups
-   :header-rows: 1
-   :widths: 25 20 20 35
-
-   * - Group
-     - x (um)
-     - y (um)
-     - Placed by
-   * - ``spare_g00``
-     - 14.0
-     - 15.8
-     - grid
-   * - ``spare_g01``
-     - 14.1
-     - 39.3
-     - grid
-   * - ``spare_g02``
-     - 17.1
-     - 62.0
-     - grid
-   * - ``spare_g03``
-     - 53.5
-     - 16.1
-     - grid
-   * - ``spare_g04``
-     - 52.2
-     - 40.4
-     - grid
-   * - ``spare_g05``
-     - 46.8
-     - 63.6
-     - grid
-   * - ``spare_g06``
-     - 67.7
-     - 16.9
-     - grid
-   * - ``spare_g07``
-     - 74.8
-     - 40.6
-     - grid
-   * - ``spare_g08``
-     - 76.6
-     - 63.0
-     - grid
-   * - ``spare_g09``
-     - 103.6
-     - 46.6
-     - grid
-   * - ``spare_g10``
-     - 106.0
-     - 62.0
-     - grid
-   * - ``spare_g11``
-     - 53.2
-     - 11.2
-     - control units
-   * - ``spare_g12``
-     - 65.5
-     - 12.3
-     - control units
-   * - ``spare_g13``
-     - 52.5
-     - 31.5
-     - control units
-   * - ``spare_g14``
-     - 77.6
-     - 35.5
-     - control units
-
-.. list-table:: Top spare groups
-   :header-rows: 1
-   :widths: 25 20 20 35
-
-   * - Group
-     - x (um)
-     - y (um)
-     - Placed by
-   * - ``spare_g00``
-     - 5.0
-     - 27.7
-     - grid
-   * - ``spare_g01``
-     - 7.6
-     - 97.1
-     - grid
-   * - ``spare_g02``
-     - 10.0
-     - 137.6
-     - grid
-   * - ``spare_g03``
-     - 4.8
-     - 207.0
-     - grid
-   * - ``spare_g04``
-     - 76.1
-     - 99.2
-     - grid
-   * - ``spare_g05``
-     - 81.9
-     - 138.6
-     - grid
-   * - ``spare_g06``
-     - 145.7
-     - 104.6
-     - grid
-   * - ``spare_g07``
-     - 141.4
-     - 133.2
-     - grid
-   * - ``spare_g08``
-     - 139.2
-     - 205.3
-     - grid
-   * - ``spare_g09``
-     - 194.6
-     - 104.6
-     - grid
-   * - ``spare_g10``
-     - 194.6
-     - 129.7
-     - grid
-   * - ``spare_g11``
-     - 142.7
-     - 133.2
-     - control units
-   * - ``spare_g12``
-     - 147.1
-     - 106.2
-     - control units
-   * - ``spare_g13``
-     - 195.1
-     - 104.9
-     - control units
-   * - ``spare_g14``
-     - 196.4
-     - 125.7
-     - control units
-   * - ``spare_g15``
-     - 141.6
-     - 182.4
-     - control units
-   * - ``spare_g16``
-     - 76.0
-     - 98.1
-     - control units
-   * - ``spare_g17``
-     - 72.4
-     - 137.0
-     - control units
-   * - ``spare_g18``
-     - 143.4
-     - 137.6
-     - control units
-   * - ``spare_g19``
-     - 147.8
-     - 110.6
-     - control units
-   * - ``spare_g20``
-     - 195.5
-     - 109.2
-     - control units
+.. include:: spares.rst
 
 ``make check-spares`` reads both final DEFs and fails if a listed spare is missing, has moved
 off its group's box, or has an input that no tie cell drives. You can point it at another

@@ -465,6 +465,17 @@ centre of the band, and a balanced tree in the band feeds the top's registers an
 partitions' clock pins. Skew must stay within 80 ps inside a partition and 100 ps flat across
 the hierarchy. ``pclk`` feeds only the APB slave at the north edge.
 
+The tree builder balances the partitions' clock pins with their insertion delay from the
+partition's slow timing model at both corners. Balanced on the fast model's 122 to 160 ps
+instead of the slow model's 199 to 245 ps, the partitions' registers came 80 ps after the
+top's at SS (run trial-03-period). Clock latency is used as skew in one place only. The edge
+input registers, the position gates, the level trackers and the distribution gates are
+clocked ahead of the mean, because input hold counts from the mean and every hold buffer on
+an edge input toggles with the probes' edges (Idle power). They stay within the port
+registers' skew limit of 5% of the period (40 ps at 0.800 ns), and the tree stage trims each
+group of them to within 25 ps of the mean on the placement, which leaves room for the routed
+wires (run clock-01-port-skew).
+
 Root clock gates
 ----------------
 
@@ -600,8 +611,9 @@ The position gates save the flops' own power (0.574 mW), their share of the cloc
 closed gates draw. The input nets, their buffers and the hold buffers keep toggling with the
 probes' edges, so the two gates' figures assume the 1,283 edge hold buffers of release 1.1.
 The last row is the most that fewer hold buffers can save. The layout therefore clocks the
-stage 1 registers and the position gates as early as the port registers' limit of 44.4 ps
-allows, so that input hold needs fewer delay buffers. The number that remain is a figure of
+stage 1 registers and the position gates ahead of the mean, within 25 ps of it on the
+placement under the port registers' limit of 40 ps, so that input hold needs fewer delay
+buffers. The number that remain is a figure of
 the layout, not of this derivation.
 
 Register-group gating
@@ -670,6 +682,11 @@ at this clock. The requirements fix SRAM power instead at 1.0 mW per mask bank, 
 accumulator bank and 1.4 mW per log bank when active (14 mW per partition). Power analysis
 therefore reads a run-time copy of each SRAM Liberty without its power groups, and the
 sign-off configuration adds those figures per instance.
+
+The SRAM figures are read as figures at 1.125 GHz, the clock for which they were given. At
+0.800 ns the project's own workload power and drop scale them by 1.25/1.125 (1.1111), as
+dynamic power that follows the clock, and call the result an estimate. Sign-off's own power
+check adds the figures as given.
 
 Test
 ====
@@ -763,13 +780,13 @@ up 1.5% of the level's placed cells before the clock tree and repair add theirs.
      - Cells
      - Share of the routed level's cells
    * - ``mte_part``
-     - 15
-     - 180
-     - 1.13% of 15,860
+     - 16
+     - 192
+     - 1.17% of 16,386
    * - ``mte_top`` own logic
      - 21
      - 252
-     - 1.36% of 18,522
+     - 1.22% of 20,627
 
 A group is placed in each tile of a grid over the core that holds at least 150 placed cells
 (30 um tiles in the partition and 55 um tiles in the top), and the remaining groups are placed
@@ -781,8 +798,9 @@ group in both routed layouts, and ``make check-spares-fault`` must see it fail o
 spare, a moved spare and a floating input.
 
 The spare cells and their ties count in every power figure, because they are in the final
-netlists. At TT the 180 spares of a partition leak 0.019 uW, 0.13% of the partition's
-standard-cell leakage, and the top's 252 leak 0.026 uW, 0.6% of its own (run spares-01).
+netlists. Their leakage is small: at TT, 180 spares of a partition leaked 0.019 uW, 0.13% of
+the partition's standard-cell leakage, and the top's 252 leaked 0.026 uW, 0.6% of its own
+(run spares-01, on the 0.8889 ns layouts).
 
 Sizes and margins
 =================
@@ -1035,3 +1053,58 @@ every base cell locked and checked, incremental global and detailed routing of t
 nets, and fill restored. The ECO's sign-off configuration keeps the base's ports, placement,
 pins, pin order, outline and clock tree, with the 17 new clock sinks as its one named
 exception, and proves the ECO's netlist equal to a synthesis of the changed RTL.
+
+Release 1.3 change
+==================
+
+Release 1.3 is a faster grade of the same block: ``clk`` at 0.800 ns (1.25 GHz) at SS,
+0.63 V and 100 C, with 5% OCV and the same uncertainty, in release 1.2's outline and with its
+ports, registers and cycle counts. The top's port budgets stay in absolute time (Partition
+port budgets), so the inside of each port path has less time, and scan shift and ``pclk``
+stay at 100 MHz. Both levels are built again from the RTL of release 1.2, which does not
+change.
+
+Trial and budgets
+-----------------
+
+Both levels were synthesized, placed and routed at 0.800 ns and timed flat at SS by path
+group (run trial-03-period). No group needed the RTL retimed. The worst inside a partition
+is the column map's fine-time product, which stays inside its stage with about 27 ps of
+slack. Three faults of the physical build showed, and each was fixed at its cause:
+
+* The top's tree balanced the partitions on their fast model, so their registers came 80 ps
+  after the top's at SS (Clock distribution).
+* The partition's edge and band input budgets left it too little of the cycle for the hold
+  buffers on its edge inputs. They were set again from what the routed top delivers
+  (Partition port budgets).
+* The tree stage's moves for the edge input registers and late leaves loaded some branch
+  nets heavily, and later ones shifted the groups that earlier ones had judged. Those nets'
+  drivers take the strongest buffer, and a last step trims each edge input group to within
+  25 ps of the mean (Clock distribution).
+
+Spare cells
+-----------
+
+Both levels carry spare gate groups for fixes in metal alone (Spare cells).
+
+Crosstalk
+---------
+
+Sign-off times the wires with their coupling capacitance counted to ground, and the router's
+timing can also count what switching neighbours add to a late edge or take from an early
+one. On the first layouts at 0.800 ns that timing missed setup by 38.2 ps in the partition and by 56.9 ps flat at the top, and hold by 3.7 and 3.8 ps (run
+xtalk-01-coupled). Both levels' route stages therefore repair with coupling counted, on the
+global routes and again on the detailed routes, with smaller hold margins on the global
+routes, since the timing then pays for the neighbours itself. The router's crosstalk cures
+stay off, so that only the paths that coupling makes miss are mended. ``make coupled-timing``
+times both final layouts this way on sign-off's extraction, setup at SS and hold at FF, and
+fails below 0.
+
+Power at 1.25 GHz
+-----------------
+
+The dynamic part of the block's power follows the clock, so full-load power rises by about
+the ratio of the clocks, 1.111, while leakage and the idle figures, in which most of the
+logic stands still, rise less. The SRAM figures are scaled with the clock as an estimate
+(Power grid). The idle and partial ratios, the die idle power and the drop keep release
+1.2's goals, and die power at full load is reported beside release 1.2's 93.84 mW.
