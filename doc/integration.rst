@@ -4,7 +4,7 @@ Sanfordite-MTE integration notes
 
 ``mte_top`` is a hard block of 276.960 x 235.434 um in the ASAP7 kit. It holds four copies of
 the hardened partition ``mte_part`` (123.498 x 83.700 um) in two rows around a spine band,
-and runs at 1.125 GHz on ``clk`` with an APB slave on ``pclk``. This page tells you what the
+and runs at 1.25 GHz on ``clk`` with an APB slave on ``pclk``. This page tells you what the
 block needs from the chip around it and how to build the views that you take over. The
 functional behaviour of every port is in the interface description (Sanfordite-MTE
 interface), and the figures here come from the runs named in the README's table.
@@ -109,7 +109,7 @@ Clocks and resets
      - Requirement
      - Notes
    * - ``clk``
-     - 888.9 ps, 1.125 GHz
+     - 800 ps, 1.25 GHz (release 1.2 is the 888.9 ps, 1.125 GHz grade)
      - driven by a ``BUFx4_ASAP7_75t_R`` or stronger; 27 ps setup and 8 ps hold uncertainty
        are assumed outside the block
    * - ``pclk``
@@ -124,8 +124,8 @@ Clocks and resets
 
 The wire from each reset pin to its synchronizer is bounded to one ``clk`` period. ``clk`` is
 inserted from the south pin, and the top's registers and the partitions' clock pins are
-balanced together. The mean clock arrival at the top's port registers is 298 ps at SS,
-222 ps at TT and 181 ps at FF, and the port budgets count from it.
+balanced together. The mean clock arrival at the top's port registers is 308 ps at SS,
+233 ps at TT and 190 ps at FF, and the port budgets count from it (run release-07).
 
 Modes and scan
 ==============
@@ -445,13 +445,18 @@ check of the project's own passes on the same layouts. These items remain for th
 * The 42 SRAMs are the kit's example macros (see SRAM views). Every timing path through
   them, every power figure and every drop figure is an estimate until the chip's memories
   and their views replace them, and the timing must then be run again at both levels.
-* The top's port registers come within 41.8 ps of their mean clock arrival against the
-  44.4 ps limit, because the edge input registers are clocked ahead of the mean to save
-  their hold buffers (run top-08-idle-gates). A later ECO near the west channel or the
+* The top's port registers come within 21.8 ps of their mean clock arrival against the
+  40 ps limit at 0.800 ns (run release-07). The edge input registers are clocked ahead of
+  the mean to save their hold buffers, and a later ECO near the west channel or the
   framer's gate-enable registers should keep an eye on it.
+* Timing with switching neighbours counted passes at both levels only because the route
+  stages repair with it (run xtalk-01-coupled). A metal-only change that lengthens a net
+  beside a busy neighbour must be timed that way again with ``make coupled-timing``.
+* The spare flops have their clock tied low and no scan. A fix that uses one must wire its
+  clock from a nearby leaf of the tree and leaves one flop outside the chains.
 * Both levels' timing models are timed on sign-off's extraction, which the hand-off SPEF
-  carries, and the top of release 1.2 was built and signed off with the partition's models
-  timed that way. On the router's extraction, about 9% above it, the top's models had come
+  carries, and the tops of releases 1.2 and 1.3 were built and signed off with the
+  partition's models timed that way. On the router's extraction, about 9% above it, the top's models had come
   out with input hold requirements up to 11.5 ps short at FF. Against the partition models
   that releases 1.0 and 1.1 signed off with (``scripts/lib_compare.py`` at 20 ps and 5 fF),
   output delays are 0.7 to 7.5 ps shorter at SS and up to 3.1 ps at FF, setup requirements

@@ -23,7 +23,7 @@ Top-level ports
    * - ``clk``
      - in
      -
-     - 0.8889 ns
+     - 0.800 ns
      - main clock
    * - ``rst_n``
      - in

@@ -67,4 +67,5 @@ trial-03-period          2026-12-27  65eaf8c    detailed route, flat timing at S
 spares-01                2026-12-27  a67116f    sign-off checks, partition           +25.5 ps   0      +8.9 ps   0         n/a                         5,349 um2
 clock-01-port-skew       2026-12-27  0cd997d+   detailed route, sign-off clocks      +45.0 ps   0      +11.3 ps  0         n/a                         n/a
 tests-02-timing-cases    2026-12-27  873a558    timing cases, faults and mutants     n/a        n/a    n/a       n/a       n/a                         n/a
+xtalk-01-coupled         2026-12-27  fe4acbc    coupled timing, before and after     -56.9 ps   n/a    -3.8 ps   0         n/a                         45,816 um2
 =======================  ==========  =========  ===================================  =========  =====  ========  ========  ==========================  ==========
