@@ -29,6 +29,7 @@ parser.add_argument("--clocks", nargs="+", default=["clk", "pclk"])
 parser.add_argument("--fold-uw", type=float, default=10.0,
                     help="register groups under this power in every workload share one row per unit")
 parser.add_argument("--tolerance-pct", type=float, default=0.1)
+parser.add_argument("--cells-out", type=Path, help="write each top cell's kind and unit to this TSV")
 args = parser.parse_args()
 
 failures = []
@@ -505,6 +506,14 @@ def print_table(title, rows):
 
 print_table("top cells by kind", kinds)
 print_table("top cells by unit", units)
+
+# Write each top cell's kind and unit
+if args.cells_out:
+    with open(args.cells_out, "w") as stream:
+        stream.write("instance\tcell\tkind\tunit\n")
+        for name, kind in cell_kind.items():
+            stream.write(f"{name}\t{instances[name][0]}\t{kind}\t{unit_of(name)}\n")
+    print(f"power_breakdown: wrote {len(cell_kind)} top cells to {args.cells_out}")
 
 
 # Share each clock cell's power among the sinks below it
