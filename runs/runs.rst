@@ -68,4 +68,5 @@ spares-01                2026-12-27  a67116f    sign-off checks, partition      
 clock-01-port-skew       2026-12-27  0cd997d+   detailed route, sign-off clocks      +45.0 ps   0      +11.3 ps  0         n/a                         n/a
 tests-02-timing-cases    2026-12-27  873a558    timing cases, faults and mutants     n/a        n/a    n/a       n/a       n/a                         n/a
 xtalk-01-coupled         2026-12-27  fe4acbc    coupled timing, before and after     -56.9 ps   n/a    -3.8 ps   0         n/a                         45,816 um2
+power-07-clock-rise      2026-12-27  af6243b    power analysis, release 1.3          n/a        n/a    n/a       n/a       n/a                         n/a
 =======================  ==========  =========  ===================================  =========  =====  ========  ========  ==========================  ==========
