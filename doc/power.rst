@@ -3,15 +3,16 @@ Power and drop by workload
 ==========================
 
 Sanfordite-MTE draws most of its power in the four partitions while records run. Each active
-copy takes about 21 mW, two thirds of it in its ten SRAMs. In idle and partial load the root
-gates stop the partitions without an enabled channel, and the top's own logic takes most of
-what is left, because its valid and level input registers and level trackers run at full
-rate in every workload. This page gives the power and the static drop of the three workloads of the
+copy takes about 23.6 mW at 1.25 GHz, two thirds of it in its ten SRAMs. In idle and partial
+load the root gates stop the partitions without an enabled channel, and the top's own logic
+takes most of what is left, because its valid and level input registers and level trackers run
+at full rate in every workload, and the hold buffers on its edge inputs switch with the probes'
+edges. This page gives the power and the static drop of the three workloads of the
 specification (Workloads): full load, idle and partial load. Every figure is at SS (0.63 V,
-100 C) and comes from run release-05, which ``make power-workloads`` made from the routed
-layouts of release 1.2 (the partition of release 1.0 and the top built from the gated RTL)
-and their sign-off parasitics, inside ``make signoff`` from a clean checkout. Figures that rest on the
-SRAMs' fixed power or on their typical-only views are marked as estimates.
+100 C) and comes from run release-07, which ``make power-workloads`` made from the routed
+layouts of release 1.3 (both levels built again at 0.800 ns from commit 3ce0900, the commit
+that the release's ``make signoff`` builds) and their sign-off parasitics. Figures that rest on
+the SRAMs' fixed power or on their typical-only views are marked as estimates.
 
 How the figures are made
 ========================
@@ -57,9 +58,13 @@ SRAM power
 
 The specification (Power grid) fixes SRAM power when active at 1.0 mW per mask bank
 (``fakeram7_128x64``, single port), 1.5 mW per accumulator bank (``fakeregfile_128x64``,
-1R1W) and 1.4 mW per log bank (``fakeram_256x64``). Power analysis reads copies of the
-partition SRAMs' Liberty without their power groups, so the SRAMs have no power of their own
-apart from the switching of the nets that they drive.
+1R1W) and 1.4 mW per log bank (``fakeram_256x64``). These are read as figures at 1.125 GHz,
+the clock for which they were given. At 1.25 GHz the workload power and drop scale them by
+1.25/1.125 (1.1111) as dynamic power that follows the clock, to 1.111 mW, 1.667 mW and
+1.556 mW, or 15.6 mW per partition copy. The scaled figures are an estimate. Sign-off's own
+power figure adds them as given (see Sign-off's power figure). Power analysis reads copies of
+the partition SRAMs' Liberty without their power groups, so the SRAMs have no power of their
+own apart from the switching of the nets that they drive.
 
 An SRAM whose clock pin toggles in the power window counts at its figure, whether or not it
 is accessed. An SRAM whose clock is stopped counts 0 mW. The mask and accumulator banks are
@@ -70,9 +75,9 @@ bank, so they stop in idle and count 0 mW there. With no clock edge and no power
 their own, nothing in the views draws power, and the figures are given for an active bank.
 Real banks leak when stopped. The kit's own views give 0.129 mW of leakage per bank, which
 the second total of the power table adds for every stopped bank (1.29 mW for each stopped
-partition and 0.258 mW for the two log banks).
+partition and 0.258 mW for the two log banks). This leakage is not scaled with the clock.
 
-.. list-table:: SRAM states in the power window, run release-05
+.. list-table:: SRAM states in the power window, run release-07
    :header-rows: 1
 
    * - Workload
@@ -91,11 +96,11 @@ partition and 0.258 mW for the two log banks).
 Power
 =====
 
-The partition columns give the busiest copy: ``u_part3`` in full load and idle, and in
-partial load ``u_part1``, the one copy whose channels the bench enables in the worst of the
-eight partial-load runs. The die adds the top and all four copies.
+The partition columns give the busiest copy: ``u_part3`` in full load, ``u_part0`` in idle,
+and in partial load ``u_part1``, the one copy whose channels the bench enables in the worst
+of the eight partial-load runs. The die adds the top and all four copies.
 
-.. list-table:: Power at SS (mW), run release-05
+.. list-table:: Power at SS (mW), run release-07
    :header-rows: 1
 
    * - Workload
@@ -108,34 +113,34 @@ eight partial-load runs. The die adds the top and all four copies.
      - Die total (estimate)
      - Cells against full load
    * - full load
-     - 7.243
-     - 14.0
-     - 6.563
-     - 2.8
-     - 35.037
-     - 58.8
-     - 93.84
+     - 8.180
+     - 15.6
+     - 7.699
+     - 3.1
+     - 39.869
+     - 65.3
+     - 105.20
      - reference
    * - idle
-     - 0.150
+     - 0.292
      - 0.0
-     - 2.617
+     - 3.422
      - 0.0
-     - 3.216
+     - 4.586
      - 0.0
-     - 3.22
-     - 9.2%
+     - 4.59
+     - 11.5%
    * - partial load
-     - 7.216
-     - 14.0
-     - 4.025
-     - 2.8
-     - 11.710
-     - 16.8
-     - 28.51
-     - 33.4%
+     - 8.167
+     - 15.6
+     - 4.878
+     - 3.1
+     - 13.943
+     - 18.7
+     - 32.61
+     - 35.0%
 
-.. list-table:: Partition copies at SS, cells + SRAMs (mW), run release-05
+.. list-table:: Partition copies at SS, cells + SRAMs (mW), run release-07
    :header-rows: 1
 
    * - Workload
@@ -144,58 +149,74 @@ eight partial-load runs. The die adds the top and all four copies.
      - u_part2
      - u_part3
    * - full load
-     - 7.108 + 14.0
-     - 7.088 + 14.0
-     - 7.034 + 14.0
-     - 7.243 + 14.0
+     - 8.029 + 15.6
+     - 8.012 + 15.6
+     - 7.948 + 15.6
+     - 8.180 + 15.6
    * - idle
-     - 0.150 + 0.0
-     - 0.150 + 0.0
-     - 0.150 + 0.0
-     - 0.150 + 0.0
+     - 0.292 + 0.0
+     - 0.291 + 0.0
+     - 0.291 + 0.0
+     - 0.290 + 0.0
    * - partial load
-     - 0.156 + 0.0
-     - 7.216 + 14.0
-     - 0.156 + 0.0
-     - 0.157 + 0.0
+     - 0.300 + 0.0
+     - 8.167 + 15.6
+     - 0.300 + 0.0
+     - 0.298 + 0.0
 
 Partial load is measured with each partition's channels enabled alone, from two seeds each.
 The bench draws its partition from the seed and then takes ``+partial_partition=N``, so each
 seed's later draws stay as they were. The ratio check also checks that each run's clocked
 partition is the one it asked for.
 
-.. list-table:: Partial load by partition, standard-cell power at SS, run release-05
+.. list-table:: Partial load by partition, standard-cell power at SS, run release-07
    :header-rows: 1
 
    * - Partition
      - Seed 3
      - Seed 13
    * - ``u_part0``
-     - 11.258 mW, 32.1%
-     - 11.266 mW, 32.2%
+     - 13.557 mW, 34.0%
+     - 13.579 mW, 34.1%
    * - ``u_part1``
-     - 11.704 mW, 33.4%
-     - 11.710 mW, 33.4%
+     - 13.906 mW, 34.9%
+     - 13.943 mW, 35.0%
    * - ``u_part2``
-     - 11.305 mW, 32.3%
-     - 11.301 mW, 32.3%
+     - 13.585 mW, 34.1%
+     - 13.602 mW, 34.1%
    * - ``u_part3``
-     - 11.649 mW, 33.2%
-     - 11.652 mW, 33.3%
+     - 13.885 mW, 34.8%
+     - 13.903 mW, 34.9%
 
-Standard-cell power in idle is 9.2% of full load (limit 15%, release goal 12.5%), and in
-partial load at most 33.4% (limit 40%), with ``u_part1`` and seed 13, as the ratio check
-measures them. Release 1.1 gave 13.6% and 36.8% (run release-02). The log SRAMs stop in
-idle, so die power in idle is 3.22 mW, or 8.63 mW with the kit's leakage of the 42 stopped
-banks. The seed moves a run by less than 0.01 mW. ``u_part1`` and ``u_part3`` take about 0.4 mW more
-than the other two, all of it in the top's own cells. The stopped partitions take 0.15 mW
-each, their clock tree's leakage and the inputs that still switch. The SRAM columns and
-totals are estimates, because they rest on the fixed figures.
+Standard-cell power in idle is 11.5% of full load (limit 15%, release goal 12.5%), and in
+partial load at most 35.0% (limit 40%, release goal 36.8%), with ``u_part1`` and seed 13, as
+the ratio check measures them. Release 1.2 gave 9.2% and 33.4% (run release-05). The log
+SRAMs stop in idle, so die power in idle is 4.59 mW (release goal 5.0 mW), or 10.00 mW with
+the kit's leakage of the 42 stopped banks. The seed moves a run by at most 0.04 mW.
+``u_part1`` and ``u_part3`` take about 0.3 mW more than the other two, all of it in the top's
+own cells. The stopped partitions take 0.29 to 0.30 mW each, nearly all of it the leakage of
+their cells. The SRAM columns and totals are estimates, because they rest on the fixed
+figures.
+
+Against release 1.2
+-------------------
+
+Die power at full load is 105.20 mW against release 1.2's 93.84 mW (run release-05), 1.121
+times as much for a clock 1.111 times as fast. The SRAMs give 6.53 mW of the rise, their
+58.8 mW scaled by 1.1111. Release 1.2's cells at the faster clock would draw at most
+38.93 mW, and release 1.3's draw 39.87 mW. Of the 0.94 mW more, 0.53 mW is leakage in the
+partitions, whose SLVT share doubled to 14.4% when they were built again at 0.800 ns. In
+the top, 1,908 more hold buffers (4,461 against 2,553) draw 0.53 mW beyond the clock ratio,
+and fewer buffers at the partitions' edge pins and on the edge inputs take 0.35 mW off. The
+spare cells draw about 1 uW. In idle the stopped partitions' leakage adds 0.56 mW and the hold
+buffers on the edge inputs add 0.38 mW, because the probes' edges reach them in every
+workload. Without these two, idle would be 9.1% of full load instead of 11.5%. Run
+power-07-clock-rise gives the breakdown by unit and kind.
 
 Static drop
 ===========
 
-.. list-table:: Worst static drop (mV, estimates), run release-05
+.. list-table:: Worst static drop (mV, estimates), run release-07
    :header-rows: 1
 
    * - Workload
@@ -208,32 +229,32 @@ Static drop
      - Judged VDD
      - Judged VSS
    * - full load
-     - 2.00
-     - 1.15
-     - 6.94
-     - 8.80
-     - 8.94
-     - 9.95
-     - 11.18 (1.77%) at x1.25
-     - 12.44 (1.97%) at x1.25
+     - 2.25
+     - 2.28
+     - 7.76
+     - 10.26
+     - 10.01
+     - 12.54
+     - 12.52 (1.99%) at x1.25
+     - 15.67 (2.49%) at x1.25
    * - idle
-     - 0.28
-     - 0.40
-     - 5.02
-     - 2.96
-     - 5.30
-     - 3.36
-     - 5.30 (0.84%)
-     - 3.36 (0.53%)
+     - 0.45
+     - 0.32
+     - 2.57
+     - 4.62
+     - 3.02
+     - 4.93
+     - 3.02 (0.48%)
+     - 4.93 (0.78%)
    * - partial load
-     - 2.00
-     - 1.15
-     - 6.90
-     - 7.77
-     - 8.89
-     - 8.91
-     - 8.89 (1.41%)
-     - 8.91 (1.41%)
+     - 2.25
+     - 2.27
+     - 7.71
+     - 8.69
+     - 9.96
+     - 10.96
+     - 9.96 (1.58%)
+     - 10.96 (1.74%)
 
 The drops are estimates, because they rest on the fixed SRAM figures. Full load is judged at
 1.25 times its power against 3% per rail (18.9 mV). Idle and partial load are judged at
@@ -241,22 +262,25 @@ their own power against the same limit. The sign-off bars of each level (0.4% in
 partition and 2.0% at the top, at the workload's own power) hold only for full load and are
 not judged here.
 
-Full load is the worst case on both rails, at 1.77% (VDD) and 1.97% (VSS) of the supply,
-against 1.81% and 1.98% in release 1.1. The sign-off runs' own drops give 1.78% and 1.97%
-(``make ir-total``). Both runs count the log banks at 1.4 mW each and every partition copy at
-about 21.2 mW. They differ in the top's own cells: 6.56 mW here and 4.54 mW in the top's
-sign-off run, because the timer here sees the partitions' netlists behind their pins and
-counts the switching of the boundary nets into the top. The top's worst drop lies at the
-supply pins of the partition copies, 6.9 mV on VDD at ``u_part1`` and 8.8 mV on VSS at
-``u_part0``, as in release 1.1. The west channel, which holds the edge inputs' registers and
-buffers, has one more M7 strap of each net in release 1.2: with one strap of each net there,
-rails ran up to 7 um beyond a strap of their net, and the workloads' analysis found up to
-17.7 mV in the channel's corner rows (run top-09-full-load). In partial load the one active
-copy draws about as much as in full load, so the partition's drop is the same, and the top's
-worst drop moves to that copy's supply pins. In idle the top's worst VDD drop is 5.0 mV in the
-band between the two log banks and its worst VSS drop 3.0 mV in the west channel, beside
-the edge input registers, the level trackers and their buffers, which run at full rate in
-every workload.
+Full load is the worst case on both rails, at 1.99% (VDD) and 2.49% (VSS) of the supply,
+against 1.77% and 1.97% in release 1.2 (run release-05). The sign-off runs' own drops give
+1.89% and 2.27% (``make ir-total``). The two differ in what they count. The workloads'
+analysis counts each log bank at 1.556 mW and each partition copy at about 23.6 mW, with the
+SRAM figures scaled by 1.1111, where the sign-off runs count 1.4 mW and 22.05 mW. It also
+counts 7.70 mW in the top's own cells against 5.40 mW in the top's sign-off run, because the
+timer here sees the partitions' netlists behind their pins and counts the switching of the
+boundary nets into the top. The top's worst VDD drop, 7.8 mV, lies at the supply pins of
+``u_part1``. Its worst VSS drop, 10.3 mV, lies at a clock buffer at the west end of the band
+(11.1, 95.0 um), beside the west channel, where the sign-off run finds its worst at
+``u_part0``. The west channel, which holds the edge inputs' registers and buffers, has one
+more M7 strap of each net since release 1.2: with one strap of each net there, rails ran up
+to 7 um beyond a strap of their net, and the workloads' analysis found up to 17.7 mV in the
+channel's corner rows (run top-09-full-load). In partial load the one active copy draws
+about as much as in full load, so the partition's drop is the same, and the top's worst drop
+moves to that copy's supply pins. In idle the top's worst VDD drop is 2.6 mV in the channel
+between ``u_part0`` and ``u_part1``, and its worst VSS drop 4.6 mV at the west end of the band,
+beside the edge input registers, the level trackers and their buffers, which run at full
+rate in every workload.
 
 Each map shows the worst drop per 1 um bin of one level, from dark blue (0) through green and
 yellow to red at the level's sign-off bar at the workload's own power (2.52 mV in a partition,
@@ -312,7 +336,7 @@ and adds each macro's ``[power] macro_mw`` to every instance of it, whether or n
 instance is clocked or accessed. Its figures therefore assume every SRAM active through the
 whole window.
 
-.. list-table:: Sign-off's full-load power (mW, estimates), run release-05
+.. list-table:: Sign-off's full-load power (mW, estimates), run release-07
    :header-rows: 1
 
    * - Level
@@ -320,18 +344,20 @@ whole window.
      - SRAMs and blocks
      - Made of
    * - ``mte_part``
-     - 21.14
+     - 22.05
      - 14.03
      - 2 x 1.0 and 8 x 1.5 from ``macro_mw``, and 0.03 of switching on the banks' outputs
    * - ``mte_top``
-     - 91.92
-     - 87.38
-     - 4 x 21.14 (each partition copy at the partition run's own power) and 2 x 1.4 from
+     - 96.39
+     - 90.99
+     - 4 x 22.05 (each partition copy at the partition run's own power) and 2 x 1.4 from
        ``macro_mw``
 
-The top's sign-off run reads the log banks through a copy of their Liberty without its power
-groups, so each counts at its fixed 1.4 mW alone. Each partition copy counts at the
-partition run's power of ``u_part0`` in full load, whatever the top's workload.
+The SRAM figures enter as the specification gives them, not scaled with the clock, so these
+totals count 1.56 mW of SRAMs less per partition copy and 0.31 mW less for the log banks than
+the workload figures. The top's sign-off run reads the log banks through a copy of their
+Liberty without its power groups, so each counts at its fixed 1.4 mW alone. Each partition copy
+counts at the partition run's power of ``u_part0`` in full load, whatever the top's workload.
 
 This is also why the per-workload drop is not taken from the sign-off command with another
 workload. Its top run would still count every partition copy at its full-load power, and its
