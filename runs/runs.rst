@@ -69,4 +69,5 @@ clock-01-port-skew       2026-12-27  0cd997d+   detailed route, sign-off clocks 
 tests-02-timing-cases    2026-12-27  873a558    timing cases, faults and mutants     n/a        n/a    n/a       n/a       n/a                         n/a
 xtalk-01-coupled         2026-12-27  fe4acbc    coupled timing, before and after     -56.9 ps   n/a    -3.8 ps   0         n/a                         45,816 um2
 power-07-clock-rise      2026-12-27  af6243b    power analysis, release 1.3          n/a        n/a    n/a       n/a       n/a                         n/a
+release-07               2026-12-27  3ce0900    make signoff, release and DRC draws  +42.8 ps   0      +11.4 ps  0         0                           45,937 um2
 =======================  ==========  =========  ===================================  =========  =====  ========  ========  ==========================  ==========
