@@ -375,6 +375,40 @@ edge given under Resets. A ``pclk`` reset does not change ``TRIG_EN`` itself, be
 in the ``clk`` domain, but a write that is open when ``presetn`` falls may or may not take
 effect, as given under Resets.
 
+Fail seen
+---------
+
+``STATUS[7]`` tells software whether any channel has failed since acquisition was armed,
+without reading the event log. It follows the ``trig_fail`` port, so a channel that
+``TRIG_EN`` masks never sets it, and a channel's failure sets it exactly when that channel's
+``trig_fail`` bit is high.
+
+- It is set at the first ``clk`` edge at which any bit of ``trig_fail`` is high, and then stays
+  1. A flag driven from edge e is therefore seen from edge e+1 on.
+- It is cleared by a write to ``CTRL`` that sets ``run`` from 0 to 1, at the ``clk`` edge at
+  which that write takes effect (the edge at which its acknowledge rises), and by a ``clk``
+  reset, at the edge from which every register holds its reset value (see Resets). A write
+  that clears ``CTRL.run``, a write of 1 while ``run`` is already 1, and a refused write keep
+  it, so software can read it after stopping.
+- A flag and the run-setting write cannot meet in one cycle. Setting ``run`` is refused while
+  ``STATUS.busy`` is 1, and ``busy`` stays high for 16 cycles after the last record cycle,
+  whose flag is on ``trig_fail`` 10 cycles after that cycle, so every flag of an earlier
+  record has been on the port at least 6 cycles before the write takes effect. No record runs
+  while ``run`` is 0, and the first record after the write starts at the earliest in the
+  cycle that follows the write's edge, so its first flag is driven at the earliest from the
+  tenth ``clk`` edge after the write's edge. Every flag after the write's edge belongs to the
+  new run and sets the bit.
+- A read of ``STATUS`` returns the bit as it stood just before the edge at which the read's
+  acknowledge rises (the fifth ``clk`` edge after the request edge, or the sixth when the
+  request changes close to a ``clk`` edge; see Trigger flags and APB access). A flag that is
+  high at an earlier ``clk`` edge is seen by the read, and one first high at the acknowledge
+  edge itself or later is seen by the next read.
+- A ``pclk`` reset does not change it.
+
+The register that holds the bit has no reset pin of its own: the ``clk`` domain's
+synchronized reset clears it through its next-state logic, at the same edge as every other
+``clk`` register.
+
 Event log
 =========
 
@@ -436,7 +470,7 @@ are ignored on write. RW registers read back what was written to their fields.
    * - 0x000
      - ``ID``
      - RO
-     - [31:8] 0x4D5445, [7:4] 2, [3:0] CPC (0x4D544524 at CPC = 4)
+     - [31:8] 0x4D5445, [7:4] 3, [3:0] CPC (0x4D544534 at CPC = 4)
    * - 0x004
      - ``CTRL``
      - RW
@@ -453,7 +487,7 @@ are ignored on write. RW registers read back what was written to their fields.
      - ``STATUS``
      - RO
      - [0] run, [1] record active, [2] busy, [3] readout active, [4] clear active, [5] log
-       full, [6] entries lost (0)
+       full, [6] entries lost, [7] fail seen (0)
    * - 0x014
      - ``COMMAND``
      - WO
@@ -543,6 +577,10 @@ are ignored on write. RW registers read back what was written to their fields.
    * - 6
      - entries lost
      - ``LOG_LOST`` is not 0
+   * - 7
+     - fail seen
+     - any bit of ``trig_fail`` has been high since the last write that set ``CTRL.run``
+       from 0 to 1, or since the last ``clk`` reset (see Fail seen)
 
 A write takes effect before its access completes, so a following read sees it. After a
 ``COMMAND`` or a write that clears ``CTRL.run`` during a record, ``STATUS.busy`` is therefore
@@ -728,6 +766,10 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - a write against flags on their way to ``trig_fail``
      - each ``trig_fail`` value is masked by the value that ``TRIG_EN`` holds when it is
        registered, as given under Trigger flags
+   * - ``STATUS.fail seen``
+     - a ``trig_fail`` flag against the write that sets ``CTRL.run``
+     - cannot meet, because setting ``run`` is refused while ``STATUS.busy`` is 1 (see Fail
+       seen). Against a ``clk`` reset, the reset clears it.
    * - ``COMMAND``
      - bit 3 together with bit 0 or bit 1
      - both done, in free order

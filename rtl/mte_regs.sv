@@ -29,6 +29,9 @@ module mte_regs
   input  logic             record_busy,
   input  logic [31:0]      record_number,
 
+  // Trigger port
+  input  logic [15:0]      trig_fail,
+
   // Partition clock gates
   output logic [3:0]       gate_request,
   input  logic [3:0]       gate_enable,
@@ -91,7 +94,7 @@ module mte_regs
     (REGISTERS'(1) << CHAN_EN) | (REGISTERS'(1) << TIMEBASE) | (REGISTERS'(1) << COMMAND) |
     (REGISTERS'(1) << MASK_CMD);
 
-  localparam logic [31:0] ID_VALUE = {24'h4D5445, 4'd2, 4'(COLUMNS_PER_CYCLE)};
+  localparam logic [31:0] ID_VALUE = {24'h4D5445, 4'd3, 4'(COLUMNS_PER_CYCLE)};
   localparam logic [15:0] FASTEST_STEP = 16'(COLUMNS_PER_CYCLE * (1 << STEP_FRAC));
   localparam logic [15:0] LARGEST_SLOW_STEP = 16'((COLUMNS_PER_CYCLE - 1) * (1 << STEP_FRAC));
 
@@ -157,6 +160,7 @@ module mte_regs
   logic                 acknowledge_clk;
   logic                 mask_write_pending;
   logic                 log_high_half;
+  logic                 fail_seen;
 
   // Synchronize the request
   mte_sync u_request_sync (
@@ -486,9 +490,20 @@ module mte_regs
     end
   end
 
+  // Remember a failure since the run was set
+  // The register is a spare flop in the metal-only change of release 1.4, which has no reset
+  // pin, so the synchronized reset clears it through the next-state logic.
+  always_ff @(posedge clk) begin
+    if (rst || run_set) begin
+      fail_seen <= 1'b0;
+    end else if (trig_fail != '0) begin
+      fail_seen <= 1'b1;
+    end
+  end
+
   // Read data
-  assign status_value = {25'd0, log_lost != '0, log_full, clear_active, readout_active, busy,
-    record_active, run};
+  assign status_value = {24'd0, fail_seen, log_lost != '0, log_full, clear_active, readout_active,
+    busy, record_active, run};
 
   always_comb begin
     read_value = '0;

@@ -183,6 +183,7 @@ module mte_top
     .record_active     (record_active),
     .record_busy       (record_busy),
     .record_number     (record_number),
+    .trig_fail         (trig_fail),
     .gate_request      (register_gate_request),
     .gate_enable       (ctl_gate_en),
     .cfg_valid         (part_cfg_valid),
