@@ -1,2 +1,2 @@
-b5d5febe0201f20e1ab4377017a3f6d1d62dbe7fa2182b658062f5dd39c62d05  mte_part/final/mte_part.gds
-5749217f5a998eb5f2a6697b409a125aad7b60569ad1c9cde8b7edea35725a92  mte_top/final/mte_top.gds
+99e2cb9407a9995ba348fb4be206d701c6bafcc9682a7ad26482e3a6ba5555ee  mte_part/final/mte_part.gds
+15d770dee1c0d86a36afa145b4e4eb8104966d9e0e66675dd9f9ef8f31a98bdc  mte_top/final/mte_top.gds
