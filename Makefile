@@ -286,15 +286,19 @@ SPARES_BUILD := build/spares
 SPARES_LEVELS := mte_part mte_top
 SPARES_DEF_mte_part ?= $(PART_FINAL).def
 SPARES_DEF_mte_top ?= build/mte_top/final/mte_top.def
-spares_check = python3 scripts/check_spares.py --level $(1) --def $(2) --list build/$(1)/spares.txt \
-  --lefs "$(SC_LEFS)" > $(3) 2>&1
+SPARES_LIST_mte_part ?= build/mte_part/spares.txt
+SPARES_LIST_mte_top ?= build/mte_top/spares.txt
+SPARES_USED_mte_part ?=
+SPARES_USED_mte_top ?=
+spares_check = python3 scripts/check_spares.py --level $(1) --def $(2) --list $(SPARES_LIST_$(1)) \
+  $(if $(4),--used $(4)) --lefs "$(SC_LEFS)" > $(3) 2>&1
 
 .PHONY: check-spares check-spares-fault
 check-spares:
 	@mkdir -p $(SPARES_BUILD)
 	@status=0; \
 	$(foreach level,$(SPARES_LEVELS), \
-	  $(call spares_check,$(level),$(SPARES_DEF_$(level)),$(SPARES_BUILD)/$(level).log) || status=1; \
+	  $(call spares_check,$(level),$(SPARES_DEF_$(level)),$(SPARES_BUILD)/$(level).log,$(SPARES_USED_$(level))) || status=1; \
 	  grep "^check_spares:" $(SPARES_BUILD)/$(level).log;) \
 	exit $$status
 
@@ -315,30 +319,58 @@ spares_fault = sed -f tests/cases/$(1).sed $(SPARES_DEF_$(SPARES_FAULT_LEVEL)) >
     echo "check-spares-fault: $(1) failed, but not on $(2)"; exit 1; \
   fi
 
+# A change's list of used spares that names one it left tied must fail on that spare at the
+# last level, and one that leaves out a wired spare on that spare's input.
+SPARES_USED_LEVEL = $(lastword $(SPARES_LEVELS))
+spares_used_fault = sed -f tests/cases/$(1).sed $(SPARES_USED_$(SPARES_USED_LEVEL)) > $(SPARES_BUILD)/fault/$(1).list && \
+  if $(call spares_check,$(SPARES_USED_LEVEL),$(SPARES_DEF_$(SPARES_USED_LEVEL)),$(SPARES_BUILD)/fault/$(1).log,$(SPARES_BUILD)/fault/$(1).list); then \
+    echo "check-spares-fault: the check passed $(1)"; exit 1; \
+  elif grep "^check_spares: FAIL $(SPARES_USED_LEVEL): $(2)" $(SPARES_BUILD)/fault/$(1).log; then \
+    echo "check-spares-fault: $(1) was caught"; \
+  else \
+    grep "^check_spares:" $(SPARES_BUILD)/fault/$(1).log; \
+    echo "check-spares-fault: $(1) failed, but not on $(2)"; exit 1; \
+  fi
+
 check-spares-fault:
 	@mkdir -p $(SPARES_BUILD)/fault
 	$(call spares_fault,spares_removed,spare_g03_nor2_1 .* is missing)
 	$(call spares_fault,spares_moved,spare_g05_dff_1 stands)
 	$(call spares_fault,spares_floating_input,spare_g02_nand2_1/B is floating)
+	$(if $(SPARES_USED_$(SPARES_USED_LEVEL)),$(call spares_used_fault,spares_used_untouched,spare_g00_nand2_1 is listed as used))
+	$(if $(SPARES_USED_$(SPARES_USED_LEVEL)),$(call spares_used_fault,spares_used_unlisted,spare_g15_nor2_1/A is on))
 
-# Sign-off of every level
-# Rebuilds both levels from the checkout to GDS, runs the sign-off command on the partition
-# and then on the top, and the project's own checks on the routed layouts. Every step runs
-# even after a failure, and the target fails if any did.
+# Sign-off of release 1.4
+# Rebuilds release 1.3 from its commit and checks its GDS, makes the fail-seen change on its
+# top in metal alone, runs the sign-off command on the partition as release 1.3 signed it off
+# and on the changed top, and the project's own checks: those of the partition and of the
+# unchanged floorplan and placement in the base's tree, the rest on the changed top here.
+# Every step runs even after a failure, and the target fails if any did.
 SIGNOFF_THREADS := 8
-ROUTED_CHECKS := scan-shift-part SCAN_PART_NETLIST=build/mte_part/final/mte_part.v \
-  scan-shift-top SCAN_TOP_NETLIST=build/mte_top/final/mte_top.v \
+BASE_CHECKS := scan-shift-part SCAN_PART_NETLIST=build/mte_part/final/mte_part.v \
   check-vt-mix-part VT_PART_DEF=build/mte_part/final/mte_part.def \
-  check-vt-mix-top VT_TOP_DEF=build/mte_top/final/mte_top.def
-OWN_CHECKS := xcheck check-floorplan-part check-floorplan-top check-feed-points flat-timing coupled-timing power-workloads \
-  ir-total handoff check-spares
+  check-floorplan-part check-floorplan-top
+RELEASE_VARS = SCAN_TOP_NETLIST=$(ECO_FINAL).v VT_TOP_DEF=$(ECO_FINAL).def \
+  FEED_TOP_DEF=$(ECO_FINAL).def FEED_FAULT_DEF=$(ECO_FINAL).def TOP_PART_LEF=$(BASE_PART_VIEWS)/mte_part.lef \
+  FLAT_PART_NETLIST=$(BASE_PART).v FLAT_TOP_NETLIST=$(ECO_FINAL).v \
+  XTALK_PART_NETLIST=$(BASE_PART).v XTALK_TOP_NETLIST=$(ECO_FINAL).v \
+  POWER_PART_NETLIST=$(BASE_PART).v POWER_TOP_NETLIST=$(ECO_FINAL).v \
+  PW_DEF_mte_part=$(BASE_PART).def PW_DEF_mte_top=$(ECO_FINAL).def \
+  HANDOFF_PART_FINAL=$(BASE_PART) HANDOFF_PART_VIEWS=$(BASE_BUILD)/mte_part/views \
+  HANDOFF_TOP_PART_VIEWS=$(BASE_PART_VIEWS) HANDOFF_TOP_FINAL=$(ECO_FINAL) HANDOFF_TOP_STREAM=$(ECO_BUILD)/stamps/stream \
+  SPARES_DEF_mte_part=$(BASE_PART).def SPARES_DEF_mte_top=$(ECO_FINAL).def \
+  SPARES_LIST_mte_part=$(BASE_BUILD)/mte_part/spares.txt SPARES_LIST_mte_top=$(BASE_BUILD)/mte_top/spares.txt \
+  SPARES_USED_mte_top=$(ECO_SPARES)
+RELEASE_CHECKS := scan-shift-top check-vt-mix-top xcheck check-feed-points flat-timing coupled-timing \
+  power-workloads ir-total handoff check-spares
 .PHONY: signoff
-signoff: route-part views-part route-top signoff-libs
+signoff: base
+	$(MAKE) eco
 	status=0; \
-	signoff run signoff/mte_part.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_part || status=1; \
+	(cd $(BASE_SRC) && signoff run signoff/mte_part.toml -j $(SIGNOFF_THREADS) --out $(CURDIR)/build/signoff/mte_part) || status=1; \
 	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_top || status=1; \
-	$(MAKE) -k $(ROUTED_CHECKS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(BASE_MAKE) -k $(BASE_CHECKS) || status=1; \
+	$(MAKE) -k $(RELEASE_CHECKS) $(RELEASE_VARS) || status=1; \
 	$(MAKE) release-goals || status=1; \
 	exit $$status
 
@@ -524,13 +556,15 @@ release: release-bars release-faults
 # The planted faults of the project's own checks on the release build, after make signoff
 # The floorplan, Vt, scan shift and reset checks plant theirs in CI.
 RELEASE_FAULTS := release-goals-fault check-feed-points-fault flat-timing-fault coupled-timing-fault power-ratio-fault \
-  ir-total-fault power-workloads-fault handoff-fault scan-func-fault check-spares-fault
+  ir-total-fault power-workloads-fault handoff-fault scan-func-fault check-spares-fault base-fault
 release-faults:
-	$(MAKE) -k $(RELEASE_FAULTS)
+	$(MAKE) -k $(RELEASE_FAULTS) $(RELEASE_VARS)
 
 release-bars:
-	signoff run signoff/mte_part.toml --release -j $(SIGNOFF_THREADS) --out build/release/mte_part
-	signoff run signoff/mte_top.toml --release -j $(SIGNOFF_THREADS) --out build/release/mte_top
+	status=0; \
+	(cd $(BASE_SRC) && signoff run signoff/mte_part.toml --release -j $(SIGNOFF_THREADS) --out $(CURDIR)/build/release/mte_part) || status=1; \
+	signoff run signoff/mte_top.toml --release -j $(SIGNOFF_THREADS) --out build/release/mte_top || status=1; \
+	exit $$status
 
 # DRC window coverage of one level
 # Runs further DRC draws of DRC_LEVEL (mte_part or mte_top), COVER_JOBS at a time with two

@@ -43,6 +43,23 @@ def read_list(path):
     return groups, spares
 
 
+# Read the spares that a change uses
+# A second name on a line is the one that the cell takes in the changed layout.
+def read_used(path, spares):
+    used = {}
+    with open(path) as stream:
+        for line_number, line in enumerate(stream, 1):
+            tokens = line.split("#", 1)[0].split()
+            if not tokens:
+                continue
+            if len(tokens) > 2 or tokens[0] not in spares:
+                raise ReadError(f"{path}:{line_number}: {tokens[0]} is not a listed spare")
+            used[tokens[0]] = tokens[-1]
+    if not used:
+        raise ReadError(f"{path}: names no spare")
+    return used
+
+
 # Read each cell's input pins
 def read_inputs(paths, masters):
     inputs = {}
@@ -126,12 +143,14 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--list", required=True, help="the place stage's spares.txt")
     parser.add_argument("--lefs", required=True, help="cell LEF files, separated by spaces")
+    parser.add_argument("--used", help="spares that a metal-only change has wired, one name a line")
     parser.add_argument("--share", nargs=2, type=float, default=(1.0, 2.0), metavar=("LOW", "HIGH"),
                         help="bounds of the spares' share of the placed cells, in percent")
     args = parser.parse_args()
 
     try:
         groups, spares = read_list(args.list)
+        used = read_used(args.used, spares) if args.used else {}
         inputs = read_inputs(args.lefs.split(), {master for master, _ in spares.values()})
         say(f"{args.level}: reading {args.def_path}")
         components, nets = read_def(args.def_path)
@@ -152,7 +171,8 @@ def main():
 
     faults = []
     kinds = collections.Counter()
-    for name, (master, group) in sorted(spares.items()):
+    for listed, (master, group) in sorted(spares.items()):
+        name = used.get(listed, listed)
         if name not in components:
             faults.append(f"{name} ({master}) is missing")
             continue
@@ -166,16 +186,22 @@ def main():
             distance = max(abs(place[1] - anchor_x), abs(place[2] - anchor_y))
             if distance > half_box + 1e-6:
                 faults.append(f"{name} stands {distance:.2f} um from the anchor of {group}, over {half_box:.1f}")
+        wired = 0
         for pin in sorted(inputs[master]):
             net = net_of.get((name, pin))
             if net is None:
                 faults.append(f"{name}/{pin} is floating")
             elif net not in tied:
-                faults.append(f"{name}/{pin} is on {net}, which no tie cell drives")
+                wired += 1
+                if listed not in used:
+                    faults.append(f"{name}/{pin} is on {net}, which no tie cell drives")
+        if listed in used and not wired:
+            faults.append(f"{name} is listed as used, but every input is tied")
         kinds[placed_master] += 1
 
     # Count the spares and their share of the placed cells
     unlisted = sorted(name for name in components if name.startswith("spare_") and name not in spares)
+    unlisted += sorted(name for name in spares if name in used and used[name] != name and name in components)
     for name in unlisted:
         faults.append(f"{name} is in the layout but not in the list")
     placed = sum(1 for name, (master, _) in components.items()
@@ -184,6 +210,8 @@ def main():
     for master, count in sorted(kinds.items()):
         say(f"{args.level}: {count:4d} {master}")
     say(f"{args.level}: {len(spares)} spare cells in {len(groups)} groups, {share:.2f}% of {placed} cells")
+    if used:
+        say(f"{args.level}: {len(used)} used by a change, {len(spares) - len(used)} free")
     if not args.share[0] <= share <= args.share[1]:
         faults.append(f"the spares are {share:.2f}% of the cells, outside {args.share[0]} to {args.share[1]}%")
 
@@ -191,7 +219,7 @@ def main():
         say(f"FAIL {args.level}: {fault}")
     if faults:
         return 1
-    say(f"PASS {args.level}: every listed spare is placed in its group with every input tied")
+    say(f"PASS {args.level}: every listed spare is placed in its group, every free one with every input tied")
     return 0
 
 

@@ -165,6 +165,67 @@ def net_places(netlist, net):
     return places
 
 
+# Find the free nets that a net's cone reads
+def support(netlist, net):
+    found = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        driver = netlist.driver.get(current)
+        if driver is None or netlist.is_free(driver[0]):
+            found.add(current)
+            continue
+        stack.extend(netlist.inputs[driver[0]].values())
+    return found
+
+
+# Evaluate a net's cone with its free nets set
+def evaluate_cone(netlist, net, values):
+    known = dict(values)
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in known:
+            stack.pop()
+            continue
+        inst, pin = netlist.driver[current]
+        needed = [n for n in netlist.inputs[inst].values() if n not in known]
+        if needed:
+            stack.extend(needed)
+            continue
+        terms = {name: known[netlist.inputs[inst][name]] for name in netlist.inputs[inst]}
+        known[current] = netlist.compute(netlist.functions[netlist.components[inst][0]][pin], terms)
+        stack.pop()
+    return known[net]
+
+
+# Prove a candidate net equal to a target over every value of its free nets
+# The random words find candidates. A candidate is taken only if its cone reads every free
+# net of the target and at most 12 in all, and it equals the target in each of the 2^k cases
+# of its k free nets.
+def proven(netlist, net, target, target_support, true):
+    free = support(netlist, net)
+    if not target_support <= free or (1 << len(free)) > netlist.width:
+        return False
+    order = sorted(free)
+    cases = 1 << len(order)
+    mask = (1 << cases) - 1
+    values = {}
+    for index, free in enumerate(order):
+        word = 0
+        for case in range(cases):
+            if case >> index & 1:
+                word |= 1 << case
+        values[free] = word
+    got = evaluate_cone(netlist, net, values) & mask
+    want = target(values) & mask
+    return got == (want if true else ~want & mask)
+
+
 # Match a target word against every driven net
 def matching_nets(netlist, word, near):
     complement = ~word & netlist.mask
@@ -220,6 +281,8 @@ def main():
     parser.add_argument("--change-list", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--route-layers", default="M1 M2 M3 M4")
+    parser.add_argument("--synth", required=True, help="the changed RTL's synthesized netlist")
+    parser.add_argument("--expect", required=True, help="the spares that the change is to use")
     arguments = parser.parse_args()
     route_layers = set(arguments.route_layers.split())
 
@@ -236,35 +299,71 @@ def main():
     def word(name):
         return register_word(netlist, register(name))
 
-    mask = netlist.mask
-    state = [word(f"u_regs.state[{bit}]") for bit in range(3)]
-    execute = ~state[2] & state[1] & ~state[0] & mask
-    refused = word("u_regs.refused")
-    access_write = word("u_regs.access_write")
-    selected = {index: word(f"u_regs.selected[{index}]") for index in (0, 1, 4, 16, 17)}
-    run_set = execute & ~refused & access_write & selected[1] & word("u_regs.access_wdata[0]") & \
-        ~word("u_regs.run") & mask
-    read_enable = execute & ~refused & ~access_write & ~selected[16] & ~selected[17] & mask
+    # Name the registers that the terms read
+    # Each target is a function of the registers' output nets, so that it can be taken on
+    # the random words and on every case of its free nets alike.
+    def output(name):
+        inst = register(name)
+        for net, (driver, pin) in netlist.driver.items():
+            if driver == inst:
+                return net, pin != "Q"
+        raise SystemExit(f"eco_query: FAIL register {name} drives no net")
+
+    outputs = {name: output(name) for name in
+               [f"u_regs.state[{bit}]" for bit in range(3)] +
+               [f"u_regs.selected[{index}]" for index in (0, 1, 4, 16, 17)] +
+               ["u_regs.refused", "u_regs.access_write", "u_regs.run", "u_regs.access_wdata[0]", "rst"]}
+
+    def value(values, name):
+        net, inverted = outputs[name]
+        return ~values[net] if inverted else values[net]
+
+    def execute(v):
+        return ~value(v, "u_regs.state[2]") & value(v, "u_regs.state[1]") & ~value(v, "u_regs.state[0]")
+
+    def run_set(v):
+        return execute(v) & ~value(v, "u_regs.refused") & value(v, "u_regs.access_write") & \
+            value(v, "u_regs.selected[1]") & value(v, "u_regs.access_wdata[0]") & ~value(v, "u_regs.run")
+
+    def read_enable(v):
+        return execute(v) & ~value(v, "u_regs.refused") & ~value(v, "u_regs.access_write") & \
+            ~value(v, "u_regs.selected[16]") & ~value(v, "u_regs.selected[17]")
+
+    def reads(*names):
+        return {outputs[name][0] for name in names}
+
+    state_names = [f"u_regs.state[{bit}]" for bit in range(3)]
     scan_enable = netlist.value[netlist.ports["scan_en"]]
 
     # Find the base's terms by their function
-    # Each is the base net nearest the register file with that function or its complement,
-    # as the polarity asks.
+    # Each is the base net nearest its cells with that function or its complement, as the
+    # polarity asks, and proved equal to it over every case of the registers it reads.
     near = location(netlist, register("u_regs.selected[4]"))
     read_data = location(netlist, register("u_regs.acknowledge_rdata[7]"))
     terms = {}
     wanted = {
-        "clear": (word("rst") | run_set, True, near),
-        "read_enable_n": (read_enable, False, read_data),
-        "status_select_n": (selected[4], False, near),
-        "id_select": (selected[0], True, read_data),
+        "clear_n": (lambda v: value(v, "rst") | run_set(v), False, near,
+                  reads("rst", "u_regs.refused", "u_regs.access_write", "u_regs.selected[1]",
+                        "u_regs.access_wdata[0]", "u_regs.run", *state_names)),
+        "read_enable_n": (read_enable, False, read_data,
+                          reads("u_regs.refused", "u_regs.access_write", "u_regs.selected[16]",
+                                "u_regs.selected[17]", *state_names)),
+        "status_select_n": (lambda v: value(v, "u_regs.selected[4]"), False, near, reads("u_regs.selected[4]")),
+        "id_select": (lambda v: value(v, "u_regs.selected[0]"), True, read_data, reads("u_regs.selected[0]")),
     }
-    for name, (target, true, place) in wanted.items():
-        found = [entry for entry in matching_nets(netlist, target, place) if entry[2] == true]
+    for name, (target, true, place, target_support) in wanted.items():
+        found = [entry for entry in matching_nets(netlist, target(netlist.value) & netlist.mask, place)
+                 if entry[2] == true]
+        refused = [entry for entry in found if not proven(netlist, entry[1], target, target_support, true)]
+        found = [entry for entry in found if entry not in refused]
+        if refused:
+            print(f"eco_query: term {name}: refused {' '.join(entry[1] for entry in refused)}, "
+                  "which read other registers or differ in some case")
         if not found:
             raise SystemExit(f"eco_query: FAIL no base net holds {name}")
         terms[name] = found[0][1]
-        print(f"eco_query: term {name} is net {found[0][1]}, driven {found[0][0]:.1f} um from its cells")
+        print(f"eco_query: term {name} is net {found[0][1]}, driven {found[0][0]:.1f} um from its cells, "
+              f"proved over {len(target_support)} registers")
 
     # Find the read data terms of bits 7 and 4
     # The data flop's D comes from an OAI22 that holds the register while the acknowledge is
@@ -377,9 +476,9 @@ def generate(arguments, netlist, spares, wiring, route_layers, terms, splices, b
     # Next state of the fail-seen register
     # The register holds the bit itself, so its QN gives the complement back.
     fail_seen_n = ("gate", "fail_seen")
-    fail_seen = gate("fail_seen_inv", "inv", a=fail_seen_n)
-    hold = gate("fail_hold", "nor", a=fail_seen, b=any_fail)
-    next_state = gate("fail_next", "nor", a=("net", terms["clear"]), b=hold)
+    any_fail_n = gate("fail_any_inv", "inv", a=any_fail)
+    hold = gate("fail_hold", "nand", a=fail_seen_n, b=any_fail_n)
+    next_state = gate("fail_next", "and", a=("net", terms["clear_n"]), b=hold)
 
     # Scan multiplexer in front of the flop
     scan_enable_n = gate("scan_enable_inv", "inv", a=("scan_enable",))
@@ -468,8 +567,9 @@ def write_change(arguments, netlist, wiring, route_layers, gates, assigned, posi
     mux_place = positions["scan_mux_scan"]
 
     # Take the nearest copy of scan_en
+    port = netlist.ports["scan_en"]
     copies = matching_nets(netlist, scan_enable, mux_place)
-    copies = [entry for entry in copies if entry[2]]
+    copies = [entry for entry in copies if entry[2] and proven(netlist, entry[1], lambda v: v[port], {port}, True)]
     if not copies:
         raise SystemExit("eco_query: FAIL no net carries scan_en")
     scan_enable_net = copies[0][1]
@@ -514,6 +614,24 @@ def write_change(arguments, netlist, wiring, route_layers, gates, assigned, posi
     _, next_flop, scan_link = best
     resolved = {("scan_enable",): scan_enable_net, ("clock",): clock_net, ("scan_in",): scan_link}
 
+    # Name the new register as synthesis names it
+    # The equivalence proof pairs registers by name, so the spare flop takes the name of the
+    # changed RTL's register.
+    with open(arguments.synth) as handle:
+        names = set(re.findall(r"\\(u_regs\.fail_seen\$\S+)", handle.read()))
+    if len(names) != 1:
+        raise SystemExit(f"eco_query: FAIL the synthesized netlist holds {len(names)} fail-seen registers")
+    register_name = names.pop()
+    flop = assigned["fail_seen"]["name"]
+
+    # Check the spares against the list that the change is to use
+    chosen = {spare["name"] for spare in assigned.values()}
+    with open(arguments.expect) as handle:
+        expected = {line.split("#", 1)[0].split()[0] for line in handle if line.split("#", 1)[0].strip()}
+    if chosen != expected:
+        raise SystemExit("eco_query: FAIL the query chose other spares than the change lists: "
+                         f"only chosen {' '.join(sorted(chosen - expected))}; only listed {' '.join(sorted(expected - chosen))}")
+
     # Write the change list
     connections = []
     new_nets = []
@@ -535,8 +653,8 @@ def write_change(arguments, netlist, wiring, route_layers, gates, assigned, posi
         inst, pin, _ = splices[bit]
         connections.append((inst, pin, f"eco_read_bit{bit}"))
     connections.append((next_flop, "SI", "eco_fail_seen"))
-    for flop, pin, net, _ in bypasses:
-        connections.append((flop, pin, net))
+    for register, pin, net, _ in bypasses:
+        connections.append((register, pin, net))
 
     # Sort the touched base nets
     # A net that loses a pin is routed afresh, and one that only gains a pin keeps its wires
@@ -569,6 +687,7 @@ def write_change(arguments, netlist, wiring, route_layers, gates, assigned, posi
             handle.write(f"eco_net {net}\n")
         for inst, pin, net in connections:
             handle.write(f"eco_connect {{{inst}}} {pin} {{{net}}}\n")
+        handle.write(f"eco_rename {{{flop}}} {{{register_name}}}\n")
         handle.write(f"set eco_new_nets {{{' '.join(new_nets)}}}\n")
         handle.write(f"set eco_reroute_nets {{{' '.join('{' + net + '}' for net in sorted(lost))}}}\n")
         handle.write("set eco_tap_nets {" + " ".join("{" + net + "}" for net in sorted(taps)) + "}\n")
@@ -582,6 +701,7 @@ def write_change(arguments, netlist, wiring, route_layers, gates, assigned, posi
         "gates": {name: {"function": entry["function"], "spare": assigned[name]["name"],
                          "master": assigned[name]["master"], "x": assigned[name]["x"], "y": assigned[name]["y"]}
                   for name, entry in gates.items()},
+        "register": {"spare": flop, "name": register_name},
         "scan_enable_net": scan_enable_net, "clock_net": clock_net, "next_flop": next_flop,
         "scan_link": scan_link, "rerouted": sorted(lost), "tapped": taps, "new_nets": new_nets,
         "bypassed": [cell for *_, held in bypasses for cell in held],

@@ -60,6 +60,40 @@ for instance, (master, pins) in cells.items():
         loads.setdefault(root(net), []).append((instance, pin))
 
 
+# Copies of scan_en through buffers
+scan_enable_nets = set()
+queue = [root("scan_en")]
+while queue:
+    net = queue.pop()
+    if net in scan_enable_nets:
+        continue
+    scan_enable_nets.add(net)
+    for instance, pin in loads.get(net, []):
+        master, pins = cells[instance]
+        if pin == "A" and re.match(r"(BUF|HB)", master) and "Y" in pins:
+            queue.append(root(pins["Y"]))
+
+
+# Find a flop behind a scan multiplexer of NAND gates
+# A spare flop has no scan input, so a change that uses one puts it on a chain through
+# NAND(scan_en, SI) and a second NAND into its D, which passes SI unchanged in shift.
+def multiplexed_flop(instance, pin):
+    master, pins = cells[instance]
+    if not master.startswith("NAND2") or pin not in ("A", "B") or "Y" not in pins:
+        return None
+    other = pins.get("B" if pin == "A" else "A")
+    if other is None or root(other) not in scan_enable_nets:
+        return None
+    for second, second_pin in loads.get(root(pins["Y"]), []):
+        second_master, second_pins = cells[second]
+        if not second_master.startswith("NAND2") or "Y" not in second_pins:
+            continue
+        for flop, flop_pin in loads.get(root(second_pins["Y"]), []):
+            if flop_pin == "D" and cells[flop][0].startswith("DFFHQN"):
+                return flop
+    return None
+
+
 # Follow one link through buffers and inverters
 def next_link(net):
     found = []
@@ -77,6 +111,8 @@ def next_link(net):
             master, pins = cells[instance]
             if pin == "SI" and master.startswith("SDF"):
                 found.append((instance, inverted))
+            elif multiplexed_flop(instance, pin):
+                found.append((multiplexed_flop(instance, pin), inverted))
             elif pin == "A" and re.match(r"(BUF|HB)", master) and "Y" in pins:
                 queue.append((root(pins["Y"]), inverted))
             elif pin == "A" and master.startswith("INV") and "Y" in pins:

@@ -1,12 +1,17 @@
 # mte_top sign-off configuration
+# Release 1.4 is release 1.3's routed top, rebuilt from its commit, with the fail-seen change
+# made on its spare cells in metal and vias alone.
 include = ["signoff/mte_top.limits.toml", "signoff/mte_top_shared.toml"]
 design = "designs/mte_top.json"
 patience = 2
 
+[vars]
+base = "build/base/src/build"
+
 [files]
-synth = "build/mte_top/synth/mte_top.v"
-def = "build/mte_top/final/mte_top.def"
-gds = "build/mte_top/final/mte_top.gds"
+synth = "build/eco/synth/mte_top.v"
+def = "build/eco/final/mte_top.def"
+gds = "build/eco/final/mte_top.gds"
 
 [[mode]]
 name = "func"
@@ -20,7 +25,7 @@ sdc = ["constraints/mte_top.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
-lib = "build/mte_top/libs/fakeram_256x64.lib"
+lib = "$base/mte_top/libs/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -30,12 +35,20 @@ model = ["models/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
-# The hardened partition, with views taken from its database
+# The hardened partition of release 1.3, with the views that the base top was built with
 [[macro]]
 name = "mte_part"
-lef = "build/mte_top/partition/mte_part.lef"
-gds = "build/mte_part/final/mte_part.gds"
-lib = { slow = "build/mte_top/partition/mte_part_slow.lib", typical = "build/mte_top/partition/mte_part_typical.lib", fast = "build/mte_top/partition/mte_part_fast.lib" }
+lef = "$base/mte_top/partition/mte_part.lef"
+gds = "$base/mte_part/final/mte_part.gds"
+lib = { slow = "$base/mte_top/partition/mte_part_slow.lib", typical = "$base/mte_top/partition/mte_part_typical.lib", fast = "$base/mte_top/partition/mte_part_fast.lib" }
+
+# The routed release 1.3 top that the change starts from
+# Cells, fill, ports, pins and outline stay, and so do the wires and vias of every layer from
+# V4 up: the change routes on M1 to M4 with V1 to V3 alone.
+[frozen]
+start = "$base/mte_top/final/mte_top.def"
+keep = ["base_layers", "ports", "pins", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 # Event log and clock gate runs, with the gate checks bound in
 # The checks bind into the log SRAM model and the clock gate cell, which the design check does

@@ -35,6 +35,15 @@ proc eco_net {name} {
   }
 }
 
+proc eco_rename {instance name} {
+  set inst [[ord::get_db_block] findInst $instance]
+  if {$inst eq "NULL" || ![$inst rename $name]} {
+    error "eco: cannot name $instance $name"
+  }
+  dict set ::renamed $name $instance
+}
+set renamed [dict create]
+
 proc eco_connect {instance pin net_name} {
   set inst [[ord::get_db_block] findInst $instance]
   if {$inst eq "NULL"} {
@@ -86,6 +95,9 @@ foreach name [concat $eco_reroute_nets] {
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[dict exists $renamed $name]} {
+    set name [dict get $renamed $name]
+  }
   if {![dict exists $base_places $name] ||
       [dict get $base_places $name] ne "[$inst getMaster] [$inst getLocation] [$inst getOrient]"} {
     puts "eco: FAIL cell $name differs from the base"

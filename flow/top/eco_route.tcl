@@ -9,6 +9,10 @@ read_def $results/connected.def
 # Read the change list's net sets, its connections being made already
 proc eco_net {args} {}
 proc eco_connect {args} {}
+proc eco_rename {instance name} {
+  dict set ::renamed $instance $name
+}
+set renamed [dict create]
 source $::env(ECO_LIST)
 set block [ord::get_db_block]
 
@@ -71,6 +75,9 @@ foreach name $eco_tap_nets {
   set listed {}
   foreach entry [dict get $eco_tap_pins $name] {
     lassign $entry instance pin
+    if {[dict exists $renamed $instance]} {
+      set instance [dict get $renamed $instance]
+    }
     lappend listed "[string map {\\ {}} $instance]/$pin"
   }
   foreach iterm [$net getITerms] {
