@@ -85,20 +85,25 @@ $(ECO_BUILD)/synth/mte_top.v: $(ECO_BUILD)/stamps/synth
 
 # Change list, found by query in the base's routed top
 # The cell functions come from the slow libraries. The change may route on M1 to M4 alone, so
-# every net that loses a pin must lie on them already.
+# every net that loses a pin must lie on them already. The spares that the query takes must
+# be those that eco/fail_seen.spares lists, and the new register takes its name from the
+# changed RTL's synthesis.
 ECO_CHANGE := $(ECO_BUILD)/change.tcl
 ECO_ROUTE_LAYERS := M1 M2 M3 M4
 ECO_QUERY_LIBS := $(TOP_LAYOUT_LIBS)
 
 eco-query: $(ECO_CHANGE)
 
-$(ECO_BUILD)/stamps/query: scripts/eco_query.py FORCE
+ECO_SPARES := eco/fail_seen.spares
+
+$(ECO_BUILD)/stamps/query: scripts/eco_query.py $(ECO_BUILD)/synth/mte_top.v $(ECO_SPARES) FORCE
 	$(call stamp,$(shell sha256sum $(BASE_TOP).def $(BASE_BUILD)/mte_top/spares.txt) $(ECO_QUERY_LIBS) $(ECO_ROUTE_LAYERS))
 
 $(ECO_CHANGE): $(ECO_BUILD)/stamps/query
 	@mkdir -p $(@D)
 	python3 scripts/eco_query.py --def $(BASE_TOP).def --spares $(BASE_BUILD)/mte_top/spares.txt \
 	  --libs $(ECO_QUERY_LIBS) --route-layers "$(ECO_ROUTE_LAYERS)" --change-list $@ \
+	  --synth $(ECO_BUILD)/synth/mte_top.v --expect $(ECO_SPARES) \
 	  --report $(ECO_BUILD)/change.json > $(ECO_BUILD)/query.log 2>&1 || { tail -20 $(ECO_BUILD)/query.log; exit 1; }
 	@cat $(ECO_BUILD)/query.log
 
@@ -133,7 +138,7 @@ $(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).v &: $(ECO_BUILD)/stamps/layout
 	@grep "^eco:\|DRT-9910\|DRT-0199" $(ECO_BUILD)/route.log | tail -3
 	python3 scripts/eco_splice.py --connected $(ECO_BUILD)/connected.def --routed $(ECO_BUILD)/routed.def \
 	  --branches $(ECO_BUILD)/branches.txt --change-list $(ECO_CHANGE) --out $(ECO_BUILD)/spliced.def
-	@$(ECO_ENV) ECO_FLOP=$$(python3 -c "import json; print(json.load(open('$(ECO_BUILD)/change.json'))['gates']['fail_seen']['spare'])") \
+	@$(ECO_ENV) ECO_FLOP=$$(python3 -c "import json; print(json.load(open('$(ECO_BUILD)/change.json'))['register']['name'])") \
 	  $(ECO_LAYPNR) -log $(ECO_BUILD)/final.log flow/top/eco_final.tcl > /dev/null \
 	  || { tail -20 $(ECO_BUILD)/final.log; exit 1; }
 	@grep "^eco:\|DRT-0199" $(ECO_BUILD)/final.log
