@@ -342,11 +342,12 @@ check-spares-fault:
 
 # Sign-off of release 1.4
 # Rebuilds release 1.3 from its commit and checks its GDS, makes the fail-seen change on its
-# top in metal alone, runs the sign-off command on the partition as release 1.3 signed it off
-# and on the changed top, and the project's own checks: those of the partition and of the
-# unchanged floorplan and placement in the base's tree, the rest on the changed top here.
-# Every step runs even after a failure, and the target fails if any did.
+# top in metal alone, runs the sign-off command on the base's partition and on the changed
+# top, and the project's own checks: those of the partition and of the unchanged floorplan and
+# placement in the base's tree, the rest on the changed top here. Every step runs even after a
+# failure, and the target fails if any did.
 SIGNOFF_THREADS := 8
+PART_SIGNOFF_VARS = -D part=$(BASE_BUILD)/mte_part
 BASE_CHECKS := scan-shift-part SCAN_PART_NETLIST=build/mte_part/final/mte_part.v \
   check-vt-mix-part VT_PART_DEF=build/mte_part/final/mte_part.def \
   check-floorplan-part check-floorplan-top
@@ -367,7 +368,7 @@ RELEASE_CHECKS := scan-shift-top check-vt-mix-top xcheck check-feed-points flat-
 signoff: base
 	$(MAKE) eco
 	status=0; \
-	(cd $(BASE_SRC) && signoff run signoff/mte_part.toml -j $(SIGNOFF_THREADS) --out $(CURDIR)/build/signoff/mte_part) || status=1; \
+	signoff run signoff/mte_part.toml $(PART_SIGNOFF_VARS) -j $(SIGNOFF_THREADS) --out build/signoff/mte_part || status=1; \
 	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_top || status=1; \
 	$(BASE_MAKE) -k $(BASE_CHECKS) || status=1; \
 	$(MAKE) -k $(RELEASE_CHECKS) $(RELEASE_VARS) || status=1; \
@@ -562,7 +563,7 @@ release-faults:
 
 release-bars:
 	status=0; \
-	(cd $(BASE_SRC) && signoff run signoff/mte_part.toml --release -j $(SIGNOFF_THREADS) --out $(CURDIR)/build/release/mte_part) || status=1; \
+	signoff run signoff/mte_part.toml $(PART_SIGNOFF_VARS) --release -j $(SIGNOFF_THREADS) --out build/release/mte_part || status=1; \
 	signoff run signoff/mte_top.toml --release -j $(SIGNOFF_THREADS) --out build/release/mte_top || status=1; \
 	exit $$status
 
@@ -580,7 +581,7 @@ COVER_JOBS := 3
 COVER_MINUTES := 120
 COVER_EXTRA :=
 cover_tree_mte_part := .
-cover_config_mte_part := signoff/mte_part.toml
+cover_config_mte_part := signoff/mte_part.toml $(PART_SIGNOFF_VARS)
 cover_minutes_mte_part := 11
 cover_tree_mte_top := .
 cover_config_mte_top := signoff/mte_top.toml

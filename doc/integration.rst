@@ -143,7 +143,7 @@ every clock gate's test enable is forced on by ``scan_en``.
      - Length
    * - top, on ``clk``
      - bits 0 to 8
-     - 8 chains of 437 flops and one of 429
+     - 437 flops each on bits 0 to 3 and 5 to 7, 438 on bit 4 and 429 on bit 8
    * - top, on ``pclk``
      - bit 9
      - 85 flops
@@ -152,7 +152,10 @@ every clock gate's test enable is forced on by ``scan_en``.
      - 354 flops each
 
 Every chain uses SDFH scan flops, whose output is QN only, so each flop inverts and a chain
-of an odd length inverts its data. The two
+of an odd length inverts its data. Chain 4 also holds the fail-seen register of release 1.4,
+``u_regs.fail_seen$_SDFFE_PP0P_``, a spare DFFHQN behind a multiplexer of spare NAND gates,
+ahead of ``u_regs.state[2]``. It inverts as a scan flop does, so chain 4 does not invert. The
+hand-off holds each level's chains in shift order (``LEVEL_scan_chains.txt``). The two
 asynchronously asserted flops of each reset synchronizer and the SRAMs are not on chains. In
 ``func`` the scan ports carry no data and are timed for hold alone, and you must not read
 ``scan_out`` there.
@@ -421,7 +424,13 @@ in both directions.
 
 To use a spare, you cut the inputs that the fix needs from ``spare_gNN_low`` and wire them
 and the output in metal. The unused inputs stay on the tie. A spare flop must then take its
-clock from a nearby leaf of the clock tree, and it is not on a scan chain.
+clock from a nearby leaf of the clock tree, and it reaches a scan chain only through a
+multiplexer of spare gates.
+
+Release 1.4 wires 31 of the top's 252 spares in 8 groups, listed in eco/fail_seen.spares,
+and the table below gives the cells that stay free in each group. ``spare_g11_dff_1`` holds
+the fail-seen bit and is named ``u_regs.fail_seen$_SDFFE_PP0P_`` in release 1.4's DEF and
+netlists. The partition's 192 spares are all free.
 
 The anchors below are in each level's own coordinates from its die origin. The partition's
 groups stand in every copy, mirrored with the copy in ``u_part2`` and ``u_part3``. In the
@@ -433,8 +442,10 @@ framer, the register file, the trigger, the event log, the readout and the APB s
 .. include:: spares.rst
 
 ``make check-spares`` reads both final DEFs and fails if a listed spare is missing, has moved
-off its group's box, or has an input that no tie cell drives. You can point it at another
-layout with ``SPARES_DEF_mte_part`` and ``SPARES_DEF_mte_top``.
+off its group's box, or has an input that no tie cell drives. A spare that a change lists as
+used (``SPARES_USED_mte_top``, eco/fail_seen.spares in release 1.4) must have an input off the
+tie instead. You can point it at another layout with ``SPARES_DEF_mte_part``,
+``SPARES_DEF_mte_top`` and the lists ``SPARES_LIST_mte_part`` and ``SPARES_LIST_mte_top``.
 
 Open items
 ==========
@@ -452,8 +463,10 @@ check of the project's own passes on the same layouts. These items remain for th
 * Timing with switching neighbours counted passes at both levels only because the route
   stages repair with it (run xtalk-01-coupled). A metal-only change that lengthens a net
   beside a busy neighbour must be timed that way again with ``make coupled-timing``.
-* The spare flops have their clock tied low and no scan. A fix that uses one must wire its
-  clock from a nearby leaf of the tree and leaves one flop outside the chains.
+* The free spare flops have their clock tied low and no scan. A fix that uses one must wire
+  its clock from a nearby leaf of the tree and stitch it through spare gates, as release 1.4
+  does, or leave one flop outside the chains. Twenty of the top's 21 spare flops and all of
+  the partition's are free.
 * Both levels' timing models are timed on sign-off's extraction, which the hand-off SPEF
   carries, and the tops of releases 1.2 and 1.3 were built and signed off with the
   partition's models timed that way. On the router's extraction, about 9% above it, the top's models had come

@@ -18,8 +18,9 @@ rules and registers are specified in the Sanfordite-MTE interface.
 
 The RTL is frozen. It was frozen after the first full pass through layout and sign-off, with
 the top's register-group clock gates that the power ratios called for (run power-01). A change
-to the RTL now needs a reason from a report, a review finding or a failing test, and each
-change is recorded with its reason in the runs.
+to the RTL now needs a reason from a report, a review finding, a failing test or a change
+request, and each change is recorded with its reason in the runs. The last one, the fail-seen
+bit of release 1.4, is recorded in run rtl-02-fail-seen.
 
 Clocks, resets and modes
 ========================
@@ -691,8 +692,10 @@ check adds the figures as given.
 Test
 ====
 
-Full scan uses ASAP7's SDFH scan flops. They have a QN output only, so every chain inverts.
-Chains hold at most 500 flops and are separate for each level and each clock.
+Full scan uses ASAP7's SDFH scan flops. They have a QN output only, so every flop inverts the
+scan data, and a chain of an odd length inverts. The fail-seen flop of release 1.4 is a spare
+DFFHQN behind a multiplexer of spare NAND gates, which also inverts once. Chains hold at most
+500 flops and are separate for each level and each clock.
 
 .. list-table::
    :header-rows: 1
@@ -765,8 +768,10 @@ and one tie cell:
      - ``TIELOx1_ASAP7_75t_R``
      - 1
 
-The flop is the plain twin of the scan flop that the flow uses. It is not on a scan chain, and
-a fix that uses it must either stitch it or accept one flop without scan. Every input of the
+The flop is the plain twin of the scan flop that the flow uses, and it has no reset pin. It is
+not on a scan chain, and a fix that uses it must either stitch it or accept one flop without
+scan. Full scan is the target, so a fix stitches it through a multiplexer of spare gates, as
+release 1.4 does. Every input of the
 group, the flop's clock among them, is tied low through the group's tie cell, and every output
 is left open. The number of groups follows from the placement, so that the spare cells make
 up 1.5% of the level's placed cells before the clock tree and repair add theirs.
@@ -1108,3 +1113,94 @@ the ratio of the clocks, 1.111, while leakage and the idle figures, in which mos
 logic stands still, rise less. The SRAM figures are scaled with the clock as an estimate
 (Power grid). The idle and partial ratios, the die idle power and the drop keep release
 1.2's goals, and die power at full load is reported beside release 1.2's 93.84 mW.
+
+Release 1.4 change
+==================
+
+Release 1.4 adds ``STATUS[7]``, fail seen, which tells software whether any channel has failed
+since acquisition was armed without reading the event log, and raises ``ID[7:4]`` to 3. The
+bit, its clear by the run-setting write and by a ``clk`` reset, and the cycle that a read
+returns are given in the Sanfordite-MTE interface (Fail seen, Registers). The change is
+made in metal and via masks alone, on the spare cells of release 1.3's routed top, so that the
+masks of every cell, of the fill and of the upper layers stand.
+
+The register file holds the bit in one flop that the run-setting write and ``rst``, the
+``clk`` domain's synchronized reset, clear through its next-state logic:
+
+.. code-block:: systemverilog
+
+   if (rst || run_set) fail_seen <= 1'b0;
+   else if (trig_fail != '0) fail_seen <= 1'b1;
+
+The flop is a spare flop, which has no reset pin, so the RTL gives it a synchronous clear, and
+it clears at the same edge as every other ``clk`` register.
+
+Base
+----
+
+The base is release 1.3's partition and top, rebuilt from commit 3ce0900 by that commit's own
+make, with both GDS files byte for byte those of run release-07 (``make base`` compares the
+hashes in eco/base.sha256). The partition is not touched: release 1.4 signs off that
+partition's build, and its GDS is the one of release 1.3.
+
+Change list
+-----------
+
+``make eco`` finds every cell and net by query in the base's routed top. A term of the base
+that the change needs is tapped where a base net already holds it. The query finds such a net
+by its function over the registers that it reads, and takes it only if it equals the term in
+every case of those registers. A term that the base lacks is built from the free spare of its
+kind nearest the logic that it joins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Logic
+     - Spare cells
+     - Base nets tapped
+   * - OR of the 16 ``trig_fail`` bits
+     - eight NOR-type (NOR2, or AOI22 with its inputs paired), four NAND2, two NOR2 and one
+       NAND2 in alternate levels
+     - the 16 ``trig_fail`` port nets
+   * - next state
+     - an inverter, a NAND2 and an AO21 as AND, which give ``~clear & (fail_seen | any)``
+     - the complement of ``rst || run_set``, which the framer's record number clear holds
+   * - scan multiplexer and flop
+     - an inverter and three NAND2 in front of the spare flop
+     - a copy of ``scan_en``, the scan link into the next flop of its chain, and a leaf of
+       the free-running ``clk`` tree
+   * - ``STATUS[7]`` read term
+     - an inverter for the read enable, an AOI22 as NOR for the select and the bit, a NAND2,
+       an AO21 as AND into the bit's read data and a buffer back to its register
+     - the read enable's complement, ``selected[STATUS]``'s complement and the read data of
+       bit 7
+   * - ``ID[4]`` read term
+     - a NAND2, an AO21 as AND and a buffer, sharing the read enable
+     - ``selected[ID]`` and the read data of bit 4
+
+The read data of each bit enters its register through an OAI22 that holds the register
+while the acknowledge is not loaded. The change cuts the complement of the bit's read data
+from that OAI22 and brings it back through the new AND, beside the register. Bit 4 then no
+longer needs the hold buffer between its OAI22 and its register, because the new gates and
+wire delay that path by more than the buffer did, so the register takes the OAI22's output
+directly and the buffer is left without a load. The spare flop takes the name that synthesis
+gives the changed RTL's register, ``u_regs.fail_seen$_SDFFE_PP0P_``, because the
+equivalence proof pairs registers by name. No cell is added, removed, resized or moved.
+
+The new flop joins the top chain whose next flop lies nearest it, on the same ungated clock,
+which grows to 438 flops. Its multiplexer passes the scan data unchanged, so the chain has one
+more inverting stage than before and no longer inverts (Test).
+
+Routes
+------
+
+The changed nets are routed on M1 to M4 with V1 to V3, in a session of their own from the
+base's DEF in which every other net's wires are held as fixed shapes. A net that only gains a
+pin keeps its wires and gets a branch from its driver to the new pin. A net that loses a pin
+is routed afresh, so the query takes only such nets whose wires already lie on M1 to M4. The
+routes are then joined to the base's DEF wire for wire, and the router's rule check of the
+joined layout must find no violation. V4 and every layer above it keep the base's wires and
+vias, so the change needs new masks for M1 to M4 and V1 to V3 alone, and the sign-off
+configuration holds the rest unchanged.
+

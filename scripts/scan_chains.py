@@ -5,6 +5,7 @@ import re
 import sys
 
 netlist_path, chain_count, plusarg_path = sys.argv[1], int(sys.argv[2]), sys.argv[3]
+description_path = sys.argv[4] if len(sys.argv) > 4 else None
 
 # Read the top module's statements
 text = open(netlist_path).read()
@@ -130,6 +131,7 @@ for chain in range(chain_count):
     inverted = 0
     ended = False
     on_chain = set()
+    order = []
     while True:
         found, reached = next_link(net)
         ends = [parity for name, parity in reached if name == target]
@@ -143,6 +145,7 @@ for chain in range(chain_count):
         if instance in on_chain:
             break
         on_chain.add(instance)
+        order.append(instance)
         length += 1
         inverted ^= parity ^ 1
         net = cells[instance][1].get("QN", "")
@@ -150,15 +153,29 @@ for chain in range(chain_count):
             break
     if ended:
         print(f"scan chains: chain {chain} holds {length} flops, {'inverting' if inverted else 'not inverting'}")
-        results.append((chain, length, inverted))
+        results.append((chain, length, inverted, order))
     else:
         print(f"scan chains: chain {chain} does not reach scan_out[{chain}] after {length} flops")
-        results.append((chain, 0, 0))
+        results.append((chain, 0, 0, []))
         failed += 1
 
 # Write the expected lengths for the testbench
 with open(plusarg_path, "w") as handle:
     handle.write(f"+chains={chain_count}\n")
-    for chain, length, inverted in results:
+    for chain, length, inverted, _ in results:
         handle.write(f"+length_{chain}={length}\n+inverted_{chain}={inverted}\n")
+
+# Write the chains' order for the hand-off
+# Each flop is listed from scan_in to scan_out, with the scan cell that takes its data.
+if description_path:
+    with open(description_path, "w") as handle:
+        handle.write(f"# Scan chains of {design}, traced in its netlist from scan_in to scan_out with scan_en high\n")
+        handle.write("# chain N: ports, flops, and whether scan_out gives the complement of scan_in\n")
+        for chain, length, inverted, order in results:
+            handle.write(f"chain {chain}: scan_in[{chain}] to scan_out[{chain}], {length} flops, "
+                         f"{'inverting' if inverted else 'not inverting'}\n")
+            for position, instance in enumerate(order):
+                master = cells[instance][0]
+                kind = "scan flop" if master.startswith("SDF") else "flop behind a NAND scan multiplexer"
+                handle.write(f"  {position} {instance} {master} {kind}\n")
 print(f"scan chains: {design}, {chain_count - failed} of {chain_count} chains traced")

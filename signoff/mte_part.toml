@@ -2,10 +2,14 @@
 include = "signoff/mte_part.limits.toml"
 design = "designs/mte_part.json"
 
+# Release 1.4 signs off release 1.3's partition as its commit builds it
+[vars]
+part = "build/mte_part"
+
 [files]
-synth = "build/mte_part/synth/mte_part.v"
-def = "build/mte_part/final/mte_part.def"
-gds = "build/mte_part/final/mte_part.gds"
+synth = "$part/synth/mte_part.v"
+def = "$part/final/mte_part.def"
+gds = "$part/final/mte_part.gds"
 
 [[mode]]
 name = "func"
@@ -19,12 +23,12 @@ sdc = ["constraints/mte_part.sdc"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
-lib = "build/mte_part/libs/fakeram7_128x64.lib"
+lib = "$part/libs/fakeram7_128x64.lib"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
-lib = "build/mte_part/libs/fakeregfile_128x64.lib"
+lib = "$part/libs/fakeregfile_128x64.lib"
 
 [[allow]]
 what = "unread_input"
