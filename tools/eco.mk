@@ -125,8 +125,8 @@ eco-layout: $(ECO_FINAL).gds
 
 $(ECO_BUILD)/stamps/layout: $(ECO_CHANGE) $(addprefix flow/top/,corners.tcl eco_connect.tcl eco_route.tcl eco_final.tcl) \
   scripts/eco_splice.py $(TOP_SDC) FORCE
-	$(call stamp,$(PNR_VERSION) $(shell sha256sum $(BASE_TOP).odb $(BASE_PART_VIEWS)/mte_part*.l*) \
-	  $(ECO_LIBS) $(ECO_FAST_LIBS) $(TOP_FILL_CELLS) $(ECO_THREADS) $(ECO_ROUTE_LAYERS))
+	$(call stamp,$(PNR_VERSION) $(shell sha256sum $(BASE_TOP).odb $(BASE_TOP).def $(BASE_PART_VIEWS)/mte_part*.l*) \
+	  $(ECO_LIBS) $(ECO_FAST_LIBS) $(TOP_FILL_CELLS) $(ECO_THREADS) $(ECO_ROUTE_LAYERS) $(shell sha256sum scripts/eco_layers.py))
 
 $(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).v &: $(ECO_BUILD)/stamps/layout
 	@mkdir -p $(ECO_BUILD)/final
@@ -144,6 +144,7 @@ $(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).v &: $(ECO_BUILD)/stamps/layout
 	@grep "^eco:\|DRT-0199" $(ECO_BUILD)/final.log
 	@grep -q "DRT-0199\] *Number of violations = 0\." $(ECO_BUILD)/final.log || \
 	  { echo "eco: FAIL the joined layout breaks the router's rules, see $(ECO_BUILD)/final_drc.rpt"; exit 1; }
+	@python3 scripts/eco_layers.py --base $(BASE_TOP).def --changed $(ECO_FINAL).def --report $(ECO_BUILD)/layers.txt
 
 # Stream the GDS with the partition's GDS of the base
 $(ECO_BUILD)/stamps/stream: $(ECO_FINAL).def flow/top/stream.py FORCE
@@ -156,3 +157,12 @@ $(ECO_FINAL).gds: $(ECO_BUILD)/stamps/stream
 	@grep "^stream:" $(ECO_BUILD)/stream.log
 
 eco: $(ECO_FINAL).gds $(ECO_BUILD)/synth/mte_top.v
+
+# Picture of the change: the used spares in blue and the new wires in red over the top
+eco-pictures: $(ECO_FINAL).gds
+	IMAGE_GDS=$(ECO_FINAL).gds IMAGE_BASE_DEF=$(BASE_TOP).def IMAGE_DEF=$(ECO_FINAL).def \
+	  IMAGE_PNG=$(ECO_BUILD)/final/mte_top_change.png IMAGE_SPARES=$(ECO_SPARES) IMAGE_LEFS="$(SC_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen $(STREAM_PYTHON) flow/top/eco_image.py > $(ECO_BUILD)/eco_image.log 2>&1 || \
+	  { tail -20 $(ECO_BUILD)/eco_image.log; exit 1; }
+	@grep "^eco_image:" $(ECO_BUILD)/eco_image.log
+

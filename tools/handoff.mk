@@ -164,7 +164,24 @@ $(HANDOFF)/$(1)/check.pass: $(HANDOFF)/$(1)/stamps/check
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
-handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/check.pass $(HANDOFF)/$(level)/spef.pass)
+# Scan chains in shift order, traced in the hand-off netlist
+# Every chain must run from its scan_in to its scan_out.
+handoff_chains_mte_part := 8
+handoff_chains_mte_top := 10
+define handoff_scan
+$(HANDOFF)/$(1)/$(1)_scan_chains.txt: $(HANDOFF)/$(1)/$(1).v scripts/scan_chains.py
+	@mkdir -p $(HANDOFF)/$(1)/logs $(HANDOFF)/$(1)/work
+	@python3 scripts/scan_chains.py $$< $(handoff_chains_$(1)) $(HANDOFF)/$(1)/work/chains.f $$@.new \
+	  > $(HANDOFF)/$(1)/logs/scan_chains.log 2>&1; status=$$$$?; tail -1 $(HANDOFF)/$(1)/logs/scan_chains.log; \
+	  [ $$$$status -eq 0 ] && grep -q "$(handoff_chains_$(1)) of $(handoff_chains_$(1)) chains traced" \
+	    $(HANDOFF)/$(1)/logs/scan_chains.log || \
+	  { rm -f $$@.new; echo "FAIL: $(1) scan chains do not all reach their outputs"; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_scan,$(level))))
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/check.pass $(HANDOFF)/$(level)/spef.pass \
+  $(HANDOFF)/$(level)/$(level)_scan_chains.txt)
 	@echo "handoff: views of $(HANDOFF_LEVELS) in $(HANDOFF), read back at $(HANDOFF_CORNERS)"
 
 # The read-back must fail on each planted fault
