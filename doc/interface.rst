@@ -394,10 +394,11 @@ without reading the event log. It follows the ``trig_fail`` port, so a channel t
   ``STATUS.busy`` is 1, and ``busy`` stays high for 16 cycles after the last record cycle,
   whose flag is on ``trig_fail`` 10 cycles after that cycle, so every flag of an earlier
   record has been on the port at least 6 cycles before the write takes effect. No record runs
-  while ``run`` is 0, and the first record after the write starts at the earliest in the
-  cycle that follows the write's edge, so its first flag is driven at the earliest from the
-  tenth ``clk`` edge after the write's edge. Every flag after the write's edge belongs to the
-  new run and sets the bit.
+  while ``run`` is 0. The earliest start after the write that is taken is the one presented in
+  the cycle that ends at the write's edge, which Record framing allows either way and the block
+  takes. That record's first flag is driven at the earliest from the ninth ``clk`` edge after
+  the write's edge and sets the bit at the tenth. Every flag after the write's edge belongs to
+  the new run and sets the bit.
 - A read of ``STATUS`` returns the bit as it stood just before the edge at which the read's
   acknowledge rises (the fifth ``clk`` edge after the request edge, or the sixth when the
   request changes close to a ``clk`` edge; see Trigger flags and APB access). A flag that is
