@@ -1052,8 +1052,8 @@ partition's GDS, views and sign-off run.
        towards the read data registers
 
 That is 88 cells. The new registers join the top chain that held ``CHAN_EN`` bit 4, which
-grows from 435 to 452 flops. eco/trig_en.tcl lists every cell and connection, and
-flow/top/eco.tcl applies the list: new cells at free sites beside the base cells they serve,
+grows from 435 to 452 flops. In commit 62882bb, eco/trig_en.tcl lists every cell and
+connection, and flow/top/eco.tcl applies the list: new cells at free sites beside the base cells they serve,
 every base cell locked and checked, incremental global and detailed routing of the touched
 nets, and fill restored. The ECO's sign-off configuration keeps the base's ports, placement,
 pins, pin order, outline and clock tree, with the 17 new clock sinks as its one named
