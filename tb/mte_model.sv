@@ -13,6 +13,9 @@ package mte_model_pkg;
   localparam longint LOST_MAX = 64'hffff_ffff;
   localparam int FLAG_LATENCY = 10;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+  localparam int VERSION = 3;
+  localparam int PORT_HISTORY = 4096;
+  localparam int FAIL_EPOCHS = 16;
 
   // Commits kept for a reset that may have cut them off
   typedef struct {
@@ -79,6 +82,17 @@ package mte_model_pkg;
     int        first_column;
     longint    record_index;
 
+    // Fail seen: the edge of each clear, with the first clk edge after it at which any
+    // trig_fail bit is high, or NEVER
+    longint fail_clear_edge [$];
+    longint fail_set_edge [$];
+    bit     port_high [PORT_HISTORY];
+    longint port_last;
+
+    // Run set by a write whose effect edge is known before the write completes
+    bit     run_pending;
+    longint run_from_pin;
+
     // Bench faults found by the model
     int     mask_faults;
     string  mask_fault_text;
@@ -91,7 +105,13 @@ package mte_model_pkg;
       active = 0;
       index = 0;
       stop_pending = 0;
+      run_pending = 0;
       uncertain = 0;
+      port_last = 0;
+      for (int i = 0; i < PORT_HISTORY; i++) begin
+        port_high[i] = 0;
+      end
+      clear_fail_seen(0);
       for (int column = 0; column < COLUMNS; column++) begin
         gather[column] = '0;
         for (int p = 0; p < PARTITIONS; p++) begin
@@ -131,10 +151,89 @@ package mte_model_pkg;
       return (RECORD_SPAN + value - 1) / value;
     endfunction
 
+    // Identity
+    function bit [31:0] id_value();
+      return {24'h4d5445, 4'(VERSION), 4'(columns_per_cycle)};
+    endfunction
+
     // Run control
     function void set_run();
       run = 1;
       records = 0;
+    endfunction
+
+    // Run set from pin cycle from_pin on, the first cycle after the write's effect edge
+    function void schedule_run(longint from_pin);
+      run_pending = 1;
+      run_from_pin = from_pin;
+    endfunction
+
+    // trig_fail as sampled at a clk edge; samples come in edge order
+    function void sample_port(longint at_edge, bit high);
+      port_high[at_edge % PORT_HISTORY] = high;
+      port_last = at_edge;
+      if (!high) begin
+        return;
+      end
+      for (int i = fail_clear_edge.size() - 1; i >= 0; i--) begin
+        if (fail_clear_edge[i] < at_edge) begin
+          if (fail_set_edge[i] == NEVER) begin
+            fail_set_edge[i] = at_edge;
+          end
+          return;
+        end
+      end
+    endfunction
+
+    // First edge from first to last at which any trig_fail bit was high, or NEVER
+    function longint port_high_between(longint first, longint last);
+      if (first < port_last - PORT_HISTORY + 1) begin
+        first = port_last - PORT_HISTORY + 1;
+      end
+      if (first < 1) begin
+        first = 1;
+      end
+      if (last > port_last) begin
+        last = port_last;
+      end
+      for (longint at_edge = first; at_edge <= last; at_edge++) begin
+        if (port_high[at_edge % PORT_HISTORY]) begin
+          return at_edge;
+        end
+      end
+      return NEVER;
+    endfunction
+
+    // Fail seen cleared at a clk edge, by the run-setting write or a clk reset
+    // A clear may be entered after later samples, and even after a later clear, so the
+    // epochs are kept in the order of their edges and the new one is set from the samples.
+    function void clear_fail_seen(longint at_edge);
+      int     i;
+      longint epoch_end;
+      i = fail_clear_edge.size();
+      while (i > 0 && fail_clear_edge[i - 1] > at_edge) begin
+        i--;
+      end
+      epoch_end = i < fail_clear_edge.size() ? fail_clear_edge[i] - 1 : port_last;
+      if (i > 0 && fail_set_edge[i - 1] > at_edge) begin
+        fail_set_edge[i - 1] = NEVER;
+      end
+      fail_clear_edge.insert(i, at_edge);
+      fail_set_edge.insert(i, port_high_between(at_edge + 1, epoch_end));
+      while (fail_clear_edge.size() > FAIL_EPOCHS) begin
+        void'(fail_clear_edge.pop_front());
+        void'(fail_set_edge.pop_front());
+      end
+    endfunction
+
+    // STATUS[7] as it stands just after a clk edge
+    function bit fail_seen_at(longint at_edge);
+      for (int i = fail_clear_edge.size() - 1; i >= 0; i--) begin
+        if (fail_clear_edge[i] <= at_edge) begin
+          return fail_set_edge[i] <= at_edge;
+        end
+      end
+      return 0;
     endfunction
 
     // Trigger enable write whose request edge came after clk edge request_clk
@@ -234,6 +333,7 @@ package mte_model_pkg;
       active = 0;
       drop_pending();
       stop_pending = 0;
+      run_pending = 0;
       for (int ch = 0; ch < CHANNELS; ch++) begin
         known[ch] = 0;
       end
@@ -532,6 +632,10 @@ package mte_model_pkg;
 
       if (stop_pending && stop_deadline >= 0 && pin > stop_deadline) begin
         apply_stop();
+      end
+      if (run_pending && pin >= run_from_pin) begin
+        set_run();
+        run_pending = 0;
       end
 
       // Framing
