@@ -33,6 +33,7 @@ module mte_tb;
   localparam int ST_CLEAR   = 4;
   localparam int ST_FULL    = 5;
   localparam int ST_LOST    = 6;
+  localparam int ST_FAIL    = 7;
 
   localparam int LATENCY = 10;
   localparam int RASTER_WORDS = 4096;
@@ -291,16 +292,26 @@ module mte_tb;
   longint     rdo_cut_at = -1;
   bit         count_clear_running = 0;
 
+  // CTRL.run as the accepted writes left it, and clk resets so far
+  bit         ctrl_run = 0;
+  int         clk_resets = 0;
+
   always @(negedge rst_n) begin
     reset_fall_pin = posedges;
     reset_fall_pclk = pclk_edges;
     clk_reset_released = 0;
     reset_events++;
+    clk_resets++;
     drv_run = 0;
     drv_active = 0;
     drv_stop_pending = 0;
     restart_plan.delete();
     start_now = 0;
+    ctrl_run = 0;
+
+    // Every register holds its reset value from the fourth clk edge after the fall, or the
+    // fifth when the fall is close to an edge, and trig_fail is low from then on
+    model.clear_fail_seen(posedges + 5);
     drv_step = columns_per_cycle * 8192;
     if (rdo_expect) begin
       rdo_cut_at = posedges + 4;
@@ -414,6 +425,9 @@ module mte_tb;
     if (first_flag_cycle < 0 && !$isunknown(observed) && observed != 16'h0) begin
       first_flag_cycle = now;
     end
+
+    // The value driven from this edge is sampled at the next one
+    model.sample_port(now + 1, !$isunknown(observed) && observed != 16'h0);
     if (now >= LATENCY) begin
       check_pin(now - LATENCY, observed);
     end
@@ -863,6 +877,95 @@ module mte_tb;
     end
   endtask
 
+  // Request edge of every access, followed like that of a trigger enable write
+  int     request_id = 0;
+  bit     request_known = 0;
+  longint request_clk = 0;
+  bit     request_close = 0;
+  bit     request_late = 0;
+
+  task automatic follow_request(int access, longint setup_edge);
+    longint request;
+    request = setup_edge;
+    while (request < slave_ready_pclk) begin
+      @(posedge pclk);
+      request++;
+      if (access != request_id) begin
+        return;
+      end
+    end
+    request_known = 1;
+    request_clk = posedges;
+    request_close = clk_close();
+    request_late = request == slave_ready_pclk && slave_ready_late;
+  endtask
+
+  // Clk edges at which the acknowledge of the access just ended may have risen
+  longint ack_first;
+  longint ack_last;
+
+  function automatic void find_acknowledge();
+    ack_first = apb_setup_clk + 5;
+    if (request_known) begin
+      // Near a clk reset the slave may be ready earlier than followed here, after an access
+      // that it refused at once
+      if (clk_reset_released && apb_setup_edge > reset_rise_pclk + 8) begin
+        ack_first = request_clk + 5;
+      end
+      ack_last = request_clk + 5 + longint'(request_close);
+
+      // A request one pclk edge late, after presetn
+      if (request_late) begin
+        ack_last += (PCLK_PS + clk_period_ps - 1) / clk_period_ps;
+      end
+    end else begin
+      ack_last = posedges;
+    end
+  endfunction
+
+  // STATUS[7] of a read against the model, just before its acknowledge edge
+  bit fail_read_zero;
+  bit fail_read_one;
+
+  function automatic void check_fail_seen_read(logic value);
+    find_acknowledge();
+    fail_read_zero = 0;
+    fail_read_one = 0;
+    for (longint at_edge = ack_first - 1; at_edge <= ack_last - 1; at_edge++) begin
+      if (model.fail_seen_at(at_edge)) begin
+        fail_read_one = 1;
+      end else begin
+        fail_read_zero = 1;
+      end
+    end
+    if (value === 1'bx || value === 1'bz || (value ? !fail_read_one : !fail_read_zero)) begin
+      fail($sformatf("STATUS read set up at clk edge %0d, acknowledge at clk edge %0d%s: fail seen %b, expected %s",
+                     apb_setup_clk, ack_first, ack_last > ack_first ? $sformatf(" to %0d", ack_last) : "", value,
+                     fail_read_zero && fail_read_one ? "0 or 1" : (fail_read_one ? "1" : "0")));
+    end
+  endfunction
+
+  // A write that sets run from 0 clears fail seen at its acknowledge edge
+  // Every flag of an earlier record is on trig_fail at least 6 cycles before that edge, and the
+  // first flag of the new run is driven from the tenth edge after it at the earliest, so no
+  // sample from the fourth edge before it through the tenth after it may be high.
+  longint run_write_edge = -1;
+
+  function automatic void note_ctrl_write(bit run);
+    longint flagged;
+    if (run && !ctrl_run) begin
+      find_acknowledge();
+      run_write_edge = ack_first;
+      model.clear_fail_seen(ack_last);
+      flagged = model.port_high_between(ack_last - 4, ack_first + 10);
+      if (flagged != NEVER) begin
+        fail($sformatf("trig_fail high at clk edge %0d, %0d edges from the run-setting write that took effect at clk edge %0d%s",
+                       flagged, flagged - ack_first, ack_first, ack_last > ack_first ? $sformatf(" or %0d", ack_last) : ""));
+      end
+    end
+    ctrl_run = run;
+  endfunction
+
   always @(posedge pclk) begin
     if (apb_sel && apb_enable && !apb_in_access) begin
       apb_access_clk = posedges;
@@ -874,6 +977,7 @@ module mte_tb;
                               output logic [31:0] rdata, output apb_result_t result);
     int waits;
     int resets_before;
+    int clk_resets_before;
     bit trig_en_write;
 
     // Setup phase, at once if pclk is low and that was asked for
@@ -891,6 +995,7 @@ module mte_tb;
     apb_wdata = wdata;
     apb_setup_edge = pclk_edges + 1;
     resets_before = reset_events;
+    clk_resets_before = clk_resets;
     apb_accesses++;
     @(posedge pclk);
     apb_setup_clk = posedges;
@@ -899,6 +1004,11 @@ module mte_tb;
     end
 
     apb_open = 1;
+    request_id++;
+    request_known = 0;
+    fork
+      follow_request(request_id, apb_setup_edge);
+    join_none
 
     // The model takes a trigger enable write from its request edge
     trig_en_write = write && addr[11:2] == REG_TRIG_EN[11:2];
@@ -924,6 +1034,7 @@ module mte_tb;
         apb_sel = 0;
         apb_enable = 0;
         apb_open = 0;
+        request_id++;
         rdata = 'x;
         result = APB_ABORTED;
 
@@ -948,6 +1059,7 @@ module mte_tb;
         apb_sel = 0;
         apb_enable = 0;
         apb_open = 0;
+        request_id++;
         rdata = 'x;
         result = APB_ABORTED;
         return;
@@ -959,6 +1071,16 @@ module mte_tb;
       fail("apb_slverr unknown with apb_ready");
     end
     apb_open = 0;
+
+    // Fail seen against the model, on every STATUS read and run-setting write
+    // A CTRL write that a clk reset met has its effect undone by the reset.
+    if (!write && addr[11:2] == REG_STATUS[11:2] && result == APB_OKAY) begin
+      check_fail_seen_read(rdata[ST_FAIL]);
+    end
+    if (write && addr[11:2] == REG_CTRL[11:2] && result == APB_OKAY && clk_resets == clk_resets_before) begin
+      note_ctrl_write(wdata[0]);
+    end
+    request_id++;
     if (trig_en_write) begin
       trig_en_access++;
       if (!trig_en_requested && result == APB_OKAY) begin
@@ -1101,8 +1223,8 @@ module mte_tb;
     repeat (8) @(negedge pclk);
     startup_done = 1;
     read_value(REG_ID, id, "identity");
-    if (id[31:4] !== 28'h4d54452) begin
-      fail($sformatf("ID reads %08h", id));
+    if (id[31:4] !== model.id_value() >> 4) begin
+      fail($sformatf("ID reads %08h, expected %07hX", id, model.id_value() >> 4));
     end
     if (id[3:0] < 2 || id[3:0] > 4) begin
       fail($sformatf("ID gives %0d columns per cycle", id[3:0]));
@@ -1377,7 +1499,7 @@ module mte_tb;
     read_expect(REG_LOG_INDEX, 0, what);
     read_value(REG_STATUS, status, what);
     if (status[ST_RUN] !== 1'b0 || status[ST_RECORD] !== 1'b0 || status[ST_READOUT] !== 1'b0 || status[ST_CLEAR] !== 1'b0 ||
-        status[ST_FULL] !== 1'b0 || status[ST_LOST] !== 1'b0) begin
+        status[ST_FULL] !== 1'b0 || status[ST_LOST] !== 1'b0 || status[ST_FAIL] !== 1'b0) begin
       fail($sformatf("%s: STATUS %08h after a clk reset", what, status));
     end
   endtask
@@ -1875,9 +1997,9 @@ module mte_tb;
     bring_up(0);
 
     // Reset values
-    read_expect(REG_ID, 32'h4d544520 | columns_per_cycle, "ID");
-    read_expect(REG_ID | 12'h1, 32'h4d544520 | columns_per_cycle, "ID, byte 1");
-    read_expect(REG_ID | 12'h3, 32'h4d544520 | columns_per_cycle, "ID, byte 3");
+    read_expect(REG_ID, model.id_value(), "ID");
+    read_expect(REG_ID | 12'h1, model.id_value(), "ID, byte 1");
+    read_expect(REG_ID | 12'h3, model.id_value(), "ID, byte 3");
     read_expect(REG_CTRL, 0, "reset value");
     read_expect(REG_CHAN_EN, 32'hffff, "reset value");
     read_expect(REG_TIMEBASE, columns_per_cycle * 8192, "reset value");
@@ -1913,7 +2035,7 @@ module mte_tb;
     foreach (read_only[i]) begin
       write_expect(read_only[i], test_random.word() | 32'h1, APB_ERROR, "read-only register");
     end
-    read_expect(REG_ID, 32'h4d544520 | columns_per_cycle, "ID after refused writes");
+    read_expect(REG_ID, model.id_value(), "ID after refused writes");
     read_expect(REG_STATUS, 0, "STATUS after refused writes");
     read_expect(REG_RECORD_NUMBER, 0, "RECORD_NUMBER after refused writes");
     read_expect(REG_LOG_COUNT, 0, "LOG_COUNT after refused writes");
@@ -2047,7 +2169,7 @@ module mte_tb;
     write_expect(REG_LOG_INDEX, 0, APB_OKAY, "log index");
     read_expect(REG_LOG_DATA_LO, model.log_entry[0][31:0], "log entry");
     read_expect(REG_LOG_DATA_HI, model.log_entry[0][63:32], "log entry");
-    read_expect(REG_STATUS, 1, "STATUS while armed");
+    read_expect(REG_STATUS, 32'h81, "STATUS while armed, after one flag");
 
     // Writes refused while running
     write_expect(REG_CHAN_EN, 32'hffff, APB_ERROR, "enables while running");
@@ -2056,6 +2178,7 @@ module mte_tb;
     write_expect(REG_MASK_CMD, 0, APB_ERROR, "mask access while running");
     write_expect(REG_CTRL, 1, APB_OKAY, "run set again");
     read_expect(REG_RECORD_NUMBER, 1, "record number after run set again");
+    read_expect(REG_STATUS, 32'h81, "STATUS after run set again");
     read_expect(REG_CHAN_EN, 32'(1 << channel), "enables after a refused write");
     read_expect(REG_TIMEBASE, columns_per_cycle * 8192, "timebase after a refused write");
     read_expect(REG_LOG_COUNT, 1, "log after a refused clear");
@@ -2070,8 +2193,8 @@ module mte_tb;
     rdo_expect = 1;
     write_expect(REG_COMMAND, 2, APB_OKAY, "readout");
     read_value(REG_STATUS, value, "STATUS during a readout");
-    if (value !== 32'hc) begin
-      fail($sformatf("STATUS %08h during a stalled readout", value));
+    if (value !== 32'h8c) begin
+      fail($sformatf("STATUS %08h during a stalled readout after one flag, expected 0000008c", value));
     end
     write_expect(REG_CHAN_EN, 32'hffff, APB_ERROR, "enables while busy");
     write_expect(REG_TIMEBASE, 32'h2000, APB_ERROR, "timebase while busy");
@@ -2081,6 +2204,7 @@ module mte_tb;
     write_expect(REG_CTRL, 1, APB_ERROR, "set run while busy");
     write_expect(REG_CTRL, 0, APB_OKAY, "clear run while busy");
     read_expect(REG_CTRL, 0, "run after a refused set");
+    read_expect(REG_STATUS, 32'h8c, "STATUS after a refused set");
     ready_kind = READY_RANDOM;
     begin
       int waited;
@@ -2094,7 +2218,7 @@ module mte_tb;
       end
     end
     wait_idle("readout");
-    read_expect(REG_STATUS, 0, "STATUS after the readout");
+    read_expect(REG_STATUS, 32'h80, "STATUS after the readout");
     note("writes refused while busy, raster checked");
   endtask
 
@@ -2273,7 +2397,7 @@ module mte_tb;
     clear_log();
     read_expect(REG_LOG_COUNT, 0, "cleared log");
     read_expect(REG_LOG_LOST, 0, "cleared log");
-    read_expect(REG_STATUS, 0, "STATUS after the log clear");
+    read_expect(REG_STATUS, 32'h80, "STATUS after the log clear");
     write_expect(REG_LOG_INDEX, 0, APB_OKAY, "log index");
     read_expect(REG_LOG_DATA_LO, 0, "cleared log entry");
     set_enables(16'h7 << (4 * partition));
@@ -3071,13 +3195,13 @@ module mte_tb;
     write_expect(REG_TRIG_EN | 12'(test_random.below(4)), {16'(test_random.word()), value}, APB_OKAY, "trigger enables");
   endtask
 
-  // Log and STATUS against the model, which never masks them
-  task automatic check_log_unmasked(bit [15:0] enables, string what);
+  // Log and STATUS against the model, which never masks them, and fail seen, which follows trig_fail
+  task automatic check_log_unmasked(bit [15:0] enables, bit flagged, string what);
     int picks [$];
     int masked [$];
     read_expect(REG_LOG_COUNT, model.log_count, what);
     read_expect(REG_LOG_LOST, 32'(model.log_lost), what);
-    read_expect(REG_STATUS, 32'({model.log_lost != 0, model.log_count == LOG_DEPTH}) << ST_FULL, what);
+    read_expect(REG_STATUS, 32'({flagged, model.log_lost != 0, model.log_count == LOG_DEPTH}) << ST_FULL, what);
     if (model.log_count == 0) begin
       return;
     end
@@ -3186,6 +3310,7 @@ module mte_tb;
       longint unmasked_before [16];
       longint observed_before [16];
       bit     during_record;
+      bit     flagged;
 
       // Random sets are written inside the record, the rest before it
       during_record = i > 16 && i % 2 == 1;
@@ -3229,7 +3354,16 @@ module mte_tb;
           fail($sformatf("channel %0d flagged %0d times with TRIG_EN %04h", ch, observed_flags[ch] - observed_before[ch], stages[i]));
         end
       end
-      check_log_unmasked(stages[i], $sformatf("log under TRIG_EN %04h", stages[i]));
+      flagged = 0;
+      for (int ch = 0; ch < 16; ch++) begin
+        if (observed_flags[ch] != observed_before[ch]) begin
+          flagged = 1;
+        end
+      end
+      if (stages[i] == 16'h0 && flagged) begin
+        fail("trig_fail flagged under TRIG_EN 0000");
+      end
+      check_log_unmasked(stages[i], flagged, $sformatf("log under TRIG_EN %04h", stages[i]));
       note($sformatf("record with TRIG_EN %04h%s, %0d log entries, %0d lost", stages[i], choose(during_record, " written inside it", ""),
                      model.log_count, model.log_lost));
       clear_log();
