@@ -292,6 +292,11 @@ module mte_tb;
   longint     rdo_cut_at = -1;
   bit         count_clear_running = 0;
 
+  // Starts and a run set planned at given pin cycles, records restarted at a given cycle
+  longint     planned_starts [$];
+  longint     planned_run_pin = -1;
+  int         restart_at_index = 0;
+
   // CTRL.run as the accepted writes left it, and clk resets so far
   bit         ctrl_run = 0;
   int         clk_resets = 0;
@@ -307,6 +312,8 @@ module mte_tb;
     drv_stop_pending = 0;
     restart_plan.delete();
     start_now = 0;
+    planned_starts.delete();
+    planned_run_pin = -1;
     ctrl_run = 0;
 
     // Every register holds its reset value from the fourth clk edge after the fall, or the
@@ -378,6 +385,9 @@ module mte_tb;
   longint     starts_issued = 0;
   bit         drv_level [16];
   injection_t injections [$];
+
+  // Slots driven at a given pin cycle, whether or not a record runs
+  injection_t pin_injections [$];
 
   // Coverage of the edge-stream corners
   longint boundary_edges = 0;
@@ -615,12 +625,25 @@ module mte_tb;
 
     quiet_now = quiet_force || pin < quiet_until;
 
+    // Run set by a planned write, from the first cycle after its effect edge
+    if (planned_run_pin >= 0 && pin >= planned_run_pin) begin
+      drv_run = 1;
+      planned_run_pin = -1;
+    end
+
     // Record starts
     start = 0;
     if (!quiet_now) begin
-      if (start_ignored) begin
+      if (planned_starts.size() > 0 && planned_starts[0] == pin) begin
+        start = 1;
+        void'(planned_starts.pop_front());
+      end else if (start_ignored) begin
         start = 1;
         start_ignored = 0;
+      end else if (drv_run && drv_active && restart_at_index > 0 && drv_next == restart_at_index) begin
+        // Short records go on restarting while a stop is on its way, so that no record
+        // reaches the mask words that the test has left unwritten
+        start = 1;
       end else if (drv_run && !drv_stop_pending) begin
         if (start_now) begin
           start = 1;
@@ -693,6 +716,13 @@ module mte_tb;
           if (injections[i].channel == ch && (injections[i].index < 0 || (in_record && injections[i].index == index))) begin
             slots = injections[i].slots;
             injections.delete(i);
+            break;
+          end
+        end
+        foreach (pin_injections[i]) begin
+          if (pin_injections[i].channel == ch && pin_injections[i].index == pin) begin
+            slots = pin_injections[i].slots;
+            pin_injections.delete(i);
             break;
           end
         end
@@ -3652,6 +3682,545 @@ module mte_tb;
     readout(1, READY_RANDOM);
   endtask
 
+  // Channels in an order drawn from the test's own stream
+  function automatic void shuffle_channels(output int order [16]);
+    for (int ch = 0; ch < 16; ch++) begin
+      order[ch] = ch;
+    end
+    for (int i = 15; i > 0; i--) begin
+      int j;
+      int swap;
+      j = test_random.below(i + 1);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+  endfunction
+
+  // Fail seen
+  // FAIL_SLOTS holds a rising edge at fine time 10 and a falling edge at fine time 40. Under
+  // FAIL_MASK, which allows falling edges alone and ignores levels, the channel fails in the
+  // cycle's first column and nowhere else, and its level ends low.
+  localparam bit [31:0] FAIL_SLOTS = 32'h0000a8ca;
+  localparam bit [63:0] FAIL_MASK = {16{4'b1000}};
+  localparam bit [4:0]  ST_ARMED = 5'b00001;
+  localparam bit [4:0]  ST_RUNNING = 5'b00111;
+  localparam int        FAIL_WORDS = 16;
+
+  // STATUS with the given low bits, the log bits of the model and fail seen
+  function automatic bit [31:0] status_word(bit [4:0] low, bit fail_seen);
+    return 32'(low) | (32'(model.log_count == LOG_DEPTH) << ST_FULL) | (32'(model.log_lost != 0) << ST_LOST) |
+           (32'(fail_seen) << ST_FAIL);
+  endfunction
+
+  // A failing cycle of one channel at a pin cycle
+  function automatic void plan_fail(longint pin, int channel);
+    pin_injections.push_back('{pin, channel, FAIL_SLOTS});
+  endfunction
+
+  // Edge at which a pin cycle's flag is first high at the register that it sets
+  function automatic longint flag_edge(longint pin);
+    return pin + LATENCY + 1;
+  endfunction
+
+  // Mask words 0 to FAIL_WORDS+3 of the given partitions
+  // Records restart after FAIL_WORDS cycles, and the four words beyond cover a record that
+  // goes on after the driver stops restarting it, until a clk reset takes effect.
+  task automatic write_fail_masks(bit [3:0] partitions);
+    write_expect(REG_MASK_WDATA_LO, FAIL_MASK[31:0], APB_OKAY, "mask data");
+    write_expect(REG_MASK_WDATA_HI, FAIL_MASK[63:32], APB_OKAY, "mask data");
+    for (int p = 0; p < 4; p++) begin
+      if (!partitions[p]) begin
+        continue;
+      end
+      for (int w = 0; w < FAIL_WORDS + 4; w++) begin
+        write_expect(REG_MASK_ADDR, {p[1:0], w[7:0]}, APB_OKAY, "mask address");
+        write_expect(REG_MASK_CMD, 1, APB_OKAY, "mask write");
+        model.set_mask_word(p, w, FAIL_MASK);
+      end
+    end
+  endtask
+
+  // A pclk edge at least the given clk cycles ahead, away from clk edges and with the slave
+  // ready, so that an access set up for it is acknowledged at exactly the fifth clk edge after it
+  longint plan_pclk;
+  longint plan_clk;
+
+  task automatic plan_request(int cycles);
+    realtime at;
+    longint  ahead;
+    @(negedge pclk);
+    ahead = 1;
+    forever begin
+      at = last_pclk_rise + ahead * (PCLK_PS / 1000.0);
+      if (pclk_edges + ahead >= slave_ready_pclk && clk_edges_at(at) >= posedges + cycles && !clk_close_at(at)) begin
+        break;
+      end
+      ahead++;
+    end
+    plan_pclk = pclk_edges + ahead;
+    plan_clk = clk_edges_at(at);
+  endtask
+
+  // Drive the next access's setup phase for the planned edge
+  task automatic wait_for_plan();
+    while (pclk_edges < plan_pclk - 1 || pclk !== 1'b0) begin
+      @(negedge pclk);
+    end
+    if (pclk_edges != plan_pclk - 1) begin
+      fail($sformatf("testbench: pclk edge %0d passed before the planned access", plan_pclk));
+    end
+    apb_start_now = 1;
+  endtask
+
+  function automatic void check_plan(string what);
+    if (apb_setup_edge != plan_pclk || apb_setup_clk != plan_clk || !request_known || request_clk != plan_clk || request_close) begin
+      fail($sformatf("testbench: %s set up on pclk edge %0d at clk edge %0d, request at clk edge %0d, planned %0d and %0d", what,
+                     apb_setup_edge, apb_setup_clk, request_clk, plan_pclk, plan_clk));
+    end
+  endfunction
+
+  // Wait until the register has taken the flag of a pin cycle
+  task automatic wait_flag(longint pin);
+    while (posedges < flag_edge(pin) + 1) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Channels flagged on trig_fail since a snapshot
+  function automatic bit [15:0] flagged_since(longint flags_before [16]);
+    bit [15:0] flagged;
+    for (int ch = 0; ch < 16; ch++) begin
+      flagged[ch] = observed_flags[ch] != flags_before[ch];
+    end
+    return flagged;
+  endfunction
+
+  // ID version 3
+  task automatic fail_seen_identity();
+    read_expect(REG_ID, 32'h4d544530 | columns_per_cycle, "ID, version 3");
+    if (columns_per_cycle == 4 && model.id_value() != 32'h4d544534) begin
+      fail($sformatf("testbench: model ID %08h", model.id_value()));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      read_expect(REG_ID | 12'(offset), model.id_value(), $sformatf("ID, byte %0d", offset));
+    end
+    write_expect(REG_ID, 32'h4d544524, APB_ERROR, "ID write");
+    read_expect(REG_ID, model.id_value(), "ID after a refused write");
+    note($sformatf("ID %08h, version %0d", model.id_value(), model.id_value() >> 4 & 4'hf));
+  endtask
+
+  // The last flags of a record against the earliest run-setting write
+  // A record can end only while run is 1, so the closest that a run-setting write can follow
+  // its last flag is a stop that cuts it, then the write set up straight after the stop. The
+  // channel under test fails in every cycle and serves as the sentinel that shows the cut.
+  task automatic fail_seen_last_flag();
+    longint closest;
+    closest = NEVER;
+    for (int trial = 0; trial < 4; trial++) begin
+      int     ch;
+      longint start;
+      longint last_flag;
+      ch = test_random.below(16);
+      model.sentinel = ch;
+      clear_log();
+      arm();
+      start = posedges + 2;
+      planned_starts.push_back(start);
+      for (longint pin = start; pin < start + 300; pin++) begin
+        plan_fail(pin, ch);
+      end
+      wait_cycles(20 + test_random.below(60));
+      read_expect(REG_STATUS, status_word(ST_RUNNING, 1), $sformatf("STATUS while channel %0d fails in every cycle", ch));
+      disarm();
+      if (!model.stop_cut) begin
+        fail("testbench: the stop did not cut the record");
+      end
+
+      // Set run again at once, or after a read that finds the bit kept
+      if (trial % 2 == 1) begin
+        logic [31:0] value;
+        read_value(REG_STATUS, value, "STATUS after the stop");
+        if ((value & ~(32'(1) << ST_BUSY)) !== status_word(5'b0, 1)) begin
+          fail($sformatf("STATUS %08h after a stop with channel %0d failing, expected %08h", value, ch, status_word(5'b0, 1)));
+        end
+        wait_idle("stop");
+      end
+      arm();
+      last_flag = NEVER;
+      for (longint at_edge = run_write_edge; at_edge > run_write_edge - 2000; at_edge--) begin
+        if (model.port_high_between(at_edge, at_edge) == at_edge) begin
+          last_flag = at_edge;
+          break;
+        end
+      end
+      if (last_flag == NEVER) begin
+        fail("testbench: no flag before the run-setting write");
+      end else if (run_write_edge - last_flag < closest) begin
+        closest = run_write_edge - last_flag;
+      end
+      read_expect(REG_STATUS, status_word(ST_ARMED, 0), $sformatf("STATUS after a run-setting write %0d clk edges after the last flag",
+                                                                 run_write_edge - last_flag));
+      pin_injections.delete();
+      note($sformatf("channel %0d failed up to a stop, last flag %0d clk edges before the run-setting write%s", ch,
+                     run_write_edge - last_flag, choose(trial % 2 == 1, ", with a read between", "")));
+      disarm();
+      wait_idle("run cleared");
+    end
+    model.sentinel = 15;
+    note($sformatf("closest last flag %0d clk edges before a run-setting write", closest));
+  endtask
+
+  // A record started in the first cycle after the run-setting write's edge, failing in that cycle
+  // The write is planned, so the model and the driver take run from the cycle after its
+  // acknowledge edge A. The flag is driven from edge A+10 and sets the bit at edge A+11. With
+  // early set, a start with a failing cycle is also presented in the cycle that ends at edge A.
+  // Fail seen puts the first record after the write in the next cycle at the earliest, so that
+  // start must be ignored.
+  task automatic fail_seen_first_cycle(bit early);
+    for (int trial = 0; trial < 4; trial++) begin
+      int     ch;
+      longint effect;
+      longint first;
+      ch = test_random.below(16);
+      plan_request(30);
+      effect = plan_clk + 5;
+      if (early) begin
+        planned_starts.push_back(effect - 1);
+        plan_fail(effect - 1, ch);
+      end
+      planned_starts.push_back(effect);
+      plan_fail(effect, ch);
+      model.schedule_run(effect);
+      planned_run_pin = effect;
+      wait_for_plan();
+      write_expect(REG_CTRL, 1, APB_OKAY, "planned run-setting write");
+      check_plan("planned run-setting write");
+      if (run_write_edge != effect) begin
+        fail($sformatf("testbench: run-setting write taken at clk edge %0d, planned %0d", run_write_edge, effect));
+      end
+      wait_flag(effect);
+
+      // Nothing on trig_fail from the write's edge until the flag of the new record
+      first = model.port_high_between(effect - 4, effect + 40);
+      if (first != flag_edge(effect)) begin
+        fail($sformatf("channel %0d: first flag after the run-setting write at clk edge %0d sampled at edge %0d, expected %0d%s", ch,
+                       effect, first, flag_edge(effect), choose(early, " (a start sampled at the write's edge must be ignored)", "")));
+      end else if (model.fail_seen_at(flag_edge(effect) - 1) || !model.fail_seen_at(flag_edge(effect))) begin
+        fail("testbench: model fail seen does not rise at the flag edge");
+      end
+      read_expect(REG_STATUS, status_word(ST_RUNNING, 1), $sformatf("STATUS after a record started in the first cycle after the run-setting write, channel %0d", ch));
+      note($sformatf("record started at the first cycle after the run-setting write at clk edge %0d%s, channel %0d flagged from edge %0d",
+                     effect, choose(early, ", after a start sampled at that edge", ""), ch, flag_edge(effect) - 1));
+      disarm();
+      wait_idle("first cycle record");
+    end
+  endtask
+
+  // Each channel alone sets the bit; run cleared, run set again and refused writes
+  task automatic fail_seen_each_channel();
+    int order [16];
+    shuffle_channels(order);
+    foreach (order[i]) begin
+      int          ch;
+      longint      start;
+      longint      pin;
+      longint      flags_before [16];
+      bit [15:0]   flagged;
+      logic [31:0] value;
+      ch = order[i];
+      arm();
+      read_expect(REG_STATUS, status_word(ST_ARMED, 0), "STATUS after run set");
+
+      // Record in which one cycle fails on this channel alone
+      foreach (flags_before[c]) begin
+        flags_before[c] = observed_flags[c];
+      end
+      start = posedges + 2;
+      pin = start + 120 + test_random.below(3 * FAIL_WORDS);
+      planned_starts.push_back(start);
+      plan_fail(pin, ch);
+      wait_cycles(10);
+      read_expect(REG_STATUS, status_word(ST_RUNNING, 0), "STATUS in a record before its flag");
+      if (ack_last >= flag_edge(pin)) begin
+        fail("testbench: STATUS read before the flag acknowledged after it");
+      end
+      wait_flag(pin);
+      read_expect(REG_STATUS, status_word(ST_RUNNING, 1), $sformatf("STATUS after one flag of channel %0d", ch));
+      flagged = flagged_since(flags_before);
+      if (flagged != 16'(1 << ch) || observed_flags[ch] - flags_before[ch] != 1) begin
+        fail($sformatf("trig_fail flagged channels %04h, channel %0d %0d times, for one failing cycle of channel %0d", flagged, ch,
+                       observed_flags[ch] - flags_before[ch], ch));
+      end
+
+      // A write of 1 while run is 1 keeps the bit
+      if (i % 4 == 0) begin
+        write_expect(REG_CTRL, 1, APB_OKAY, "run set while set");
+        read_expect(REG_STATUS, status_word(ST_RUNNING, 1), "STATUS after run set while set");
+      end
+
+      // Clearing run keeps it
+      disarm();
+      wait_idle("one channel record");
+      read_expect(REG_STATUS, status_word(5'b0, 1), $sformatf("STATUS after run cleared, channel %0d flagged", ch));
+
+      // So does a run-setting write refused while a stalled readout keeps the block busy
+      if (i == 1) begin
+        ready_kind = READY_LOW;
+        rdo_words = 0;
+        rdo_clear_mode = 0;
+        rdo_expect = 1;
+        write_expect(REG_COMMAND, 2, APB_OKAY, "readout");
+        write_expect(REG_CTRL, 1, APB_ERROR, "run set during a readout");
+        read_expect(REG_STATUS, status_word(5'b01100, 1), "STATUS after a refused run-setting write");
+        ready_kind = READY_RANDOM;
+        while (rdo_expect) begin
+          @(negedge clk);
+        end
+        wait_idle("readout");
+        read_expect(REG_STATUS, status_word(5'b0, 1), "STATUS after the readout");
+        note("run-setting write refused during a readout, bit kept");
+      end
+      note($sformatf("channel %0d alone set the bit, kept after run cleared", ch));
+    end
+  endtask
+
+  // Channels that TRIG_EN masks fail without setting the bit
+  task automatic fail_seen_masked();
+    int        masked;
+    int        other;
+    int        entries;
+    longint    start;
+    longint    flags_before [16];
+    bit [15:0] flagged;
+    masked = test_random.below(16);
+    other = (masked + 1 + test_random.below(15)) % 16;
+    set_trig_en(~16'(1 << masked));
+    arm();
+    foreach (flags_before[c]) begin
+      flags_before[c] = observed_flags[c];
+    end
+    entries = model.log_count;
+
+    // The masked channel fails in three cycles, then every channel fails under TRIG_EN 0
+    start = posedges + 2;
+    planned_starts.push_back(start);
+    for (int k = 0; k < 3; k++) begin
+      plan_fail(start + 3 + 7 * k, masked);
+    end
+    wait_flag(start + 17);
+    read_expect(REG_STATUS, status_word(ST_RUNNING, 0), $sformatf("STATUS after masked channel %0d failed", masked));
+    read_expect(REG_LOG_COUNT, entries + 3, "log entries of the masked channel");
+    set_trig_en(16'h0);
+    start = posedges + 2;
+    for (int ch = 0; ch < 16; ch++) begin
+      plan_fail(start + 4, ch);
+      plan_fail(start + 9, ch);
+    end
+    wait_flag(start + 9);
+    read_expect(REG_STATUS, status_word(ST_RUNNING, 0), "STATUS after every channel failed under TRIG_EN 0000");
+    read_expect(REG_LOG_COUNT, entries + 5, "log entries under TRIG_EN 0000");
+    flagged = flagged_since(flags_before);
+    if (flagged != 16'h0) begin
+      fail($sformatf("trig_fail flagged channels %04h while they were masked", flagged));
+    end
+    note($sformatf("channel %0d failed masked, then all under TRIG_EN 0000, bit still clear", masked));
+
+    // Another channel unmasked, the masked one still masked
+    set_trig_en(16'(1 << other));
+    start = posedges + 2;
+    plan_fail(start + 4, masked);
+    wait_flag(start + 4);
+    read_expect(REG_STATUS, status_word(ST_RUNNING, 0), $sformatf("STATUS after masked channel %0d failed with only %0d enabled", masked, other));
+    start = posedges + 2;
+    plan_fail(start, other);
+    wait_flag(start);
+    read_expect(REG_STATUS, status_word(ST_RUNNING, 1), $sformatf("STATUS after enabled channel %0d failed", other));
+    flagged = flagged_since(flags_before);
+    if (flagged != 16'(1 << other)) begin
+      fail($sformatf("trig_fail flagged channels %04h, expected channel %0d alone", flagged, other));
+    end
+    disarm();
+    wait_idle("masked record");
+    read_expect(REG_STATUS, status_word(5'b0, 1), "STATUS after run cleared");
+    set_trig_en(16'hffff);
+    note($sformatf("channel %0d set the bit once enabled", other));
+  endtask
+
+  // A STATUS read against a flag first high at each edge around its acknowledge edge A
+  // A flag high at edge A-1 or earlier is seen; one first high at A or later is seen only by
+  // the next read.
+  task automatic fail_seen_read_edge();
+    int offsets [8];
+    int seen;
+    int unseen;
+    offsets = '{-2, -1, 0, 1, -1, 0, -3, 2};
+    seen = 0;
+    unseen = 0;
+    foreach (offsets[i]) begin
+      int          ch;
+      longint      acknowledge;
+      longint      pin;
+      bit          expected;
+      logic [31:0] value;
+      ch = test_random.below(16);
+      arm();
+      plan_request(45);
+      acknowledge = plan_clk + 5;
+      pin = acknowledge + offsets[i] - LATENCY - 1;
+      planned_starts.push_back(pin - test_random.below(FAIL_WORDS));
+      plan_fail(pin, ch);
+      wait_for_plan();
+      read_value(REG_STATUS, value, "STATUS while the bit rises");
+      check_plan("STATUS read");
+      if (model.port_high_between(flag_edge(pin) - 60, flag_edge(pin)) != flag_edge(pin)) begin
+        fail($sformatf("channel %0d: flag not first high at clk edge %0d", ch, flag_edge(pin)));
+      end
+      expected = offsets[i] < 0;
+      if (value !== status_word(ST_RUNNING, expected)) begin
+        fail($sformatf("STATUS read acknowledged at clk edge %0d, flag of channel %0d first high at edge %0d: read %08h, expected %08h",
+                       acknowledge, ch, flag_edge(pin), value, status_word(ST_RUNNING, expected)));
+      end
+      if (expected) begin
+        seen++;
+      end else begin
+        unseen++;
+      end
+      read_expect(REG_STATUS, status_word(ST_RUNNING, 1), "STATUS read after the one while the bit rose");
+      note($sformatf("flag first high %0d clk edges from the read's acknowledge edge %0d: %s", offsets[i], acknowledge,
+                     choose(expected, "seen by the read", "seen by the next read")));
+      disarm();
+      wait_idle("read edge record");
+    end
+    if (seen == 0 || unseen == 0) begin
+      fail("testbench: a read outcome not exercised");
+    end
+  endtask
+
+  // STATUS fail seen and ID version 3
+  task automatic test_fail_seen();
+    note("fail seen: identity, masks that fail rising edges alone");
+    fail_seen_identity();
+    traffic = TRAFFIC_NONE;
+    restart_at_index = FAIL_WORDS;
+    write_fail_masks(4'hf);
+    clear_counts();
+    read_expect(REG_STATUS, 0, "STATUS before any record");
+    fail_seen_first_cycle(0);
+    fail_seen_last_flag();
+    fail_seen_each_channel();
+    fail_seen_masked();
+    fail_seen_read_edge();
+    restart_at_index = 0;
+  endtask
+
+  // STATUS fail seen across resets
+  // A clk reset alone clears the bit in mid-record, with flags on trig_fail as rst_n falls in
+  // every other trial. The first read is set up on the third pclk edge after rst_n rises, where
+  // it may be refused, or on the fourth, where it must be served. A pclk reset alone keeps the bit.
+  task automatic test_fail_reset();
+    int     ch;
+    longint start;
+    ch = test_random.below(16);
+    traffic = TRAFFIC_NONE;
+    restart_at_index = FAIL_WORDS;
+    model.sentinel = 15;
+    write_fail_masks(4'hf);
+    note($sformatf("fail seen across resets, channel %0d", ch));
+    for (int trial = 0; trial < 5; trial++) begin
+      logic [31:0] value;
+      apb_result_t result;
+      int          setup_after;
+      arm();
+      start = posedges + 2;
+      planned_starts.push_back(start);
+      plan_fail(start + 1, ch);
+      if (trial % 2 == 1) begin
+        for (longint pin = start + 2; pin < start + 400; pin++) begin
+          plan_fail(pin, ch);
+        end
+      end
+      wait_flag(start + 1);
+      read_expect(REG_STATUS, status_word(ST_RUNNING, 1), "STATUS before the clk reset");
+
+      // rst_n alone in mid-record, a read refused inside it, or open as it falls
+      wait_cycles(test_random.below(40));
+      if (trial >= 3) begin
+        fork
+          apb_access(0, REG_STATUS, 0, value, result);
+          clk_reset_after((trial - 3) * 2 * PCLK_PS + test_random.below(PCLK_PS), 64 + test_random.below(8));
+        join
+        note($sformatf("STATUS read open as rst_n fell ended %s, %08h", result_name(result), value));
+      end else begin
+        fork
+          clk_reset(64 + test_random.below(8));
+          begin
+            wait (!rst_n);
+            wait_cycles(12);
+            read_refused(REG_STATUS, "STATUS during a clk reset");
+          end
+        join
+      end
+      pin_injections.delete();
+
+      // First read where the slave can serve one
+      setup_after = trial % 2 == 0 ? 3 : 4;
+      while (pclk_edges < reset_rise_pclk + setup_after - 1) begin
+        @(negedge pclk);
+      end
+      apb_start_now = 1;
+      apb_access(0, REG_STATUS, 0, value, result);
+      if (apb_setup_edge - reset_rise_pclk != setup_after) begin
+        fail($sformatf("testbench: first read set up on pclk edge %0d after the clk reset", apb_setup_edge - reset_rise_pclk));
+      end
+      if (result == APB_ERROR && setup_after == 3) begin
+        apb_start_now = 1;
+        apb_access(0, REG_STATUS, 0, value, result);
+        note($sformatf("first read on the third pclk edge after the clk reset refused, next set up on edge %0d",
+                       apb_setup_edge - reset_rise_pclk));
+      end
+      if (result != APB_OKAY) begin
+        fail($sformatf("STATUS read set up on pclk edge %0d after a clk reset ended %s", apb_setup_edge - reset_rise_pclk,
+                       result_name(result)));
+      end else if (value[ST_FAIL] !== 1'b0 || (value & ~(32'(1) << ST_BUSY)) !== 32'h0) begin
+        fail($sformatf("STATUS %08h in the first read after a clk reset, set up on pclk edge %0d after it, expected 0 with bit 7 clear",
+                       value, apb_setup_edge - reset_rise_pclk));
+      end
+      note($sformatf("clk reset in mid-record with the bit set%s, first read set up on pclk edge %0d after it read %08h",
+                     choose(trial % 2 == 1, " and flags on trig_fail", ""), apb_setup_edge - reset_rise_pclk, value));
+      if (trial == 0) begin
+        check_reset_values("clk reset with the bit set");
+      end
+    end
+
+    // The bit set again, then kept through presetn alone, with run set and cleared
+    arm();
+    start = posedges + 2;
+    planned_starts.push_back(start);
+    plan_fail(start + 1, ch);
+    wait_flag(start + 1);
+    read_expect(REG_STATUS, status_word(ST_RUNNING, 1), "STATUS after a flag following the clk reset");
+    for (int trial = 0; trial < 2; trial++) begin
+      logic [31:0] value;
+      if (trial == 1) begin
+        disarm();
+        wait_idle("record before presetn");
+      end
+      apb_reset_after(test_random.below(PCLK_PS), 4 + test_random.below(3));
+      apb_start_now = 1;
+      read_value(REG_STATUS, value, "first read after presetn");
+      if (value !== status_word(trial == 0 ? ST_RUNNING : 5'b0, 1)) begin
+        fail($sformatf("STATUS %08h in the first read after presetn, expected %08h", value, status_word(trial == 0 ? ST_RUNNING : 5'b0, 1)));
+      end
+      note($sformatf("presetn alone kept the bit, run %0d", trial == 0));
+    end
+    arm();
+    read_expect(REG_STATUS, status_word(ST_ARMED, 0), "STATUS after run set");
+    disarm();
+    wait_idle("fail reset");
+    restart_at_index = 0;
+  endtask
+
   // Assert both resets again, so that a further test starts from reset values
   task automatic reset_again();
     avoid_edges();
@@ -3833,6 +4402,9 @@ module mte_tb;
     wait (run_started);
     if (test_name == "log") begin
       test_log();
+      note("both resets, then the fail seen checks");
+      reset_again();
+      test_fail_seen();
       run_finished = 1;
     end
   end
@@ -3849,6 +4421,9 @@ module mte_tb;
     wait (run_started);
     if (test_name == "reset_clk") begin
       test_reset_clk();
+      note("both resets, then fail seen across resets");
+      reset_again();
+      test_fail_reset();
       run_finished = 1;
     end
   end
@@ -3879,6 +4454,38 @@ module mte_tb;
 
   initial begin
     wait (run_started);
+    if (test_name == "fail_seen") begin
+      bring_up(0);
+      test_fail_seen();
+      run_finished = 1;
+    end
+  end
+
+  // A start in the cycle that ends at the run-setting write's edge, against Fail seen
+  initial begin
+    wait (run_started);
+    if (test_name == "fail_seen_start") begin
+      bring_up(0);
+      traffic = TRAFFIC_NONE;
+      restart_at_index = FAIL_WORDS;
+      write_fail_masks(4'hf);
+      clear_counts();
+      fail_seen_first_cycle(1);
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "fail_reset") begin
+      bring_up(0);
+      test_fail_reset();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
     if (test_name == "trig_en") begin
       bring_up(0);
       test_trig_en();
@@ -3889,7 +4496,7 @@ module mte_tb;
   initial begin
     wait (run_started);
     if (!(test_name inside {"workload", "idle", "partial", "timebase", "restart", "apb", "readout", "log", "levels", "reset_clk",
-                            "reset_apb", "reset_both", "clear_cut", "trig_en"})) begin
+                            "reset_apb", "reset_both", "clear_cut", "trig_en", "fail_seen", "fail_seen_start", "fail_reset"})) begin
       fail({"no test named ", test_name});
       run_finished = 1;
     end
