@@ -11,7 +11,9 @@ change. G1 to G6 come from the review of the release 1.2 change, the clock gates
 banks and of the stage 1 position bits, given the requirements, the specification and the
 change. V1 to V5 are not review findings. They are the cases that must have a test before the
 RTL is retimed for the move of ``clk`` from 1.125 GHz to 1.25 GHz, each a run of the timing
-testbench ``tests/bench/mte_timing_tb.sv`` (run tests-02-timing-cases). Other test names are
+testbench ``tests/bench/mte_timing_tb.sv`` (run tests-02-timing-cases). F1 onward are the cases
+of the release 1.4 change, ``STATUS`` fail seen and ``ID`` version 3, given the requirements of
+the change, the specification and the interface, and each has its test. Other test names are
 runs of the top-level testbench (``+test=NAME``).
 
 .. list-table::
@@ -326,3 +328,75 @@ runs of the top-level testbench (``+test=NAME``).
        ``trig_fail`` and with ``TRIG_EN`` one cycle late at the mask (4,697 wrong
        ``trig_fail`` values with late flags, and one at each of the 48 switches with the late
        mask, run tests-02-timing-cases and ``make timing-cases-fault``)
+   * - F1
+     - ``ID`` still reads version 2 (0x4D544524), so software cannot tell a block that has
+       ``STATUS[7]`` from one that has not.
+     - medium
+     - ``ID[7:4]`` reads 3, 0x4D544534 at CPC = 4, at every byte offset, and a write to it is
+       refused.
+     - ``test=fail_seen`` (run within ``test=log``), the first read of every run and
+       ``test=apb``. All fail with ``ID`` at version 2.
+   * - F2
+     - A failure of one channel alone does not set the bit, for example when only some bits
+       of ``trig_fail`` reach it.
+     - high
+     - Any bit of ``trig_fail`` high at a ``clk`` edge sets it.
+     - ``test=fail_seen``: each of the 16 channels in turn fails in one cycle of its own
+       record, ``STATUS`` reads 0x07 before the flag and 0x87 after it. Fails with the bit
+       set by channels 0 to 7 alone.
+   * - F3
+     - The bit is set from the flags before ``TRIG_EN`` masks them, so a masked channel that
+       fails sets it while ``trig_fail`` stays low.
+     - high
+     - The bit follows the ``trig_fail`` port, so a channel that ``TRIG_EN`` masks never
+       sets it.
+     - ``test=fail_seen``: a masked channel fails in three cycles and all 16 under
+       ``TRIG_EN`` 0000, the log grows and ``STATUS`` stays 0x07, then an enabled channel sets
+       it; ``test=apb`` expects bit 7 clear after the record under ``TRIG_EN`` 0000. Fails
+       with the bit set from the unmasked flags.
+   * - F4
+     - The bit is cleared by a write that clears ``run``, by a write of 1 while ``run`` is 1
+       or by a refused write, so software that stops acquisition loses it.
+     - high
+     - Only a write that sets ``CTRL.run`` from 0 to 1 clears it, at its acknowledge edge,
+       and a ``clk`` reset.
+     - ``test=fail_seen``: 0x80 after every stop, 0x87 after a write of 1 while ``run`` is
+       1, 0x8c after a run-setting write refused during a stalled readout, 0x01 after the
+       next run-setting write; ``test=apb`` (0x81, 0x8c, 0x80). Fails with the bit cleared
+       by every accepted ``CTRL`` write, and with it cleared by a refused one.
+   * - F5
+     - A flag of the last record reaches the bit after the run-setting write and leaves the
+       new run marked failed, or the clear swallows the first flag of the new run.
+     - high
+     - A flag and the run-setting write cannot meet. Every earlier flag is on ``trig_fail``
+       at least 6 cycles before the write's edge, and the first flag of the new run is
+       driven from the tenth edge after it at the earliest and sets the bit.
+     - ``test=fail_seen``: a record failing in every cycle is cut by a stop and ``run`` set
+       again straight after it, about 78 ``clk`` edges after the last flag (the closest that
+       two ``CTRL`` writes allow), and ``STATUS`` reads 0x01; a record started in the first
+       cycle after a planned write fails in that cycle and ``STATUS`` reads 0x87. Every
+       run-setting write in every run checks ``trig_fail`` low from the fourth edge before
+       its edge through the tenth after it. Fails with the run-setting write not clearing
+       the bit, and with the clear held 11 edges longer. ``test=fail_seen_start``, a start
+       in the cycle that ends at the write's edge, fails on the RTL, which takes that start.
+   * - F6
+     - A ``STATUS`` read while the bit rises returns it an edge early or late.
+     - medium
+     - A read returns the bit as it stood just before its acknowledge edge. A flag high at
+       an earlier edge is seen, and one first high at the acknowledge edge or later is seen
+       by the next read.
+     - ``test=fail_seen``: reads set up on ``pclk`` edges away from ``clk`` edges, with the
+       flag first high from three edges before to two after the acknowledge edge, and the
+       next read. Every ``STATUS`` read in every run is checked at the edge before its
+       acknowledge. Fails with the bit set one edge late.
+   * - F7
+     - The flop that holds the bit has no reset pin, so a ``clk`` reset in mid-record leaves
+       it set.
+     - high
+     - The synchronized reset clears it through the next-state logic, at the edge from
+       which every register holds its reset value. A ``pclk`` reset does not change it.
+     - ``test=fail_reset`` (run within ``test=reset_clk``): ``rst_n`` alone in mid-record
+       with the bit set, with flags on ``trig_fail`` as it falls in every other trial, and
+       the first read set up on the third ``pclk`` edge after the release, or the fourth,
+       reads 0; ``presetn`` alone keeps it. Every check of reset values expects bit 7 clear.
+       Fails with the reset taken out of the bit's next-state logic.
