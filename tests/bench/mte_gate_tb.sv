@@ -453,7 +453,7 @@ module mte_gate_tb;
     presetn = 1;
     repeat (8) @(negedge pclk);
     apb_access(0, REG_ID, 0, id, result);
-    if (result != APB_OKAY || id !== 32'h4d544524) begin
+    if (result != APB_OKAY || id !== 32'h4d544534) begin
       fail($sformatf("ID read %08h (%s); these tests need 4 columns per cycle", id, result.name()));
     end
     note($sformatf("out of reset, clk %0d ps, pclk phase %0d ps", clk_period_ps, pclk_phase_ps));
@@ -614,7 +614,7 @@ module mte_gate_tb;
     check_log("log after the idle reads");
     disarm();
     wait_not_busy("end of the records");
-    read_expect(REG_STATUS, 0, "status at the end");
+    read_expect(REG_STATUS, 32'h80, "status at the end, fail seen kept after run is cleared");
     note($sformatf("%0d entries read back, each from the first cycle of its record", log_expected.size()));
   endtask
 

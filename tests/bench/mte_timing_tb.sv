@@ -583,7 +583,7 @@ module mte_timing_tb;
     presetn = 1;
     repeat (8) @(negedge pclk);
     apb_access(0, REG_ID, 0, id, result);
-    if (result != APB_OKAY || id !== 32'h4d544524) begin
+    if (result != APB_OKAY || id !== 32'h4d544534) begin
       fail($sformatf("ID read %08h (%s); these tests need 4 columns per cycle", id, result.name()));
     end
     @(negedge clk);
