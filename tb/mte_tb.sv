@@ -318,7 +318,7 @@ module mte_tb;
 
     // Every register holds its reset value from the fourth clk edge after the fall, or the
     // fifth when the fall is close to an edge, and trig_fail is low from then on
-    model.clear_fail_seen(posedges + 5);
+    model.clear_fail_seen(posedges + (clk_close() ? 5 : 4));
     drv_step = columns_per_cycle * 8192;
     if (rdo_expect) begin
       rdo_cut_at = posedges + 4;
