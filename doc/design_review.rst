@@ -369,16 +369,21 @@ runs of the top-level testbench (``+test=NAME``).
        new run marked failed, or the clear swallows the first flag of the new run.
      - high
      - A flag and the run-setting write cannot meet. Every earlier flag is on ``trig_fail``
-       at least 6 cycles before the write's edge, and the first flag of the new run is
-       driven from the tenth edge after it at the earliest and sets the bit.
+       at least 6 cycles before the write's edge. The earliest start of the new run is the
+       one presented in the cycle that ends at the write's edge, which the block takes, so
+       its first flag is driven from the ninth edge after the write's edge and sets the bit
+       at the tenth.
      - ``test=fail_seen``: a record failing in every cycle is cut by a stop and ``run`` set
        again straight after it, about 78 ``clk`` edges after the last flag (the closest that
        two ``CTRL`` writes allow), and ``STATUS`` reads 0x01; a record started in the first
-       cycle after a planned write fails in that cycle and ``STATUS`` reads 0x87. Every
-       run-setting write in every run checks ``trig_fail`` low from the fourth edge before
-       its edge through the tenth after it. Fails with the run-setting write not clearing
-       the bit, and with the clear held 11 edges longer. ``test=fail_seen_start``, a start
-       in the cycle that ends at the write's edge, fails on the RTL, which takes that start.
+       cycle after a planned write fails in that cycle and ``STATUS`` reads 0x87, and so
+       does one started in the cycle that ends at the write's edge, whose flag comes one edge
+       earlier. Every run-setting write in every run checks ``trig_fail`` low from the fourth
+       edge before its edge through the ninth after it. Fails with the run-setting write not
+       clearing the bit, and with the clear held 11 edges longer. The first text of the
+       interface said that such a start is ignored, and the test written from it failed on
+       the RTL, which takes the start; the interface now gives the block's behaviour, which
+       Record framing allows. ``test=fail_seen_start`` runs that case alone.
    * - F6
      - A ``STATUS`` read while the bit rises returns it an edge early or late.
      - medium

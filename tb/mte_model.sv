@@ -162,7 +162,7 @@ package mte_model_pkg;
       records = 0;
     endfunction
 
-    // Run set from pin cycle from_pin on, the first cycle after the write's effect edge
+    // Run set from pin cycle from_pin on, the cycle that ends at the write's effect edge
     function void schedule_run(longint from_pin);
       run_pending = 1;
       run_from_pin = from_pin;

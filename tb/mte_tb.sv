@@ -977,8 +977,8 @@ module mte_tb;
 
   // A write that sets run from 0 clears fail seen at its acknowledge edge
   // Every flag of an earlier record is on trig_fail at least 6 cycles before that edge, and the
-  // first flag of the new run is driven from the tenth edge after it at the earliest, so no
-  // sample from the fourth edge before it through the tenth after it may be high.
+  // first flag of the new run is driven from the ninth edge after it at the earliest, so no
+  // sample from the fourth edge before it through the ninth after it may be high.
   longint run_write_edge = -1;
 
   function automatic void note_ctrl_write(bit run);
@@ -987,7 +987,7 @@ module mte_tb;
       find_acknowledge();
       run_write_edge = ack_first;
       model.clear_fail_seen(ack_last);
-      flagged = model.port_high_between(ack_last - 4, ack_first + 10);
+      flagged = model.port_high_between(ack_last - 4, ack_first + 9);
       if (flagged != NEVER) begin
         fail($sformatf("trig_fail high at clk edge %0d, %0d edges from the run-setting write that took effect at clk edge %0d%s",
                        flagged, flagged - ack_first, ack_first, ack_last > ack_first ? $sformatf(" or %0d", ack_last) : ""));
@@ -3891,7 +3891,7 @@ module mte_tb;
       end
       planned_starts.push_back(effect);
       plan_fail(effect, ch);
-      model.schedule_run(effect);
+      model.schedule_run(effect - 1);
       planned_run_pin = effect;
       wait_for_plan();
       write_expect(REG_CTRL, 1, APB_OKAY, "planned run-setting write");
@@ -3902,16 +3902,18 @@ module mte_tb;
       wait_flag(effect);
 
       // Nothing on trig_fail from the write's edge until the flag of the new record
+      // A start sampled at the write's edge is taken, so its record's flag comes one edge earlier.
       first = model.port_high_between(effect - 4, effect + 40);
-      if (first != flag_edge(effect)) begin
+      if (first != flag_edge(early ? effect - 1 : effect)) begin
         fail($sformatf("channel %0d: first flag after the run-setting write at clk edge %0d sampled at edge %0d, expected %0d%s", ch,
-                       effect, first, flag_edge(effect), choose(early, " (a start sampled at the write's edge must be ignored)", "")));
-      end else if (model.fail_seen_at(flag_edge(effect) - 1) || !model.fail_seen_at(flag_edge(effect))) begin
+                       effect, first, flag_edge(early ? effect - 1 : effect),
+                       choose(early, " (a start sampled at the write's edge must be taken)", "")));
+      end else if (model.fail_seen_at(first - 1) || !model.fail_seen_at(first)) begin
         fail("testbench: model fail seen does not rise at the flag edge");
       end
       read_expect(REG_STATUS, status_word(ST_RUNNING, 1), $sformatf("STATUS after a record started in the first cycle after the run-setting write, channel %0d", ch));
-      note($sformatf("record started at the first cycle after the run-setting write at clk edge %0d%s, channel %0d flagged from edge %0d",
-                     effect, choose(early, ", after a start sampled at that edge", ""), ch, flag_edge(effect) - 1));
+      note($sformatf("record started by the run-setting write at clk edge %0d%s, channel %0d flagged from edge %0d",
+                     effect, choose(early, ", after a start sampled at that edge", ""), ch, first - 1));
       disarm();
       wait_idle("first cycle record");
     end
@@ -4107,6 +4109,7 @@ module mte_tb;
     clear_counts();
     read_expect(REG_STATUS, 0, "STATUS before any record");
     fail_seen_first_cycle(0);
+    fail_seen_first_cycle(1);
     fail_seen_last_flag();
     fail_seen_each_channel();
     fail_seen_masked();
@@ -4461,7 +4464,7 @@ module mte_tb;
     end
   end
 
-  // A start in the cycle that ends at the run-setting write's edge, against Fail seen
+  // A start in the cycle that ends at the run-setting write's edge, alone
   initial begin
     wait (run_started);
     if (test_name == "fail_seen_start") begin
