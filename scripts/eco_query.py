@@ -145,6 +145,13 @@ def register_word(netlist, name):
     raise SystemExit(f"eco_query: FAIL register {name} drives no net")
 
 
+def output_net(netlist, inst):
+    for net, (driver, pin) in netlist.driver.items():
+        if driver == inst:
+            return net, pin != "Q"
+    raise SystemExit(f"eco_query: FAIL register {inst} drives no net")
+
+
 def find_register(netlist, pattern):
     found = [inst for inst in netlist.components if re.fullmatch(pattern, inst)]
     if len(found) != 1:
@@ -163,6 +170,42 @@ def net_places(netlist, net):
         if inst != "PIN" and netlist.components[inst][1] is not None:
             places.append(location(netlist, inst))
     return places
+
+
+# Read the base's slack at each input pin, in ps
+def read_slacks(path):
+    slacks = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 2:
+                slacks[fields[0].replace("\\", "")] = float(fields[1])
+    if not slacks:
+        raise SystemExit(f"eco_query: FAIL no slack in {path}")
+    return slacks
+
+
+# Prove that the OR of some nets is the read enable's complement
+# Registers that the nets do not read stand at 0 in the target.
+def group_is_read_disable(netlist, nets, read_enable, outputs):
+    free = set()
+    for net in nets:
+        free |= support(netlist, net)
+    if (1 << len(free)) > netlist.width:
+        return False
+    order = sorted(free)
+    cases = 1 << len(order)
+    values = {}
+    for index, name in enumerate(order):
+        values[name] = sum(1 << case for case in range(cases) if case >> index & 1)
+    got = 0
+    for net in nets:
+        got |= evaluate_cone(netlist, net, values)
+    full = dict(values)
+    for net, _ in outputs.values():
+        full.setdefault(net, 0)
+    mask = (1 << cases) - 1
+    return got & mask == ~read_enable(full) & mask
 
 
 # Find the free nets that a net's cone reads
@@ -263,7 +306,7 @@ def read_spares(path, components):
 # Cell kinds that serve each function, with the pins that a two-input gate takes
 GATE_PINS = {
     "nor": [("nor2", {"a": ["A"], "b": ["B"]}), ("aoi22", {"a": ["A1", "A2"], "b": ["B1", "B2"]})],
-    "nand": [("nand2", {"a": ["A"], "b": ["B"]})],
+    "nand": [("nand2", {"a": ["A"], "b": ["B"]}), ("aoi22", {"a": ["A1"], "b": ["A2"]})],
     "inv": [("inv", {"a": ["A"]})],
     "buf": [("buf", {"a": ["A"]})],
     "and": [("ao21", {"a": ["A1"], "b": ["A2"]})],
@@ -283,6 +326,7 @@ def main():
     parser.add_argument("--route-layers", default="M1 M2 M3 M4")
     parser.add_argument("--synth", required=True, help="the changed RTL's synthesized netlist")
     parser.add_argument("--expect", required=True, help="the spares that the change is to use")
+    parser.add_argument("--slacks", required=True, help="the base's slack at the input pins of its AND cells")
     arguments = parser.parse_args()
     route_layers = set(arguments.route_layers.split())
 
@@ -348,8 +392,8 @@ def main():
         "read_enable_n": (read_enable, False, read_data,
                           reads("u_regs.refused", "u_regs.access_write", "u_regs.selected[16]",
                                 "u_regs.selected[17]", *state_names)),
-        "status_select_n": (lambda v: value(v, "u_regs.selected[4]"), False, near, reads("u_regs.selected[4]")),
-        "id_select": (lambda v: value(v, "u_regs.selected[0]"), True, read_data, reads("u_regs.selected[0]")),
+        "status_select": (lambda v: value(v, "u_regs.selected[4]"), True, near, reads("u_regs.selected[4]")),
+        "id_select_n": (lambda v: value(v, "u_regs.selected[0]"), False, read_data, reads("u_regs.selected[0]")),
     }
     for name, (target, true, place, target_support) in wanted.items():
         found = [entry for entry in matching_nets(netlist, target(netlist.value) & netlist.mask, place)
@@ -365,41 +409,58 @@ def main():
         print(f"eco_query: term {name} is net {found[0][1]}, driven {found[0][0]:.1f} um from its cells, "
               f"proved over {len(target_support)} registers")
 
-    # Find the read data terms of bits 7 and 4
-    # The data flop's D comes from an OAI22 that holds the register while the acknowledge is
-    # not loaded, and its A1 carries the complement of the bit's read data.
-    # A hold buffer between the OAI22 and the register is taken out of the path, since the new
-    # AND adds more delay than it did.
-    splices = {}
-    bypasses = []
+    # Find where the read data of bits 7 and 4 takes its terms
+    # The data flop's D comes from an OAI22 that holds the register while the acknowledge is not
+    # loaded. Its A1 carries the complement of the bit's read data from an OA332, one of whose
+    # groups is the complement of the read enable ORed with an AND of the other registers'
+    # complemented terms. A register's new term enters that AND as one more factor, on the
+    # AND's input with the most slack in the base, so the new cell is off the worst path.
+    slacks = read_slacks(arguments.slacks)
+    entries = {}
     for bit in (7, 4):
         flop = register(f"u_regs.acknowledge_rdata[{bit}]")
         net = netlist.inputs[flop]["D"]
         inst, _ = netlist.driver[net]
-        held = []
         while netlist.components[inst][0].startswith(("BUF", "HB")):
-            held.append(inst)
-            net = netlist.inputs[inst]["A"]
-            inst, _ = netlist.driver[net]
-        if held:
-            bypasses.append((flop, "D", net, held))
-            print(f"eco_query: read data bit {bit} bypasses {' '.join(held)} to {flop}/D")
+            inst, _ = netlist.driver[netlist.inputs[inst]["A"]]
         if not netlist.components[inst][0].startswith("OAI22"):
             raise SystemExit(f"eco_query: FAIL bit {bit} read data ends on {inst}, not an OAI22")
-        data_net = netlist.inputs[inst]["A1"]
-        splices[bit] = (inst, "A1", data_net)
-        print(f"eco_query: read data bit {bit} enters {inst}/A1 on net {data_net}")
-        if data_net in wiring and not wiring[data_net] <= route_layers:
-            raise SystemExit(f"eco_query: FAIL net {data_net} has wires on {sorted(wiring[data_net])}")
+        data_cell = netlist.driver[netlist.inputs[inst]["A1"]][0]
+        if not netlist.components[data_cell][0].startswith("OA332"):
+            raise SystemExit(f"eco_query: FAIL bit {bit} read data comes from {data_cell}, not an OA332")
+        products = {pin: n for pin, n in netlist.inputs[data_cell].items()
+                    if n in netlist.driver and netlist.components[netlist.driver[n][0]][0].startswith("AND")}
+        if len(set(products.values())) != 1:
+            raise SystemExit(f"eco_query: FAIL bit {bit} data cell {data_cell} reads {len(set(products.values()))} ANDs")
+        product = next(iter(products.values()))
+        group = next(iter(products))[0]
+        others = {n for pin, n in netlist.inputs[data_cell].items() if pin[0] == group and n != product}
+        if not group_is_read_disable(netlist, others, read_enable, outputs):
+            raise SystemExit(f"eco_query: FAIL bit {bit}: the other inputs of group {group} of {data_cell} are not "
+                             "the read enable's complement")
+        and_cell = netlist.driver[product][0]
+        choices = [(slacks.get(f"{and_cell}/{pin}"), pin, n) for pin, n in netlist.inputs[and_cell].items()]
+        if any(slack is None for slack, _, _ in choices):
+            raise SystemExit(f"eco_query: FAIL no slack of every input of {and_cell} in {arguments.slacks}")
+        slack, pin, source = max(choices)
+        if source in wiring and not wiring[source] <= route_layers:
+            raise SystemExit(f"eco_query: FAIL net {source} has wires on {sorted(wiring[source])}")
+        entries[bit] = (and_cell, pin, source)
+        print(f"eco_query: read data bit {bit}: {data_cell} group {group} holds the read enable and {and_cell}, "
+              f"whose input {pin} on {source} has the most slack, {slack:.1f} ps")
 
-    # Take the trigger port nets
+    # Take the trigger registers' outputs
+    # Each register's QN carries the complement of its trig_fail bit, one buffer, one inverter
+    # and the output buffer ahead of the port, so the OR starts there.
     flags = []
     for channel in range(16):
-        net = netlist.ports[f"trig_fail[{channel}]"]
-        inst, _ = netlist.driver[net]
+        inst = register(f"u_trigger.trig_fail[{channel}]")
+        net, inverted = output_net(netlist, inst)
+        if not inverted:
+            raise SystemExit(f"eco_query: FAIL {inst} drives its bit, not its complement")
         flags.append((net, location(netlist, inst)))
 
-    return generate(arguments, netlist, spares, wiring, route_layers, terms, splices, bypasses, flags,
+    return generate(arguments, netlist, spares, wiring, route_layers, terms, entries, flags,
                     scan_enable, near)
 
 
@@ -444,7 +505,7 @@ def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
 
-def generate(arguments, netlist, spares, wiring, route_layers, terms, splices, bypasses, flags, scan_enable,
+def generate(arguments, netlist, spares, wiring, route_layers, terms, entries, flags, scan_enable,
              near):
     gates = {}
 
@@ -453,31 +514,64 @@ def generate(arguments, netlist, spares, wiring, route_layers, terms, splices, b
         return ("gate", name)
 
     # OR of the 16 flags
-    # Nearest flags pair up at each level, in NOR and NAND levels that alternate, so the
-    # fourth level gives the OR itself.
-    level = [(("net", net), place) for net, place in flags]
-    functions = ["nor", "nand", "nor", "nand"]
+    # The flags split into the registers over 60 um from the register file and the rest, and
+    # each part is reduced beside its registers: NANDs of the complements, NORs of the pairs
+    # and ANDs of what is left, to one complement each. A buffer drives the far part's result
+    # down to the register file, so only one wire makes that run.
     positions = {}
-    for depth, function in enumerate(functions):
-        paired = []
-        remaining = list(level)
-        while remaining:
-            first = remaining.pop(0)
-            partner = min(remaining, key=lambda entry: distance(entry[1], first[1]))
-            remaining.remove(partner)
-            name = f"fail_or{depth + 1}_{len(paired)}"
-            source = gate(name, function, a=first[0], b=partner[0])
-            place = ((first[1][0] + partner[1][0]) / 2, (first[1][1] + partner[1][1]) / 2)
-            positions[name] = place
-            paired.append((source, place))
-        level = paired
-    any_fail = level[0][0]
+    inputs_only = set()
+
+    def reduce(part, prefix):
+        level = [(("net", net), place, False) for net, place in part]
+        depth = 0
+        while len(level) > 1 or level[0][2]:
+            depth += 1
+            joined = []
+            positive = [entry for entry in level if entry[2]]
+            negative = [entry for entry in level if not entry[2]]
+            if depth == 1:
+                pending, function, result = negative, "nand", True
+                joined += positive
+            elif positive:
+                pending, function, result = positive, "nor", False
+                joined += negative
+            else:
+                pending, function, result = negative, "and", False
+            while len(pending) > 1:
+                first = pending.pop(0)
+                partner = min(pending, key=lambda entry: distance(entry[1], first[1]))
+                pending.remove(partner)
+                name = f"{prefix}{depth}_{len(joined)}"
+                source = gate(name, function, a=first[0], b=partner[0])
+                place = ((first[1][0] + partner[1][0]) / 2, (first[1][1] + partner[1][1]) / 2)
+                positions[name] = place
+                joined.append((source, place, result))
+            for entry in pending:
+                if entry[2] and function == "nor":
+                    name = f"{prefix}{depth}_{len(joined)}"
+                    source = gate(name, "inv", a=entry[0])
+                    positions[name] = entry[1]
+                    joined.append((source, entry[1], False))
+                else:
+                    joined.append(entry)
+            level = joined
+        return level[0]
+
+    far = [flag for flag in flags if distance(flag[1], near) > 60.0]
+    close = [flag for flag in flags if distance(flag[1], near) <= 60.0]
+    far_n, far_place, _ = reduce(far, "fail_far")
+    far_driven = gate("fail_far_buf", "buf", a=far_n)
+    positions["fail_far_buf"] = far_place
+    inputs_only.add("fail_far_buf")
+    all_n = far_driven
+    if close:
+        close_n, _, _ = reduce(close, "fail_near")
+        all_n = gate("fail_any", "and", a=far_driven, b=close_n)
 
     # Next state of the fail-seen register
     # The register holds the bit itself, so its QN gives the complement back.
     fail_seen_n = ("gate", "fail_seen")
-    any_fail_n = gate("fail_any_inv", "inv", a=any_fail)
-    hold = gate("fail_hold", "nand", a=fail_seen_n, b=any_fail_n)
+    hold = gate("fail_hold", "nand", a=fail_seen_n, b=all_n)
     next_state = gate("fail_next", "and", a=("net", terms["clear_n"]), b=hold)
 
     # Scan multiplexer in front of the flop
@@ -488,19 +582,12 @@ def generate(arguments, netlist, spares, wiring, route_layers, terms, splices, b
     gate("fail_seen", "dff", d=scan_mux, clock=("clock",))
 
     # Read terms of STATUS[7] and ID[4]
-    # The data comes late, so it passes one AND and a buffer beside its register. The read enable comes
-    # nearly as late and passes an inverter and a NAND there, and the select and the bit meet
-    # ahead of it.
-    read_enable = gate("read_enable_inv", "inv", a=("net", terms["read_enable_n"]))
-    status_bit = gate("status_bit", "nor", a=("net", terms["status_select_n"]), b=fail_seen_n)
-    status_term_n = gate("read_term7", "nand", a=read_enable, b=status_bit)
-    bit7 = gate("read_and7", "and", a=("net", splices[7][2]), b=status_term_n)
-    id_term_n = gate("read_term4", "nand", a=read_enable, b=("net", terms["id_select"]))
-    bit4 = gate("read_and4", "and", a=("net", splices[4][2]), b=id_term_n)
-
-    # Drive the way back to the data register from the spare buffer
-    gate("read_bit7", "buf", a=bit7)
-    gate("read_bit4", "buf", a=bit4)
+    # Each is a factor of the AND that the read enable gates: the complement of STATUS's select
+    # and the bit for bit 7, and the complement of ID's select for bit 4.
+    fail_seen = gate("fail_seen_inv", "inv", a=fail_seen_n)
+    status_term_n = gate("status_term", "nand", a=("net", terms["status_select"]), b=fail_seen)
+    gate("read_and7", "and", a=("net", entries[7][2]), b=status_term_n)
+    gate("read_and4", "and", a=("net", entries[4][2]), b=("net", terms["id_select_n"]))
 
     # Places of the base nets that the gates join
     def net_place(net, toward):
@@ -515,10 +602,7 @@ def generate(arguments, netlist, spares, wiring, route_layers, terms, splices, b
         for role, source in entry["inputs"].items():
             if source[0] == "gate":
                 loads[source[1]].append(name)
-    outputs = {"read_bit7": splices[7][:2], "read_bit4": splices[4][:2]}
-    beside = {name: splices[7][0] for name in gates if name.startswith("read_")}
-    for name in ("read_bit4", "read_and4", "read_term4"):
-        beside[name] = splices[4][0]
+    beside = {f"read_and{bit}": entries[bit][0] for bit in entries}
     free = {spare["name"]: spare for spare in spares}
     assigned = {}
     for round_number in range(2):
@@ -534,7 +618,7 @@ def generate(arguments, netlist, spares, wiring, route_layers, terms, splices, b
                     points.append((assigned[source[1]]["x"], assigned[source[1]]["y"]))
                 elif source[0] == "gate" and round_number and source[1] in positions:
                     points.append(positions[source[1]])
-            if round_number:
+            if round_number and name not in inputs_only:
                 points += [positions[load] for load in loads[name] if load in positions]
             # Place the read data gates by the data's own cell alone, since that path sets the slack
             if name in beside:
@@ -544,10 +628,10 @@ def generate(arguments, netlist, spares, wiring, route_layers, terms, splices, b
             anchor = (sum(point[0] for point in points) / len(points),
                       sum(point[1] for point in points) / len(points))
             best = None
-            for kind, pin_map in GATE_PINS[entry["function"]]:
+            for choice, (kind, pin_map) in enumerate(GATE_PINS[entry["function"]]):
                 for spare in free.values():
                     if spare["kind"] == kind:
-                        gap = distance((spare["x"], spare["y"]), anchor)
+                        gap = distance((spare["x"], spare["y"]), anchor) + 3.0 * choice
                         if best is None or gap < best[0]:
                             best = (gap, spare, pin_map)
             if best is None:
@@ -557,11 +641,11 @@ def generate(arguments, netlist, spares, wiring, route_layers, terms, splices, b
             entry["pins"] = pin_map
             positions[name] = (spare["x"], spare["y"])
 
-    return write_change(arguments, netlist, wiring, route_layers, gates, assigned, positions, splices,
-                        bypasses, scan_enable, free)
+    return write_change(arguments, netlist, wiring, route_layers, gates, assigned, positions, entries,
+                        scan_enable, free)
 
 
-def write_change(arguments, netlist, wiring, route_layers, gates, assigned, positions, splices, bypasses,
+def write_change(arguments, netlist, wiring, route_layers, gates, assigned, positions, entries,
                  scan_enable, free):
     flop_place = positions["fail_seen"]
     mux_place = positions["scan_mux_scan"]
@@ -628,8 +712,11 @@ def write_change(arguments, netlist, wiring, route_layers, gates, assigned, posi
     chosen = {spare["name"] for spare in assigned.values()}
     with open(arguments.expect) as handle:
         expected = {line.split("#", 1)[0].split()[0] for line in handle if line.split("#", 1)[0].strip()}
+    with open(arguments.report + ".spares", "w") as handle:
+        handle.write("".join(f"{name}  {register_name}\n" if name == flop else f"{name}\n" for name in sorted(chosen)))
     if chosen != expected:
-        raise SystemExit("eco_query: FAIL the query chose other spares than the change lists: "
+        raise SystemExit(f"eco_query: FAIL the query chose other spares than the change lists (its choice is in "
+                         f"{arguments.report}.spares): "
                          f"only chosen {' '.join(sorted(chosen - expected))}; only listed {' '.join(sorted(expected - chosen))}")
 
     # Write the change list
@@ -650,11 +737,9 @@ def write_change(arguments, netlist, wiring, route_layers, gates, assigned, posi
             for pin in entry["pins"][role]:
                 connections.append((spare["name"], pin, net))
     for bit in (7, 4):
-        inst, pin, _ = splices[bit]
-        connections.append((inst, pin, f"eco_read_bit{bit}"))
+        inst, pin, _ = entries[bit]
+        connections.append((inst, pin, f"eco_read_and{bit}"))
     connections.append((next_flop, "SI", "eco_fail_seen"))
-    for register, pin, net, _ in bypasses:
-        connections.append((register, pin, net))
 
     # Sort the touched base nets
     # A net that loses a pin is routed afresh, and one that only gains a pin keeps its wires
@@ -704,7 +789,7 @@ def write_change(arguments, netlist, wiring, route_layers, gates, assigned, posi
         "register": {"spare": flop, "name": register_name},
         "scan_enable_net": scan_enable_net, "clock_net": clock_net, "next_flop": next_flop,
         "scan_link": scan_link, "rerouted": sorted(lost), "tapped": taps, "new_nets": new_nets,
-        "bypassed": [cell for *_, held in bypasses for cell in held],
+        "read_entries": {str(bit): list(entry) for bit, entry in entries.items()},
         "free_spares": sorted(free),
     }
     with open(arguments.report, "w") as handle:

@@ -143,9 +143,10 @@ foreach net [$block getNets] {
 }
 puts "eco: $held nets held with $shapes shapes, [dict size $routed] nets to route"
 
-# Route the change on the lower layers
 set bottom $::env(ECO_BOTTOM_LAYER)
 set top $::env(ECO_TOP_LAYER)
+
+# Route the change on the lower layers
 set_routing_layers -signal $bottom-$top
 set_global_routing_layer_adjustment $bottom-$top 0.0
 global_route -congestion_report_file $results/route_congestion.rpt -allow_congestion -verbose
