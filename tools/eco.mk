@@ -95,15 +95,26 @@ ECO_QUERY_LIBS := $(TOP_LAYOUT_LIBS)
 eco-query: $(ECO_CHANGE)
 
 ECO_SPARES := eco/fail_seen.spares
+ECO_SLACKS := $(ECO_BUILD)/slacks.txt
 
-$(ECO_BUILD)/stamps/query: scripts/eco_query.py $(ECO_BUILD)/synth/mte_top.v $(ECO_SPARES) FORCE
+# Slack of the base's AND inputs, where the read terms may enter
+$(ECO_BUILD)/stamps/slacks: flow/top/eco_slack.tcl flow/top/corners.tcl $(TOP_SDC) FORCE
+	$(call stamp,$(PNR_VERSION) $(shell sha256sum $(BASE_TOP).odb $(BASE_PART_VIEWS)/mte_part*.l*) $(ECO_LIBS) $(ECO_FAST_LIBS))
+
+$(ECO_SLACKS): $(ECO_BUILD)/stamps/slacks
+	@mkdir -p $(@D)
+	@$(ECO_ENV) ECO_SLACKS=$@ $(ECO_LAYPNR) -log $(ECO_BUILD)/slack.log flow/top/eco_slack.tcl > /dev/null \
+	  || { tail -20 $(ECO_BUILD)/slack.log; exit 1; }
+	@grep "^eco:" $(ECO_BUILD)/slack.log
+
+$(ECO_BUILD)/stamps/query: scripts/eco_query.py $(ECO_BUILD)/synth/mte_top.v $(ECO_SPARES) $(ECO_SLACKS) FORCE
 	$(call stamp,$(shell sha256sum $(BASE_TOP).def $(BASE_BUILD)/mte_top/spares.txt) $(ECO_QUERY_LIBS) $(ECO_ROUTE_LAYERS))
 
 $(ECO_CHANGE): $(ECO_BUILD)/stamps/query
 	@mkdir -p $(@D)
 	python3 scripts/eco_query.py --def $(BASE_TOP).def --spares $(BASE_BUILD)/mte_top/spares.txt \
 	  --libs $(ECO_QUERY_LIBS) --route-layers "$(ECO_ROUTE_LAYERS)" --change-list $@ \
-	  --synth $(ECO_BUILD)/synth/mte_top.v --expect $(ECO_SPARES) \
+	  --synth $(ECO_BUILD)/synth/mte_top.v --expect $(ECO_SPARES) --slacks $(ECO_SLACKS) \
 	  --report $(ECO_BUILD)/change.json > $(ECO_BUILD)/query.log 2>&1 || { tail -20 $(ECO_BUILD)/query.log; exit 1; }
 	@cat $(ECO_BUILD)/query.log
 
