@@ -348,6 +348,14 @@ check-spares-fault:
 # failure, and the target fails if any did.
 SIGNOFF_THREADS := 8
 PART_SIGNOFF_VARS = -D part=$(BASE_BUILD)/mte_part
+
+# Sign off both levels side by side, the partition on 4 threads and the top on 8
+# Arguments: output folder, further options
+both_levels = signoff run signoff/mte_part.toml $(PART_SIGNOFF_VARS) $(2) -j 4 --out $(1)/mte_part \
+    > $(1)/mte_part.log 2>&1 & part=$$!; \
+  signoff run signoff/mte_top.toml $(2) -j $(SIGNOFF_THREADS) --out $(1)/mte_top > $(1)/mte_top.log 2>&1 & top=$$!; \
+  levels=0; wait $$part || levels=1; wait $$top || levels=1; \
+  grep -h "^[A-Z]* *[a-z]* .*items\|^SIGNOFF" $(1)/mte_part.log $(1)/mte_top.log; [ $$levels -eq 0 ]
 BASE_CHECKS := scan-shift-part SCAN_PART_NETLIST=build/mte_part/final/mte_part.v \
   check-vt-mix-part VT_PART_DEF=build/mte_part/final/mte_part.def \
   check-floorplan-part check-floorplan-top
@@ -367,19 +375,19 @@ RELEASE_CHECKS := scan-shift-top check-vt-mix-top xcheck check-feed-points flat-
 .PHONY: signoff
 signoff: base
 	$(MAKE) eco
+	@mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/mte_part.toml $(PART_SIGNOFF_VARS) -j $(SIGNOFF_THREADS) --out build/signoff/mte_part || status=1; \
-	signoff run signoff/mte_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/mte_top || status=1; \
+	$(call both_levels,build/signoff,) || status=1; \
 	$(BASE_MAKE) -k $(BASE_CHECKS) || status=1; \
 	$(MAKE) -k $(RELEASE_CHECKS) $(RELEASE_VARS) || status=1; \
 	$(MAKE) release-goals || status=1; \
 	exit $$status
 
-# Power goals of release 1.3
+# Power goals of releases 1.3 and 1.4
 # Release 1.2 (run release-05) drew 3.22 mW of die power in idle, 9.2% of full load in
 # standard cells, at most 33.4% in partial load and 93.84 mW at full load. Release 1.3 keeps
 # the goals of 5.0 mW, 12.5% and 36.8%, and reports die power at full load beside release
-# 1.2's, since the faster clock raises it. Read after make power-workloads. A goal that
+# 1.2's, since the faster clock raises it. Release 1.4 holds the same goals. Read after make power-workloads. A goal that
 # tb/pending lists as release-goals:KEY is open while it misses, and the row must go once it
 # is met.
 release_goals = python3 scripts/release_goals.py --runs $(1) --ratio-log $(2) --idle-die-mw $(3) \
@@ -562,10 +570,8 @@ release-faults:
 	$(MAKE) -k $(RELEASE_FAULTS) $(RELEASE_VARS)
 
 release-bars:
-	status=0; \
-	signoff run signoff/mte_part.toml $(PART_SIGNOFF_VARS) --release -j $(SIGNOFF_THREADS) --out build/release/mte_part || status=1; \
-	signoff run signoff/mte_top.toml --release -j $(SIGNOFF_THREADS) --out build/release/mte_top || status=1; \
-	exit $$status
+	@mkdir -p build/release
+	$(call both_levels,build/release,--release)
 
 # DRC window coverage of one level
 # Runs further DRC draws of DRC_LEVEL (mte_part or mte_top), COVER_JOBS at a time with two

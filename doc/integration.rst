@@ -427,7 +427,7 @@ and the output in metal. The unused inputs stay on the tie. A spare flop must th
 clock from a nearby leaf of the clock tree, and it reaches a scan chain only through a
 multiplexer of spare gates.
 
-Release 1.4 wires 31 of the top's 252 spares in 8 groups, listed in eco/fail_seen.spares,
+Release 1.4 wires 27 of the top's 252 spares in 6 groups, listed in eco/fail_seen.spares,
 and the table below gives the cells that stay free in each group. ``spare_g11_dff_1`` holds
 the fail-seen bit and is named ``u_regs.fail_seen$_SDFFE_PP0P_`` in release 1.4's DEF and
 netlists. The partition's 192 spares are all free.

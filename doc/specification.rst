@@ -1159,34 +1159,46 @@ kind nearest the logic that it joins.
    * - Logic
      - Spare cells
      - Base nets tapped
-   * - OR of the 16 ``trig_fail`` bits
-     - eight NOR-type (NOR2, or AOI22 with its inputs paired), four NAND2, two NOR2 and one
-       NAND2 in alternate levels
-     - the 16 ``trig_fail`` port nets
+   * - OR of the 16 flags, for the 12 registers by the north pins
+     - six NAND-type (NAND2, or AOI22 with its B pins left tied), three NOR2 and two AO21 as
+       AND beside those registers, and a buffer that drives the result down the middle
+       channel
+     - the QN of each ``u_trigger.trig_fail`` register, the complement of its bit
+   * - OR of the 4 flags by the middle channel, and of both parts
+     - two NAND2, a NOR2 and an AO21 as AND
+     - the QN of each of those registers
    * - next state
-     - an inverter, a NAND2 and an AO21 as AND, which give ``~clear & (fail_seen | any)``
+     - a NAND2 and an AO21 as AND, which give ``~clear & (fail_seen | any)``
      - the complement of ``rst || run_set``, which the framer's record number clear holds
    * - scan multiplexer and flop
      - an inverter and three NAND2 in front of the spare flop
      - a copy of ``scan_en``, the scan link into the next flop of its chain, and a leaf of
        the free-running ``clk`` tree
    * - ``STATUS[7]`` read term
-     - an inverter for the read enable, an AOI22 as NOR for the select and the bit, a NAND2,
-       an AO21 as AND into the bit's read data and a buffer back to its register
-     - the read enable's complement, ``selected[STATUS]``'s complement and the read data of
-       bit 7
+     - an inverter, an AOI22 as NAND for the select and the bit, and an AO21 as AND on one
+       input of bit 7's AND of read terms
+     - ``selected[STATUS]`` and that input's net
    * - ``ID[4]`` read term
-     - a NAND2, an AO21 as AND and a buffer, sharing the read enable
-     - ``selected[ID]`` and the read data of bit 4
+     - an AO21 as AND on one input of bit 4's AND of read terms
+     - ``selected[ID]``'s complement and that input's net
 
-The read data of each bit enters its register through an OAI22 that holds the register
-while the acknowledge is not loaded. The change cuts the complement of the bit's read data
-from that OAI22 and brings it back through the new AND, beside the register. Bit 4 then no
-longer needs the hold buffer between its OAI22 and its register, because the new gates and
-wire delay that path by more than the buffer did, so the register takes the OAI22's output
-directly and the buffer is left without a load. The spare flop takes the name that synthesis
-gives the changed RTL's register, ``u_regs.fail_seen$_SDFFE_PP0P_``, because the
-equivalence proof pairs registers by name. No cell is added, removed, resized or moved.
+The read data of each bit enters its register through an OAI22 that holds the register while
+the acknowledge is not loaded. Its data input comes from an OA332, one of whose groups ORs
+the read enable's complement with an AND of the other registers' complemented read terms.
+The new register's term is one more factor of that AND. It enters on the AND's input with
+the most slack in the base (329 ps at SS for bit 7 and 279 ps for bit 4, against 262 and
+202 ps on the worst inputs), so the path through the new gate and its wire stays off the
+bit's worst path. The query proves that the group's other inputs are the read enable's
+complement. The spare flop takes the name that synthesis gives the changed RTL's register,
+``u_regs.fail_seen$_SDFFE_PP0P_``, because the equivalence proof pairs registers by name. No
+cell is added, removed, resized or moved.
+
+The trigger registers by the north pins stand about 90 um from the register file. Their part
+of the OR is reduced beside them, so a single buffered wire makes that run. A first change
+list that took the flags at the ``trig_fail`` pins and reduced them in the middle channel,
+with the read terms ANDed into the read data beside the registers, passed sign-off's timing
+but missed by up to 158 ps with switching neighbours counted (Crosstalk), on those long wires
+and on the read data's way to the spares and back.
 
 The new flop joins the top chain whose next flop lies nearest it, on the same ungated clock,
 which grows to 438 flops. Its multiplexer passes the scan data unchanged, so the chain has one
@@ -1195,12 +1207,14 @@ more inverting stage than before and no longer inverts (Test).
 Routes
 ------
 
-The changed nets are routed on M1 to M4 with V1 to V3, in a session of their own from the
+The changed nets are routed on M1 to M3 with V1 and V2, in a session of their own from the
 base's DEF in which every other net's wires are held as fixed shapes. A net that only gains a
-pin keeps its wires and gets a branch from its driver to the new pin. A net that loses a pin
-is routed afresh, so the query takes only such nets whose wires already lie on M1 to M4. The
+pin keeps its wires and gets a branch from its driver to the new pins. A net that loses a pin
+is routed afresh, so the query takes only such nets whose wires already lie on M1 to M3. The
 routes are then joined to the base's DEF wire for wire, and the router's rule check of the
-joined layout must find no violation. V4 and every layer above it keep the base's wires and
-vias, so the change needs new masks for M1 to M4 and V1 to V3 alone, and the sign-off
-configuration holds the rest unchanged.
+joined layout must find no violation. V3 and every layer above it keep the base's wires and
+vias, so the change needs new masks for M1, V1, M2, V2 and M3 alone, and the sign-off
+configuration holds the rest unchanged. On M1 the change adds only the vias onto the cells'
+pins and 28 stubs of at most 36 nm beside them. A route on M1 to M4 timed the same within
+4 ps, so M4 and V3 stay as they were.
 

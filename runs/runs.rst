@@ -13,7 +13,8 @@ from a committed tree. The RTL was frozen with part-07 and top-06. From eco-01-t
 the rows are of the ECO'd top of release 1.1, whose partition is that of release 1.0. From
 rtl-01-idle-gates on, they are of release 1.2, whose top is built again from its changed RTL
 with the same partition. From trial-03-period on, they are of release 1.3, whose levels are
-both built again at 0.800 ns.
+both built again at 0.800 ns. From rtl-02-fail-seen on, they are of release 1.4, whose top is
+release 1.3's with the fail-seen change in metal alone.
 
 =======================  ==========  =========  ===================================  =========  =====  ========  ========  ==========================  ==========
 run                      date        commit     stage reached                        WNS        TNS    hold      overflow  DRC count                   area
@@ -70,4 +71,6 @@ tests-02-timing-cases    2026-12-27  873a558    timing cases, faults and mutants
 xtalk-01-coupled         2026-12-27  fe4acbc    coupled timing, before and after     -56.9 ps   n/a    -3.8 ps   0         n/a                         45,816 um2
 power-07-clock-rise      2026-12-27  af6243b    power analysis, release 1.3          n/a        n/a    n/a       n/a       n/a                         n/a
 release-07               2026-12-27  3ce0900    make signoff, release and DRC draws  +42.8 ps   0      +11.4 ps  0         0                           45,937 um2
+rtl-02-fail-seen         2026-12-27  18c81e3    RTL and bench, release 1.4           n/a        n/a    n/a       n/a       n/a                         n/a
+eco-03-fail-seen         2026-12-27  55f7d25    metal-only change, route, sign-off   +45.0 ps   0      +11.3 ps  0         0 router                    45,937 um2
 =======================  ==========  =========  ===================================  =========  =====  ========  ========  ==========================  ==========

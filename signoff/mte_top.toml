@@ -44,11 +44,11 @@ lib = { slow = "$base/mte_top/partition/mte_part_slow.lib", typical = "$base/mte
 
 # The routed release 1.3 top that the change starts from
 # Cells, fill, ports, pins and outline stay, and so do the wires and vias of every layer from
-# V4 up: the change routes on M1 to M4 with V1 to V3 alone.
+# V3 up: the change routes on M1 to M3 with V1 and V2 alone.
 [frozen]
 start = "$base/mte_top/final/mte_top.def"
 keep = ["base_layers", "ports", "pins", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 # Event log and clock gate runs, with the gate checks bound in
 # The checks bind into the log SRAM model and the clock gate cell, which the design check does
