@@ -84,12 +84,12 @@ $(ECO_BUILD)/synth/mte_top.v: $(ECO_BUILD)/stamps/synth
 	@grep -h "^cells\|^registers" $(@D)/results.rpt
 
 # Change list, found by query in the base's routed top
-# The cell functions come from the slow libraries. The change may route on M1 to M4 alone, so
+# The cell functions come from the slow libraries. The change may route on M1 to M3 alone, so
 # every net that loses a pin must lie on them already. The spares that the query takes must
 # be those that eco/fail_seen.spares lists, and the new register takes its name from the
 # changed RTL's synthesis.
 ECO_CHANGE := $(ECO_BUILD)/change.tcl
-ECO_ROUTE_LAYERS := M1 M2 M3 M4
+ECO_ROUTE_LAYERS := M1 M2 M3
 ECO_QUERY_LIBS := $(TOP_LAYOUT_LIBS)
 
 eco-query: $(ECO_CHANGE)

@@ -9,7 +9,7 @@ PW_SUPPLY := 0.63
 PW_TIMER := laypnr -threads $(PW_THREADS) -no_init -no_splash -exit
 PW_SOLVER := openroad -threads $(PW_THREADS) -no_init -no_splash -exit
 PW_SUMMARY_LOG := $(PW_BUILD)/summary.log
-PW_RUN_NAME ?= release-07
+PW_RUN_NAME ?= release-08
 
 # The ratio check names full load after its ratio, the bench after its test
 pw_dump = $(PW_RATIO)/$(if $(filter workload,$(1)),full,$(1)).vcd
