@@ -349,13 +349,13 @@ check-spares-fault:
 SIGNOFF_THREADS := 8
 PART_SIGNOFF_VARS = -D part=$(BASE_BUILD)/mte_part
 
-# Sign off both levels side by side, the partition on 4 threads and the top on 8
-# Arguments: output folder, further options
-both_levels = signoff run signoff/mte_part.toml $(PART_SIGNOFF_VARS) $(2) -j 4 --out $(1)/mte_part \
-    > $(1)/mte_part.log 2>&1 & part=$$!; \
-  signoff run signoff/mte_top.toml $(2) -j $(SIGNOFF_THREADS) --out $(1)/mte_top > $(1)/mte_top.log 2>&1 & top=$$!; \
-  levels=0; wait $$part || levels=1; wait $$top || levels=1; \
-  grep -h "^[A-Z]* *[a-z]* .*items\|^SIGNOFF" $(1)/mte_part.log $(1)/mte_top.log; [ $$levels -eq 0 ]
+# Sign off the partition and then the top
+# The top's levels check and its power read the partition's own run, so that run must end
+# first. Arguments: output folder, further options
+both_levels = levels=0; \
+  signoff run signoff/mte_part.toml $(PART_SIGNOFF_VARS) $(2) -j $(SIGNOFF_THREADS) --out $(1)/mte_part || levels=1; \
+  signoff run signoff/mte_top.toml $(2) -j $(SIGNOFF_THREADS) --out $(1)/mte_top || levels=1; \
+  [ $$levels -eq 0 ]
 BASE_CHECKS := scan-shift-part SCAN_PART_NETLIST=build/mte_part/final/mte_part.v \
   check-vt-mix-part VT_PART_DEF=build/mte_part/final/mte_part.def \
   check-floorplan-part check-floorplan-top
