@@ -373,7 +373,7 @@ RELEASE_VARS = SCAN_TOP_NETLIST=$(ECO_FINAL).v VT_TOP_DEF=$(ECO_FINAL).def \
 RELEASE_CHECKS := scan-shift-top check-vt-mix-top xcheck check-feed-points flat-timing coupled-timing \
   power-workloads ir-total handoff check-spares
 .PHONY: signoff
-signoff: base
+signoff: base signoff-libs
 	$(MAKE) eco
 	@mkdir -p build/signoff
 	status=0; \
