@@ -9,10 +9,10 @@ takes most of what is left, because its valid and level input registers and leve
 at full rate in every workload, and the hold buffers on its edge inputs switch with the probes'
 edges. This page gives the power and the static drop of the three workloads of the
 specification (Workloads): full load, idle and partial load. Every figure is at SS (0.63 V,
-100 C) and comes from run release-07, which ``make power-workloads`` made from the routed
-layouts of release 1.3 (both levels built again at 0.800 ns from commit 3ce0900, the commit
-that the release's ``make signoff`` builds) and their sign-off parasitics. Figures that rest on
-the SRAMs' fixed power or on their typical-only views are marked as estimates.
+100 C) and comes from run release-08, which ``make power-workloads`` made from the routed
+layouts of release 1.4 (release 1.3's partition and top, built again at 0.800 ns from commit
+3ce0900, with the fail-seen change in the top's metal) and their sign-off parasitics. Figures
+that rest on the SRAMs' fixed power or on their typical-only views are marked as estimates.
 
 How the figures are made
 ========================
@@ -77,7 +77,7 @@ Real banks leak when stopped. The kit's own views give 0.129 mW of leakage per b
 the second total of the power table adds for every stopped bank (1.29 mW for each stopped
 partition and 0.258 mW for the two log banks). This leakage is not scaled with the clock.
 
-.. list-table:: SRAM states in the power window, run release-07
+.. list-table:: SRAM states in the power window, run release-08
    :header-rows: 1
 
    * - Workload
@@ -100,7 +100,7 @@ The partition columns give the busiest copy: ``u_part3`` in full load, ``u_part0
 and in partial load ``u_part1``, the one copy whose channels the bench enables in the worst
 of the eight partial-load runs. The die adds the top and all four copies.
 
-.. list-table:: Power at SS (mW), run release-07
+.. list-table:: Power at SS (mW), run release-08
    :header-rows: 1
 
    * - Workload
@@ -115,32 +115,32 @@ of the eight partial-load runs. The die adds the top and all four copies.
    * - full load
      - 8.180
      - 15.6
-     - 7.699
+     - 7.707
      - 3.1
-     - 39.869
+     - 39.877
      - 65.3
-     - 105.20
+     - 105.21
      - reference
    * - idle
      - 0.292
      - 0.0
-     - 3.422
+     - 3.424
      - 0.0
-     - 4.586
+     - 4.589
      - 0.0
      - 4.59
      - 11.5%
    * - partial load
      - 8.167
      - 15.6
-     - 4.878
+     - 4.881
      - 3.1
-     - 13.943
+     - 13.946
      - 18.7
      - 32.61
      - 35.0%
 
-.. list-table:: Partition copies at SS, cells + SRAMs (mW), run release-07
+.. list-table:: Partition copies at SS, cells + SRAMs (mW), run release-08
    :header-rows: 1
 
    * - Workload
@@ -169,29 +169,29 @@ The bench draws its partition from the seed and then takes ``+partial_partition=
 seed's later draws stay as they were. The ratio check also checks that each run's clocked
 partition is the one it asked for.
 
-.. list-table:: Partial load by partition, standard-cell power at SS, run release-07
+.. list-table:: Partial load by partition, standard-cell power at SS, run release-08
    :header-rows: 1
 
    * - Partition
      - Seed 3
      - Seed 13
    * - ``u_part0``
-     - 13.557 mW, 34.0%
-     - 13.579 mW, 34.1%
+     - 13.560 mW, 34.0%
+     - 13.582 mW, 34.1%
    * - ``u_part1``
-     - 13.906 mW, 34.9%
-     - 13.943 mW, 35.0%
+     - 13.909 mW, 34.9%
+     - 13.947 mW, 35.0%
    * - ``u_part2``
-     - 13.585 mW, 34.1%
-     - 13.602 mW, 34.1%
+     - 13.588 mW, 34.1%
+     - 13.606 mW, 34.1%
    * - ``u_part3``
-     - 13.885 mW, 34.8%
-     - 13.903 mW, 34.9%
+     - 13.888 mW, 34.8%
+     - 13.906 mW, 34.9%
 
 Standard-cell power in idle is 11.5% of full load (limit 15%, release goal 12.5%), and in
 partial load at most 35.0% (limit 40%, release goal 36.8%), with ``u_part1`` and seed 13, as
 the ratio check measures them. Release 1.2 gave 9.2% and 33.4% (run release-05). The log
-SRAMs stop in idle, so die power in idle is 4.59 mW (release goal 5.0 mW), or 10.00 mW with
+SRAMs stop in idle, so die power in idle is 4.59 mW (release goal 5.0 mW), or 10.01 mW with
 the kit's leakage of the 42 stopped banks. The seed moves a run by at most 0.04 mW.
 ``u_part1`` and ``u_part3`` take about 0.3 mW more than the other two, all of it in the top's
 own cells. The stopped partitions take 0.29 to 0.30 mW each, nearly all of it the leakage of
@@ -200,6 +200,11 @@ figures.
 
 Against release 1.2
 -------------------
+
+Release 1.4's fail-seen register and its gates add 0.008 mW to the top's cells in full load
+(7.707 against 7.699 mW in run release-07) and 0.003 mW in idle and partial load. The
+comparison below is of release 1.3 (run release-07) with release 1.2, and holds for release
+1.4 to within those figures.
 
 Die power at full load is 105.20 mW against release 1.2's 93.84 mW (run release-05), 1.121
 times as much for a clock 1.111 times as fast. The SRAMs give 6.53 mW of the rise, their
@@ -216,7 +221,7 @@ power-07-clock-rise gives the breakdown by unit and kind.
 Static drop
 ===========
 
-.. list-table:: Worst static drop (mV, estimates), run release-07
+.. list-table:: Worst static drop (mV, estimates), run release-08
    :header-rows: 1
 
    * - Workload
@@ -267,7 +272,7 @@ against 1.77% and 1.97% in release 1.2 (run release-05). The sign-off runs' own 
 1.89% and 2.27% (``make ir-total``). The two differ in what they count. The workloads'
 analysis counts each log bank at 1.556 mW and each partition copy at about 23.6 mW, with the
 SRAM figures scaled by 1.1111, where the sign-off runs count 1.4 mW and 22.05 mW. It also
-counts 7.70 mW in the top's own cells against 5.40 mW in the top's sign-off run, because the
+counts 7.71 mW in the top's own cells against 5.40 mW in the top's sign-off run, because the
 timer here sees the partitions' netlists behind their pins and counts the switching of the
 boundary nets into the top. The top's worst VDD drop, 7.8 mV, lies at the supply pins of
 ``u_part1``. Its worst VSS drop, 10.3 mV, lies at a clock buffer at the west end of the band
@@ -336,7 +341,7 @@ and adds each macro's ``[power] macro_mw`` to every instance of it, whether or n
 instance is clocked or accessed. Its figures therefore assume every SRAM active through the
 whole window.
 
-.. list-table:: Sign-off's full-load power (mW, estimates), run release-07
+.. list-table:: Sign-off's full-load power (mW, estimates), run release-08
    :header-rows: 1
 
    * - Level
