@@ -462,7 +462,10 @@ check of the project's own passes on the same layouts. These items remain for th
   framer's gate-enable registers should keep an eye on it.
 * Timing with switching neighbours counted passes at both levels only because the route
   stages repair with it (run xtalk-01-coupled). A metal-only change that lengthens a net
-  beside a busy neighbour must be timed that way again with ``make coupled-timing``.
+  beside a busy neighbour must be timed that way again with ``make coupled-timing``. After
+  release 1.4's change the top's worst such path is ``trig_fail[5]``'s output at +2.8 ps,
+  then ``trig_fail[10]``'s at +8.2 ps, because their registers' QN also feeds the fail-seen
+  OR (run release-08). A further change that loads those registers must keep that margin.
 * The free spare flops have their clock tied low and no scan. A fix that uses one must wire
   its clock from a nearby leaf of the tree and stitch it through spare gates, as release 1.4
   does, or leave one flop outside the chains. Twenty of the top's 21 spare flops and all of

@@ -73,4 +73,5 @@ power-07-clock-rise      2026-12-27  af6243b    power analysis, release 1.3     
 release-07               2026-12-27  3ce0900    make signoff, release and DRC draws  +42.8 ps   0      +11.4 ps  0         0                           45,937 um2
 rtl-02-fail-seen         2026-12-27  18c81e3    RTL and bench, release 1.4           n/a        n/a    n/a       n/a       n/a                         n/a
 eco-03-fail-seen         2026-12-27  55f7d25    metal-only change, route, sign-off   +45.0 ps   0      +11.3 ps  0         0 router                    45,937 um2
+release-08               2026-12-27  ed9292d    make signoff, release and DRC draws  +41.7 ps   0      +11.4 ps  0         0                           45,937 um2
 =======================  ==========  =========  ===================================  =========  =====  ========  ========  ==========================  ==========
