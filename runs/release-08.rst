@@ -15,7 +15,9 @@ change of run eco-03-fail-seen on its top. The changed top's GDS (sha256 87f85c5
 the one on which the DRC draws ran in the project's own tree. CI (``.ci/run`` on a clean
 clone of commit ade35dc, whose code differs from ed9292d only in the order of the two
 levels' sign-off runs and the SRAM views that ``make signoff`` writes) passed 28 of 28 steps
-in 48 min, beside the draws and the sign-off runs.
+in 48 min, beside the draws and the sign-off runs. CI on a clean clone of commit 27fa89d,
+which adds the power page, the DRC windows and these records to ed9292d, passed 28 of 28
+steps in 15 min 20 s on an otherwise idle machine.
 
 Sign-off
 --------
