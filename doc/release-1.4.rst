@@ -2,14 +2,15 @@
 Sanfordite-MTE release 1.4
 ==========================
 
-Release 1.4 is commit ed9292d. It adds ``STATUS[7]``, fail seen, which tells software
-whether any channel has failed since acquisition was armed without reading the event log, and
-raises ``ID[7:4]`` to 3 (0x4D544534 at CPC = 4). The change is made in metal and via masks
-alone on the routed top of release 1.3 (commit 3ce0900), with that release's spare cells, so
-every cell, the fill, the ports, the pins, the outline and the wires and vias of V3 and every
-layer above it are release 1.3's. The partition is release 1.3's, unchanged. Release 1.3 stays
-the 1.25 GHz grade with ``ID[7:4]`` = 2 without the bit, and release 1.2 (commit a4f8a5f) the
-1.125 GHz grade with ``ID[7:4]`` = 2 without the bit; each builds from its own commit.
+Release 1.4 is commit ed9292d, a 1.25 GHz grade (``clk`` at 0.800 ns). It adds ``STATUS[7]``,
+fail seen, which tells software whether any channel has failed since acquisition was armed
+without reading the event log, and raises ``ID[7:4]`` to 3 (0x4D544534 at CPC = 4). The change
+is made in metal and via masks alone on the routed top of release 1.3 (commit 3ce0900), with
+that release's spare cells, so every cell, the fill, the ports, the pins, the outline and the
+wires and vias of V3 and every layer above it are release 1.3's. The partition is release
+1.3's, unchanged. Release 1.3 stays the 1.25 GHz grade with ``ID[7:4]`` = 2 without the bit,
+and release 1.2 (commit a4f8a5f) the 1.125 GHz grade with ``ID[7:4]`` = 2 without the bit;
+each builds from its own commit.
 
 What changed
 ============
@@ -110,9 +111,9 @@ Estimated and open
   alone (run xtalk-01-coupled); sign-off times the wires without it. The change leaves the
   top's coupled setup slack at +2.8 ps, on ``trig_fail[5]``'s output, against +21.0 ps in
   release 1.3: the goal (>= 0) is met with little margin.
-* DRC runs the deck on sampled windows. The draws of run release-08 reached 18 of the 20
-  windows that the change's wires cross and 370 of the top's 672; windows (14, 18) and
-  (14, 20), which hold a straight M3 run of the new net ``eco_fail_far_buf``, were not drawn
+* DRC runs the deck on sampled windows. The draws of run release-08 reached 19 of the 20
+  windows that the change's wires cross and 478 of the top's 672; window (14, 20), which
+  holds only a straight M3 run of the new net ``eco_fail_far_buf``, was not drawn
   (runs/release-08-drc-windows.txt). The router's check of the joined layout found no
   violation on the whole die.
 * The gate checks and the timing cases run in extra testbenches, so they count in coverage

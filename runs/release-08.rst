@@ -168,24 +168,28 @@ commit ade35dc with the same GDS, also ended with SIGNOFF PASS (31 passed).
 DRC
 ---
 
-The top's sign-off DRC ran the deck on 135 of its 672 windows. ``make drc-cover`` drew six
-more seeds (15 to 20) on the changed top, whose GDS equals this run's, in the project's own
-tree: three at a time with two threads each, for 2 h 13 min (19:00 to 21:13, about 66 min a
-draw), beside the two clean builds, which held the other cores. No seed after 20 could end
-within the two hours. Every draw passed with 0 markers outside the stock classes. Counted
-with the two clean builds' sign-off draws::
+The top's sign-off DRC ran the deck on 135 of its 672 windows. ``make drc-cover`` drew more
+seeds on the changed top, whose GDS equals this run's, in the project's own tree, in two
+rounds. Seeds 15 to 20 ran three at a time with two threads each, for 2 h 13 min (19:00 to
+21:13, about 66 min a draw), beside the two clean builds, which held the other cores; no seed
+after 20 could end within the two hours. Seeds 21 to 27 ran seven at a time with two threads
+each on the otherwise idle machine after the release run (23:04 to 00:03), beyond the two
+hours, to reach the change's last windows. A third round (seeds 28 to 34) was stopped by a
+machine restart before any draw ended and is not counted. Every draw that ended passed
+with 0 markers outside the stock classes. Counted with the two clean builds' sign-off
+draws::
 
-  drc_windows: 370 of 672 windows (28 x 24 on the 276.96 x 235.434 um die) in 8 runs, 302 uncovered
+  drc_windows: 478 of 672 windows (28 x 24 on the 276.96 x 235.434 um die) in 15 runs, 194 uncovered
   eco_windows: the change's wires cross 20 of 672 windows
-  eco_windows: 18 of them drawn, 2 not drawn
+  eco_windows: 19 of them drawn, 1 not drawn
 
-Release 1.3's draws reached 281 windows. The two windows that the change crosses without a
-draw, (14, 18) and (14, 20), hold a straight M3 run of ``eco_fail_far_buf`` at x = 142.8 um
-from y = 144.7 to 214.4 um, with wires of the tapped nets ``_03814_`` and ``_03819_`` in the
-first. release-08-drc-windows.txt lists the draws, the 20 windows with their nets and the
-302 windows of the die that no draw reached; ``scripts/drc_windows.py`` and
-``scripts/eco_windows.py`` wrote it. The router's own check of the joined layout, which
-covers the whole die, found no violation (run eco-03-fail-seen).
+Release 1.3's draws reached 281 windows. The one window that the change crosses without a
+draw, (14, 20), holds only a straight M3 run of ``eco_fail_far_buf`` at x = 142.8 um, part
+of the run from y = 144.7 to 214.4 um whose other windows were drawn. The second round drew
+(14, 18), which the first had left. release-08-drc-windows.txt lists the draws, the 20
+windows with their nets and the 194 windows of the die that no draw reached;
+``scripts/drc_windows.py`` and ``scripts/eco_windows.py`` wrote it. The router's own check of
+the joined layout, which covers the whole die, found no violation (run eco-03-fail-seen).
 
 What failed or went unchecked
 -----------------------------
@@ -198,7 +202,7 @@ What failed or went unchecked
   and this run is of ed9292d. That first run's other own checks passed, and its top's
   ``signoff run --release`` is the second one above.
 * The coupled timing is the router's model, in func alone.
-* DRC is on sampled windows (above): two of the 20 windows that the change crosses and 302
+* DRC is on sampled windows (above): one of the 20 windows that the change crosses and 194
   of the top's 672 were not drawn.
 * The four top mutants that survive the main testbench alone are caught only by the extra
   testbenches, which the release bars do not run (as in release 1.3).

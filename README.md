@@ -55,10 +55,11 @@ Still open, and not sign-off items:
   1.4's change leaves the top's coupled setup slack at +2.8 ps on `trig_fail[5]`'s output,
   against +21.0 ps in release 1.3.
 - The DRC check runs the deck on sampled windows, and `make drc-cover` draws more (run
-  release-08, 2 h 13 min of draws on the changed top). They reached 18 of the 20 windows that
-  the change's wires cross and 370 of the top's 672, every draw without a marker outside the
-  stock classes; windows (14, 18) and (14, 20), which hold a straight M3 run of one new net,
-  and 302 windows in all have not been run through the deck (listed in
+  release-08: 2 h 13 min of draws on the changed top, and a second round of seven draws
+  beyond the two hours). They reached 19 of the 20 windows that the change's wires cross and
+  478 of the top's 672, every draw without a marker outside the stock classes; window
+  (14, 20), which holds only a straight M3 run of one new net, and 194 windows in all have
+  not been run through the deck (listed in
   runs/release-08-drc-windows.txt). The router's check of the joined layout found no
   violation. The partition is release 1.3's layout, whose draws reached 73 of its 117 windows
   (run release-07).
