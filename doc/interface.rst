@@ -261,6 +261,9 @@ record, and its edges are the record's first. While ``CTRL.run`` is 0 the start 
   completes is checked, and the record is cut once in between.
 * After a write that sets ``CTRL.run``, a start presented after the write completes is
   honoured and one presented before its setup phase is ignored.
+* A start presented between the setup phase and the completion of a write that clears
+  ``CTRL.run`` may be taken or ignored. One that is taken adds one to ``RECORD_NUMBER``, and
+  the stop cuts its record.
 * Cycles outside a record are not checked and give no flags, counts or log entries.
 * Every position at column 1,024 or beyond is discarded from checks, flags, the log, mask
   lookups and counts.
@@ -449,10 +452,16 @@ accumulator word layout (channel 4p in ``[15:0]``). ``rdo_last`` is high with th
 * Once high, ``rdo_valid`` stays high with ``rdo_data`` and ``rdo_last`` stable until the word
   transfers. Only a ``clk`` reset withdraws it.
 * ``rdo_ready`` may stay low for any number of cycles, and no word is dropped or repeated.
+* While ``rdo_ready`` is high, a word transfers in every cycle, apart from at most one cycle at
+  each partition boundary.
+* ``rdo_valid`` rises within 12 ``clk`` cycles of the edge at which the readout command's
+  acknowledge rises.
 * ``rdo_valid`` is low outside a readout.
 
 With ``COMMAND[2]`` each count is zeroed after it is read, so a second readout returns zeros.
-``COMMAND[0]`` zeroes every count in every partition.
+``COMMAND[0]`` zeroes every count in every partition. A count clear ends within 140 ``clk``
+cycles of the edge at which its acknowledge rises; until it ends, ``STATUS.clear active`` and
+``STATUS.busy`` are high.
 
 Registers
 =========
@@ -624,7 +633,7 @@ effect.
      - OKAY
    * - write to ``CTRL`` with bit 0 set while ``CTRL.run`` is 1
      - OKAY, no effect (``RECORD_NUMBER`` is kept)
-   * - write to ``COMMAND`` of 0
+   * - write to ``COMMAND`` of 0 while ``CTRL.run`` and ``STATUS.busy`` are 0
      - OKAY, no effect
 
 APB access
@@ -645,6 +654,7 @@ seventh when ``presetn`` changes close to an edge). The slave raises ``apb_ready
 edge that samples the access phase, so every access has at least one wait state.
 ``apb_rdata`` and ``apb_slverr`` are 0 outside the cycle in which ``apb_ready`` is high.
 Outside resets an access completes within 16 ``pclk`` cycles of its setup phase.
+``pclk`` may stop while no APB access is open.
 
 Resets
 ======

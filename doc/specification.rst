@@ -96,13 +96,13 @@ during its reset is never served, because after the reset it waits to see the re
      - 1
    * - reset state to the ``pclk`` side through a two-flop synchronizer whose first sample can
        miss (three ``pclk`` edges, 30 ns)
-     - 34
+     - 38
    * - a request raised at that edge, through the ``clk`` side's request synchronizer
      - 3
    * - needed
-     - 42 (37.3 ns)
+     - 46 (36.8 ns)
 
-``rst_n`` must be low for at least 64 ``clk`` cycles (56.9 ns). The 22 cycles above the need
+``rst_n`` must be low for at least 64 ``clk`` cycles (51.2 ns). The 18 cycles above the need
 are margin, and they also cover an assertion that is taken one edge late.
 
 The ``pclk`` side must not take a new access while the acknowledge of an interrupted access is
@@ -119,7 +119,7 @@ reset the slave therefore waits until it sees the acknowledge low, and the minim
    * - the ``pclk`` flops are reset and the request drops
      - 3
    * - the ``clk`` side sees the request low and drops its acknowledge, within 4 ``clk``
-       cycles (3.6 ns). An access in service then gets no acknowledge.
+       cycles (3.2 ns). An access in service then gets no acknowledge.
      - 4
    * - the low acknowledge reaches the ``pclk`` side (first sample can miss)
      - 6
